@@ -1,0 +1,461 @@
+Sorata-UPSR specification
+=========================
+
+Sorata-UPSR terminates four STS-48 line ports, interprets the pointers of
+their 192 STS-1 paths, buffers each path in an elastic store, selects for
+each path one of the two copies that a UPSR ring delivers, and sends two
+realigned STS-48 streams to the time-slot interchange (TSI) over a 64-bit
+fabric port. Ports 0 and 1 form ring A, ports 2 and 3 ring B. Port 0 and
+port 2 carry the working copy of their ring, ports 1 and 3 the protection
+copy.
+
+This document states the behaviour. Ports and registers are in
+``interface.rst``, the floorplan and clocking in ``plan.rst``.
+
+Frame format
+------------
+
+Line and fabric use the same frame. A frame has 9 rows of 4,320 bytes, sent
+as 1,080 beats of 4 bytes per row and 9,720 beats per frame. Byte 4b+k of a
+row travels in lane k (bits 8k+7:8k) of beat b, and byte column c of a row
+belongs to STS-1 path c mod 48. Lane k therefore carries paths k, k+4, ...,
+k+44, and beat b of a row carries paths 4(b mod 12) to 4(b mod 12)+3.
+
+Rows are numbered 0 to 8 and beats within a row 0 to 1079. Beats 0 to 35 of
+every row are transport overhead (TOH) and beats 36 to 1079 are payload,
+87 bytes per path and row.
+
+.. list-table:: Overhead beats used by the block
+   :header-rows: 1
+
+   * - byte
+     - row
+     - beats
+   * - H1
+     - 3
+     - 0 to 11
+   * - H2
+     - 3
+     - 12 to 23
+   * - H3
+     - 3
+     - 24 to 35
+
+All other overhead bytes are ignored on the line and sent as zero on the
+fabric.
+
+Payload slots
+~~~~~~~~~~~~~
+
+For each path the payload bytes are numbered by slot. Slot 0 is the first
+payload byte of row 3 (beat 36 to 47), slots run through rows 3 to 8 (0 to
+521) and continue in rows 0 to 2 of the next frame (522 to 782). A pointer
+value p in 0 to 782 places the J1 byte of the path's SPE at slot p. The slot
+window of frame N thus starts at row 3 of frame N and ends at row 2 of frame
+N+1.
+
+The H3 byte of a path is the negative stuff opportunity and the byte in slot 0
+is the positive stuff opportunity. In a frame with an increment the slot-0
+byte is a stuff byte and carries no SPE data. In a frame with a decrement the
+H3 byte carries the SPE byte that precedes slot 0.
+
+The SPE is 783 bytes, 9 rows of 87 in slot order, J1 first. B3 is the byte 87
+SPE bytes after J1.
+
+Line side (partition ``upsr_port``)
+-----------------------------------
+
+Capture
+~~~~~~~
+
+``rx_fs`` is high on beat 0 of row 0. The capture counters restart at every
+``rx_fs`` and count rows and beats otherwise. A line that sends ``rx_fs``
+elsewhere than every 9,720 beats simply restarts the count.
+
+Pointer interpretation
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each path is interpreted once a frame from its H1 and H2 bytes. The ten-bit
+pointer value is ``{H1[1:0], H2}``, the NDF is ``H1[7:4]``, and the SS bits
+are ignored. The I bits are value bits 9, 7, 5, 3, 1 and the D bits are value
+bits 8, 6, 4, 2, 0.
+
+Each pair is first classified.
+
+.. list-table:: Pointer classification
+   :header-rows: 1
+
+   * - class
+     - condition
+   * - AIS
+     - H1 and H2 are all ones
+   * - NDF
+     - NDF matches 1001 in at least three bits and the value is 0 to 782
+   * - INC
+     - NDF matches 0110 in at least three bits, at least three I bits differ from the active pointer and at most two D bits do, state NORM
+   * - DEC
+     - NDF matches 0110 in at least three bits, at least three D bits differ from the active pointer and at most two I bits do, state NORM
+   * - NORM
+     - NDF matches 0110 in at least three bits and the value is 0 to 782 (not INC or DEC)
+   * - INV
+     - anything else
+
+The interpreter has three states, NORM, LOP and AIS, and starts in LOP after
+reset. A path is locked in state NORM. Its counters are a candidate value
+with a count of consecutive equal NORM pointers, a count of consecutive INV
+or unconfirmed pointers, and a count of consecutive AIS pointers.
+
+.. list-table:: Interpreter transitions
+   :header-rows: 1
+
+   * - state
+     - received
+     - result
+   * - NORM
+     - NORM equal to the active pointer
+     - no event
+   * - NORM
+     - INC
+     - active pointer + 1 (782 wraps to 0), increment event
+   * - NORM
+     - DEC
+     - active pointer - 1 (0 wraps to 782), decrement event
+   * - NORM
+     - NDF
+     - active pointer := value, new-data event
+   * - NORM
+     - NORM with another value, three times in a row with the same value
+     - active pointer := value on the third, new-data event
+   * - NORM
+     - eight INV or unconfirmed NORM pointers in a row
+     - state LOP
+   * - NORM, LOP
+     - three AIS in a row
+     - state AIS
+   * - LOP, AIS
+     - three equal NORM pointers in a row
+     - state NORM, active pointer := value
+   * - AIS
+     - NDF
+     - state NORM, active pointer := value
+   * - AIS
+     - eight INV pointers in a row
+     - state LOP
+
+An INC or DEC in the frame after any event is still taken, since the block
+does not police the far end's spacing. A NORM pointer that differs from the
+active one and is not yet confirmed counts towards both the candidate and the
+eight-frame LOP count.
+
+Interpretation ends before the H3 byte of the path reaches the store writer,
+so the event of frame N applies to the stuff opportunities of frame N. The
+active pointer of frame N places J1 in the slot window of frame N.
+``PI_ENGINES`` engines (2 to 4) share the 48 pairs of a port and take them in
+arrival order. The writer runs a fixed 24 beats behind capture, which covers
+the last of the 48 decisions at two engines when each engine takes one pair
+a cycle.
+
+Elastic store
+~~~~~~~~~~~~~
+
+Each path owns 16 store words, one per slot of its circular buffer. Lane k's
+RAM holds the stores of its 12 paths at address ``{path index within the lane
+(0 to 11), slot (0 to 15)}``. Each word holds the byte in bits 7:0, the J1
+marker in bit 8 and odd parity over bits 8:0 in bit 9. Bits 15:10 are masked
+off on writes.
+
+A path's store is written only while the path is provisioned (``cfg_path_en``)
+and locked. Every SPE byte is written: payload slots except the slot-0 byte of
+an increment frame, plus the H3 byte of a decrement frame. The byte in slot p
+of the active pointer carries the J1 marker. Each write advances the path's
+four-bit write pointer, which is sent to the top in Gray code
+(``st_wr_gray[4n+3:4n]`` for path n) through two sys_clk synchronizer stages.
+The pointer keeps its value while the path is not written, and returns to 0 on
+rx_clk reset.
+
+B3 and signal degrade
+~~~~~~~~~~~~~~~~~~~~~
+
+A BIP-8 is accumulated over every SPE byte from J1 to the byte before the next
+J1 and compared with the B3 byte of the following SPE. The number of differing
+bits (0 to 8) is added to the path's error count (16 bits, saturating, cleared
+when read through the counter read group) and to its window count. A window
+is ``cfg_sd_window`` line frames, counted from ``rx_fs``. At the end of each
+window a path's signal degrade flag is set if its window count reached
+``cfg_sd_threshold``, and cleared otherwise. A window of 0 disables the check
+and clears the flags. The first B3 after lock is not checked, because its SPE
+was not covered.
+
+Path status
+~~~~~~~~~~~
+
+``ps_lock``, ``ps_ais``, ``ps_lop`` and ``ps_sd`` give each path's state in
+sys_clk, through two-stage synchronizers. An unprovisioned path reads as LOP.
+While the partition's rx_clk side is in reset, every path reads as LOP.
+
+Read side (top ``sorata_upsr``)
+-------------------------------
+
+Output frame
+~~~~~~~~~~~~
+
+The output frame is 17,010 sys_clk cycles. Cycles are grouped in sevens and
+the first four of each group carry a valid beat, so a frame holds 9,720 valid
+beats. ``fab_sof`` is high with ``fab_valid`` on beat 0 of row 0. Each valid
+beat carries ring A in ``fab_data[31:0]`` and ring B in ``fab_data[63:32]``,
+lanes as on the line. The frame counter runs freely from the release of the
+top region's reset.
+
+Copies and reads
+~~~~~~~~~~~~~~~~
+
+Each ring path has two copies, one in each port of the ring, 192 copies in
+all. A copy has a four-bit read pointer, a fill count, an output pointer and a
+reading flag. The fill is the synchronized write pointer less the read
+pointer, modulo 16.
+
+A copy becomes readable when its path is locked and provisioned, and its port
+is enabled. At that moment its read pointer is set to the synchronized write
+pointer, and reading starts at the first valid beat at which the fill has
+reached 8. A copy stops reading, and clears its reading and J1-seen flags,
+when it stops being readable.
+
+On every valid beat of a payload slot both copies of the beat's paths are
+read, each at its own read pointer, which then advances. The H3 beat reads a
+copy only in a decrement frame of that copy, and the slot-0 beat skips a copy
+in its increment frame. A copy that is not reading is not read.
+
+Pointer generation
+~~~~~~~~~~~~~~~~~~
+
+Each copy keeps its own output pointer, which is the output slot at which its
+J1 bytes leave the store. When a byte with the J1 marker is read in output
+slot s, the copy's J1-seen flag is set. If the flag was already set and s
+differs from the output pointer, the copy's J1 has moved. In both cases the
+output pointer becomes s.
+
+At the H1 beat of each path in every output frame, each reading copy decides
+its justification from its fill at that beat:
+
+.. list-table:: Justification
+   :header-rows: 1
+
+   * - fill
+     - decision
+     - effect in this frame
+   * - 6 or less
+     - increment
+     - slot-0 byte not read, output pointer + 1
+   * - 10 or more
+     - decrement
+     - H3 byte read, output pointer - 1
+   * - 7 to 9
+     - none
+     -
+
+A copy makes no adjustment in the three frames after its own last adjustment,
+or after a new pointer was announced for it.
+
+The output path of a ring path sends its selected copy. H1 and H2 carry the
+selected copy's output pointer with NDF 0110, and SS bits 00. In an
+adjustment frame of the selected copy, the I bits (increment) or D bits
+(decrement) of the previous output pointer are inverted. The H3 byte carries
+the copy's byte in a decrement frame and zero otherwise.
+
+New data flag
+~~~~~~~~~~~~~
+
+The output path sends NDF 1001 with the selected copy's output pointer at the
+next H1 after:
+
+- a switch to the other copy,
+- the end of AIS-P on the output path,
+- a J1 move of the selected copy.
+
+No adjustment is sent on that path in the NDF frame and the three frames
+after it.
+
+Usable copy and AIS-P
+~~~~~~~~~~~~~~~~~~~~~
+
+A copy is usable when it is reading and has seen a J1 since reading started.
+A copy that is readable but not yet usable is in signal fail for the
+selector. While the selected copy is not usable, the output path is sent as
+AIS-P: H1, H2, H3 and every payload byte of the path are all ones. AIS-P ends
+at the H1 of the first frame in which the selected copy is usable, and that
+H1 carries the NDF.
+
+Selector
+~~~~~~~~
+
+Each of the 96 output paths has a selector. Its inputs are signal fail (SF)
+and signal degrade (SD) of each copy, the hold-off and wait-to-restore times
+(``HOLDOFF`` and ``WTR``, in frames) and a per-path command. A copy is in SF
+when it is not usable, and in SD when its ``ps_sd`` is set.
+
+Requests have the following priority, highest first: lockout of protection,
+forced switch, SF, SD, manual switch, wait-to-restore, no request. The
+selector is revertive. The working copy is selected unless a request selects
+protection:
+
+- lockout of protection selects working, whatever its state.
+- forced switch to protection selects protection; forced switch to working
+  selects working.
+- SF or SD of the working copy, after hold-off, selects protection if the
+  protection copy is not in SF, and not in SD when the working copy is only
+  in SD.
+- SF or SD of the protection copy while it is selected, after hold-off,
+  selects working if working is better.
+- manual switch to protection selects protection if neither copy is in SF or
+  SD, and manual switch to working selects working likewise.
+- when working recovers while protection is selected because of a working
+  failure, wait-to-restore starts. If working stays clear of SF and SD for
+  ``WTR`` frames, working is selected again. A new failure of working stops
+  the timer.
+
+Hold-off starts when a failure appears on the selected copy. The switch
+happens when the failure is still present after ``HOLDOFF`` frames. A value of
+0 switches at the next visit.
+
+A forced or manual switch and a lockout stand until a clear command.
+A manual switch is dropped when an SF or SD appears on either copy.
+
+A switch decided by the selector takes effect at the H1 of the path in an
+output frame that follows at least three frames without a pointer event on
+that output path. From that H1 the path's bytes come from the new copy at its
+own read pointer, and the H1 carries the NDF.
+
+State RAM and sequencer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The state RAM holds one selector record and one generator record for each of
+the 96 output paths. Output path n is STS-1 n of ring A for n below 48 and
+STS-1 n-48 of ring B otherwise. Its selector record is word n and its
+generator record word 128+n. The sequencer visits the selector record of path
+n at cycle 64n+32 of the output frame and its generator record at cycle
+64(96+n)+32, by a read and a write-back two cycles later. It is the only
+writer. Selector records hold the request state and the hold-off and
+wait-to-restore timer. Generator records hold the counts of increments,
+decrements and NDFs sent on the output path.
+
+After the top region's reset the sequencer writes every word, a sweep of 256
+cycles, before the first visit. Until the sweep ends AHB accesses to
+sys_clk state end with ERROR.
+
+Commands
+~~~~~~~~
+
+A command written over AHB goes to the path's command register, which holds
+one command and a pending bit. The sequencer takes the command at its visit
+and clears the pending bit. A command write to a path whose pending bit is
+set ends with ERROR and changes nothing. A command write in the sys_clk cycle
+in which the sequencer takes the previous command is accepted and becomes
+pending for the next visit. A command and a timer expiry at one visit are
+taken in priority order, the command first.
+
+Clocks, gates and resets
+------------------------
+
+Regions
+~~~~~~~
+
+sys_clk reaches five regions through five root gates, one for each partition
+and one for the top region. Each rx_clkN reaches partition N through its own
+gate. hclk is not gated.
+
+A port is running when it is provisioned (``CTRL.PORT_EN``) and ``rx_losN``,
+synchronized, is low. The top region is running when any port is provisioned,
+whatever the loss-of-signal state.
+
+A region that is not running has its gates closed and its logic in reset. The
+enable sequence opens the gates first, then releases the region's resets once
+each reset synchronizer has seen two edges of its gated clock. The disable
+sequence asserts the resets first and closes the gates two cycles later.
+Gate enables are registered in the gate's own ungated clock.
+
+While the top region is in reset, ``fab_valid`` and ``fab_sof`` are low and
+``fab_data`` is zero. While a partition is in reset, its paths read as LOP and
+its copies are not usable.
+
+Resets
+~~~~~~
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - cleared
+     - kept
+     - ports and traffic
+   * - ``sys_rst_n``
+     - top region, partitions' sys_clk sides, gate sequencers, configuration registers (which run in hclk but take this reset through a synchronizer)
+     - rx_clk sides until the sequencers assert their resets, AHB slave state
+     - fabric idle, every gate closes, AHB accesses to configuration end with ERROR until the reset ends
+   * - ``rx_rst_nN``
+     - partition N's rx_clk side (interpreters, stores' write pointers, B3 counts)
+     - everything else
+     - port N's copies go to SF, the selector acts as for a failure
+   * - ``hresetn``
+     - AHB slave state, interrupt status and enables, pending handshakes
+     - configuration and provisioning, sys_clk and rx_clk state
+     - traffic continues; the first transfer after the reset is served
+
+The sys_clk and rx_clk resets assert asynchronously and deassert through a
+two-stage synchronizer in their domain. In ``test_mode`` the pin drives the
+reset directly. ``hresetn`` is used without a synchronizer, since AHB
+deasserts it synchronously to hclk.
+
+No port accepts a transfer while the logic behind it is in reset or its gate
+is closed: an AHB access to such logic ends with ERROR and changes nothing.
+
+Frequency offset
+~~~~~~~~~~~~~~~~
+
+The store and the generator are sized for a frequency difference of up to
+300 ppm between a line and sys_clk / 1.75, which is one adjustment every
+4.26 frames and within the generator's rate of one in four. Stratum and SONET
+minimum clocks differ by far less.
+
+Store depth
+~~~~~~~~~~~
+
+The fill is sampled at each H1. The justification rule brings it back to 7
+to 9 at the next permitted frame, so the sample stays within 6 to 10. Around
+the sample the true fill moves by up to three bytes through the
+transport-overhead gap that differs between the input and output frames, and
+by one byte for an incoming adjustment. The synchronized write pointer lags
+the true one by at most one byte, because a path's bytes arrive 154 ns apart
+and the synchronizer takes under 30 ns. The true fill thus stays within 2 to
+15, which leaves one byte each way for wander that the justification has not
+yet tracked. The store is 16 bytes for that reason.
+
+Fill latency
+~~~~~~~~~~~~
+
+A written byte reaches its fill count within one rx_clk cycle plus six sys_clk
+cycles: the Gray pointer changes on the rx_clk edge that writes the byte, two
+synchronizer stages in the partition follow, and the top's fill register
+decodes and subtracts in its own cycle, four sys_clk edges in all with one
+cycle of sampling uncertainty.
+
+Scan
+----
+
+Scan shift runs every clock at 20 MHz with ``scan_en`` and ``test_mode`` high
+and every clock gate open. Each chain holds flops of one clock domain.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chain
+     - domain
+   * - 2N
+     - partition N, rx_clk
+   * - 2N+1
+     - partition N, sys_clk
+   * - 8, 9
+     - top, sys_clk
+   * - 10
+     - top, hclk
+   * - 11 to 14
+     - top, rx_clk0 to rx_clk3
