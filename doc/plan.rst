@@ -483,6 +483,36 @@ reset synchronizers. No chain ends on a synchronizer's first stage.
 
 The longest chain takes 4,900 x 50 ns = 245 us to load.
 
+Bench runs
+----------
+
+The testbench is one self-checking top that tests the partitions where they
+stand. Its runs are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - workload
+     - sustained traffic on all four ports, the lowest count of valid beats between two output frame starts (``FIGURE fabric_beats_per_frame``), and the activity for power
+   * - pointers
+     - NDF, increments, decrements, AIS-P and LOP-P on the line
+   * - b3
+     - B3 errors, error counts and signal-degrade windows
+   * - offset
+     - frequency offset between rx_clk and sys_clk, with every copy adjusting in one frame
+   * - switch
+     - selector requests, hold-off, wait-to-restore, switches around pointer events, and commands that meet the sequencer
+   * - failures
+     - loss of signal, LOP-P and AIS-P on selected copies, outages, relocks and J1 moves
+   * - resets
+     - each reset alone in mid-traffic, with an access in the first cycle after it
+   * - gates
+     - provisioning and unprovisioning of ports at each phase of the valid pattern
+   * - idle
+     - every port unprovisioned with all clocks running, the activity for the idle ratio
+
 Targets
 -------
 
