@@ -1,0 +1,104 @@
+# sys_clk
+create_clock -name sys_clk -period 50.0 [get_ports sys_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks sys_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks sys_clk]
+
+# rx_clk0 to rx_clk3
+foreach port {0 1 2 3} {
+    create_clock -name rx_clk$port -period 50.0 [get_ports rx_clk$port]
+    set_clock_uncertainty -setup 0.4 [get_clocks rx_clk$port]
+    set_clock_uncertainty -hold 0.05 [get_clocks rx_clk$port]
+}
+
+# hclk
+create_clock -name hclk -period 50.0 [get_ports hclk]
+set_clock_uncertainty -setup 0.6 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+
+# test controls
+# every flop shifts and every clock gate is open while scan_en is high
+set_case_analysis 1 [get_ports scan_en]
+# test_mode bypasses the reset synchronizers, so the reset pins reach the flops
+set_case_analysis 1 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# port delays count from the mean clock arrival once the tree is built
+source /opt/signoff/sdc.tcl
+
+# line ports, launched on the falling edge and timed against the clock pin
+foreach port {0 1 2 3} {
+    set line_inputs [get_ports [list rx_data${port}[*] rx_fs$port]]
+    set_input_delay -clock rx_clk$port -clock_fall -max 5.8 $line_inputs
+    set_input_delay -clock rx_clk$port -clock_fall -min 0.3 $line_inputs
+}
+
+# fabric port
+set sys_reference [at_mean_arrival sys_clk]
+set_output_delay {*}$sys_reference -max 3.7 [get_ports {fab_data[*] fab_valid fab_sof}]
+set_output_delay {*}$sys_reference -min 0.0 [get_ports {fab_data[*] fab_valid fab_sof}]
+
+# AHB-Lite, hresetn among the inputs
+set ahb_reference [at_mean_arrival hclk]
+set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}]
+set ahb_outputs [get_ports {hreadyout hresp hrdata[*] irq}]
+set_input_delay {*}$ahb_reference -max 11.0 $ahb_inputs
+set_input_delay {*}$ahb_reference -min 0.0 $ahb_inputs
+set_output_delay {*}$ahb_reference -max 8.0 $ahb_outputs
+set_output_delay {*}$ahb_reference -min 0.0 $ahb_outputs
+
+# scan chain ends
+# the tester gets 40% of the shift period on each side of a chain
+set scan_clocks {rx_clk0 sys_clk rx_clk1 sys_clk rx_clk2 sys_clk rx_clk3 sys_clk sys_clk sys_clk hclk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
+for {set chain 0} {$chain < 15} {incr chain} {
+    set clock [lindex $scan_clocks $chain]
+    set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+    set_input_delay -clock $clock -max $budget [get_ports scan_in[$chain]]
+    set_input_delay -clock $clock -min 0.0 [get_ports scan_in[$chain]]
+    set_output_delay -clock $clock -max $budget [get_ports scan_out[$chain]]
+    set_output_delay -clock $clock -min 0.0 [get_ports scan_out[$chain]]
+}
+
+# asynchronous inputs
+# loss of signal is a level sampled by a two-stage synchronizer in sys_clk;
+# the tester holds it, and its wire gets 40% of the shift period
+set_input_delay -clock sys_clk 0.0 [get_ports {rx_los0 rx_los1 rx_los2 rx_los3}]
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rx_los0 rx_los1 rx_los2 rx_los3}]
+set_false_path -hold -from [get_ports {rx_los0 rx_los1 rx_los2 rx_los3}]
+# test_mode takes the resets from the pins to every flop; the tester holds
+# them during shift, and they get 40% of the shift period
+set_input_delay -clock sys_clk 0.0 [get_ports sys_rst_n]
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports sys_rst_n]
+set_false_path -hold -from [get_ports sys_rst_n]
+foreach port {0 1 2 3} {
+    set_input_delay -clock rx_clk$port 0.0 [get_ports rx_rst_n$port]
+    set_max_delay 20.0 -ignore_clock_latency -from [get_ports rx_rst_n$port]
+    set_false_path -hold -from [get_ports rx_rst_n$port]
+}
+
+# clock domain crossings
+# the functional crossings keep their bounds of one sys_clk period, since
+# the clocks stay asynchronous to each other while shifting
+set_max_delay 7.348 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks sys_clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks sys_clk]
+# acknowledges, read data and status come back to hclk the same way and are
+# held until the handshake completes
+set_max_delay 7.348 -ignore_clock_latency -from [get_clocks sys_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks sys_clk] -to [get_clocks hclk]
+foreach port {0 1 2 3} {
+    # the gate sequencer's request into each rx_clk and its acknowledge back
+    # are single bits through two-stage synchronizers, bounded to the
+    # shorter period on both sides
+    set_max_delay 7.348 -ignore_clock_latency -from [get_clocks sys_clk] -to [get_clocks rx_clk$port]
+    set_false_path -hold -from [get_clocks sys_clk] -to [get_clocks rx_clk$port]
+    set_max_delay 7.348 -ignore_clock_latency -from [get_clocks rx_clk$port] -to [get_clocks sys_clk]
+    set_false_path -hold -from [get_clocks rx_clk$port] -to [get_clocks sys_clk]
+}
