@@ -1,0 +1,83 @@
+proc driver_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return ""
+}
+
+# flops that reach the pin through at most two cells
+proc enable_registers {iterm {depth 0}} {
+    set driver [driver_of $iterm]
+    if {$driver eq ""} {
+        return {}
+    }
+    if {[[$driver getMaster] isSequential]} {
+        return [list $driver]
+    }
+    if {$depth == 2} {
+        error "clock gates: [[$iterm getInst] getName] is enabled through more than two cells"
+    }
+    set found {}
+    foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+            lappend found {*}[enable_registers $input [expr {$depth + 1}]]
+        }
+    }
+    lsort -unique $found
+}
+
+# a cell fixed in the row that holds y, its right edge at x
+proc place_fixed {instance right y} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] <= [dbu $y] && [dbu $y] < [$box yMax] && [$box xMin] < [dbu $right] && [dbu $right] <= [$box xMax]} {
+            set site [[$row getSite] getWidth]
+            set x [expr {([dbu $right] - [[$instance getMaster] getWidth] - [$box xMin]) / $site * $site + [$box xMin]}]
+            $instance setOrient [$row getOrient]
+            $instance setLocation $x [$box yMin]
+            $instance setPlacementStatus FIRM
+            return
+        }
+    }
+    error "clock gates: no row at [format {%.2f %.2f} $right $y] for [$instance getName]"
+}
+
+# each gate beside the clock pin it drives, its enable registers in the rows below
+proc place_gate {gate right y} {
+    place_fixed $gate $right $y
+    set row_height [um [[$gate getMaster] getHeight]]
+    set below $y
+    foreach register [enable_registers [$gate findITerm GATE]] {
+        set below [expr {$below - $row_height}]
+        place_fixed $register $right $below
+    }
+}
+
+set gates [instances_of sg13g2_slgcp_1]
+set placed {}
+foreach instance $partitions {
+    foreach {pin right} [list rx_clk [um [[$instance getBBox] xMin]] sys_clk [expr {[um [[$instance getBBox] xMax]] + $channel}]] {
+        set gate [driver_of [$instance findITerm $pin]]
+        if {$gate eq "" || [$gate getMaster] ne [[lindex $gates 0] getMaster]} {
+            error "clock gates: [$instance getName]/$pin is not driven by a clock gate"
+        }
+        set box [[$instance findITerm $pin] getBBox]
+        place_gate $gate $right [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lappend placed $gate
+    }
+}
+
+# the top region's gate at the middle of the logic band
+set others [lmap gate $gates { expr {$gate in $placed ? [continue] : $gate} }]
+if {[llength $others] != 1} {
+    error "clock gates: expected one gate for the top region, found [llength $others]"
+}
+place_gate [lindex $others 0] [expr {($strip_x + $ram_x) / 2}] [expr {$die_height / 2}]
+puts "clock gates: [llength $gates] placed with their enable registers"
