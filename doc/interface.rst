@@ -64,9 +64,10 @@ Top-level ports
      - 1
      - high with ``fab_valid`` on beat 0 of row 0 of each output frame
 
-The TSI samples the fabric port 5.1 ns after the ``sys_clk`` pin. Outputs are
-valid 3.7 ns after the mean clock arrival at the output registers at the
-latest.
+The TSI samples the fabric port 5.1 ns after the ``sys_clk`` pin, which is the
+mean clock arrival at the output registers. The TSI needs 3.7 ns of that
+period, so after 0.25 ns of uncertainty the outputs must settle within 3.4 ns
+of the output registers' clock edge.
 
 .. list-table:: AHB-Lite slave, north edge
    :header-rows: 1
