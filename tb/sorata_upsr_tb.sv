@@ -1,0 +1,488 @@
+`timescale 1ns/1ps
+
+module sorata_upsr_tb;
+  import upsr_model_pkg::*;
+
+  // register map
+  localparam bit [11:0] A_ID = 12'h000;
+  localparam bit [11:0] A_CTRL = 12'h004;
+  localparam bit [11:0] A_STATUS = 12'h008;
+  localparam bit [11:0] A_IRQ_STATUS = 12'h00c;
+  localparam bit [11:0] A_IRQ_ENABLE = 12'h010;
+  localparam bit [11:0] A_HOLDOFF = 12'h014;
+  localparam bit [11:0] A_WTR = 12'h018;
+  localparam bit [11:0] A_SD_CFG = 12'h020;
+  localparam bit [11:0] A_PATH_EN = 12'h040;
+  localparam bit [11:0] A_PATH_CMD = 12'h100;
+  localparam bit [11:0] A_PATH_COUNT = 12'h300;
+  localparam bit [11:0] A_COPY_STATUS = 12'h600;
+  localparam bit [11:0] A_B3_COUNT = 12'h900;
+
+  // clocks and resets
+  real sys_period;
+  real rx_half[4];
+  real rx_ppm[4];
+  real rx_start[4];
+  logic sys_clk;
+  logic hclk;
+  logic rx_clk[4];
+  logic sys_rst_n;
+  logic hresetn;
+  logic rx_rst_n[4];
+  logic rx_los[4];
+  logic [31:0] rx_data[4];
+  logic rx_fs[4];
+
+  // AHB master
+  logic hsel;
+  logic [11:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [31:0] hwdata;
+  wire hreadyout;
+  wire hresp;
+  wire [31:0] hrdata;
+  wire irq;
+
+  // fabric and scan
+  wire [63:0] fab_data;
+  wire fab_valid;
+  wire fab_sof;
+  logic scan_en;
+  logic test_mode;
+  logic [14:0] scan_in;
+  wire [14:0] scan_out;
+
+  sorata_upsr dut (
+    .rx_clk0(rx_clk[0]),
+    .rx_rst_n0(rx_rst_n[0]),
+    .rx_data0(rx_data[0]),
+    .rx_fs0(rx_fs[0]),
+    .rx_los0(rx_los[0]),
+    .rx_clk1(rx_clk[1]),
+    .rx_rst_n1(rx_rst_n[1]),
+    .rx_data1(rx_data[1]),
+    .rx_fs1(rx_fs[1]),
+    .rx_los1(rx_los[1]),
+    .rx_clk2(rx_clk[2]),
+    .rx_rst_n2(rx_rst_n[2]),
+    .rx_data2(rx_data[2]),
+    .rx_fs2(rx_fs[2]),
+    .rx_los2(rx_los[2]),
+    .rx_clk3(rx_clk[3]),
+    .rx_rst_n3(rx_rst_n[3]),
+    .rx_data3(rx_data[3]),
+    .rx_fs3(rx_fs[3]),
+    .rx_los3(rx_los[3]),
+    .sys_clk(sys_clk),
+    .sys_rst_n(sys_rst_n),
+    .fab_data(fab_data),
+    .fab_valid(fab_valid),
+    .fab_sof(fab_sof),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hburst(3'b000),
+    .hprot(4'b0011),
+    .hwdata(hwdata),
+    .hready(hreadyout),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .hrdata(hrdata),
+    .irq(irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // reference model
+  copy_book book;
+  line_port line[4];
+  selector_model selector;
+  fabric_checker fabric;
+
+  // what the bench has set, as the model sees it
+  bit [3:0] port_en;
+  bit [47:0] path_en[4];
+  bit top_on;
+  real top_change;
+  bit monitor_on;
+  string test_name;
+  real watchdog_ns;
+
+  initial begin : build
+    int p;
+    book = new();
+    for (p = 0; p < 4; p++)
+      line[p] = new(p, book);
+    selector = new(book);
+    fabric = new(book, selector);
+    if (!$value$plusargs("period_ns=%f", sys_period))
+      sys_period = 7.348;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    for (p = 0; p < 4; p++) begin
+      rx_ppm[p] = 0.0;
+      rx_half[p] = sys_period * 0.875;
+      rx_start[p] = 1.3 + 2.9 * p;
+      path_en[p] = '0;
+    end
+    port_en = '0;
+    top_on = 0;
+    top_change = 0.0;
+    monitor_on = 0;
+  end
+
+  // clocks
+  initial begin : sys_clock
+    sys_clk = 1'b0;
+    #0.7;
+    forever
+      #(sys_period / 2.0) sys_clk = ~sys_clk;
+  end
+
+  initial begin : bus_clock
+    hclk = 1'b0;
+    #2.1;
+    forever
+      #10.0 hclk = ~hclk;
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : line_side
+    initial begin : line_clock
+      real next;
+      rx_clk[p] = 1'b0;
+      #0.1;
+      next = rx_start[p];
+      forever begin
+        #(next - $realtime);
+        rx_clk[p] = ~rx_clk[p];
+        next = next + rx_half[p];
+      end
+    end
+
+    // beats launched on the falling edge
+    always @(negedge rx_clk[p]) begin : launch
+      bit [32:0] word;
+      word = line[p].beat($realtime);
+      rx_fs[p] <= word[32];
+      rx_data[p] <= word[31:0];
+      if (line[p].col == 0)
+        -> line_row[p];
+    end
+  end
+
+  event line_row[4];
+  event output_frame;
+
+  function automatic void set_ppm(int p, real ppm);
+    rx_ppm[p] = ppm;
+    rx_half[p] = sys_period * 0.875 * (1.0 + ppm * 1.0e-6);
+  endfunction
+
+  // fabric monitor: valid pattern, idle output, and the fabric
+  int cycle_in_frame;
+  bit pattern_known;
+  int valid_run;
+  real last_valid_time;
+
+  always @(negedge sys_clk) begin : fabric_monitor
+    real t;
+    t = $realtime;
+    if (fab_valid === 1'b1)
+      last_valid_time = t;
+    if (monitor_on) begin
+      if (!top_on && t - top_change > 3000.0) begin
+        if (fab_valid !== 1'b0 || fab_sof !== 1'b0 || fab_data !== 64'd0)
+          report::fail($sformatf("fabric not idle while the top region is stopped (valid %b sof %b)", fab_valid, fab_sof));
+      end
+      if (top_on) begin
+        if (fab_sof === 1'b1) begin
+          if (fab_valid !== 1'b1)
+            report::fail("fab_sof without fab_valid");
+          if (pattern_known && cycle_in_frame != 17010)
+            report::fail($sformatf("output frame of %0d cycles", cycle_in_frame));
+          pattern_known = 1;
+          cycle_in_frame = 0;
+          -> output_frame;
+        end
+        if (pattern_known) begin
+          if (cycle_in_frame < 17010 && fab_valid !== (((cycle_in_frame % 7) < 4) ? 1'b1 : 1'b0))
+            report::fail($sformatf("fab_valid %b at cycle %0d of the output frame", fab_valid, cycle_in_frame));
+          if (cycle_in_frame >= 17010 && fab_valid === 1'b1)
+            report::fail("valid beat after the end of the output frame");
+          cycle_in_frame++;
+        end
+        if (fab_valid === 1'b1) begin
+          if ($isunknown(fab_data) || $isunknown(fab_sof))
+            report::fail("unknown fabric data on a valid beat");
+          fabric.take_beat(fab_sof === 1'b1, fab_data, t, sys_period);
+        end else if (fab_valid === 1'b0) begin
+          if (fab_data !== 64'd0 && t - top_change > 3000.0)
+            report::fail($sformatf("fab_data %h while fab_valid is low", fab_data));
+        end else if (t - top_change > 3000.0) begin
+          report::fail("fab_valid unknown while the top region runs");
+        end
+      end
+    end
+  end
+
+  // model side of the configuration
+  function automatic void update_ports(real t);
+    int p;
+    bit on;
+    for (p = 0; p < 4; p++) begin
+      on = port_en[p] && !rx_los[p] && rx_rst_n[p] && sys_rst_n;
+      line[p].set_provisioned(path_en[p], t);
+      line[p].set_running(on, t);
+    end
+    on = (port_en != 4'd0) && sys_rst_n;
+    if (on != top_on) begin
+      top_on = on;
+      top_change = t;
+      pattern_known = 0;
+      fabric.restart();
+      selector.reset();
+    end
+  endfunction
+
+  // AHB-Lite master: single transfers, address phase driven on the falling edge
+  task automatic ahb_transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata, input bit [2:0] size, output bit [31:0] rdata, output bit error);
+    int waits;
+    @(negedge hclk);
+    while (hreadyout !== 1'b1)
+      @(negedge hclk);
+    hsel = 1'b1;
+    haddr = addr;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize = size;
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = wdata;
+    waits = 0;
+    while (hreadyout !== 1'b1) begin
+      if (hresp === 1'b1 && waits == 0) begin
+        @(negedge hclk);
+        waits++;
+        if (hresp !== 1'b1 || hreadyout !== 1'b1)
+          report::fail($sformatf("ERROR response at %h is not two cycles", addr));
+        break;
+      end
+      @(negedge hclk);
+      waits++;
+      if (waits > 2000) begin
+        report::fail($sformatf("AHB transfer at %h never ends", addr));
+        break;
+      end
+    end
+    error = (hresp === 1'b1);
+    rdata = hrdata;
+    if (hresp === 1'b0 && waits == 0 && hreadyout === 1'b1 && $isunknown(hrdata) && !write)
+      report::fail($sformatf("unknown read data at %h", addr));
+  endtask
+
+  task automatic write_reg(input bit [11:0] addr, input bit [31:0] data, output bit error);
+    bit [31:0] unused;
+    ahb_transfer(1'b1, addr, data, 3'b010, unused, error);
+  endtask
+
+  task automatic read_reg(input bit [11:0] addr, output bit [31:0] data, output bit error);
+    ahb_transfer(1'b0, addr, 32'd0, 3'b010, data, error);
+  endtask
+
+  // transfers that must end with OKAY
+  task automatic write_ok(input bit [11:0] addr, input bit [31:0] data);
+    bit error;
+    write_reg(addr, data, error);
+    if (error)
+      report::fail($sformatf("write of %h to %h ended with ERROR", data, addr));
+  endtask
+
+  task automatic read_ok(input bit [11:0] addr, output bit [31:0] data);
+    bit error;
+    read_reg(addr, data, error);
+    if (error)
+      report::fail($sformatf("read of %h ended with ERROR", addr));
+  endtask
+
+  task automatic expect_reg(input bit [11:0] addr, input bit [31:0] mask, input bit [31:0] value, input string what);
+    bit [31:0] data;
+    read_ok(addr, data);
+    if ((data & mask) !== (value & mask))
+      report::fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, addr, data, value, mask));
+  endtask
+
+  // configuration writes that the model follows
+  task automatic set_ctrl(input bit [3:0] ports);
+    write_ok(A_CTRL, {28'd0, ports});
+    port_en = ports;
+    update_ports($realtime);
+  endtask
+
+  task automatic set_paths(input int p, input bit [47:0] paths);
+    write_ok(A_PATH_EN + 8 * p, paths[31:0]);
+    write_ok(A_PATH_EN + 8 * p + 4, {16'd0, paths[47:32]});
+    path_en[p] = paths;
+    update_ports($realtime);
+  endtask
+
+  task automatic set_timers(input int holdoff, input int wtr);
+    write_ok(A_HOLDOFF, holdoff);
+    write_ok(A_WTR, wtr);
+    selector.holdoff = holdoff;
+    selector.wtr = wtr;
+  endtask
+
+  task automatic set_sd(input int p, input int window, input int threshold);
+    write_ok(A_SD_CFG + 4 * p, {threshold[15:0], window[15:0]});
+    line[p].sd_window = window;
+    line[p].sd_threshold = threshold;
+  endtask
+
+  task automatic command(input int n, input int code, output bit error);
+    real t0;
+    t0 = $realtime;
+    write_reg(A_PATH_CMD + 4 * n, code, error);
+    if (!error && code != CMD_NONE)
+      selector.command(n, code, t0, $realtime + 100.0);
+  endtask
+
+  task automatic command_ok(input int n, input int code);
+    bit error;
+    command(n, code, error);
+    if (error)
+      report::fail($sformatf("command %0d to output path %0d ended with ERROR", code, n));
+  endtask
+
+  task automatic set_los(input int p, input bit value);
+    rx_los[p] = value;
+    update_ports($realtime);
+  endtask
+
+  // waiting
+  task automatic wait_sof(input int frames);
+    int k;
+    for (k = 0; k < frames; k++)
+      @(output_frame);
+  endtask
+
+  // wait for the start of a row of line frames to come
+  task automatic wait_line(input int p, input int frames, input int row);
+    int target;
+    target = line[p].frame + frames;
+    while (line[p].frame < target || line[p].row != row)
+      @(line_row[p]);
+  endtask
+
+  task automatic wait_ns(input real ns);
+    #(ns);
+  endtask
+
+  task automatic wait_status(input bit [31:0] mask, input bit [31:0] value, input string what);
+    bit [31:0] data;
+    int tries;
+    for (tries = 0; tries < 200; tries++) begin
+      read_ok(A_STATUS, data);
+      if ((data & mask) == (value & mask))
+        return;
+      #(500.0);
+    end
+    report::fail($sformatf("%s: STATUS stays %h", what, data));
+  endtask
+
+  // line pointers on or off for every path of a port
+  task automatic line_mode(input int p, input tx_mode value);
+    int m;
+    for (m = 0; m < PATHS; m++)
+      line[p].mode[m] = value;
+  endtask
+
+  // resets at power-up
+  task automatic power_up();
+    int p;
+    sys_rst_n = 1'b0;
+    hresetn = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    hsel = 1'b0;
+    haddr = '0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'b010;
+    hwdata = '0;
+    for (p = 0; p < 4; p++) begin
+      rx_rst_n[p] = 1'b0;
+      rx_los[p] = 1'b0;
+    end
+    #(400.0);
+    for (p = 0; p < 4; p++)
+      rx_rst_n[p] = 1'b1;
+    sys_rst_n = 1'b1;
+    @(posedge hclk);
+    hresetn <= 1'b1;
+    repeat (4)
+      @(posedge hclk);
+    monitor_on = 1;
+  endtask
+
+  // provision, lock every provisioned path, and wait for traffic
+  task automatic bring_up(input bit [3:0] ports, input int holdoff, input int wtr);
+    int p;
+    set_timers(holdoff, wtr);
+    for (p = 0; p < 4; p++)
+      if (ports[p])
+        set_paths(p, {48{1'b1}});
+    set_ctrl(ports);
+    wait_status(32'h300 | {24'd0, ports, 4'd0}, 32'h300 | {24'd0, ports, 4'd0}, "bring-up");
+    for (p = 0; p < 4; p++)
+      if (ports[p])
+        line_mode(p, TX_NORMAL);
+    wait_sof(6);
+  endtask
+
+  // every output path carries checked traffic from a usable copy
+  task automatic expect_all_synced(input string what);
+    int n;
+    int missing = 0;
+    for (n = 0; n < OUT_PATHS; n++)
+      if (fabric.mode[n] != fabric.OM_SYNC)
+        missing++;
+    if (missing != 0)
+      report::fail($sformatf("%s: %0d output paths carry no checked traffic", what, missing));
+  endtask
+
+  task automatic finish_run();
+    if (fabric.bytes_checked == 0)
+      report::fail("no output byte was checked");
+    $display("checked %0d output bytes in %0d output frames", fabric.bytes_checked, fabric.frames_seen);
+    if (report::errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors, first: %s", report::errors, report::first);
+    end
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    real limit;
+    #1;
+    if (!$value$plusargs("watchdog_ns=%f", limit))
+      limit = 8.0e6;
+    #(limit);
+    report::fail($sformatf("watchdog after %0.0f ns in run %s", limit, test_name));
+    finish_run();
+  end
+
+  `include "sorata_upsr_runs.svh"
+
+endmodule

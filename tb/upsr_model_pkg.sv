@@ -1,0 +1,1412 @@
+`timescale 1ns/1ps
+
+package upsr_model_pkg;
+
+  // frame geometry
+  localparam int ROW_BEATS = 1080;
+  localparam int FRAME_BEATS = 9720;
+  localparam int TOH_BEATS = 36;
+  localparam int PATHS = 48;
+  localparam int SPE_BYTES = 783;
+  localparam int COPIES = 192;
+  localparam int OUT_PATHS = 96;
+  localparam int DEPTH = 2048;
+  localparam int HISTORY = 8;
+  localparam bit [9:0] I_BITS = 10'h2aa;
+  localparam bit [9:0] D_BITS = 10'h155;
+  localparam real FRAME_NS = 125000.0;
+
+  // timing allowances of the read side, in ns
+  localparam real LAG_MIN = 250.0;
+  localparam real LAG_MAX = 4500.0;
+  localparam real READABLE_MIN = 50.0;
+  localparam real READABLE_MAX = 3000.0;
+  localparam real FAIL_MAX = 3000.0;
+  localparam real SD_MARGIN = 3000.0;
+
+  typedef enum int {EV_NONE, EV_INC, EV_DEC, EV_NDF, EV_NEWPTR, EV_WORD} event_kind;
+  typedef enum int {TX_NORMAL, TX_AIS, TX_INV} tx_mode;
+  typedef enum int {PI_NORM, PI_LOP, PI_AIS} pi_state;
+  typedef enum int {PC_AIS, PC_NDF, PC_INC, PC_DEC, PC_NORM, PC_INV} pointer_class;
+
+  // selector commands and standing requests
+  localparam int CMD_NONE = 0;
+  localparam int CMD_CLEAR = 1;
+  localparam int CMD_LOCKOUT = 2;
+  localparam int CMD_FORCE_W = 3;
+  localparam int CMD_FORCE_P = 4;
+  localparam int CMD_MANUAL_W = 5;
+  localparam int CMD_MANUAL_P = 6;
+
+  function automatic int working_copy(int n);
+    return 96 * (n / 48) + n % 48;
+  endfunction
+
+  function automatic int copy_of(int n, int side);
+    return working_copy(n) + 48 * side;
+  endfunction
+
+  function automatic int out_path_of(int c);
+    return 48 * (c / 96) + c % 48;
+  endfunction
+
+  function automatic int side_of(int c);
+    return (c / 48) % 2;
+  endfunction
+
+  function automatic int ones4(bit [3:0] x);
+    return int'(x[0]) + int'(x[1]) + int'(x[2]) + int'(x[3]);
+  endfunction
+
+  function automatic int ones10(bit [9:0] x);
+    int k;
+    int total = 0;
+    for (k = 0; k < 10; k++) total += int'(x[k]);
+    return total;
+  endfunction
+
+  function automatic int ones8(bit [7:0] x);
+    int k;
+    int total = 0;
+    for (k = 0; k < 8; k++) total += int'(x[k]);
+    return total;
+  endfunction
+
+  // SPE byte i of SPE s on output path n. The J1 byte carries the side and
+  // the low bits of s, so the two copies of a path can be told apart at a
+  // resync, while every other payload byte is the same on both copies.
+  function automatic bit [7:0] payload_byte(int n, int side, int s, int i);
+    bit [31:0] x;
+    if (i == 0)
+      return {side[0], s[6:0]};
+    x = (n + 1) * 32'h9e3779b1;
+    x = x ^ (s * 32'h85ebca6b);
+    x = x ^ (i * 32'hc2b2ae35);
+    x = x ^ (x >> 16);
+    x = x * 32'h7feb352d;
+    x = x ^ (x >> 15);
+    x = x * 32'h846ca68b;
+    x = x ^ (x >> 16);
+    return x[7:0];
+  endfunction
+
+  class report;
+    static int errors = 0;
+    static string first = "";
+    static int limit = 12;
+    static bit quiet = 0;
+
+    static function void fail(string message);
+      errors++;
+      if (errors == 1)
+        first = message;
+      if (errors <= limit && !quiet)
+        $display("ERROR %0t ns: %s", $time, message);
+    endfunction
+
+    static function void note(string message);
+      if (!quiet)
+        $display("NOTE %0t ns: %s", $time, message);
+    endfunction
+  endclass
+
+  // stored history of each copy and what the read side is allowed to do with it
+  class copy_book;
+
+    // bytes written into each copy's store, in order
+    bit [7:0] data[COPIES][DEPTH];
+    bit mark[COPIES][DEPTH];
+    real stamp[COPIES][DEPTH];
+    int era[COPIES][DEPTH];
+    longint count[COPIES];
+    int epoch[COPIES];
+    bit writing[COPIES];
+
+    // usability changes, each seen by the read side within [lo, hi]
+    real use_lo[COPIES][$];
+    real use_hi[COPIES][$];
+    bit use_val[COPIES][$];
+    int use_phase[COPIES];
+    real read_lo[COPIES];
+    real read_hi[COPIES];
+    real j1_lo[COPIES];
+    bit j1_lo_set[COPIES];
+    real stop_time[COPIES];
+
+    // signal degrade changes
+    real sd_lo[COPIES][$];
+    real sd_hi[COPIES][$];
+    bit sd_val[COPIES][$];
+    bit sd_state[COPIES];
+    real sd_last[COPIES];
+
+    function new();
+      int c;
+      for (c = 0; c < COPIES; c++) begin
+        count[c] = 0;
+        epoch[c] = 0;
+        writing[c] = 0;
+        use_phase[c] = 0;
+        j1_lo_set[c] = 0;
+        sd_state[c] = 0;
+        stop_time[c] = -1.0e18;
+      end
+    endfunction
+
+    function void push_use(int c, real lo, real hi, bit val);
+      use_lo[c].push_back(lo);
+      use_hi[c].push_back(hi);
+      use_val[c].push_back(val);
+      if (use_val[c].size() > 24) begin
+        void'(use_lo[c].pop_front());
+        void'(use_hi[c].pop_front());
+        void'(use_val[c].pop_front());
+      end
+    endfunction
+
+    // view 0 takes every change at its earliest time, view 1 at its latest
+    function bit usable(int c, real t, int view);
+      int k;
+      bit value = 0;
+      for (k = 0; k < use_val[c].size(); k++)
+        if ((view == 0 ? use_lo[c][k] : use_hi[c][k]) <= t)
+          value = use_val[c][k];
+      return value;
+    endfunction
+
+    function bit surely_usable(int c, real t);
+      return usable(c, t, 0) && usable(c, t, 1);
+    endfunction
+
+    function bit maybe_failing(int c, real t);
+      return !writing[c] && stop_time[c] <= t;
+    endfunction
+
+    function bit degraded(int c, real t, int view);
+      int k;
+      bit value = 0;
+      for (k = 0; k < sd_val[c].size(); k++)
+        if ((view == 0 ? sd_lo[c][k] : sd_hi[c][k]) <= t)
+          value = sd_val[c][k];
+      return value;
+    endfunction
+
+    // the store of copy c starts being written
+    function void start(int c, real t, real extra);
+      writing[c] = 1;
+      epoch[c]++;
+      use_phase[c] = 1;
+      read_lo[c] = t + READABLE_MIN;
+      read_hi[c] = t + READABLE_MAX + extra;
+      j1_lo_set[c] = 0;
+    endfunction
+
+    // the store of copy c stops being written
+    function void stop(int c, real t);
+      if (!writing[c])
+        return;
+      writing[c] = 0;
+      stop_time[c] = t;
+      if (use_phase[c] == 2) begin
+        push_use(c, t, t + FAIL_MAX, 0);
+      end else if (use_phase[c] == 1 && j1_lo_set[c]) begin
+        push_use(c, j1_lo[c], t + FAIL_MAX, 1);
+        push_use(c, t, t + FAIL_MAX, 0);
+      end
+      use_phase[c] = 0;
+    endfunction
+
+    function void write(int c, bit [7:0] value, bit j1, real t);
+      int e = int'(count[c] % DEPTH);
+      data[c][e] = value;
+      mark[c][e] = j1;
+      stamp[c][e] = t;
+      era[c][e] = epoch[c];
+      count[c]++;
+      if (j1 && use_phase[c] == 1) begin
+        // a J1 written before the copy can be readable is never read, one
+        // written after it is read within the lag window, and one between the
+        // two leaves the time open until the next J1
+        if (t >= read_hi[c]) begin
+          push_use(c, j1_lo_set[c] ? j1_lo[c] : t + LAG_MIN, t + LAG_MAX, 1);
+          use_phase[c] = 2;
+        end else if (t >= read_lo[c] && !j1_lo_set[c]) begin
+          j1_lo[c] = t + LAG_MIN;
+          j1_lo_set[c] = 1;
+        end
+      end
+    endfunction
+
+    // B3 errors seen by the line side, for the signal degrade flag
+    function void b3_errors(int c, int bits, real t, int window, int threshold);
+      if (window == 0)
+        return;
+      if (bits >= threshold && bits > 0) begin
+        if (!sd_state[c]) begin
+          sd_lo[c].push_back(t);
+          sd_hi[c].push_back(t + window * FRAME_NS + SD_MARGIN);
+          sd_val[c].push_back(1);
+          sd_state[c] = 1;
+        end
+        sd_last[c] = t;
+      end else if (sd_state[c] && bits == 0 && t > sd_last[c] + 0.5 * FRAME_NS) begin
+        sd_lo[c].push_back(sd_last[c] + window * FRAME_NS - SD_MARGIN);
+        sd_hi[c].push_back(sd_last[c] + 2 * window * FRAME_NS + SD_MARGIN);
+        sd_val[c].push_back(0);
+        sd_state[c] = 0;
+      end
+    endfunction
+
+    function void sd_clear_all(int c, real t);
+      if (sd_state[c]) begin
+        sd_lo[c].push_back(t);
+        sd_hi[c].push_back(t + FAIL_MAX);
+        sd_val[c].push_back(0);
+        sd_state[c] = 0;
+      end
+    endfunction
+  endclass
+
+  // one line port: frame generator and the line-side model of the partition
+  class line_port;
+    int port;
+    copy_book book;
+
+    // position of the next beat
+    int row;
+    int col;
+    int frame;
+
+    // generator state per path
+    tx_mode mode[PATHS];
+    int ptr[PATHS];
+    event_kind pend_kind[PATHS];
+    int pend_value[PATHS];
+    bit [7:0] pend_h1[PATHS];
+    bit [7:0] pend_h2[PATHS];
+    event_kind gen_kind[PATHS];
+    int gen_j1[PATHS];
+    int spe[PATHS];
+    int index[PATHS];
+    bit [7:0] bip[PATHS];
+    bit [7:0] b3_send[PATHS];
+    bit [7:0] err_mask[PATHS];
+    int err_left[PATHS];
+    bit [7:0] h2_word[PATHS];
+    bit resume_ndf[PATHS];
+
+    // partition model
+    bit running;
+    real run_since;
+    bit [47:0] provisioned;
+    int sd_window;
+    int sd_threshold;
+    pi_state state[PATHS];
+    int active[PATHS];
+    int cand[PATHS];
+    int cand_count[PATHS];
+    int inv_count[PATHS];
+    int ais_count[PATHS];
+    bit [7:0] h1_seen[PATHS];
+    event_kind win_kind[PATHS];
+    bit writable[PATHS];
+    int lock_events[PATHS];
+    int ndf_events[PATHS];
+    int inc_events[PATHS];
+    int dec_events[PATHS];
+
+    // B3 model
+    bit [7:0] b3_acc[PATHS];
+    bit [7:0] b3_ref[PATHS];
+    bit acc_valid[PATHS];
+    bit check_due[PATHS];
+    int since_j1[PATHS];
+    int b3_count[PATHS];
+    int b3_total[PATHS];
+    real b3_last[PATHS];
+
+    function new(int port_index, copy_book shared_book);
+      int m;
+      port = port_index;
+      book = shared_book;
+      row = 0;
+      col = 0;
+      frame = 0;
+      running = 0;
+      provisioned = '0;
+      sd_window = 0;
+      sd_threshold = 0;
+      for (m = 0; m < PATHS; m++) begin
+        mode[m] = TX_INV;
+        ptr[m] = 100 + 13 * m;
+        pend_kind[m] = EV_NONE;
+        gen_kind[m] = EV_NONE;
+        gen_j1[m] = ptr[m];
+        spe[m] = 0;
+        index[m] = SPE_BYTES;
+        bip[m] = 0;
+        b3_send[m] = 0;
+        err_mask[m] = 0;
+        err_left[m] = 0;
+        resume_ndf[m] = 0;
+        b3_count[m] = 0;
+        b3_total[m] = 0;
+        b3_last[m] = -1.0e18;
+        lock_events[m] = 0;
+        ndf_events[m] = 0;
+        inc_events[m] = 0;
+        dec_events[m] = 0;
+        reset_path(m);
+      end
+    endfunction
+
+    function int copy_index(int m);
+      return 48 * port + m;
+    endfunction
+
+    function void reset_path(int m);
+      state[m] = PI_LOP;
+      active[m] = 0;
+      cand[m] = -1;
+      cand_count[m] = 0;
+      inv_count[m] = 0;
+      ais_count[m] = 0;
+      win_kind[m] = EV_NONE;
+      acc_valid[m] = 0;
+      check_due[m] = 0;
+      since_j1[m] = 0;
+    endfunction
+
+    // the partition starts or stops (provisioning, loss of signal, resets)
+    function void set_running(bit on, real t);
+      int m;
+      if (on == running)
+        return;
+      running = on;
+      if (on) begin
+        run_since = t;
+      end else begin
+        for (m = 0; m < PATHS; m++) begin
+          reset_path(m);
+          b3_count[m] = 0;
+          book.sd_clear_all(copy_index(m), t);
+        end
+      end
+      for (m = 0; m < PATHS; m++)
+        update_writable(m, t);
+    endfunction
+
+    function void set_provisioned(bit [47:0] paths, real t);
+      int m;
+      provisioned = paths;
+      for (m = 0; m < PATHS; m++)
+        update_writable(m, t);
+    endfunction
+
+    function void update_writable(int m, real t);
+      bit now = running && provisioned[m] && state[m] == PI_NORM;
+      int c = copy_index(m);
+      if (now && !writable[m]) begin
+        // the first lock after a start may be a frame late in the partition
+        book.start(c, t, (t - run_since < 4 * FRAME_NS) ? FRAME_NS : 0.0);
+      end else if (!now && writable[m]) begin
+        book.stop(c, t);
+      end
+      writable[m] = now;
+    endfunction
+
+    // pointer interpretation as the specification states it
+    function pointer_class classify(int m, bit [7:0] h1, bit [7:0] h2);
+      bit [9:0] value = {h1[1:0], h2};
+      bit [3:0] flag = h1[7:4];
+      int i_diff;
+      int d_diff;
+      if (h1 == 8'hff && h2 == 8'hff)
+        return PC_AIS;
+      if (ones4(~(flag ^ 4'b1001)) >= 3 && value <= 782)
+        return PC_NDF;
+      if (ones4(~(flag ^ 4'b0110)) >= 3) begin
+        i_diff = ones10((value ^ active[m][9:0]) & I_BITS);
+        d_diff = ones10((value ^ active[m][9:0]) & D_BITS);
+        if (state[m] == PI_NORM && i_diff >= 3 && d_diff <= 2)
+          return PC_INC;
+        if (state[m] == PI_NORM && d_diff >= 3 && i_diff <= 2)
+          return PC_DEC;
+        if (value <= 782)
+          return PC_NORM;
+      end
+      return PC_INV;
+    endfunction
+
+    function void interpret(int m, bit [7:0] h1, bit [7:0] h2, real t);
+      pointer_class kind = classify(m, h1, h2);
+      int value = int'({h1[1:0], h2});
+      win_kind[m] = EV_NONE;
+      if (kind != PC_AIS)
+        ais_count[m] = 0;
+      case (state[m])
+        PI_NORM: begin
+          case (kind)
+            PC_NORM: begin
+              if (value == active[m]) begin
+                cand_count[m] = 0;
+                inv_count[m] = 0;
+              end else begin
+                if (value == cand[m]) begin
+                  cand_count[m]++;
+                end else begin
+                  cand[m] = value;
+                  cand_count[m] = 1;
+                end
+                inv_count[m]++;
+                if (cand_count[m] == 3) begin
+                  active[m] = value;
+                  win_kind[m] = EV_NDF;
+                  ndf_events[m]++;
+                  cand_count[m] = 0;
+                  inv_count[m] = 0;
+                end else if (inv_count[m] == 8) begin
+                  state[m] = PI_LOP;
+                end
+              end
+            end
+            PC_INC: begin
+              active[m] = (active[m] == 782) ? 0 : active[m] + 1;
+              win_kind[m] = EV_INC;
+              inc_events[m]++;
+              cand_count[m] = 0;
+              inv_count[m] = 0;
+            end
+            PC_DEC: begin
+              active[m] = (active[m] == 0) ? 782 : active[m] - 1;
+              win_kind[m] = EV_DEC;
+              dec_events[m]++;
+              cand_count[m] = 0;
+              inv_count[m] = 0;
+            end
+            PC_NDF: begin
+              active[m] = value;
+              win_kind[m] = EV_NDF;
+              ndf_events[m]++;
+              cand_count[m] = 0;
+              inv_count[m] = 0;
+            end
+            PC_AIS: begin
+              cand_count[m] = 0;
+              inv_count[m] = 0;
+              ais_count[m]++;
+              if (ais_count[m] == 3)
+                state[m] = PI_AIS;
+            end
+            default: begin
+              cand_count[m] = 0;
+              inv_count[m]++;
+              if (inv_count[m] == 8)
+                state[m] = PI_LOP;
+            end
+          endcase
+        end
+        default: begin
+          case (kind)
+            PC_NORM: begin
+              inv_count[m] = 0;
+              if (value == cand[m]) begin
+                cand_count[m]++;
+              end else begin
+                cand[m] = value;
+                cand_count[m] = 1;
+              end
+              if (cand_count[m] == 3) begin
+                state[m] = PI_NORM;
+                active[m] = value;
+                cand_count[m] = 0;
+                lock_events[m]++;
+              end
+            end
+            PC_NDF: begin
+              cand_count[m] = 0;
+              inv_count[m] = 0;
+              if (state[m] == PI_AIS) begin
+                state[m] = PI_NORM;
+                active[m] = value;
+                lock_events[m]++;
+              end
+            end
+            PC_AIS: begin
+              cand_count[m] = 0;
+              inv_count[m] = 0;
+              ais_count[m]++;
+              if (ais_count[m] == 3)
+                state[m] = PI_AIS;
+            end
+            default: begin
+              cand_count[m] = 0;
+              if (state[m] == PI_AIS) begin
+                inv_count[m]++;
+                if (inv_count[m] == 8)
+                  state[m] = PI_LOP;
+              end
+            end
+          endcase
+        end
+      endcase
+      if (state[m] != PI_NORM)
+        acc_valid[m] = 0;
+      update_writable(m, t);
+    endfunction
+
+    // store writer and B3 check for one SPE byte of a locked path
+    function void take_spe_byte(int m, bit [7:0] value, bit j1, real t);
+      int c = copy_index(m);
+      int bits;
+      if (j1) begin
+        check_due[m] = acc_valid[m];
+        b3_ref[m] = b3_acc[m];
+        b3_acc[m] = 0;
+        acc_valid[m] = 1;
+        since_j1[m] = 0;
+      end
+      if (acc_valid[m]) begin
+        if (since_j1[m] == 87 && check_due[m]) begin
+          bits = ones8(b3_ref[m] ^ value);
+          b3_count[m] = (b3_count[m] + bits > 65535) ? 65535 : b3_count[m] + bits;
+          b3_total[m] += bits;
+          b3_last[m] = t;
+          book.b3_errors(c, bits, t, sd_window, sd_threshold);
+        end
+        b3_acc[m] ^= value;
+        since_j1[m]++;
+      end
+      if (writable[m])
+        book.write(c, value, j1, t);
+    endfunction
+
+    // generator: pointer word of path m at its H1
+    function void start_frame_path(int m);
+      event_kind kind;
+      bit [9:0] word;
+      bit [3:0] flag;
+      int value;
+      gen_kind[m] = EV_NONE;
+      if (mode[m] == TX_AIS) begin
+        h1_seen[m] = 8'hff;
+        h2_word[m] = 8'hff;
+        gen_j1[m] = -2;
+        resume_ndf[m] = 1;
+        return;
+      end
+      kind = pend_kind[m];
+      value = pend_value[m];
+      pend_kind[m] = EV_NONE;
+      if (resume_ndf[m] && kind == EV_NONE && mode[m] == TX_NORMAL) begin
+        kind = EV_NDF;
+        value = ptr[m];
+      end
+      if (mode[m] == TX_NORMAL)
+        resume_ndf[m] = 0;
+      flag = 4'b0110;
+      word = ptr[m][9:0];
+      case (kind)
+        EV_INC: begin
+          word = ptr[m][9:0] ^ I_BITS;
+          ptr[m] = (ptr[m] == 782) ? 0 : ptr[m] + 1;
+          gen_kind[m] = EV_INC;
+        end
+        EV_DEC: begin
+          word = ptr[m][9:0] ^ D_BITS;
+          ptr[m] = (ptr[m] == 0) ? 782 : ptr[m] - 1;
+          gen_kind[m] = EV_DEC;
+        end
+        EV_NDF: begin
+          flag = 4'b1001;
+          word = value[9:0];
+          ptr[m] = value;
+        end
+        EV_NEWPTR: begin
+          word = value[9:0];
+          ptr[m] = value;
+        end
+        default: ;
+      endcase
+      if (mode[m] == TX_INV)
+        flag = 4'b0000;
+      h1_seen[m] = {flag, 2'b00, word[9:8]};
+      h2_word[m] = word[7:0];
+      if (kind == EV_WORD) begin
+        h1_seen[m] = pend_h1[m];
+        h2_word[m] = pend_h2[m];
+      end
+      gen_j1[m] = ptr[m];
+    endfunction
+
+    // generator: next SPE (or gap) byte of path m
+    function bit [7:0] next_data(int m, int slot);
+      int n = out_path_of(copy_index(m));
+      int side = side_of(copy_index(m));
+      bit [7:0] value;
+      if (slot == gen_j1[m]) begin
+        b3_send[m] = bip[m];
+        bip[m] = 0;
+        spe[m]++;
+        index[m] = 0;
+      end
+      if (index[m] >= SPE_BYTES) begin
+        value = payload_byte(n, side, spe[m], 4096 + index[m]);
+      end else if (index[m] == 87) begin
+        value = b3_send[m];
+        if (err_left[m] != 0) begin
+          value ^= err_mask[m];
+          if (err_left[m] > 0)
+            err_left[m]--;
+        end
+      end else begin
+        value = payload_byte(n, side, spe[m], index[m]);
+      end
+      bip[m] ^= value;
+      index[m]++;
+      return value;
+    endfunction
+
+    // one line beat: returns {rx_fs, rx_data} and feeds the partition model
+    function bit [32:0] beat(real t);
+      bit [31:0] word = '0;
+      bit fs = (row == 0 && col == 0);
+      int k;
+      int m;
+      int slot;
+      bit [7:0] value;
+      bit is_data;
+      bit j1;
+      if (fs)
+        frame++;
+      for (k = 0; k < 4; k++) begin
+        m = 4 * (col % 12) + k;
+        value = 8'h00;
+        is_data = 0;
+        slot = -1;
+        if (col < TOH_BEATS) begin
+          if (row == 3) begin
+            if (col < 12) begin
+              start_frame_path(m);
+              value = h1_seen[m];
+            end else if (col < 24) begin
+              value = h2_word[m];
+              if (running)
+                interpret(m, h1_seen[m], value, t);
+            end else begin
+              if (mode[m] == TX_AIS) begin
+                value = 8'hff;
+              end else if (gen_kind[m] == EV_DEC) begin
+                value = next_data(m, -1);
+              end
+              is_data = running && state[m] == PI_NORM && win_kind[m] == EV_DEC;
+            end
+          end
+        end else begin
+          slot = (row >= 3) ? (row - 3) * 87 + (col - TOH_BEATS) / 12 : 522 + row * 87 + (col - TOH_BEATS) / 12;
+          if (mode[m] == TX_AIS) begin
+            value = 8'hff;
+          end else if (!(slot == 0 && gen_kind[m] == EV_INC)) begin
+            value = next_data(m, slot);
+          end
+          is_data = running && state[m] == PI_NORM && !(slot == 0 && win_kind[m] == EV_INC);
+        end
+        if (is_data) begin
+          j1 = (slot == active[m]);
+          take_spe_byte(m, value, j1, t);
+        end
+        word[8 * k +: 8] = value;
+      end
+      col++;
+      if (col == ROW_BEATS) begin
+        col = 0;
+        row = (row == 8) ? 0 : row + 1;
+      end
+      return {fs, word};
+    endfunction
+
+    // test controls
+    function void post(int m, event_kind kind, int value);
+      pend_kind[m] = kind;
+      pend_value[m] = value;
+    endfunction
+
+    function void post_word(int m, bit [7:0] h1, bit [7:0] h2);
+      pend_kind[m] = EV_WORD;
+      pend_h1[m] = h1;
+      pend_h2[m] = h2;
+    endfunction
+
+    function void corrupt_b3(int m, bit [7:0] mask, int spes);
+      err_mask[m] = mask;
+      err_left[m] = spes;
+    endfunction
+
+    function int read_b3(int m);
+      int value = b3_count[m];
+      b3_count[m] = 0;
+      return value;
+    endfunction
+
+    function int status_bits(int m);
+      if (!running || !provisioned[m])
+        return 4;
+      case (state[m])
+        PI_NORM: return 1;
+        PI_AIS: return 2;
+        default: return 4;
+      endcase
+    endfunction
+  endclass
+
+  // per-path selector, run once per output frame at each path's visit
+  class selector_model;
+    copy_book book;
+    int holdoff;
+    int wtr;
+    int selected[2][OUT_PATHS];
+    int standing[2][OUT_PATHS];
+    bit hold_on[2][OUT_PATHS];
+    int hold_count[2][OUT_PATHS];
+    bit wtr_on[2][OUT_PATHS];
+    int wtr_count[2][OUT_PATHS];
+    bit for_failure[2][OUT_PATHS];
+    int request[2][OUT_PATHS];
+    int decision[2][OUT_PATHS][HISTORY];
+    bit sf_seen[2][OUT_PATHS][2];
+    bit sd_seen[2][OUT_PATHS][2];
+
+    // commands in flight: issue window and code
+    real cmd_lo[OUT_PATHS][$];
+    real cmd_hi[OUT_PATHS][$];
+    int cmd_code[OUT_PATHS][$];
+    int cmd_next[2][OUT_PATHS];
+
+    function new(copy_book shared_book);
+      book = shared_book;
+      holdoff = 0;
+      wtr = 0;
+      reset();
+    endfunction
+
+    function void reset();
+      int v;
+      int n;
+      int h;
+      for (v = 0; v < 2; v++)
+        for (n = 0; n < OUT_PATHS; n++) begin
+          selected[v][n] = 0;
+          standing[v][n] = CMD_NONE;
+          hold_on[v][n] = 0;
+          hold_count[v][n] = 0;
+          wtr_on[v][n] = 0;
+          wtr_count[v][n] = 0;
+          for_failure[v][n] = 0;
+          request[v][n] = 0;
+          cmd_next[v][n] = 0;
+          for (h = 0; h < HISTORY; h++)
+            decision[v][n][h] = 0;
+        end
+      for (n = 0; n < OUT_PATHS; n++) begin
+        cmd_lo[n].delete();
+        cmd_hi[n].delete();
+        cmd_code[n].delete();
+      end
+    endfunction
+
+    function void command(int n, int code, real lo, real hi);
+      cmd_lo[n].push_back(lo);
+      cmd_hi[n].push_back(hi);
+      cmd_code[n].push_back(code);
+    endfunction
+
+    function int level(int v, int n, int side);
+      if (sf_seen[v][n][side])
+        return 2;
+      if (sd_seen[v][n][side])
+        return 1;
+      return 0;
+    endfunction
+
+    function void visit(int v, int n, real t);
+      int side;
+      int code;
+      int fail_w;
+      int fail_p;
+      int fail_sel;
+      int other;
+      for (side = 0; side < 2; side++) begin
+        sf_seen[v][n][side] = !book.usable(copy_of(n, side), t, v);
+        sd_seen[v][n][side] = book.degraded(copy_of(n, side), t, v);
+      end
+      fail_w = level(v, n, 0);
+      fail_p = level(v, n, 1);
+
+      // command taken at this visit
+      if (cmd_next[v][n] < cmd_code[n].size() && (v == 0 ? cmd_lo[n][cmd_next[v][n]] : cmd_hi[n][cmd_next[v][n]]) <= t) begin
+        code = cmd_code[n][cmd_next[v][n]];
+        cmd_next[v][n]++;
+        case (code)
+          CMD_CLEAR: standing[v][n] = CMD_NONE;
+          CMD_LOCKOUT: standing[v][n] = CMD_LOCKOUT;
+          CMD_FORCE_W, CMD_FORCE_P: begin
+            if (standing[v][n] != CMD_LOCKOUT)
+              standing[v][n] = code;
+          end
+          CMD_MANUAL_W, CMD_MANUAL_P: begin
+            if ((standing[v][n] == CMD_NONE || standing[v][n] == CMD_MANUAL_W || standing[v][n] == CMD_MANUAL_P) && fail_w == 0 && fail_p == 0)
+              standing[v][n] = code;
+          end
+          default: ;
+        endcase
+      end
+
+      // a manual switch is dropped by any failure
+      if ((standing[v][n] == CMD_MANUAL_W || standing[v][n] == CMD_MANUAL_P) && (fail_w != 0 || fail_p != 0))
+        standing[v][n] = CMD_NONE;
+
+      if (standing[v][n] == CMD_LOCKOUT || standing[v][n] == CMD_FORCE_W || standing[v][n] == CMD_FORCE_P) begin
+        selected[v][n] = (standing[v][n] == CMD_FORCE_P) ? 1 : 0;
+        hold_on[v][n] = 0;
+        wtr_on[v][n] = 0;
+        for_failure[v][n] = 0;
+        request[v][n] = (standing[v][n] == CMD_LOCKOUT) ? 6 : 5;
+        return;
+      end
+
+      // failure of the selected copy, after hold-off
+      fail_sel = selected[v][n] ? fail_p : fail_w;
+      other = selected[v][n] ? fail_w : fail_p;
+      if (fail_sel != 0) begin
+        wtr_on[v][n] = 0;
+        if (!hold_on[v][n]) begin
+          hold_on[v][n] = 1;
+          hold_count[v][n] = 0;
+        end
+        if (hold_count[v][n] >= holdoff) begin
+          if (other < fail_sel) begin
+            selected[v][n] = 1 - selected[v][n];
+            for_failure[v][n] = selected[v][n];
+            hold_on[v][n] = 0;
+          end
+        end else begin
+          hold_count[v][n]++;
+        end
+        request[v][n] = (fail_sel == 2) ? 4 : 3;
+        return;
+      end
+      hold_on[v][n] = 0;
+
+      // working failed while protection is selected
+      if (selected[v][n] == 1 && fail_w != 0) begin
+        for_failure[v][n] = 1;
+        wtr_on[v][n] = 0;
+        request[v][n] = (fail_w == 2) ? 4 : 3;
+        return;
+      end
+
+      if (standing[v][n] == CMD_MANUAL_P || standing[v][n] == CMD_MANUAL_W) begin
+        selected[v][n] = (standing[v][n] == CMD_MANUAL_P) ? 1 : 0;
+        for_failure[v][n] = 0;
+        wtr_on[v][n] = 0;
+        request[v][n] = 2;
+        return;
+      end
+
+      // wait-to-restore after a working failure
+      if (selected[v][n] == 1 && for_failure[v][n]) begin
+        if (!wtr_on[v][n]) begin
+          wtr_on[v][n] = 1;
+          wtr_count[v][n] = 0;
+        end
+        if (wtr_count[v][n] >= wtr) begin
+          selected[v][n] = 0;
+          for_failure[v][n] = 0;
+          wtr_on[v][n] = 0;
+          request[v][n] = 0;
+        end else begin
+          wtr_count[v][n]++;
+          request[v][n] = 1;
+        end
+        return;
+      end
+
+      selected[v][n] = 0;
+      for_failure[v][n] = 0;
+      request[v][n] = 0;
+    endfunction
+
+    function void visit_frame(int frame, real t0, real period);
+      int v;
+      int n;
+      for (n = 0; n < OUT_PATHS; n++)
+        for (v = 0; v < 2; v++) begin
+          visit(v, n, t0 + (64 * n + 32) * period);
+          decision[v][n][frame % HISTORY] = selected[v][n];
+        end
+    endfunction
+
+    function bit settled(int n, int frame);
+      return decision[0][n][frame % HISTORY] == decision[1][n][frame % HISTORY] && decision[0][n][(frame + HISTORY - 1) % HISTORY] == decision[0][n][frame % HISTORY] && decision[1][n][(frame + HISTORY - 1) % HISTORY] == decision[1][n][frame % HISTORY];
+    endfunction
+  endclass
+
+  // output checker: decodes the fabric port and checks every output path
+  class fabric_checker;
+    copy_book book;
+    selector_model selector;
+
+    bit started;
+    int beat;
+    int frame;
+    int min_beats;
+    int frames_seen;
+    real sof_time[HISTORY];
+    bit check_selection;
+
+    // path state
+    localparam int OM_START = 0;
+    localparam int OM_AIS = 1;
+    localparam int OM_SYNC = 2;
+    localparam int OM_RESYNC = 3;
+    localparam int OM_DESYNC = 4;
+    localparam int OM_AIS_MID = 5;
+    int mode[OUT_PATHS];
+    int pointer[OUT_PATHS];
+    int win_j1[OUT_PATHS];
+    event_kind win_kind[OUT_PATHS];
+    bit [7:0] h1[OUT_PATHS];
+    int side[OUT_PATHS];
+    longint next_read[OUT_PATHS];
+    longint last_j1[OUT_PATHS];
+    int sync_era[OUT_PATHS];
+    bit moved[OUT_PATHS];
+    int move_slot[OUT_PATHS];
+    bit move_in_window[OUT_PATHS];
+    int last_event[OUT_PATHS];
+    bit resync_after_ais[OUT_PATHS];
+    int last_side[OUT_PATHS];
+    bit [7:0] held[OUT_PATHS][$];
+
+    // per-frame observations
+    int seen_side[OUT_PATHS][HISTORY];
+    real seen_time[OUT_PATHS][HISTORY];
+    int seen_last_event[OUT_PATHS][HISTORY];
+    int seen_kind[OUT_PATHS][HISTORY];
+
+    // counts of events sent
+    int inc_count[OUT_PATHS];
+    int dec_count[OUT_PATHS];
+    int ndf_count[OUT_PATHS];
+    int ais_frames[OUT_PATHS];
+    int switch_count[OUT_PATHS];
+    int move_count[OUT_PATHS];
+    longint bytes_checked;
+
+    localparam int SEEN_NONE = -3;
+    localparam int SEEN_UNKNOWN = -2;
+    localparam int SEEN_AIS = -1;
+
+    function new(copy_book shared_book, selector_model shared_selector);
+      book = shared_book;
+      selector = shared_selector;
+      check_selection = 1;
+      restart();
+      min_beats = 1 << 30;
+      bytes_checked = 0;
+    endfunction
+
+    // top region restarted: forget everything about the output
+    function void restart();
+      int n;
+      int h;
+      started = 0;
+      beat = 0;
+      frame = 0;
+      frames_seen = 0;
+      for (n = 0; n < OUT_PATHS; n++) begin
+        mode[n] = OM_START;
+        pointer[n] = 0;
+        win_j1[n] = 783;
+        win_kind[n] = EV_NONE;
+        last_event[n] = -100;
+        last_side[n] = -1;
+        moved[n] = 0;
+        move_in_window[n] = 0;
+        held[n].delete();
+        inc_count[n] = 0;
+        dec_count[n] = 0;
+        ndf_count[n] = 0;
+        ais_frames[n] = 0;
+        switch_count[n] = 0;
+        move_count[n] = 0;
+        for (h = 0; h < HISTORY; h++) begin
+          seen_side[n][h] = SEEN_NONE;
+          seen_kind[n][h] = EV_NONE;
+        end
+      end
+    endfunction
+
+    function string where(int n);
+      return $sformatf("output path %0d frame %0d", n, frame);
+    endfunction
+
+    function void set_seen(int n, int value);
+      seen_side[n][frame % HISTORY] = value;
+    endfunction
+
+    // H1 and H2 of output path n
+    function void take_pointer(int n, bit [7:0] h2, real t);
+      bit [9:0] value = {h1[n][1:0], h2};
+      int was = mode[n];
+      seen_time[n][frame % HISTORY] = t;
+      seen_last_event[n][frame % HISTORY] = last_event[n];
+      seen_kind[n][frame % HISTORY] = EV_NONE;
+      move_in_window[n] = 0;
+      if (was == OM_RESYNC)
+        report::fail($sformatf("%s: no J1 at the pointer %0d of the NDF frame before the next H1", where(n), pointer[n]));
+      if (was == OM_AIS_MID)
+        was = OM_AIS;
+      win_kind[n] = EV_NONE;
+
+      if (h1[n] == 8'hff && h2 == 8'hff) begin
+        mode[n] = OM_AIS;
+        win_j1[n] = 783;
+        moved[n] = 0;
+        ais_frames[n]++;
+        set_seen(n, SEEN_AIS);
+        return;
+      end
+      if (h1[n][3:2] != 2'b00)
+        report::fail($sformatf("%s: SS bits %b in H1 %h", where(n), h1[n][3:2], h1[n]));
+
+      if (h1[n][7:4] == 4'b1001) begin
+        if (value > 782)
+          report::fail($sformatf("%s: NDF with pointer %0d", where(n), value));
+        ndf_count[n]++;
+        seen_kind[n][frame % HISTORY] = EV_NDF;
+        win_kind[n] = EV_NDF;
+        pointer[n] = int'(value);
+        win_j1[n] = int'(value);
+        if (was == OM_SYNC && moved[n]) begin
+          // J1 move of the selected copy: the NDF carries the slot where it was read
+          if (int'(value) != move_slot[n])
+            report::fail($sformatf("%s: NDF pointer %0d after a J1 move to slot %0d", where(n), value, move_slot[n]));
+          moved[n] = 0;
+          move_count[n]++;
+          set_seen(n, side[n]);
+        end else begin
+          resync_after_ais[n] = (was == OM_AIS || was == OM_START);
+          mode[n] = OM_RESYNC;
+          held[n].delete();
+          set_seen(n, SEEN_UNKNOWN);
+        end
+        last_event[n] = frame;
+        return;
+      end
+
+      if (h1[n][7:4] != 4'b0110) begin
+        report::fail($sformatf("%s: NDF bits %b", where(n), h1[n][7:4]));
+        mode[n] = OM_DESYNC;
+        set_seen(n, SEEN_UNKNOWN);
+        return;
+      end
+      if (was == OM_AIS || was == OM_START) begin
+        if (was == OM_AIS)
+          report::fail($sformatf("%s: AIS-P ends without an NDF (pointer %0d)", where(n), value));
+        mode[n] = OM_DESYNC;
+        set_seen(n, SEEN_UNKNOWN);
+        return;
+      end
+      if (was == OM_DESYNC) begin
+        set_seen(n, SEEN_UNKNOWN);
+        return;
+      end
+
+      // synchronised path
+      set_seen(n, side[n]);
+      if (value == pointer[n][9:0]) begin
+        win_j1[n] = pointer[n];
+      end else if (value == (pointer[n][9:0] ^ I_BITS)) begin
+        if (frame - last_event[n] < 4)
+          report::fail($sformatf("%s: increment %0d frames after the previous pointer event", where(n), frame - last_event[n]));
+        win_kind[n] = EV_INC;
+        seen_kind[n][frame % HISTORY] = EV_INC;
+        inc_count[n]++;
+        last_event[n] = frame;
+        win_j1[n] = pointer[n] + 1;
+        pointer[n] = (pointer[n] == 782) ? 0 : pointer[n] + 1;
+      end else if (value == (pointer[n][9:0] ^ D_BITS)) begin
+        if (frame - last_event[n] < 4)
+          report::fail($sformatf("%s: decrement %0d frames after the previous pointer event", where(n), frame - last_event[n]));
+        win_kind[n] = EV_DEC;
+        seen_kind[n][frame % HISTORY] = EV_DEC;
+        dec_count[n]++;
+        last_event[n] = frame;
+        win_j1[n] = pointer[n] - 1;
+        pointer[n] = (pointer[n] == 0) ? 782 : pointer[n] - 1;
+      end else begin
+        report::fail($sformatf("%s: pointer %0d is neither %0d nor a justification of it", where(n), value, pointer[n]));
+        mode[n] = OM_DESYNC;
+        set_seen(n, SEEN_UNKNOWN);
+      end
+      if (moved[n] && mode[n] == OM_SYNC)
+        report::fail($sformatf("%s: no NDF at the H1 after a J1 move to slot %0d", where(n), move_slot[n]));
+      moved[n] = 0;
+    endfunction
+
+    // match the bytes of an NDF window up to its J1 against the copies' stores
+    function void resync(int n, real t);
+      int s;
+      int c;
+      int found = 0;
+      int found_side = -1;
+      longint found_at = 0;
+      longint x;
+      longint low;
+      int length = held[n].size();
+      int k;
+      bit same;
+      bit stale = 0;
+      for (s = 0; s < 2; s++) begin
+        c = copy_of(n, s);
+        low = (book.count[c] > DEPTH) ? book.count[c] - DEPTH : 0;
+        for (x = book.count[c] - 1; x >= low + length - 1 && x >= 0; x--) begin
+          if (t - book.stamp[c][x % DEPTH] > LAG_MAX)
+            break;
+          if (book.mark[c][x % DEPTH] && book.data[c][x % DEPTH] == held[n][length - 1]) begin
+            same = 1;
+            for (k = 0; k < length && same; k++)
+              if (book.data[c][(x - length + 1 + k) % DEPTH] != held[n][k])
+                same = 0;
+            if (same) begin
+              found++;
+              found_side = s;
+              found_at = x;
+            end
+          end
+        end
+      end
+      if (found != 1) begin
+        report::fail($sformatf("%s: the NDF frame up to its J1 (%0d bytes, J1 %h) matches %0d stored sequences", where(n), length, held[n][length - 1], found));
+        mode[n] = OM_DESYNC;
+        return;
+      end
+      c = copy_of(n, found_side);
+      for (k = 0; k < length; k++)
+        if (book.era[c][(found_at - k) % DEPTH] != book.epoch[c])
+          stale = 1;
+      if (stale)
+        report::fail($sformatf("%s: bytes written before the copy's last lock are sent after it", where(n)));
+      if (t - book.stamp[c][found_at % DEPTH] < LAG_MIN)
+        report::fail($sformatf("%s: J1 sent %0.0f ns after it reached the line", where(n), t - book.stamp[c][found_at % DEPTH]));
+      if (!resync_after_ais[n] && found_side == last_side[n])
+        report::fail($sformatf("%s: NDF with neither a switch nor a J1 move", where(n)));
+      if (!resync_after_ais[n] && found_side != last_side[n]) begin
+        switch_count[n]++;
+        if (frame - seen_last_event[n][frame % HISTORY] < 4)
+          report::fail($sformatf("%s: switch %0d frames after the previous pointer event", where(n), frame - seen_last_event[n][frame % HISTORY]));
+      end
+      side[n] = found_side;
+      last_side[n] = found_side;
+      next_read[n] = found_at + 1;
+      last_j1[n] = found_at;
+      sync_era[n] = book.epoch[c];
+      mode[n] = OM_SYNC;
+      moved[n] = 0;
+      set_seen(n, found_side);
+      held[n].delete();
+    endfunction
+
+    // one data byte of output path n at position pos (-1 is H3)
+    function void take_data(int n, int pos, bit [7:0] value, real t);
+      int c;
+      longint r;
+      int e;
+      bit j1;
+      case (mode[n])
+        OM_START, OM_DESYNC: return;
+        OM_AIS, OM_AIS_MID: begin
+          if (value != 8'hff)
+            report::fail($sformatf("%s: byte %h at slot %0d during AIS-P", where(n), value, pos));
+          return;
+        end
+        OM_RESYNC: begin
+          held[n].push_back(value);
+          if (pos == win_j1[n])
+            resync(n, t);
+          return;
+        end
+        default: ;
+      endcase
+
+      c = copy_of(n, side[n]);
+      r = next_read[n];
+      if (r >= book.count[c]) begin
+        if (book.maybe_failing(c, t)) begin
+          mode[n] = OM_DESYNC;
+          return;
+        end
+        report::fail($sformatf("%s: slot %0d sent before the copy wrote it", where(n), pos));
+        mode[n] = OM_DESYNC;
+        return;
+      end
+      if (r + DEPTH <= book.count[c]) begin
+        report::fail($sformatf("%s: reading %0d bytes behind the line", where(n), book.count[c] - r));
+        mode[n] = OM_DESYNC;
+        return;
+      end
+      e = int'(r % DEPTH);
+      if (book.era[c][e] != sync_era[n]) begin
+        report::fail($sformatf("%s: copy %0d read on across a relock", where(n), c));
+        mode[n] = OM_DESYNC;
+        return;
+      end
+      if (value != book.data[c][e]) begin
+        if (value == 8'hff && !book.surely_usable(c, t)) begin
+          mode[n] = OM_AIS_MID;
+          return;
+        end
+        if (book.maybe_failing(c, t)) begin
+          mode[n] = OM_DESYNC;
+          return;
+        end
+        report::fail($sformatf("%s: slot %0d sent %h, copy %0d byte %0d is %h", where(n), pos, value, c, r, book.data[c][e]));
+        mode[n] = OM_DESYNC;
+        return;
+      end
+      if (t - book.stamp[c][e] > LAG_MAX || t - book.stamp[c][e] < LAG_MIN)
+        report::fail($sformatf("%s: slot %0d sent %0.0f ns after the line", where(n), pos, t - book.stamp[c][e]));
+      j1 = book.mark[c][e];
+      if (pos == win_j1[n] && !move_in_window[n]) begin
+        if (!j1 && r != last_j1[n] + SPE_BYTES)
+          report::fail($sformatf("%s: no J1 at the announced pointer %0d (%0d bytes after the last J1)", where(n), pos, r - last_j1[n]));
+      end else if (j1) begin
+        if (r == last_j1[n] + SPE_BYTES && !move_in_window[n])
+          report::fail($sformatf("%s: J1 at slot %0d, announced %0d", where(n), pos, win_j1[n]));
+        moved[n] = 1;
+        move_in_window[n] = 1;
+        move_slot[n] = pos;
+      end
+      if (j1)
+        last_j1[n] = r;
+      next_read[n] = r + 1;
+      bytes_checked++;
+    endfunction
+
+    // judge the selected copy of every output path in frame g
+    function void judge(int g);
+      int n;
+      int v;
+      int h;
+      int s;
+      int seen;
+      bit allowed;
+      bit ais_possible;
+      bit ais_needed;
+      bit sent_usable;
+      int pick;
+      real t;
+      if (g < 2 || !check_selection)
+        return;
+      for (n = 0; n < OUT_PATHS; n++) begin
+        seen = seen_side[n][g % HISTORY];
+        if (seen == SEEN_NONE)
+          continue;
+        t = seen_time[n][g % HISTORY];
+        allowed = 0;
+        ais_possible = 0;
+        ais_needed = 1;
+        for (v = 0; v < 2; v++)
+          for (h = 0; h < 2; h++) begin
+            pick = selector.decision[v][n][(g - h) % HISTORY];
+            if (pick == seen)
+              allowed = 1;
+            for (s = 0; s < 2; s++)
+              if (!book.usable(copy_of(n, pick), t, s))
+                ais_possible = 1;
+              else
+                ais_needed = 0;
+          end
+        if (seen == SEEN_AIS) begin
+          if (!ais_possible)
+            report::fail($sformatf("output path %0d frame %0d: AIS-P while the selected copy is usable", n, g));
+        end else begin
+          if (ais_needed)
+            report::fail($sformatf("output path %0d frame %0d: traffic sent while no selectable copy is usable", n, g));
+          if (seen >= 0) begin
+            if (!allowed && !(seen == seen_side[n][(g - 1) % HISTORY] && g - seen_last_event[n][g % HISTORY] < 4))
+              report::fail($sformatf("output path %0d frame %0d: copy %0d sent, selector gives %0d/%0d", n, g, seen, selector.decision[0][n][g % HISTORY], selector.decision[1][n][g % HISTORY]));
+            sent_usable = book.usable(copy_of(n, seen), t, 0) || book.usable(copy_of(n, seen), t, 1);
+            if (!sent_usable)
+              report::fail($sformatf("output path %0d frame %0d: copy %0d sent while not usable", n, g, seen));
+          end
+        end
+      end
+    endfunction
+
+    // one cycle of the fabric port
+    function void take_beat(bit sof, bit [63:0] data, real t, real period);
+      int ring;
+      int k;
+      int m;
+      int n;
+      int row;
+      int col;
+      int slot;
+      bit [7:0] value;
+      if (sof) begin
+        if (started) begin
+          if (beat != FRAME_BEATS)
+            report::fail($sformatf("frame %0d has %0d valid beats", frame, beat));
+          if (beat < min_beats)
+            min_beats = beat;
+          frame++;
+          frames_seen++;
+        end
+        started = 1;
+        beat = 0;
+        sof_time[frame % HISTORY] = t;
+        if (frame >= 1)
+          selector.visit_frame(frame - 1, sof_time[(frame - 1) % HISTORY], period);
+        judge(frame - 2);
+      end
+      if (!started)
+        return;
+      if (beat >= FRAME_BEATS) begin
+        if (beat == FRAME_BEATS)
+          report::fail($sformatf("frame %0d runs past %0d beats", frame, FRAME_BEATS));
+        beat++;
+        return;
+      end
+      row = beat / ROW_BEATS;
+      col = beat % ROW_BEATS;
+      for (ring = 0; ring < 2; ring++)
+        for (k = 0; k < 4; k++) begin
+          value = data[32 * ring + 8 * k +: 8];
+          m = 4 * (col % 12) + k;
+          n = 48 * ring + m;
+          if (col < TOH_BEATS) begin
+            if (row == 3 && col < 12) begin
+              h1[n] = value;
+            end else if (row == 3 && col < 24) begin
+              take_pointer(n, value, t);
+            end else if (row == 3) begin
+              if (win_kind[n] == EV_DEC && mode[n] != OM_AIS)
+                take_data(n, -1, value, t);
+              else if (value != ((mode[n] == OM_AIS) ? 8'hff : 8'h00) && mode[n] != OM_START)
+                report::fail($sformatf("%s: H3 byte %h", where(n), value));
+            end else if (value != 8'h00) begin
+              report::fail($sformatf("frame %0d row %0d beat %0d: overhead byte %h in lane %0d of ring %0d", frame, row, col, value, k, ring));
+            end
+          end else begin
+            slot = (row >= 3) ? (row - 3) * 87 + (col - TOH_BEATS) / 12 : 522 + row * 87 + (col - TOH_BEATS) / 12;
+            if (!(slot == 0 && win_kind[n] == EV_INC))
+              take_data(n, slot, value, t);
+          end
+        end
+      beat++;
+    endfunction
+  endclass
+
+endpackage
