@@ -1,0 +1,46 @@
+# Shared by every stage: libraries, the saved database of the previous stage and the constraints.
+
+proc read_libraries {} {
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+}
+
+proc load_stage {database} {
+    read_db $database
+    read_libraries
+    read_checked_sdc $::sdc_file
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# A constraint that matches nothing fails the stage, so that a renamed register cannot silently
+# drop an exception.
+proc read_checked_sdc {file} {
+    set commands {get_ports get_pins get_cells get_nets get_clocks}
+    namespace eval ::sdc_check { set misses {} }
+    foreach command $commands {
+        rename ::$command ::sdc_check::$command
+        proc ::$command {args} [string map [list COMMAND $command] {
+            set found [::sdc_check::COMMAND {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                lappend ::sdc_check::misses "COMMAND $args"
+            }
+            return $found
+        }]
+    }
+    read_sdc $file
+    foreach command $commands {
+        rename ::$command {}
+        rename ::sdc_check::$command ::$command
+    }
+    if {[llength $::sdc_check::misses]} {
+        foreach miss $::sdc_check::misses {
+            puts "constraint matches nothing: $miss"
+        }
+        error "[llength $::sdc_check::misses] constraints in $file match nothing"
+    }
+}
+
+proc save_stage {database} {
+    write_db $database
+}

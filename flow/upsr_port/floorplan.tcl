@@ -1,0 +1,60 @@
+source flow/upsr_port/settings.tcl
+source flow/common/stage.tcl
+set_thread_count $threads
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $ram_lef
+read_libraries
+read_verilog $netlist
+link_design $design
+read_checked_sdc $sdc_file
+
+# area of the netlist with every flop already in its scan form
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $scan_twins [$master getName]]} {
+        set master [$db findMaster [dict get $scan_twins [$master getName]]]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# core at the target utilization, wider than tall, on whole sites and rows
+foreach lib [$db getLibs] {
+    set site_master [$lib findSite $site]
+    if {$site_master ne "NULL"} break
+}
+set site_width [expr {double([$site_master getWidth]) / $dbu}]
+set row_height [expr {double([$site_master getHeight]) / $dbu}]
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set margin_x [expr {ceil($core_margin / $track_pitch_x) * $track_pitch_x}]
+set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# tracks on the cells' grid
+foreach layer $track_layers {
+    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1
+set_routing_layers -signal $signal_layers
+
+save_stage $build_dir/1_floorplan.odb

@@ -1,0 +1,40 @@
+source flow/upsr_port/settings.tcl
+source flow/common/stage.tcl
+set_thread_count $threads
+load_stage $build_dir/3_pins.odb
+
+# Swap each plain flop for its scan twin before the grid is built, since scan replacement in the
+# router's database fails once the grid exists on this kit. The twin takes the flop's name and
+# nets, its SCE goes to scan_en, and SCD stays open until the chains are stitched after placement.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+    set scan_enable [odb::dbNet_create $block scan_en]
+    [$block findBTerm scan_en] connect $scan_enable
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+    set plain [[$inst getMaster] getName]
+    if {![dict exists $scan_twins $plain]} continue
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            lappend connections [[$iterm getMTerm] getName] $net
+        }
+    }
+    $inst rename "${name}_plain"
+    set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $plain]] $name]
+    odb::dbInst_destroy $inst
+    foreach {pin net} $connections {
+        [$twin findITerm $pin] connect $net
+    }
+    [$twin findITerm SCE] connect $scan_enable
+    incr swapped
+}
+puts "scan: $swapped flops replaced by their scan twins"
+
+save_stage $build_dir/4_scan.odb

@@ -1,0 +1,51 @@
+# design
+set design upsr_port
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/upsr_port"}]
+set netlist $build_dir/synth.v
+set sdc_file constraints/upsr_port.func.sdc
+set ram_master RM_IHPSG13_2P_256x16_c2_bm_bist
+set threads 4
+
+# kit
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set ram_lef $kit/sg13g2_sram/lef/$ram_master.lef
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_sram/lib/${ram_master}_slow_1p08V_125C.lib]
+set site CoreSite
+
+# floorplan
+set target_utilization 0.52
+set aspect_ratio 1.6
+set core_margin 10.0
+set macro_halo 40.0
+set signal_layers Metal2-Metal5
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# pins
+set west_pins {rx_clk rx_rst_n rx_data* rx_fs}
+set mid_height_pins {sys_clk sys_rst_n}
+set pin_layers {Metal3 Metal5}
+set pin_spacing_tracks 2
+
+# scan
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_chain_clocks {rx_clk sys_clk}
+
+# placement
+set place_density 0.60
+set dont_use_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
+
+# power grid (widths and pitches in um)
+set rail_width 0.44
+set top_strap_width 3.0
+set top_strap_pitch 60.0
+set ram_strap_width 2.0
+set ram_strap_pitch 15.0
