@@ -2,11 +2,12 @@ lassign $argv top file_list sdc_file out_dir threads
 file mkdir $out_dir
 set_thread_count $threads
 
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set rams {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
 # libraries, the cells first for their units, then the RAMs' and any hardened block's slow views
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach ram $rams {
     read_liberty $kit/sg13g2_sram/lib/${ram}_slow_1p08V_125C.lib
 }
@@ -15,8 +16,8 @@ if {[info exists env(BLOCK_LIBS)]} {
         read_liberty $lib
     }
 }
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach ram $rams {
     read_lef $kit/sg13g2_sram/lef/$ram.lef
 }
