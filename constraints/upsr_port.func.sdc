@@ -10,12 +10,6 @@ create_clock -name rx_clk -period 12.86 [get_ports rx_clk]
 set_clock_uncertainty -setup 0.4 [get_clocks rx_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks rx_clk]
 
-# Before the tree is built, rx_clk carries its planned 4.6 ns insertion, so that the line inputs,
-# which are timed against the pin, see the capture edge where the tree will put it.
-if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-    set_clock_latency 4.6 [get_clocks rx_clk]
-}
-
 # test_mode is low in functional operation. It drives nothing in the partition and only
 # selects the reset bypass of the top's synchronizers.
 set_case_analysis 0 [get_ports test_mode]
@@ -30,11 +24,18 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # line inputs, launched on the falling edge of rx_clk and timed against the pin
-# The external launch sees no tree of ours, so its delay counts from the clock pin without the
-# planned insertion that rx_clk carries before the tree.
+# Before the tree, rx_clk carries its planned 4.6 ns insertion as an ideal latency, which the timer
+# also adds to the external launch. The input delays are 4.6 ns shorter there, so that the capture
+# edge keeps the margin that the tree will give it.
 set line_inputs [get_ports {rx_data[*] rx_fs}]
-set_input_delay -clock rx_clk -clock_fall -network_latency_included -max 5.8 $line_inputs
-set_input_delay -clock rx_clk -clock_fall -network_latency_included -min 0.3 $line_inputs
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_input_delay -clock rx_clk -clock_fall -max 5.8 $line_inputs
+    set_input_delay -clock rx_clk -clock_fall -min 0.3 $line_inputs
+} else {
+    set_clock_latency 4.6 [get_clocks rx_clk]
+    set_input_delay -clock rx_clk -clock_fall -max [expr {5.8 - 4.6}] $line_inputs
+    set_input_delay -clock rx_clk -clock_fall -min [expr {0.3 - 4.6}] $line_inputs
+}
 
 # read side and its reset, register to register with the top
 # Of the 6.398 ns left of a sys_clk cycle after 0.25 ns uncertainty and 0.7 ns skew across the

@@ -22,22 +22,22 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# scan chains, chain 0 in rx_clk and chain 1 in sys_clk, each with a fifth of the period outside
+# scan chains, chain 0 in rx_clk and chain 1 in sys_clk, with the boundary share of the functional mode
 set rx_outside [at_mean_arrival rx_clk]
 set sys_outside [at_mean_arrival sys_clk]
-set_input_delay {*}$rx_outside -max 10.0 [get_ports {scan_in[0]}]
-set_input_delay {*}$rx_outside -min 0.0 [get_ports {scan_in[0]}]
-set_output_delay {*}$rx_outside -max 10.0 [get_ports {scan_out[0]}]
-set_output_delay {*}$rx_outside -min 0.0 [get_ports {scan_out[0]}]
-set_input_delay {*}$sys_outside -max 10.0 [get_ports {scan_in[1]}]
-set_input_delay {*}$sys_outside -min 0.0 [get_ports {scan_in[1]}]
-set_output_delay {*}$sys_outside -max 10.0 [get_ports {scan_out[1]}]
-set_output_delay {*}$sys_outside -min 0.0 [get_ports {scan_out[1]}]
+set_input_delay {*}$rx_outside -max 3.9 [get_ports {scan_in[0]}]
+set_input_delay {*}$rx_outside -min -0.35 [get_ports {scan_in[0]}]
+set_output_delay {*}$rx_outside -max 3.9 [get_ports {scan_out[0]}]
+set_output_delay {*}$rx_outside -min -0.35 [get_ports {scan_out[0]}]
+set_input_delay {*}$sys_outside -max 3.9 [get_ports {scan_in[1]}]
+set_input_delay {*}$sys_outside -min -0.35 [get_ports {scan_in[1]}]
+set_output_delay {*}$sys_outside -max 3.9 [get_ports {scan_out[1]}]
+set_output_delay {*}$sys_outside -min -0.35 [get_ports {scan_out[1]}]
 
 # functional pins keep their functional budgets, which the shift period covers easily
 set line_inputs [get_ports {rx_data[*] rx_fs}]
-set_input_delay -clock rx_clk -clock_fall -network_latency_included -max 5.8 $line_inputs
-set_input_delay -clock rx_clk -clock_fall -network_latency_included -min 0.3 $line_inputs
+set_input_delay -clock rx_clk -clock_fall -max 5.8 $line_inputs
+set_input_delay -clock rx_clk -clock_fall -min 0.3 $line_inputs
 set read_inputs [get_ports {sys_rst_n st_rd_en[*] st_rd_addr[*] mon_req mon_path[*]}]
 set read_outputs [get_ports {st_rd_data[*] st_wr_gray[*] ps_lock[*] ps_ais[*] ps_lop[*] ps_sd[*] mon_ack mon_count[*]}]
 set_input_delay {*}$sys_outside -max 3.9 $read_inputs

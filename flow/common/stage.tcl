@@ -10,7 +10,7 @@ proc load_stage {database} {
     read_db $database
     read_libraries
     read_checked_sdc $::sdc_file
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    source $::platform/setRC.tcl
 }
 
 # A constraint that matches nothing fails the stage, so that a renamed register cannot silently

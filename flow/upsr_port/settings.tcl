@@ -6,12 +6,13 @@ set sdc_file constraints/upsr_port.func.sdc
 set ram_master RM_IHPSG13_2P_256x16_c2_bm_bist
 set threads 4
 
-# kit
+# kit: the cells' views as the flow platform and sign-off read them, the RAM's from the kit itself
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
 set ram_lef $kit/sg13g2_sram/lef/$ram_master.lef
-set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_sram/lib/${ram_master}_slow_1p08V_125C.lib]
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_sram/lib/${ram_master}_slow_1p08V_125C.lib]
 set site CoreSite
 
 # floorplan
