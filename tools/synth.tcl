@@ -49,6 +49,12 @@ set_design_rules -same_polarity -keep_macros
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# instantiated clock gates stay, also one whose enable is constant
+set gates [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*" *]
+if {[llength $gates]} {
+    set_dont_touch $gates
+}
+
 synthesize
 report_results
 
