@@ -1,3 +1,4 @@
+# first stages of the upsr_sync2 synchronizers
 set sync_first_stages [get_pins {*stage1*/D}]
 
 # The Gray write pointers, the path status and the counter answer toggle leave rx_clk registers for

@@ -1,5 +1,3 @@
-# Shared by every stage: libraries, the saved database of the previous stage and the constraints.
-
 proc read_libraries {} {
     foreach lib $::slow_libs {
         read_liberty $lib
