@@ -123,6 +123,8 @@ module sorata_upsr_tb;
       line[p] = new(p, book);
     selector = new(book);
     fabric = new(book, selector);
+    mock = new(book);
+    use_mock = 0;
     if (!$value$plusargs("period_ns=%f", sys_period))
       sys_period = 7.348;
     if (!$value$plusargs("test=%s", test_name))
@@ -183,7 +185,7 @@ module sorata_upsr_tb;
 
   function automatic void set_ppm(int p, real ppm);
     rx_ppm[p] = ppm;
-    rx_half[p] = sys_period * 0.875 * (1.0 + ppm * 1.0e-6);
+    rx_half[p] = sys_period * 0.875 / (1.0 + ppm * 1.0e-6);
   endfunction
 
   // fabric monitor: valid pattern, idle output, and the fabric
@@ -192,19 +194,37 @@ module sorata_upsr_tb;
   int valid_run;
   real last_valid_time;
 
+  // the model run takes the fabric from a behavioural read side instead
+  mock_read_side mock;
+  bit use_mock;
+  logic mon_valid;
+  logic mon_sof;
+  logic [63:0] mon_data;
+
   always @(negedge sys_clk) begin : fabric_monitor
     real t;
+    bit [65:0] word;
     t = $realtime;
-    if (fab_valid === 1'b1)
+    if (use_mock) begin
+      word = mock.tick(t);
+      mon_sof = word[65];
+      mon_valid = word[64];
+      mon_data = word[63:0];
+    end else begin
+      mon_sof = fab_sof;
+      mon_valid = fab_valid;
+      mon_data = fab_data;
+    end
+    if (mon_valid === 1'b1)
       last_valid_time = t;
     if (monitor_on) begin
       if (!top_on && t - top_change > 3000.0) begin
-        if (fab_valid !== 1'b0 || fab_sof !== 1'b0 || fab_data !== 64'd0)
-          report::fail($sformatf("fabric not idle while the top region is stopped (valid %b sof %b)", fab_valid, fab_sof));
+        if (mon_valid !== 1'b0 || mon_sof !== 1'b0 || mon_data !== 64'd0)
+          report::fail($sformatf("fabric not idle while the top region is stopped (valid %b sof %b)", mon_valid, mon_sof));
       end
       if (top_on) begin
-        if (fab_sof === 1'b1) begin
-          if (fab_valid !== 1'b1)
+        if (mon_sof === 1'b1) begin
+          if (mon_valid !== 1'b1)
             report::fail("fab_sof without fab_valid");
           if (pattern_known && cycle_in_frame != 17010)
             report::fail($sformatf("output frame of %0d cycles", cycle_in_frame));
@@ -213,19 +233,19 @@ module sorata_upsr_tb;
           -> output_frame;
         end
         if (pattern_known) begin
-          if (cycle_in_frame < 17010 && fab_valid !== (((cycle_in_frame % 7) < 4) ? 1'b1 : 1'b0))
-            report::fail($sformatf("fab_valid %b at cycle %0d of the output frame", fab_valid, cycle_in_frame));
-          if (cycle_in_frame >= 17010 && fab_valid === 1'b1)
+          if (cycle_in_frame < 17010 && mon_valid !== (((cycle_in_frame % 7) < 4) ? 1'b1 : 1'b0))
+            report::fail($sformatf("fab_valid %b at cycle %0d of the output frame", mon_valid, cycle_in_frame));
+          if (cycle_in_frame >= 17010 && mon_valid === 1'b1)
             report::fail("valid beat after the end of the output frame");
           cycle_in_frame++;
         end
-        if (fab_valid === 1'b1) begin
-          if ($isunknown(fab_data) || $isunknown(fab_sof))
+        if (mon_valid === 1'b1) begin
+          if ($isunknown(mon_data) || $isunknown(mon_sof))
             report::fail("unknown fabric data on a valid beat");
-          fabric.take_beat(fab_sof === 1'b1, fab_data, t, sys_period);
-        end else if (fab_valid === 1'b0) begin
-          if (fab_data !== 64'd0 && t - top_change > 3000.0)
-            report::fail($sformatf("fab_data %h while fab_valid is low", fab_data));
+          fabric.take_beat(mon_sof === 1'b1, mon_data, t, sys_period);
+        end else if (mon_valid === 1'b0) begin
+          if (mon_data !== 64'd0 && t - top_change > 3000.0)
+            report::fail($sformatf("fab_data %h while fab_valid is low", mon_data));
         end else if (t - top_change > 3000.0) begin
           report::fail("fab_valid unknown while the top region runs");
         end
@@ -256,8 +276,13 @@ module sorata_upsr_tb;
   task automatic ahb_transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata, input bit [2:0] size, output bit [31:0] rdata, output bit error);
     int waits;
     @(negedge hclk);
-    while (hreadyout !== 1'b1)
+    waits = 0;
+    while (hreadyout !== 1'b1 && waits < 2000) begin
       @(negedge hclk);
+      waits++;
+    end
+    if (waits == 2000)
+      report::fail("AHB slave never ready");
     hsel = 1'b1;
     haddr = addr;
     htrans = 2'b10;
@@ -470,7 +495,7 @@ module sorata_upsr_tb;
     end else begin
       $display("BENCH FAIL %0d errors, first: %s", report::errors, report::first);
     end
-    $finish;
+    $finish(0);
   endtask
 
   initial begin : watchdog

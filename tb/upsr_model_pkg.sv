@@ -12,6 +12,7 @@ package upsr_model_pkg;
   localparam int OUT_PATHS = 96;
   localparam int DEPTH = 2048;
   localparam int HISTORY = 8;
+  localparam int CHANGES = 16;
   localparam bit [9:0] I_BITS = 10'h2aa;
   localparam bit [9:0] D_BITS = 10'h155;
   localparam real FRAME_NS = 125000.0;
@@ -101,12 +102,12 @@ package upsr_model_pkg;
       if (errors == 1)
         first = message;
       if (errors <= limit && !quiet)
-        $display("ERROR %0t ns: %s", $time, message);
+        $display("ERROR %0.1f ns: %s", $realtime, message);
     endfunction
 
     static function void note(string message);
       if (!quiet)
-        $display("NOTE %0t ns: %s", $time, message);
+        $display("NOTE %0.1f ns: %s", $realtime, message);
     endfunction
   endclass
 
@@ -123,9 +124,10 @@ package upsr_model_pkg;
     bit writing[COPIES];
 
     // usability changes, each seen by the read side within [lo, hi]
-    real use_lo[COPIES][$];
-    real use_hi[COPIES][$];
-    bit use_val[COPIES][$];
+    real use_lo[COPIES][CHANGES];
+    real use_hi[COPIES][CHANGES];
+    bit use_val[COPIES][CHANGES];
+    int use_count[COPIES];
     int use_phase[COPIES];
     real read_lo[COPIES];
     real read_hi[COPIES];
@@ -134,9 +136,10 @@ package upsr_model_pkg;
     real stop_time[COPIES];
 
     // signal degrade changes
-    real sd_lo[COPIES][$];
-    real sd_hi[COPIES][$];
-    bit sd_val[COPIES][$];
+    real sd_lo[COPIES][CHANGES];
+    real sd_hi[COPIES][CHANGES];
+    bit sd_val[COPIES][CHANGES];
+    int sd_count[COPIES];
     bit sd_state[COPIES];
     real sd_last[COPIES];
 
@@ -150,28 +153,49 @@ package upsr_model_pkg;
         j1_lo_set[c] = 0;
         sd_state[c] = 0;
         stop_time[c] = -1.0e18;
+        use_count[c] = 0;
+        sd_count[c] = 0;
       end
     endfunction
 
     function void push_use(int c, real lo, real hi, bit val);
-      use_lo[c].push_back(lo);
-      use_hi[c].push_back(hi);
-      use_val[c].push_back(val);
-      if (use_val[c].size() > 24) begin
-        void'(use_lo[c].pop_front());
-        void'(use_hi[c].pop_front());
-        void'(use_val[c].pop_front());
-      end
+      int e = use_count[c] % CHANGES;
+      use_lo[c][e] = lo;
+      use_hi[c][e] = hi;
+      use_val[c][e] = val;
+      use_count[c]++;
+    endfunction
+
+    function void push_sd(int c, real lo, real hi, bit val);
+      int e = sd_count[c] % CHANGES;
+      sd_lo[c][e] = lo;
+      sd_hi[c][e] = hi;
+      sd_val[c][e] = val;
+      sd_count[c]++;
     endfunction
 
     // view 0 takes every change at its earliest time, view 1 at its latest
     function bit usable(int c, real t, int view);
       int k;
+      int e;
       bit value = 0;
-      for (k = 0; k < use_val[c].size(); k++)
-        if ((view == 0 ? use_lo[c][k] : use_hi[c][k]) <= t)
-          value = use_val[c][k];
+      for (k = (use_count[c] > CHANGES) ? use_count[c] - CHANGES : 0; k < use_count[c]; k++) begin
+        e = k % CHANGES;
+        if ((view == 0 ? use_lo[c][e] : use_hi[c][e]) <= t)
+          value = use_val[c][e];
+      end
       return value;
+    endfunction
+
+    function string history(int c);
+      string text = "";
+      int k;
+      int e;
+      for (k = (use_count[c] > CHANGES) ? use_count[c] - CHANGES : 0; k < use_count[c]; k++) begin
+        e = k % CHANGES;
+        text = {text, $sformatf(" %0d@[%0.0f,%0.0f]", use_val[c][e], use_lo[c][e], use_hi[c][e])};
+      end
+      return text;
     endfunction
 
     function bit surely_usable(int c, real t);
@@ -184,10 +208,13 @@ package upsr_model_pkg;
 
     function bit degraded(int c, real t, int view);
       int k;
+      int e;
       bit value = 0;
-      for (k = 0; k < sd_val[c].size(); k++)
-        if ((view == 0 ? sd_lo[c][k] : sd_hi[c][k]) <= t)
-          value = sd_val[c][k];
+      for (k = (sd_count[c] > CHANGES) ? sd_count[c] - CHANGES : 0; k < sd_count[c]; k++) begin
+        e = k % CHANGES;
+        if ((view == 0 ? sd_lo[c][e] : sd_hi[c][e]) <= t)
+          value = sd_val[c][e];
+      end
       return value;
     endfunction
 
@@ -243,25 +270,19 @@ package upsr_model_pkg;
         return;
       if (bits >= threshold && bits > 0) begin
         if (!sd_state[c]) begin
-          sd_lo[c].push_back(t);
-          sd_hi[c].push_back(t + window * FRAME_NS + SD_MARGIN);
-          sd_val[c].push_back(1);
+          push_sd(c, t, t + window * FRAME_NS + SD_MARGIN, 1);
           sd_state[c] = 1;
         end
         sd_last[c] = t;
       end else if (sd_state[c] && bits == 0 && t > sd_last[c] + 0.5 * FRAME_NS) begin
-        sd_lo[c].push_back(sd_last[c] + window * FRAME_NS - SD_MARGIN);
-        sd_hi[c].push_back(sd_last[c] + 2 * window * FRAME_NS + SD_MARGIN);
-        sd_val[c].push_back(0);
+        push_sd(c, sd_last[c] + window * FRAME_NS - SD_MARGIN, sd_last[c] + 2 * window * FRAME_NS + SD_MARGIN, 0);
         sd_state[c] = 0;
       end
     endfunction
 
     function void sd_clear_all(int c, real t);
       if (sd_state[c]) begin
-        sd_lo[c].push_back(t);
-        sd_hi[c].push_back(t + FAIL_MAX);
-        sd_val[c].push_back(0);
+        push_sd(c, t, t + FAIL_MAX, 0);
         sd_state[c] = 0;
       end
     endfunction
@@ -777,9 +798,10 @@ package upsr_model_pkg;
     bit sd_seen[2][OUT_PATHS][2];
 
     // commands in flight: issue window and code
-    real cmd_lo[OUT_PATHS][$];
-    real cmd_hi[OUT_PATHS][$];
-    int cmd_code[OUT_PATHS][$];
+    real cmd_lo[OUT_PATHS][CHANGES];
+    real cmd_hi[OUT_PATHS][CHANGES];
+    int cmd_code[OUT_PATHS][CHANGES];
+    int cmd_count[OUT_PATHS];
     int cmd_next[2][OUT_PATHS];
 
     function new(copy_book shared_book);
@@ -807,17 +829,15 @@ package upsr_model_pkg;
           for (h = 0; h < HISTORY; h++)
             decision[v][n][h] = 0;
         end
-      for (n = 0; n < OUT_PATHS; n++) begin
-        cmd_lo[n].delete();
-        cmd_hi[n].delete();
-        cmd_code[n].delete();
-      end
+      for (n = 0; n < OUT_PATHS; n++)
+        cmd_count[n] = 0;
     endfunction
 
     function void command(int n, int code, real lo, real hi);
-      cmd_lo[n].push_back(lo);
-      cmd_hi[n].push_back(hi);
-      cmd_code[n].push_back(code);
+      cmd_lo[n][cmd_count[n] % CHANGES] = lo;
+      cmd_hi[n][cmd_count[n] % CHANGES] = hi;
+      cmd_code[n][cmd_count[n] % CHANGES] = code;
+      cmd_count[n]++;
     endfunction
 
     function int level(int v, int n, int side);
@@ -843,8 +863,8 @@ package upsr_model_pkg;
       fail_p = level(v, n, 1);
 
       // command taken at this visit
-      if (cmd_next[v][n] < cmd_code[n].size() && (v == 0 ? cmd_lo[n][cmd_next[v][n]] : cmd_hi[n][cmd_next[v][n]]) <= t) begin
-        code = cmd_code[n][cmd_next[v][n]];
+      if (cmd_next[v][n] < cmd_count[n] && (v == 0 ? cmd_lo[n][cmd_next[v][n] % CHANGES] : cmd_hi[n][cmd_next[v][n] % CHANGES]) <= t) begin
+        code = cmd_code[n][cmd_next[v][n] % CHANGES];
         cmd_next[v][n]++;
         case (code)
           CMD_CLEAR: standing[v][n] = CMD_NONE;
@@ -986,7 +1006,8 @@ package upsr_model_pkg;
     int last_event[OUT_PATHS];
     bit resync_after_ais[OUT_PATHS];
     int last_side[OUT_PATHS];
-    bit [7:0] held[OUT_PATHS][$];
+    bit [7:0] held[OUT_PATHS][1024];
+    int held_count[OUT_PATHS];
 
     // per-frame observations
     int seen_side[OUT_PATHS][HISTORY];
@@ -1033,7 +1054,7 @@ package upsr_model_pkg;
         last_side[n] = -1;
         moved[n] = 0;
         move_in_window[n] = 0;
-        held[n].delete();
+        held_count[n] = 0;
         inc_count[n] = 0;
         dec_count[n] = 0;
         ndf_count[n] = 0;
@@ -1098,7 +1119,7 @@ package upsr_model_pkg;
         end else begin
           resync_after_ais[n] = (was == OM_AIS || was == OM_START);
           mode[n] = OM_RESYNC;
-          held[n].delete();
+          held_count[n] = 0;
           set_seen(n, SEEN_UNKNOWN);
         end
         last_event[n] = frame;
@@ -1164,7 +1185,7 @@ package upsr_model_pkg;
       longint found_at = 0;
       longint x;
       longint low;
-      int length = held[n].size();
+      int length = held_count[n];
       int k;
       bit same;
       bit stale = 0;
@@ -1215,7 +1236,7 @@ package upsr_model_pkg;
       mode[n] = OM_SYNC;
       moved[n] = 0;
       set_seen(n, found_side);
-      held[n].delete();
+      held_count[n] = 0;
     endfunction
 
     // one data byte of output path n at position pos (-1 is H3)
@@ -1232,7 +1253,9 @@ package upsr_model_pkg;
           return;
         end
         OM_RESYNC: begin
-          held[n].push_back(value);
+          if (held_count[n] < 1024)
+            held[n][held_count[n]] = value;
+          held_count[n]++;
           if (pos == win_j1[n])
             resync(n, t);
           return;
@@ -1278,7 +1301,8 @@ package upsr_model_pkg;
       if (t - book.stamp[c][e] > LAG_MAX || t - book.stamp[c][e] < LAG_MIN)
         report::fail($sformatf("%s: slot %0d sent %0.0f ns after the line", where(n), pos, t - book.stamp[c][e]));
       j1 = book.mark[c][e];
-      if (pos == win_j1[n] && !move_in_window[n]) begin
+      // a decrement from pointer 0 carries J1 in H3 and again in slot 782
+      if ((pos == win_j1[n] || (win_j1[n] == -1 && pos == 782)) && !move_in_window[n]) begin
         if (!j1 && r != last_j1[n] + SPE_BYTES)
           report::fail($sformatf("%s: no J1 at the announced pointer %0d (%0d bytes after the last J1)", where(n), pos, r - last_j1[n]));
       end else if (j1) begin
@@ -1339,7 +1363,7 @@ package upsr_model_pkg;
               report::fail($sformatf("output path %0d frame %0d: copy %0d sent, selector gives %0d/%0d", n, g, seen, selector.decision[0][n][g % HISTORY], selector.decision[1][n][g % HISTORY]));
             sent_usable = book.usable(copy_of(n, seen), t, 0) || book.usable(copy_of(n, seen), t, 1);
             if (!sent_usable)
-              report::fail($sformatf("output path %0d frame %0d: copy %0d sent while not usable", n, g, seen));
+              report::fail($sformatf("output path %0d frame %0d: copy %0d sent while not usable at %0.0f:%s", n, g, seen, t, book.history(copy_of(n, seen))));
           end
         end
       end
@@ -1406,6 +1430,222 @@ package upsr_model_pkg;
           end
         end
       beat++;
+    endfunction
+  endclass
+
+  // behavioural read side for checking the fabric checker itself
+  class mock_read_side;
+    copy_book book;
+    int cycle;
+    int beat;
+    bit reading[COPIES];
+    bit j1_seen[COPIES];
+    bit was_writing[COPIES];
+    longint read_at[COPIES];
+    longint visible[COPIES];
+    int out_ptr[COPIES];
+    int quiet[COPIES];
+    event_kind adjust[COPIES];
+    bit moved[COPIES];
+    int selected[OUT_PATHS];
+    bit ais[OUT_PATHS];
+    int path_quiet[OUT_PATHS];
+    bit [7:0] h2_out[OUT_PATHS];
+    int fault;
+    int fault_path;
+
+    function new(copy_book shared_book);
+      int c;
+      int n;
+      book = shared_book;
+      cycle = 0;
+      beat = 0;
+      fault = 0;
+      fault_path = 5;
+      for (c = 0; c < COPIES; c++) begin
+        reading[c] = 0;
+        j1_seen[c] = 0;
+        was_writing[c] = 0;
+        visible[c] = 0;
+        quiet[c] = 0;
+        adjust[c] = EV_NONE;
+        moved[c] = 0;
+      end
+      for (n = 0; n < OUT_PATHS; n++) begin
+        selected[n] = 0;
+        ais[n] = 1;
+        path_quiet[n] = 0;
+      end
+    endfunction
+
+    function bit usable(int c);
+      return reading[c] && j1_seen[c];
+    endfunction
+
+    function void follow_writes(int c, real t);
+      while (visible[c] < book.count[c] && book.stamp[c][visible[c] % DEPTH] <= t - 500.0)
+        visible[c]++;
+      if (book.writing[c] && !was_writing[c]) begin
+        read_at[c] = book.count[c];
+        reading[c] = 0;
+        j1_seen[c] = 0;
+      end
+      if (!book.writing[c]) begin
+        reading[c] = 0;
+        j1_seen[c] = 0;
+      end
+      was_writing[c] = book.writing[c];
+      if (book.writing[c] && !reading[c] && visible[c] - read_at[c] >= 8)
+        reading[c] = 1;
+    endfunction
+
+    function bit [7:0] read_byte(int c, int slot);
+      int e = int'(read_at[c] % DEPTH);
+      bit [7:0] value = book.data[c][e];
+      if (book.mark[c][e] && slot >= 0) begin
+        if (j1_seen[c] && slot != out_ptr[c])
+          moved[c] = 1;
+        j1_seen[c] = 1;
+        out_ptr[c] = slot;
+      end
+      read_at[c]++;
+      return value;
+    endfunction
+
+    // H1 of output path n: justification of both copies, selection, pointer word
+    function bit [7:0] pointer_h1(int n);
+      int s;
+      int c;
+      int fill;
+      int want;
+      bit ndf = 0;
+      bit [9:0] word;
+      bit [3:0] flag = 4'b0110;
+      for (s = 0; s < 2; s++) begin
+        c = copy_of(n, s);
+        adjust[c] = EV_NONE;
+        if (!reading[c])
+          continue;
+        fill = int'(visible[c] - read_at[c]);
+        if (quiet[c] > 0) begin
+          quiet[c]--;
+        end else if (fill <= 6) begin
+          adjust[c] = EV_INC;
+          quiet[c] = 3;
+        end else if (fill >= 10) begin
+          adjust[c] = EV_DEC;
+          quiet[c] = 3;
+        end
+      end
+      want = usable(copy_of(n, 0)) ? 0 : (usable(copy_of(n, 1)) ? 1 : 0);
+      if (path_quiet[n] > 0)
+        path_quiet[n]--;
+      if (want != selected[n] && path_quiet[n] == 0) begin
+        selected[n] = want;
+        ndf = 1;
+      end
+      c = copy_of(n, selected[n]);
+      if (!usable(c)) begin
+        ais[n] = 1;
+        h2_out[n] = 8'hff;
+        return 8'hff;
+      end
+      if (ais[n] || moved[c])
+        ndf = 1;
+      ais[n] = 0;
+      moved[c] = 0;
+      word = out_ptr[c][9:0];
+      if (ndf) begin
+        flag = 4'b1001;
+        adjust[c] = EV_NONE;
+        quiet[c] = 3;
+        path_quiet[n] = 3;
+      end else if (adjust[c] != EV_NONE) begin
+        path_quiet[n] = 3;
+      end
+      for (s = 0; s < 2; s++) begin
+        c = copy_of(n, s);
+        if (adjust[c] == EV_INC) begin
+          if (s == selected[n])
+            word = out_ptr[c][9:0] ^ I_BITS;
+          out_ptr[c] = (out_ptr[c] == 782) ? 0 : out_ptr[c] + 1;
+        end else if (adjust[c] == EV_DEC) begin
+          if (s == selected[n])
+            word = out_ptr[c][9:0] ^ D_BITS;
+          out_ptr[c] = (out_ptr[c] == 0) ? 782 : out_ptr[c] - 1;
+        end
+      end
+      if (fault == 2 && n == fault_path)
+        word = word + 1;
+      h2_out[n] = word[7:0];
+      return {flag, 2'b00, word[9:8]};
+    endfunction
+
+    // byte of output path n at a payload slot or at H3 (-1)
+    function bit [7:0] data_byte(int n, int slot);
+      int s;
+      int c;
+      bit [7:0] value = 8'h00;
+      bit [7:0] picked = 8'h00;
+      for (s = 0; s < 2; s++) begin
+        c = copy_of(n, s);
+        if (!reading[c])
+          continue;
+        if (slot < 0 && adjust[c] != EV_DEC)
+          continue;
+        if (slot == 0 && adjust[c] == EV_INC)
+          continue;
+        value = read_byte(c, slot);
+        if (fault == 1 && n == fault_path && slot == 300 && s == selected[n])
+          read_at[c]--;
+        if (s == selected[n])
+          picked = value;
+      end
+      if (ais[n])
+        return 8'hff;
+      return picked;
+    endfunction
+
+    // one sys_clk cycle: {sof, valid, data}
+    function bit [65:0] tick(real t);
+      bit [63:0] data = '0;
+      bit valid = (cycle % 7) < 4;
+      bit sof;
+      int row;
+      int col;
+      int ring;
+      int k;
+      int n;
+      int c;
+      int slot;
+      bit [7:0] value;
+      sof = valid && beat == 0;
+      for (c = 0; c < COPIES; c++)
+        follow_writes(c, t);
+      if (valid) begin
+        row = beat / ROW_BEATS;
+        col = beat % ROW_BEATS;
+        for (ring = 0; ring < 2; ring++)
+          for (k = 0; k < 4; k++) begin
+            n = 48 * ring + 4 * (col % 12) + k;
+            value = 8'h00;
+            if (col < TOH_BEATS) begin
+              if (row == 3 && col < 12)
+                value = pointer_h1(n);
+              else if (row == 3 && col < 24)
+                value = h2_out[n];
+              else if (row == 3)
+                value = ais[n] ? 8'hff : data_byte(n, -1);
+            end else begin
+              slot = (row >= 3) ? (row - 3) * 87 + (col - TOH_BEATS) / 12 : 522 + row * 87 + (col - TOH_BEATS) / 12;
+              value = data_byte(n, slot);
+            end
+            data[32 * ring + 8 * k +: 8] = value;
+          end
+        beat = (beat == FRAME_BEATS - 1) ? 0 : beat + 1;
+      end
+      cycle = (cycle == 17009) ? 0 : cycle + 1;
+      return {sof, valid, valid ? data : 64'd0};
     endfunction
   endclass
 
