@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# usage: scripts/run_bench.sh [--poppy] [RUN ...]
+set -u
+cd "$(dirname "$0")/.."
+
+simulator=verilator
+if [ "${1:-}" = "--poppy" ]; then
+  simulator=poppy
+  shift
+fi
+runs=${*:-workload pointers b3 offset switch failures resets gates idle model}
+
+build=build/bench/$simulator
+mkdir -p "$build"
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+cat > "$build/files.f" <<LIST
+-f rtl/top/files.f
+-f tb/files.f
++incdir+tb
+-DFUNCTIONAL
+-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
+-v $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v
+-v $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+-v $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+LIST
+
+# build once for Verilator, as the sign-off bench check does
+if [ "$simulator" = verilator ]; then
+  verilator --binary --timing -j 4 --top-module sorata_upsr_tb -Wno-fatal -Wno-lint -Wno-style \
+    -f "$build/files.f" -Mdir "$build/obj" -o bench > "$build/build.log" 2>&1
+  if [ $? -ne 0 ]; then
+    tail -20 "$build/build.log"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+fi
+
+passed=0
+failed=0
+for run in $runs; do
+  log=$build/$run.log
+  start=$(date +%s.%N)
+  if [ "$simulator" = verilator ]; then
+    "$build/obj/bench" +test=$run +period_ns=7.348 > "$log" 2>&1
+  else
+    poppy sim -f "$build/files.f" --top sorata_upsr_tb --build-threads 4 --threads 1 \
+      --cache "$build/cache" +test=$run +period_ns=7.348 > "$log" 2>&1
+  fi
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+  if [ "$verdict" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' "$log"; then
+    passed=$((passed + 1))
+    printf '%-10s PASS %6.1f s\n' "$run" "$seconds"
+  else
+    failed=$((failed + 1))
+    printf '%-10s FAIL %6.1f s  %s\n' "$run" "$seconds" "${verdict:-no verdict}"
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
