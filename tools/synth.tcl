@@ -1,4 +1,4 @@
-lassign $argv top file_list sdc_file out_dir threads
+lassign $argv top file_list sdc_file out_dir threads clock_gate
 file mkdir $out_dir
 set_thread_count $threads
 
@@ -29,6 +29,13 @@ if {[info exists env(BLOCK_LEFS)]} {
 
 # cells that the flow places itself or that serve no logic
 set_dont_use -quiet {sg13g2_IOPad* sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlygate4sd*}
+
+# A level that names a clock gate has its register enables turned into gates of that cell, which
+# the cells' Liberty bars from use.
+if {$clock_gate ne ""} {
+    unset_dont_use $clock_gate
+    set_clock_gating -cells $clock_gate
+}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
 # sources
@@ -55,12 +62,19 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-synthesize
+if {$clock_gate ne ""} {
+    synthesize -stages $out_dir/hints
+} else {
+    synthesize
+}
 report_results
 
 write_netlist $out_dir/synth.v
 write_register_record $out_dir/synth.registers.tsv
 write_cell_counts -netlist $out_dir/synth.v -top $top $out_dir/synth.counts.txt
+if {$clock_gate ne ""} {
+    write_hints $out_dir/hints
+}
 
 # cells by kind, buffers and ties apart from logic
 set kinds [dict create macros 0 registers 0 clock_gates 0 buffers 0 ties 0 logic 0]
