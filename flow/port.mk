@@ -1,6 +1,7 @@
 PORT_BUILD := build/upsr_port
 PORT_FLOW := flow/upsr_port
 PORT_THREADS := 4
+PORT_CLOCK_GATE := sg13g2_slgcp_1
 PORT_SOURCES := rtl/port/files.f $(shell cat rtl/port/files.f 2>/dev/null)
 PORT_SDC := constraints/upsr_port.func.sdc constraints/upsr_port.crossings.sdc
 PORT_COMMON := $(PORT_FLOW)/settings.tcl flow/common/stage.tcl $(PORT_SDC)
@@ -23,7 +24,7 @@ $(PORT_BUILD)/synth.hash: $(PORT_SOURCES) $(PORT_SDC) tools/synth.tcl FORCE
 	$(port_stamp)
 
 $(PORT_BUILD)/synth.v: $(PORT_BUILD)/synth.hash
-	$(SYNTHESIS) upsr_port rtl/port/files.f constraints/upsr_port.func.sdc $(PORT_BUILD) $(PORT_THREADS) \
+	$(SYNTHESIS) upsr_port rtl/port/files.f constraints/upsr_port.func.sdc $(PORT_BUILD) $(PORT_THREADS) $(PORT_CLOCK_GATE) \
 		> $(PORT_BUILD)/synth.log 2>&1
 
 # stage script, its database, the previous stage's database

@@ -203,6 +203,45 @@ proc scan_load {net scan_masters scan_out} {
     return {none {}}
 }
 
+# clock gates, each opened by scan_en in shift, also through the buffers and inverter pairs of its tree
+proc scan_enable_source {net} {
+    set inverted 0
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [expr {$inverted ? "" : [$bterm getName]}]
+        }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf_* $master]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+set gates 0
+set strays {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_gate_cells} continue
+    incr gates
+    if {[scan_enable_source [[$inst findITerm SCE] getNet]] ne "scan_en"} {
+        lappend strays [$inst getName]
+    }
+}
+report_check "clock gates" [expr {![llength $strays]}] \
+    "$gates gates, [expr {$gates - [llength $strays]}] with SCE on scan_en; apart: [expr {[llength $strays] ? [join [lrange $strays 0 9] {, }] : "none"}]"
+
 if {$stage eq "placed"} {
     set scan_masters [dict values $scan_twins]
     set flops 0

@@ -37,4 +37,34 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops replaced by their scan twins"
 
+# Synthesis ties the test enable of the clock gates that it infers low. Shift needs every gate
+# open, so each gate whose SCE is not on scan_en already is moved onto it.
+set gates 0
+set moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_gate_cells} continue
+    incr gates
+    set test_enable [$inst findITerm SCE]
+    if {[$test_enable getNet] eq $scan_enable} continue
+    set tie [$test_enable getNet]
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr moved
+    if {$tie ne "NULL" && ![llength [$tie getBTerms]]} {
+        set loads 0
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {!$loads} {
+            foreach iterm [$tie getITerms] {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+            odb::dbNet_destroy $tie
+        }
+    }
+}
+puts "scan: $moved of $gates clock gates moved onto scan_en"
+
 save_stage $build_dir/4_scan.odb
