@@ -12,13 +12,20 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Metal1 rails under TopMetal1 straps, which are the partition's supply pins for the top to join
-# from TopMetal2. Metal5 straps over the cells left the rails beside them without a via stack to
-# TopMetal1 at every width and offset tried, so Metal5 carries supply only over the RAMs.
+# Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, which are the partition's
+# supply pins for the top to join from TopMetal2. The rails reach TopMetal1 by stacked vias that pass
+# Metal5. Each Metal5 strap runs midway between two rails, since one laid over a rail of the other
+# net blocks every stack of that rail beneath it and pdngen then stops on unrepaired channels.
+set block [ord::get_db_block]
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / [$block getDbUnitsPerMicron]}]
+set strap_pitch [expr {$strap_rows * $row_height}]
+set strap_offset [expr {($strap_rows / 4 + 0.5) * $row_height}]
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core_grid -layer Metal5 -width $strap_width -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 2}]
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
 # Metal5 straps across the RAMs' upright Metal4 supply pins
 define_pdn_grid -name ram_grid -macro -cells $ram_master -voltage_domains CORE -grid_over_boundary

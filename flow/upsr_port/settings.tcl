@@ -47,6 +47,8 @@ set dont_use_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold
 
 # power grid (widths and pitches in um)
 set rail_width 0.44
+set strap_rows 16
+set strap_width 1.6
 set top_strap_width 3.0
 set top_strap_pitch 60.0
 set ram_strap_width 2.0
