@@ -250,12 +250,13 @@ proc scan_loads {net} {
 
 set chain_clocks {8 sys_clk 9 sys_clk 10 hclk 11 rx_clk0 12 rx_clk1 13 rx_clk2 14 rx_clk3}
 set in_chains 0
+set instance_count [llength [$block getInsts]]
 dict for {chain wanted} $chain_clocks {
     set net [[$block findBTerm scan_in\[$chain\]] getNet]
     set flops 0
     set clocks {}
     set ended 0
-    while {$net ne "NULL" && $flops <= [llength [$block getInsts]]} {
+    while {$net ne "NULL" && $flops <= $instance_count} {
         set loads [scan_loads $net]
         if {[list port "scan_out\[$chain\]"] in $loads} {
             set ended 1

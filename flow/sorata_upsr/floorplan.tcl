@@ -84,6 +84,14 @@ set keepout [list [expr {$ram_x - $ram_keepout}] [expr {$ram_y - $ram_keepout}] 
     [expr {$ram_x + $ram_width + $ram_keepout}] [expr {$ram_y + $ram_height + $ram_keepout}]]
 odb::dbBlockage_create $block {*}[lmap value $keepout { dbu $value }]
 
+# The channels stay free of the top's logic, which would otherwise spill into
+# them far from its partners; repair may still put buffers there.
+for {set port 1} {$port < 4} {incr port} {
+    set top [expr {$die_height - $port * ($port_height + $channel) + $channel}]
+    set channel_box [list $west_strip [expr {$top - $channel}] $strip_x $top]
+    [odb::dbBlockage_create $block {*}[lmap value $channel_box { dbu $value }]] setSoft
+}
+
 source [file dirname [info script]]/scan_replace.tcl
 source [file dirname [info script]]/clock_gates.tcl
 source [file dirname [info script]]/pins.tcl

@@ -1,5 +1,5 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set build [file normalize $::env(TOP_BUILD)]
+set build $::env(TOP_BUILD)
 
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -7,21 +7,11 @@ read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 read_lef $::env(PORT_LEF)
 read_def $build/placed.def
 
-# cells, macros, pins and the TopMetal2 straps
-gui::fit
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Shape Types/Routing/*" visible false
-gui::set_display_controls "Shape Types/Special Routing/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible false
-gui::set_display_controls "Misc/Instances/Blockages" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
-save_image -resolution 4.0 $build/placed.png
-exit
+# Cells and macros on Metal1 alone. Cells are drawn only where a row is at
+# least a pixel tall, and more layers make the file too large to commit.
+set row [lindex [[ord::get_db_block] getRows] 0]
+set row_height [ord::dbu_to_microns [[$row getSite] getHeight]]
+save_image -resolution [expr {0.99 * $row_height}] \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Layers/* false} -display_option {Layers/Metal1 true} \
+    -display_option {{Misc/Detailed view} false} $build/placed.png

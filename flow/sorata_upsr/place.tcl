@@ -9,9 +9,9 @@ set block [ord::get_db_block]
 
 # first placement
 # Ring A's logic follows ports 0 and 1 and its fabric pins to the north half,
-# ring B's to the south, without regions. A density a little above the strip's
-# 52% keeps the logic together instead of spread into the channels.
-set density 0.62
+# ring B's to the south, without regions. The strip is sized for 52%, and the
+# local density may reach 70% as placement buffers and sizes.
+set density 0.70
 global_placement -timing_driven -density $density
 
 # chains by location, then the placement again with the chain wires
