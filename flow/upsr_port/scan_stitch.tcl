@@ -161,6 +161,27 @@ foreach line $report {
     puts "scan: $line"
 }
 
+# Timing-driven placement strings the buffers of the reset nets into chains of up to 37 stages,
+# 3.8 ns from sys_rst_n to the far store registers against 3.2 ns of budget. Those buffers go, and
+# repair_design builds both trees anew by fanout.
+set reset_buffers {}
+foreach port $reset_ports {
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            lappend reset_buffers [$inst getName]
+            lappend nets [[$inst findITerm X] getNet]
+        }
+    }
+}
+puts "reset trees: [llength $reset_buffers] buffers removed"
+if {[llength $reset_buffers]} {
+    remove_buffers {*}$reset_buffers
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -45,6 +45,7 @@ set clock_gate_cells {sg13g2_slgcp_1}
 set place_density 0.60
 set dont_use_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
 
+set reset_ports {sys_rst_n rx_rst_n}
 # power grid (widths and pitches in um)
 set rail_width 0.44
 set strap_rows 16
