@@ -1,12 +1,23 @@
-proc read_libraries {} {
-    foreach lib $::slow_libs {
-        read_liberty $lib
+# Each corner reads the cells' and the RAM's views of its own, as settings names them (slow_libs,
+# fast_libs, typ_libs). A session of one corner reads them without naming it.
+proc read_libraries {{corners slow}} {
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        foreach lib [set ::${corner}_libs] {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
     }
 }
 
-proc load_stage {database} {
+proc load_stage {database {corners slow}} {
     read_db $database
-    read_libraries
+    read_libraries $corners
     read_checked_sdc $::sdc_file
     source $::platform/setRC.tcl
 }

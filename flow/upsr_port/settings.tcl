@@ -13,6 +13,8 @@ set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set ram_lef $kit/sg13g2_sram/lef/$ram_master.lef
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_sram/lib/${ram_master}_slow_1p08V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit/sg13g2_sram/lib/${ram_master}_fast_1p32V_m55C.lib]
+set typ_libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $kit/sg13g2_sram/lib/${ram_master}_typ_1p20V_25C.lib]
 set site CoreSite
 
 # floorplan
@@ -43,9 +45,9 @@ set clock_gate_cells {sg13g2_slgcp_1}
 
 # placement
 set place_density 0.60
+set reset_ports {sys_rst_n rx_rst_n}
 set dont_use_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
 
-set reset_ports {sys_rst_n rx_rst_n}
 # power grid (widths and pitches in um)
 set rail_width 0.44
 set strap_rows 16
@@ -54,3 +56,21 @@ set top_strap_width 3.0
 set top_strap_pitch 60.0
 set ram_strap_width 2.0
 set ram_strap_pitch 15.0
+
+# clock tree and repair
+set cts_cluster_size 8
+set cts_max_skew 0.3
+set ram_clock_buffer sg13g2_buf_1
+set hold_margin 0.1
+
+# routing
+set grt_adjust_metal2 0.65
+set grt_adjust_metal3 0.5
+set grt_adjust_upper 0.15
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# reports
+set input_activity 0.1
+set image_resolution 3.5

@@ -1,0 +1,19 @@
+source flow/upsr_port/settings.tcl
+source flow/common/stage.tcl
+set_thread_count $threads
+set corner $::env(VIEW_CORNER)
+
+# One corner a session, since with several loaded the fast view takes the slow clock-to-output.
+# The constraints' driving cells stay out, or every arc of the view would carry the delay of the
+# cell that drives the clock port.
+set ::clock_tree_built 1
+read_db $build_dir/final.odb
+read_libraries $corner
+rename set_driving_cell views_set_driving_cell
+proc set_driving_cell {args} {}
+read_checked_sdc $sdc_file
+rename set_driving_cell {}
+rename views_set_driving_cell set_driving_cell
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
