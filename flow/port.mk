@@ -6,7 +6,7 @@ PORT_SOURCES := rtl/port/files.f $(shell cat rtl/port/files.f 2>/dev/null)
 PORT_SDC := constraints/upsr_port.func.sdc constraints/upsr_port.crossings.sdc
 PORT_COMMON := $(PORT_FLOW)/settings.tcl flow/common/stage.tcl $(PORT_SDC)
 
-.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-views port-gds port-check port-check-test FORCE
+.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-views port-gds port-check port-check-final port-check-test FORCE
 
 port-synth: $(PORT_BUILD)/synth.v
 port-floorplan: $(PORT_BUILD)/5_grid.odb
@@ -91,6 +91,10 @@ $(PORT_BUILD)/placed.png: $(PORT_BUILD)/placed.odb $(PORT_FLOW)/image.tcl
 port-check: $(PORT_BUILD)/placed.odb
 	CHECK_STAGE=floorplan CHECK_DEF=$(PORT_BUILD)/floorplan.def $(VIEWER) scripts/check_floorplan.tcl
 	CHECK_STAGE=placed CHECK_DEF=$(PORT_BUILD)/placed.def $(VIEWER) scripts/check_floorplan.tcl
+
+# the same checks on the routed partition, whose scan paths also hold hold cells
+port-check-final: $(PORT_BUILD)/final.odb
+	CHECK_STAGE=placed CHECK_DEF=$(PORT_BUILD)/final.def $(VIEWER) scripts/check_floorplan.tcl
 
 # The check must fail on a floorplan whose line pin rx_fs has left the west edge.
 port-check-test: $(PORT_BUILD)/5_grid.odb

@@ -126,8 +126,10 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
         if {$layer ne "NULL" && [$layer getRoutingLevel] > 5} {
             lappend above [$net getName]
             break
@@ -175,7 +177,7 @@ proc clock_port {iterm} {
     return ""
 }
 
-# the next SCD pin or the scan output that a net reaches, also through the buffers that repair put on it
+# the next SCD pin or the scan output that a net reaches, also through the buffers and hold cells that repair put on it
 proc scan_load {net scan_masters scan_out} {
     set nets [list $net]
     while {[llength $nets]} {
@@ -192,7 +194,7 @@ proc scan_load {net scan_masters scan_out} {
             if {[[$iterm getMTerm] getName] eq "SCD" && $master in $scan_masters} {
                 return [list flop $iterm]
             }
-            if {[string match sg13g2_buf_* $master]} {
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
                 set output [[$inst findITerm X] getNet]
                 if {$output ne "NULL"} {
                     lappend nets $output
