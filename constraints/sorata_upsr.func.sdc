@@ -56,16 +56,20 @@ set_output_delay {*}$ahb_reference -max 8.0 $ahb_outputs
 set_output_delay {*}$ahb_reference -min 0.0 $ahb_outputs
 
 # scan chain ends
-# a chain carries no functional data, but its ends still see the functional
-# clocks here; they get 40% of the chain's period on each side, as in shift
+# The chain ends carry no data in this mode and have no budget. They are
+# timed against the mean arrival of the chain's clock and bounded to one of
+# its periods, so that no path is left open; the shift mode times them.
 set scan_clocks {rx_clk0 sys_clk rx_clk1 sys_clk rx_clk2 sys_clk rx_clk3 sys_clk sys_clk sys_clk hclk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
+set scan_bounds {sys_clk 7.348 hclk 20.0 rx_clk0 12.86 rx_clk1 12.86 rx_clk2 12.86 rx_clk3 12.86}
+dict for {clock bound} $scan_bounds {
+    dict set scan_references $clock [at_mean_arrival $clock]
+}
 for {set chain 0} {$chain < 15} {incr chain} {
     set clock [lindex $scan_clocks $chain]
-    set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
-    set_input_delay -clock $clock -max $budget [get_ports scan_in[$chain]]
-    set_input_delay -clock $clock -min 0.0 [get_ports scan_in[$chain]]
-    set_output_delay -clock $clock -max $budget [get_ports scan_out[$chain]]
-    set_output_delay -clock $clock -min 0.0 [get_ports scan_out[$chain]]
+    set_input_delay {*}[dict get $scan_references $clock] 0.0 [get_ports scan_in[$chain]]
+    set_output_delay {*}[dict get $scan_references $clock] 0.0 [get_ports scan_out[$chain]]
+    set_max_delay [dict get $scan_bounds $clock] -ignore_clock_latency -from [get_ports scan_in[$chain]]
+    set_max_delay [dict get $scan_bounds $clock] -ignore_clock_latency -to [get_ports scan_out[$chain]]
 }
 
 # asynchronous inputs
