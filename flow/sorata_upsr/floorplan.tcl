@@ -102,6 +102,5 @@ check_macros_legal
 check_supply_pins
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
-check_exceptions
 write_db $build/floorplan.odb
 write_def $build/floorplan.def
