@@ -4,7 +4,7 @@ TOP_THREADS := 4
 TOP_SDC := constraints/sorata_upsr.func.sdc
 TOP_SOURCES := $(wildcard rtl/common/*.v) $(wildcard rtl/top/*.v) rtl/port/upsr_port.v
 
-# views of the hardened partition, which the top's synthesis keeps as a black box
+# views of the hardened partition, whose Liberty cell stands in for its RTL in synthesis
 PORT_LEF ?= build/upsr_port/upsr_port.lef
 PORT_LIB ?= build/upsr_port/upsr_port_slow.lib
 
@@ -16,10 +16,10 @@ top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/placed.png
 
-$(TOP_BUILD)/synth.v: $(TOP_SOURCES) $(TOP_SDC) $(PORT_LIB)
+$(TOP_BUILD)/synth.v: $(TOP_SOURCES) $(TOP_SDC) $(PORT_LIB) $(PORT_LEF) tools/synth.tcl
 	mkdir -p $(TOP_BUILD)
 	printf '%s\n' $(TOP_SOURCES) > $(TOP_BUILD)/sources.f
-	SYNTH_LIBS="$(PORT_LIB)" SYNTH_BLACKBOXES=upsr_port \
+	BLOCK_LIBS="$(PORT_LIB)" BLOCK_LEFS="$(PORT_LEF)" \
 		$(SYNTHESIS) sorata_upsr $(TOP_BUILD)/sources.f $(TOP_SDC) $(TOP_BUILD) $(TOP_THREADS) \
 		> $(TOP_BUILD)/synth.log 2>&1
 
