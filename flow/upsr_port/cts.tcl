@@ -8,7 +8,8 @@ set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
 # Leaves drive eight sinks at most, since the cells' Liberty limits every pin to a fanout of 8.
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+# The tree is built of buffers alone, since one of inverter pairs took nearly twice the cells.
+clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 
 # port budgets from the built tree
 set ::clock_tree_built 1

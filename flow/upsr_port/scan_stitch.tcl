@@ -182,6 +182,9 @@ if {[llength $reset_buffers]} {
     remove_buffers {*}$reset_buffers
 }
 
+# a buffer of its own at every port, as the boundary of a hardened block needs
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

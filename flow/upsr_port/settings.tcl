@@ -58,6 +58,7 @@ set ram_strap_width 2.0
 set ram_strap_pitch 15.0
 
 # clock tree and repair
+set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_max_skew 0.3
 set ram_clock_buffer sg13g2_buf_1
