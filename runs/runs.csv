@@ -2,3 +2,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 upsr_port_grid_metal5,upsr_port,power grid,,,,,,
 upsr_port_early_views,upsr_port,global placement,1.275,0.000,-0.346,0.0995,,883079
 upsr_port_place_1,upsr_port,global placement,1.275,0.000,-0.346,0.0995,,883079
+upsr_port_clock_gating,upsr_port,global placement,-1.181,-15.953,-0.373,0.0984,,841475
+upsr_port_reset_trees,upsr_port,global placement,0.948,0.000,-0.373,0.0984,,842743
+upsr_port_grid_metal5_2,upsr_port,power grid,,,,,,
+upsr_port_cts_1,upsr_port,clock tree,0.634,0.000,0.100,,,883007
+upsr_port_route_1,upsr_port,detailed route,0.599,0.000,0.077,0,0,890322
