@@ -38,19 +38,28 @@ foreach inst [$block getInsts] {
 puts "scan: $swapped flops replaced by their scan twins"
 
 # Synthesis ties the test enable of the clock gates that it infers low. Shift needs every gate
-# open, so each gate whose SCE is not on scan_en already is moved onto it.
+# open, so each tied SCE is moved onto scan_en. A gate of the RTL keeps the enable it was given,
+# which the floorplan check then judges.
 set gates 0
 set moved 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $clock_gate_cells} continue
     incr gates
     set test_enable [$inst findITerm SCE]
-    if {[$test_enable getNet] eq $scan_enable} continue
     set tie [$test_enable getNet]
+    set tied 0
+    if {$tie ne "NULL"} {
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+    }
+    if {!$tied} continue
     $test_enable disconnect
     $test_enable connect $scan_enable
     incr moved
-    if {$tie ne "NULL" && ![llength [$tie getBTerms]]} {
+    if {![llength [$tie getBTerms]]} {
         set loads 0
         foreach iterm [$tie getITerms] {
             if {[$iterm isInputSignal]} {
