@@ -16,7 +16,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "upsr_port"
 lef = "build/upsr_port/upsr_port.lef"
-gds = "build/upsr_port/final.gds"
+gds = "build/upsr_port/upsr_port.gds"
 lib = { slow = "build/upsr_port/upsr_port_slow.lib", typical = "build/upsr_port/upsr_port_typ.lib", fast = "build/upsr_port/upsr_port_fast.lib" }
 
 [[mode]]

@@ -4,7 +4,7 @@ design = "designs/upsr_port.json"
 [files]
 synth = "build/upsr_port/synth.v"
 def = "build/upsr_port/final.def"
-gds = "build/upsr_port/final.gds"
+gds = "build/upsr_port/upsr_port.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
@@ -37,3 +37,46 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[allow]]
+what = "constant_output"
+names = ["st_rd_data"]
+reason = "store words use bits 9:0, and bits 15:10 of each lane are never written, so they read as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's resets arrive synchronized from the top, which applies the test-mode bypass; the port stays for the scan hookup that both levels share"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_path_en"]
+to = ["u_sync.gen_path_en[*].u_path_en.stage1"]
+reason = "each path's provisioning bit is a level of its own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_sd_window", "cfg_sd_threshold"]
+to = ["u_sync.gen_sd_cfg[*].u_window.stage1", "u_sync.gen_sd_cfg[*].u_threshold.stage1"]
+reason = "signal-degrade settings change only while the port is not running, so every bit has settled before the rx side leaves reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_lane[*].u_store_write.write_gray", "gen_lane[*].u_b3_check.degrade", "u_path_table.status_ais", "u_path_table.status_lock", "u_path_table.status_lop", "u_sync.answer_toggle", "u_sync.request_toggle"]
+reason = "write pointers in Gray code change one bit per store write; path status bits are levels; the counter read handshake moves by toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sync.request_path"]
+to = ["u_sync.taken_path"]
+reason = "the path number is held from the request toggle until the acknowledge, and taken once the toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sync.held_count"]
+to = ["u_sync.mon_count"]
+reason = "the count is held from the acknowledge toggle until the next request, and taken once the toggle has passed its synchronizer"
