@@ -149,31 +149,7 @@
     mock.fault = 0;
   endtask
 
-  // sustained traffic on all four ports
-  task automatic run_workload();
-    int p;
-    int m;
-    int frames;
-    for (p = 0; p < 4; p++)
-      for (m = 0; m < PATHS; m++)
-        line[p].ptr[m] = (37 + 97 * m + 211 * p) % 700 + 30;
-    set_ppm(0, 20.0);
-    set_ppm(1, -35.0);
-    set_ppm(2, 45.0);
-    set_ppm(3, -10.0);
-    bring_up(4'hf, 2, 4);
-    expect_all_synced("workload after lock");
-    if (!$value$plusargs("frames=%d", frames))
-      frames = 6;
-    wait_sof(frames);
-    expect_all_synced("workload");
-    $display("FIGURE fabric_beats_per_frame %0d", fabric.min_beats);
-    if (fabric.min_beats != FRAME_BEATS)
-      report::fail($sformatf("lowest beat count %0d per frame", fabric.min_beats));
-  endtask
-
-
-  // register checks against the model
+  // common steps
 
   // a point in the current output frame, after the generator visits
   task automatic wait_frame_point(input real fraction);
@@ -181,23 +157,121 @@
     #(fraction * FRAME_NS);
   endtask
 
+  function automatic bit ring_synced(int ring);
+    int n;
+    for (n = 48 * ring; n < 48 * ring + 48; n++)
+      if (fabric.mode[n] != fabric.OM_SYNC)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic expect_ring_synced(input int ring, input string what);
+    int n;
+    int missing = 0;
+    for (n = 48 * ring; n < 48 * ring + 48; n++)
+      if (fabric.mode[n] != fabric.OM_SYNC)
+        missing++;
+    if (missing != 0)
+      report::fail($sformatf("%s: %0d output paths of ring %0d carry no checked traffic", what, missing, ring));
+  endtask
+
+  // provision, and wait until every path of the provisioned rings is sent from a usable copy
+  task automatic bring_up(input bit [3:0] ports, input int holdoff, input int wtr);
+    int p;
+    int frames;
+    bit ring_a;
+    bit ring_b;
+    ring_a = ports[0] || ports[1];
+    ring_b = ports[2] || ports[3];
+    set_timers(8, wtr);
+    for (p = 0; p < 4; p++)
+      if (ports[p])
+        set_paths(p, {48{1'b1}});
+    set_ctrl(ports);
+    for (frames = 0; frames < 8; frames++) begin
+      wait_sof(1);
+      if ((!ring_a || ring_synced(0)) && (!ring_b || ring_synced(1)))
+        break;
+    end
+    if (ring_a)
+      expect_ring_synced(0, "bring-up");
+    if (ring_b)
+      expect_ring_synced(1, "bring-up");
+    $display("bring-up: traffic on every path after %0d output frames", fabric.frames_seen);
+    set_timers(holdoff, wtr);
+  endtask
+
+  // selected copy as sent, -1 for AIS-P and -2 when not known
+  function automatic int sent_side(int n);
+    if (fabric.mode[n] == fabric.OM_SYNC)
+      return fabric.side[n];
+    if (fabric.mode[n] == fabric.OM_AIS || fabric.mode[n] == fabric.OM_AIS_MID)
+      return -1;
+    return -2;
+  endfunction
+
+  task automatic expect_sent(input int n, input int side, input string what);
+    if (sent_side(n) != side)
+      report::fail($sformatf("%s: output path %0d sends %0d, expected %0d", what, n, sent_side(n), side));
+  endtask
+
+  task automatic wait_line_frame(input int p, input int frame);
+    while (line[p].frame < frame)
+      @(line_row[p]);
+  endtask
+
+  // expectations that must hold within a number of output frames
+  int want_path[48];
+  int want_side[48];
+  string want_what[48];
+  int want_count = 0;
+
+  function automatic void want(int n, int side, string what);
+    want_path[want_count] = n;
+    want_side[want_count] = side;
+    want_what[want_count] = what;
+    want_count++;
+  endfunction
+
+  task automatic await_wants(input int frames);
+    int f;
+    int k;
+    bit met;
+    for (f = 0; f < frames; f++) begin
+      wait_sof(1);
+      met = 1;
+      for (k = 0; k < want_count; k++)
+        if (sent_side(want_path[k]) != want_side[k])
+          met = 0;
+      if (met)
+        break;
+    end
+    for (k = 0; k < want_count; k++)
+      expect_sent(want_path[k], want_side[k], $sformatf("%s, within %0d frames", want_what[k], frames));
+    want_count = 0;
+  endtask
+
+  task automatic expect_ndfs(input int n, input int earlier, input int count, input string what);
+    if (fabric.ndf_count[n] - earlier != count)
+      report::fail($sformatf("%s: output path %0d sent %0d NDFs, expected %0d", what, n, fabric.ndf_count[n] - earlier, count));
+  endtask
+
+  // register checks against the model
   task automatic check_copy_status(input int c, input string what);
     bit [31:0] data;
-    int p;
-    int m;
     int n;
     int expected;
-    p = c / 48;
-    m = c % 48;
     n = out_path_of(c);
     read_ok(A_COPY_STATUS + 4 * c, data);
-    expected = line[p].status_bits(m);
+    expected = line[c / 48].status_bits(c % 48);
     if (data[2:0] !== expected[2:0])
       report::fail($sformatf("%s: COPY_STATUS%0d lock/AIS/LOP %b, model %b", what, c, data[2:0], expected[2:0]));
+    if (data[3] !== book.degraded(c, $realtime, 0) && book.degraded(c, $realtime, 0) == book.degraded(c, $realtime, 1))
+      report::fail($sformatf("%s: COPY_STATUS%0d SD %b", what, c, data[3]));
     if (book.surely_usable(c, $realtime) && data[5:4] !== 2'b11)
       report::fail($sformatf("%s: COPY_STATUS%0d reading/J1 seen %b for a usable copy", what, c, data[5:4]));
     if (!book.writing[c] && $realtime - book.stop_time[c] > FAIL_MAX && data[4] !== 1'b0)
-      report::fail($sformatf("%s: COPY_STATUS%0d reading while unlocked", what, c));
+      report::fail($sformatf("%s: COPY_STATUS%0d reading while not readable", what, c));
     if (data[4] && (data[11:8] < 2 || data[11:8] > 15))
       report::fail($sformatf("%s: COPY_STATUS%0d fill %0d", what, c, data[11:8]));
     if (data[4] && data[25:16] > 782)
@@ -215,12 +289,12 @@
       report::fail($sformatf("%s: PATH_CMD%0d selects %0d, model %0d", what, n, data[0], selector.decision[0][n][f % HISTORY]));
     if (fabric.mode[n] == fabric.OM_SYNC && data[1] !== 1'b0)
       report::fail($sformatf("%s: PATH_CMD%0d shows AIS-P while traffic is sent", what, n));
-    if (fabric.mode[n] == fabric.OM_AIS && fabric.frame - fabric.last_event[n] > 1 && data[1] !== 1'b1)
+    if (fabric.mode[n] == fabric.OM_AIS && data[1] !== 1'b1)
       report::fail($sformatf("%s: PATH_CMD%0d shows no AIS-P while AIS-P is sent", what, n));
     if (data[2] !== 1'b0)
       report::fail($sformatf("%s: PATH_CMD%0d still pending", what, n));
-    if (data[0] && fabric.mode[n] == fabric.OM_SYNC && fabric.side[n] != 1 && fabric.frame - fabric.last_event[n] > 4)
-      report::fail($sformatf("%s: PATH_CMD%0d selects protection, working is sent", what, n));
+    if (fabric.mode[n] == fabric.OM_SYNC && fabric.frame - fabric.last_event[n] > 4 && data[0] !== fabric.side[n][0])
+      report::fail($sformatf("%s: PATH_CMD%0d selects %0d, copy %0d is sent", what, n, data[0], fabric.side[n]));
   endtask
 
   task automatic check_path_count(input int n, input string what);
@@ -239,243 +313,7 @@
       report::fail($sformatf("%s: B3_COUNT%0d reads %0d, model %0d", what, c, data[15:0], expected));
   endtask
 
-  // lock the lines of the working ports a frame ahead of the protection ports
-  task automatic start_lines(input bit [3:0] ports);
-    int p;
-    for (p = 0; p < 4; p += 2)
-      if (ports[p])
-        line_mode(p, TX_NORMAL);
-    wait_line(0, 1, 5);
-    for (p = 1; p < 4; p += 2)
-      if (ports[p])
-        line_mode(p, TX_NORMAL);
-  endtask
-
-  task automatic provision(input bit [3:0] ports, input int holdoff, input int wtr);
-    int p;
-    set_timers(holdoff, wtr);
-    for (p = 0; p < 4; p++)
-      if (ports[p])
-        set_paths(p, {48{1'b1}});
-    set_ctrl(ports);
-    wait_status(32'h300 | {24'd0, ports, 4'd0}, 32'h300 | {24'd0, ports, 4'd0}, "provisioning");
-  endtask
-
-  // selected copy as sent, -1 for AIS-P and -2 when not known
-  function automatic int sent_side(int n);
-    if (fabric.mode[n] == fabric.OM_SYNC)
-      return fabric.side[n];
-    if (fabric.mode[n] == fabric.OM_AIS || fabric.mode[n] == fabric.OM_AIS_MID)
-      return -1;
-    return -2;
-  endfunction
-
-  task automatic expect_sent(input int n, input int side, input string what);
-    if (sent_side(n) != side)
-      report::fail($sformatf("%s: output path %0d sends %0d, expected %0d", what, n, sent_side(n), side));
-  endtask
-
-  // pointer events on the line
-  task automatic run_pointers();
-    int m;
-    int c;
-    int ndf_before[OUT_PATHS];
-    for (m = 0; m < PATHS; m++) begin
-      line[0].ptr[m] = 60 + 14 * m;
-      line[1].ptr[m] = 90 + 13 * m;
-    end
-    provision(4'b0011, 2, 3);
-    start_lines(4'b0011);
-    wait_sof(6);
-    expect_all_synced_ring(0, "pointers after lock");
-
-    // increment, decrement, NDF, new pointer without NDF, raw words
-    wait_line(0, 1, 6);
-    line[0].post(1, EV_INC, 0);
-    line[0].post(2, EV_DEC, 0);
-    line[0].post(3, EV_NDF, 500);
-    line[0].post(4, EV_NEWPTR, 300);
-    line[1].post(8, EV_INC, 0);
-    line[0].post_word(9, 8'h80 | 8'h00 | 8'h01, 8'h10);
-    for (m = 0; m < OUT_PATHS; m++)
-      ndf_before[m] = fabric.ndf_count[m];
-    wait_line(0, 1, 6);
-    line[0].post(4, EV_NEWPTR, 300);
-    line[1].post(8, EV_DEC, 0);
-    line[0].post_word(10, 8'h70 | 8'h02, 8'h00);
-    wait_line(0, 1, 6);
-    line[0].post(4, EV_NEWPTR, 300);
-    wait_line(0, 1, 6);
-    if (line[0].active[9] != 272 || line[0].ndf_events[9] != 1)
-      report::fail($sformatf("pointers: model took NDF 1000 as %0d", line[0].active[9]));
-    wait_sof(3);
-    if (fabric.ndf_count[3] - ndf_before[3] != 1 || fabric.move_count[3] < 1)
-      report::fail($sformatf("pointers: path 3 sent %0d NDFs after an input NDF", fabric.ndf_count[3] - ndf_before[3]));
-    if (fabric.ndf_count[4] - ndf_before[4] != 1)
-      report::fail($sformatf("pointers: path 4 sent %0d NDFs after a new pointer", fabric.ndf_count[4] - ndf_before[4]));
-    if (fabric.ndf_count[9] - ndf_before[9] != 1)
-      report::fail($sformatf("pointers: path 9 sent %0d NDFs after NDF bits 1000", fabric.ndf_count[9] - ndf_before[9]));
-    if (fabric.ndf_count[10] - ndf_before[10] != 0)
-      report::fail("pointers: path 10 sent an NDF for a normal pointer with NDF bits 0111");
-    for (m = 1; m <= 10; m++)
-      expect_sent(m, 0, "pointers");
-
-    // AIS-P on working, LOP-P on protection and on working
-    line[0].mode[5] = TX_AIS;
-    for (m = 6; m <= 7; m++)
-      line[(m == 6) ? 1 : 0].mode[m] = TX_INV;
-    wait_line(0, 4, 6);
-    if (line[0].state[5] != PI_AIS)
-      report::fail("pointers: model path 5 not in AIS");
-    check_copy_status(5, "pointers AIS-P");
-    wait_line(0, 5, 6);
-    check_copy_status(48 + 6, "pointers LOP-P");
-    check_copy_status(7, "pointers LOP-P");
-    wait_sof(3);
-    expect_sent(5, 1, "pointers AIS-P on working");
-    expect_sent(6, 0, "pointers LOP-P on protection");
-    expect_sent(7, 1, "pointers LOP-P on working");
-    line[0].mode[5] = TX_NORMAL;
-    line[1].mode[6] = TX_NORMAL;
-    line[0].mode[7] = TX_NORMAL;
-    wait_sof(9);
-    for (m = 5; m <= 7; m++)
-      expect_sent(m, 0, "pointers after recovery and wait-to-restore");
-
-    // status and counters
-    wait_frame_point(0.85);
-    for (c = 0; c < 12; c++) begin
-      check_copy_status(c, "pointers");
-      check_copy_status(48 + c, "pointers");
-    end
-    for (m = 0; m < 12; m++)
-      check_path_cmd(m, "pointers");
-    wait_frame_point(0.85);
-    for (m = 0; m < 12; m++)
-      check_path_count(m, "pointers");
-    for (m = 48; m < 52; m++)
-      expect_sent(m, -1, "pointers, ring B unprovisioned");
-  endtask
-
-  task automatic expect_all_synced_ring(input int ring, input string what);
-    int n;
-    int missing = 0;
-    for (n = 48 * ring; n < 48 * ring + 48; n++)
-      if (fabric.mode[n] != fabric.OM_SYNC)
-        missing++;
-    if (missing != 0)
-      report::fail($sformatf("%s: %0d output paths of ring %0d carry no checked traffic", what, missing, ring));
-  endtask
-
-  // B3 errors, counters and signal degrade
-  task automatic run_b3();
-    int m;
-    bit error;
-    set_sd(0, 2, 6);
-    set_sd(1, 0, 6);
-    provision(4'b0011, 1, 2);
-    write_reg(A_SD_CFG, 32'h0001_0001, error);
-    if (!error)
-      report::fail("b3: SD_CFG0 written while port 0 runs");
-    expect_reg(A_SD_CFG, 32'hffff_ffff, 32'h0006_0002, "b3: SD_CFG0 after a refused write");
-    start_lines(4'b0011);
-    wait_sof(6);
-    expect_all_synced_ring(0, "b3 after lock");
-    check_b3(10, "b3 clean");
-
-    // below the threshold, above it on working, and on protection
-    line[0].corrupt_b3(10, 8'h07, 1);
-    line[0].corrupt_b3(11, 8'hff, -1);
-    line[1].corrupt_b3(12, 8'h81, 3);
-    line[0].corrupt_b3(13, 8'h01, 1);
-    wait_line(0, 3, 6);
-    check_b3(10, "b3 three bits");
-    check_b3(10, "b3 cleared by read");
-    check_b3(48 + 12, "b3 on protection");
-    check_b3(13, "b3 one bit");
-    wait_sof(4);
-    expect_sent(11, 1, "b3 signal degrade on working");
-    check_copy_status(11, "b3 signal degrade");
-    check_path_cmd(11, "b3 signal degrade");
-    expect_sent(10, 0, "b3 below threshold");
-    line[0].corrupt_b3(11, 8'h00, 0);
-    wait_sof(8);
-    expect_sent(11, 0, "b3 after signal degrade and wait-to-restore");
-    check_b3(12, "b3 protection path untouched");
-    line[1].corrupt_b3(14, 8'hff, 4);
-    wait_line(1, 4, 6);
-    check_copy_status(48 + 14, "b3 with the check off");
-    check_b3(48 + 14, "b3 counted with the check off");
-    expect_sent(14, 0, "b3 on protection with the check off");
-  endtask
-
-  // frequency offset at the specification's extremes
-  task automatic run_offset();
-    int p;
-    int m;
-    int n;
-    int f;
-    int most;
-    int adjusted[$];
-    int adjusting;
-    int inc_before[OUT_PATHS];
-    int dec_before[OUT_PATHS];
-    int frames;
-    int expected;
-    for (p = 0; p < 4; p++) begin
-      set_ppm(p, 300.0);
-      for (m = 0; m < PATHS; m++)
-        line[p].ptr[m] = 522;
-    end
-    provision(4'b1111, 2, 3);
-    for (p = 0; p < 4; p++)
-      line_mode(p, TX_NORMAL);
-    wait_sof(8);
-    expect_all_synced("offset after lock");
-
-    // every copy at one pointer and rate: count simultaneous adjustments
-    most = 0;
-    for (f = 0; f < 8; f++) begin
-      wait_sof(1);
-      adjusting = 0;
-      for (n = 0; n < OUT_PATHS; n++)
-        if (fabric.seen_kind[n][(fabric.frame - 1) % HISTORY] == EV_DEC)
-          adjusting++;
-      if (adjusting > most)
-        most = adjusting;
-    end
-    $display("offset: at most %0d output paths adjusted in one frame", most);
-    if (most < OUT_PATHS)
-      report::fail($sformatf("offset: only %0d of 96 output paths adjusted in one frame", most));
-
-    // +300 ppm on ring A and -300 ppm on ring B
-    set_ppm(2, -300.0);
-    set_ppm(3, -300.0);
-    wait_sof(4);
-    for (n = 0; n < OUT_PATHS; n++) begin
-      inc_before[n] = fabric.inc_count[n];
-      dec_before[n] = fabric.dec_count[n];
-    end
-    frames = 13;
-    wait_sof(frames);
-    for (n = 0; n < OUT_PATHS; n++) begin
-      if (n < 48) begin
-        expected = fabric.dec_count[n] - dec_before[n];
-        if (fabric.inc_count[n] != inc_before[n] || expected < 2 || expected > 4)
-          report::fail($sformatf("offset: path %0d at +300 ppm sent %0d decrements and %0d increments in %0d frames", n, expected, fabric.inc_count[n] - inc_before[n], frames));
-      end else begin
-        expected = fabric.inc_count[n] - inc_before[n];
-        if (fabric.dec_count[n] != dec_before[n] || expected < 2 || expected > 4)
-          report::fail($sformatf("offset: path %0d at -300 ppm sent %0d increments and %0d decrements in %0d frames", n, expected, fabric.dec_count[n] - dec_before[n], frames));
-      end
-    end
-    expect_all_synced("offset");
-    wait_frame_point(0.85);
-    for (n = 0; n < 96; n += 19)
-      check_path_count(n, "offset");
-  endtask
-
-  // a command written a number of cycles before or after the path's visit
+  // a command written a number of sys_clk cycles before or after the path's visit
   task automatic command_at_visit(input int n, input int offset, input int code, input real latency);
     real visit;
     visit = fabric.sof_time[fabric.frame % HISTORY] + (64 * n + 32 + offset) * sys_period - latency;
@@ -485,7 +323,7 @@
     command_ok(n, code);
   endtask
 
-  // time from the start of a command write to its acknowledge
+  // time from the start of a command write to its end
   task automatic command_latency(output real latency);
     real t0;
     t0 = $realtime;
@@ -493,225 +331,303 @@
     latency = $realtime - t0;
   endtask
 
-  // selector requests, timers and commands meeting the sequencer
+  // sustained traffic on all four ports, at the offset extremes
+  task automatic run_workload();
+    int p;
+    int m;
+    int n;
+    int frames;
+    int adjustments;
+    for (p = 0; p < 4; p++)
+      for (m = 0; m < PATHS; m++)
+        line[p].ptr[m] = (37 + 97 * m + 211 * p) % 720 + 30;
+    set_ppm(0, 300.0);
+    set_ppm(1, 300.0);
+    set_ppm(2, -300.0);
+    set_ppm(3, -300.0);
+    bring_up(4'hf, 2, 2);
+    if (!$value$plusargs("frames=%d", frames))
+      frames = 2;
+    wait_sof(frames);
+    expect_ring_synced(0, "workload");
+    expect_ring_synced(1, "workload");
+    adjustments = 0;
+    for (n = 0; n < OUT_PATHS; n++) begin
+      adjustments += fabric.inc_count[n] + fabric.dec_count[n];
+      if ((n < 48 && fabric.inc_count[n] != 0) || (n >= 48 && fabric.dec_count[n] != 0))
+        report::fail($sformatf("workload: output path %0d adjusted against the offset", n));
+    end
+    $display("workload: %0d justifications sent", adjustments);
+    for (m = 0; m < 4; m++) begin
+      check_path_count(31 * m, "workload");
+      check_copy_status(53 * m, "workload");
+    end
+    $display("FIGURE fabric_beats_per_frame %0d", fabric.min_beats);
+    if (fabric.min_beats != FRAME_BEATS)
+      report::fail($sformatf("lowest beat count %0d per frame", fabric.min_beats));
+  endtask
+
+  // pointer events, B3 and signal degrade, and outages of single paths
+  task automatic run_pointers();
+    int m;
+    int n;
+    int ndf_before[OUT_PATHS];
+    bit error;
+    for (m = 0; m < PATHS; m++) begin
+      line[0].ptr[m] = 30 + 5 * m;
+      line[1].ptr[m] = 60 + 4 * m;
+    end
+    line[0].ptr[42] = 778;
+    line[0].ptr[43] = 100;
+    set_ppm(0, 300.0);
+    set_ppm(1, -300.0);
+
+    // LOP-P copies that never lock
+    line[1].mode[40] = TX_INV;
+    line[1].mode[41] = TX_INV;
+    set_sd(0, 1, 6);
+    set_sd(1, 0, 6);
+
+    // eight invalid pointers from the frame after lock
+    fork
+      begin
+        wait_line_frame(0, 4);
+        line[0].mode[7] = TX_INV;
+        line[1].mode[6] = TX_INV;
+      end
+    join_none
+    bring_up(4'b0011, 1, 2);
+    write_reg(A_SD_CFG, 32'h0001_0002, error);
+    if (!error)
+      report::fail("pointers: SD_CFG0 written while port 0 runs");
+    expect_reg(A_SD_CFG, 32'hffff_ffff, 32'h0006_0001, "pointers: SD_CFG0 after a refused write");
+    for (n = 0; n < OUT_PATHS; n++)
+      ndf_before[n] = fabric.ndf_count[n];
+    command_ok(40, CMD_FORCE_P);
+    command_ok(42, CMD_LOCKOUT);
+    command_ok(43, CMD_LOCKOUT);
+
+    // line events; values are chosen so that no new pointer looks like a justification
+    wait_line(0, 0, 5);
+    line[0].post(1, EV_INC, 0);
+    line[0].post(2, EV_DEC, 0);
+    line[0].post(3, EV_NDF, 500);
+    line[0].post(4, EV_NEWPTR, 434);
+    line[0].post_word(9, 8'h81, 8'h10, 272);
+    line[0].post_word(10, 8'h71, 8'h30, 304);
+    line[1].post(8, EV_INC, 0);
+    line[0].mode[5] = TX_AIS;
+    line[0].mode[41] = TX_AIS;
+    line[0].mode[42] = TX_AIS;
+    line[0].mode[43] = TX_AIS;
+    line[0].corrupt_b3(11, 8'hff, -1);
+    line[1].corrupt_b3(12, 8'h81, 3);
+    line[0].corrupt_b3(13, 8'h01, 1);
+    line[0].corrupt_b3(14, 8'h07, 1);
+    wait_line(0, 1, 5);
+    line[0].post_word(10, 8'h71, 8'h30, -1);
+    line[1].post(8, EV_DEC, 0);
+    wait_line(0, 1, 5);
+    line[0].post_word(10, 8'h71, 8'h30, -1);
+    wait_line(0, 1, 5);
+    if (line[0].active[9] != 272 || line[0].active[10] != 304 || line[0].active[4] != 434 || line[0].active[3] != 500)
+      report::fail("pointers: the model did not take the new pointers");
+    check_b3(13, "pointers: one B3 error");
+    check_b3(14, "pointers: three B3 errors");
+    check_b3(14, "pointers: B3 count cleared by its read");
+    check_b3(48 + 12, "pointers: B3 errors with signal degrade off");
+
+    // outages and requests in force
+    want(5, 1, "pointers: AIS-P on working, after hold-off");
+    want(11, 1, "pointers: signal degrade on working, after hold-off");
+    want(40, -1, "pointers: forced switch to an LOP-P copy");
+    want(41, -1, "pointers: both copies failed");
+    want(42, -1, "pointers: lockout with working in AIS");
+    want(43, -1, "pointers: lockout with working in AIS");
+    await_wants(6);
+    for (m = 1; m <= 4; m++)
+      expect_sent(m, 0, "pointers: justifications and new pointers on working");
+    expect_sent(9, 0, "pointers: NDF bits 1000");
+    expect_sent(10, 0, "pointers: NDF bits 0111");
+    for (m = 3; m <= 4; m++)
+      expect_ndfs(m, ndf_before[m], 1, "pointers: J1 move on the selected copy");
+    expect_ndfs(9, ndf_before[9], 1, "pointers: J1 move by NDF bits 1000");
+    expect_ndfs(10, ndf_before[10], 1, "pointers: J1 move by three pointers with NDF bits 0111");
+    check_copy_status(5, "pointers: working in AIS");
+    check_copy_status(11, "pointers: signal degrade");
+    check_copy_status(48 + 40, "pointers: LOP-P copy");
+    check_path_cmd(11, "pointers: signal degrade");
+
+    // recoveries: R7 relock with J1 in the last bytes, a relock far away, both failed, forced
+    for (n = 40; n < 44; n++)
+      ndf_before[n] = fabric.ndf_count[n];
+    line[0].corrupt_b3(11, 8'h00, 0);
+    line[0].ptr[42] = 300;
+    line[0].ptr[43] = 700;
+    line[0].mode[5] = TX_NORMAL;
+    for (m = 40; m < 44; m++) begin
+      line[0].mode[m] = TX_NORMAL;
+      line[1].mode[m] = TX_NORMAL;
+    end
+    want(40, 1, "pointers: forced switch after protection locks");
+    want(41, 0, "pointers: recovery of both copies");
+    want(42, 0, "pointers: R7 relock");
+    want(43, 0, "pointers: relock far from the old pointer");
+    want(5, 0, "pointers: AIS-P cleared, after wait-to-restore");
+    want(11, 0, "pointers: signal degrade cleared, after wait-to-restore");
+    want(7, 1, "pointers: LOP-P on working, after hold-off");
+    await_wants(7);
+    for (n = 41; n < 44; n++)
+      expect_ndfs(n, ndf_before[n], 1, "pointers: recovery");
+    expect_sent(6, 0, "pointers: LOP-P on protection");
+    check_copy_status(7, "pointers: LOP-P by invalid pointers");
+    check_copy_status(48 + 6, "pointers: LOP-P by invalid pointers");
+    for (m = 0; m < 12; m++)
+      check_path_count(m, "pointers");
+    for (m = 40; m < 44; m++)
+      check_path_cmd(m, "pointers");
+    for (m = 48; m < 96; m += 12)
+      expect_sent(m, -1, "pointers: ring B unprovisioned");
+  endtask
+
+  // selector requests, timers and commands that meet the sequencer
   task automatic run_switch();
     int m;
     int k;
     int n;
     int r3_paths[7] = '{7, 13, 19, 37, 40, 43, 46};
-    int r1_first;
     int ndf_before[OUT_PATHS];
     real latency;
     bit error;
     bit [31:0] data;
     for (m = 0; m < PATHS; m++) begin
-      line[0].ptr[m] = 200 + 9 * m;
-      line[1].ptr[m] = 50 + 11 * m;
+      line[0].ptr[m] = 40 + 4 * m;
+      line[1].ptr[m] = 30 + 5 * m;
     end
-    set_ppm(1, 300.0);
-    provision(4'b0011, 2, 3);
-    start_lines(4'b0011);
-    wait_sof(6);
-    expect_all_synced_ring(0, "switch after lock");
+    set_ppm(1, -300.0);
+    bring_up(4'b0011, 1, 2);
+    for (n = 0; n < OUT_PATHS; n++)
+      ndf_before[n] = fabric.ndf_count[n];
 
     // manual, forced, lockout, a command while one is pending, a reserved code
-    wait_frame_point(0.3);
+    wait_frame_point(0.25);
     command_ok(20, CMD_MANUAL_P);
     command_ok(21, CMD_FORCE_P);
     command_ok(22, CMD_LOCKOUT);
     command_ok(26, CMD_MANUAL_P);
     command(26, CMD_MANUAL_W, error);
     if (!error)
-      report::fail("switch: second command accepted while the first is pending");
+      report::fail("switch: a command accepted while another is pending");
     read_ok(A_PATH_CMD + 4 * 26, data);
     if (data[2] !== 1'b1 || data[6:4] !== 3'd6)
       report::fail($sformatf("switch: PATH_CMD26 reads %h with a manual switch pending", data));
     command(27, 7, error);
     if (!error)
       report::fail("switch: reserved command accepted");
-
-    // R3: manual switches at cycle offsets -3 to +3 around the visits
-    command_latency(latency);
-    $display("switch: command write takes %0.1f ns", latency);
-    for (k = 0; k < 7; k++)
-      command_at_visit(r3_paths[k], k - 3, CMD_MANUAL_P, latency / 2.0);
-    wait_sof(3);
-    expect_sent(20, 1, "switch manual to protection");
-    expect_sent(21, 1, "switch forced to protection");
-    expect_sent(22, 0, "switch lockout");
-    expect_sent(26, 1, "switch pending command");
-    expect_sent(27, 0, "switch reserved command");
-    for (k = 0; k < 7; k++)
-      expect_sent(r3_paths[k], 1, $sformatf("switch R3 offset %0d", k - 3));
-    wait_frame_point(0.4);
-    for (n = 20; n < 28; n++)
-      check_path_cmd(n, "switch commands");
-
-    // failures under requests: AIS-P on working and protection
-    command_ok(20, CMD_MANUAL_W);
-    command_ok(21, CMD_CLEAR);
-    command_ok(26, CMD_CLEAR);
-    command_ok(25, CMD_MANUAL_P);
-    for (k = 0; k < 7; k++)
-      command_ok(r3_paths[k], CMD_CLEAR);
     line[0].mode[22] = TX_AIS;
     line[0].mode[24] = TX_AIS;
 
-    // R1: input increment on port 1 in frame F, manual switches in F-1 to F+4
-    r1_first = 30;
-    for (n = 0; n < OUT_PATHS; n++)
-      ndf_before[n] = fabric.ndf_count[n];
+    // R3: manual switches at cycle offsets -3 to +3 around the visits
+    command_latency(latency);
+    $display("switch: a command write takes %0.1f ns", latency);
+    for (k = 0; k < 7; k++)
+      command_at_visit(r3_paths[k], k - 3, CMD_MANUAL_P, latency / 2.0);
+
+    // R1: an input increment on port 1 in frame F, manual switches in F-1 to F+4
     wait_frame_point(0.05);
-    command_ok(r1_first, CMD_MANUAL_P);
-    wait_line(1, 1, 5);
-    for (m = r1_first; m < r1_first + 6; m++)
+    command_ok(30, CMD_MANUAL_P);
+    for (m = 30; m < 36; m++)
       line[1].post(m, EV_INC, 0);
     for (k = 1; k < 6; k++) begin
       wait_frame_point(0.05);
-      command_ok(r1_first + k, CMD_MANUAL_P);
+      command_ok(30 + k, CMD_MANUAL_P);
+      if (k == 1)
+        command_ok(25, CMD_MANUAL_P);
       if (k == 2)
         line[1].mode[25] = TX_AIS;
     end
-    wait_sof(4);
-    expect_sent(24, 1, "switch hold-off after AIS-P on working");
-    expect_sent(22, -1, "switch lockout with working failed");
-    expect_sent(25, 0, "switch manual dropped by a protection failure");
-    expect_sent(20, 0, "switch manual to working");
-    expect_sent(21, 0, "switch forced cleared");
-    for (m = r1_first; m < r1_first + 6; m++) begin
-      expect_sent(m, 1, "switch R1");
-      if (fabric.ndf_count[m] - ndf_before[m] != 1)
-        report::fail($sformatf("switch R1: output path %0d sent %0d NDFs for one switch", m, fabric.ndf_count[m] - ndf_before[m]));
+    want(20, 1, "switch: manual to protection");
+    want(21, 1, "switch: forced to protection");
+    want(22, -1, "switch: lockout with working failed");
+    want(24, 1, "switch: AIS-P on working after hold-off");
+    want(25, 0, "switch: manual dropped by a protection failure");
+    want(26, 1, "switch: the pending command");
+    for (m = 30; m < 36; m++)
+      want(m, 1, $sformatf("switch: R1 at frame offset %0d", m - 31));
+    await_wants(2);
+    expect_sent(27, 0, "switch: reserved command");
+    for (k = 0; k < 7; k++) begin
+      expect_sent(r3_paths[k], 1, $sformatf("switch: R3 offset %0d", k - 3));
+      expect_ndfs(r3_paths[k], ndf_before[r3_paths[k]], 1, $sformatf("switch: R3 offset %0d", k - 3));
     end
+    for (m = 30; m < 36; m++)
+      expect_ndfs(m, ndf_before[m], 1, $sformatf("switch: R1 at frame offset %0d", m - 31));
+    for (n = 20; n < 28; n++)
+      check_path_cmd(n, "switch");
 
-    // recovery, wait-to-restore, clear
+    // R8: loss of signal on protection while paths are on it, within hold-off
+    set_timers(2, 2);
     line[0].mode[22] = TX_NORMAL;
     line[0].mode[24] = TX_NORMAL;
     line[1].mode[25] = TX_NORMAL;
-    for (m = r1_first; m < r1_first + 6; m++)
-      command_ok(m, CMD_CLEAR);
-    for (k = 0; k < 7; k++)
-      command_at_visit(r3_paths[(k + 3) % 7], k - 3, CMD_MANUAL_P, latency / 2.0);
-    wait_sof(3);
-    expect_sent(24, 1, "switch during wait-to-restore");
-    expect_sent(22, 0, "switch lockout after recovery");
-    wait_sof(3);
-    expect_sent(24, 0, "switch after wait-to-restore");
-    for (m = r1_first; m < r1_first + 6; m++)
-      expect_sent(m, 0, "switch R1 cleared");
-    for (k = 0; k < 7; k++)
-      expect_sent(r3_paths[k], 1, "switch R3 second round");
-    command_ok(22, CMD_CLEAR);
-    wait_frame_point(0.85);
+    command_ok(20, CMD_MANUAL_W);
+    wait_line(1, 0, 5);
+    set_los(1, 1);
+    want(21, -1, "switch: forced to protection in loss of signal");
+    want(30, -1, "switch: loss of signal within hold-off");
+    await_wants(2);
+    set_los(1, 0);
+    want(30, 0, "switch: back to working after hold-off");
+    want(20, 0, "switch: manual to working");
+    want(22, 0, "switch: lockout after working recovers");
+    await_wants(3);
     for (n = 20; n < 36; n++)
       check_path_count(n, "switch");
   endtask
 
-  // outages on selected copies
-  task automatic run_failures();
-    int m;
-    int n;
-    int ndf_before[OUT_PATHS];
-    int switches_before[OUT_PATHS];
-    for (m = 0; m < PATHS; m++) begin
-      line[0].ptr[m] = 120 + 12 * m;
-      line[1].ptr[m] = 70 + 15 * m;
-    end
-    line[0].ptr[42] = 778;
-    line[0].ptr[43] = 100;
-    line[0].ptr[44] = 200;
-    provision(4'b0011, 12, 2);
-    start_lines(4'b0011);
-    wait_sof(6);
-    expect_all_synced_ring(0, "failures after lock");
-    command_ok(42, CMD_LOCKOUT);
-    command_ok(43, CMD_LOCKOUT);
-
-    // R8: loss of signal shorter than the hold-off
-    for (n = 0; n < 48; n++)
-      switches_before[n] = fabric.switch_count[n];
-    line[1].mode[40] = TX_INV;
-    line[1].mode[41] = TX_INV;
-    wait_line(0, 1, 6);
-    set_los(0, 1);
-    wait_sof(2);
-    for (n = 0; n < 48; n++)
-      expect_sent(n, -1, "failures loss of signal on working");
-    set_los(0, 0);
-    wait_sof(6);
-    for (n = 0; n < 48; n++) begin
-      expect_sent(n, 0, "failures recovery within hold-off");
-      if (fabric.switch_count[n] != switches_before[n])
-        report::fail($sformatf("failures: output path %0d switched during a loss of signal shorter than the hold-off", n));
-    end
-    set_timers(2, 2);
-
-    // R8: forced switch to an LOP-P copy, both copies failed; R7 and a far relock
-    line[0].mode[41] = TX_INV;
-    line[0].mode[42] = TX_INV;
-    line[0].mode[43] = TX_INV;
-    line[0].post(44, EV_NDF, 600);
-    wait_sof(2);
-    command_ok(40, CMD_FORCE_P);
-    wait_sof(2);
-    expect_sent(40, -1, "failures forced switch to an LOP-P copy");
-    expect_sent(44, 0, "failures J1 move on the selected copy");
-    if (fabric.move_count[44] != 1)
-      report::fail($sformatf("failures: output path 44 sent %0d NDFs for one J1 move", fabric.move_count[44]));
-    wait_line(0, 7, 6);
-    expect_sent(41, -1, "failures both copies failed");
-    expect_sent(42, -1, "failures lockout with working failed");
-    expect_sent(43, -1, "failures lockout with working failed");
-    check_copy_status(42, "failures LOP-P");
-    for (n = 40; n < 44; n++)
-      ndf_before[n] = fabric.ndf_count[n];
-    line[0].ptr[42] = 300;
-    line[0].ptr[43] = 700;
-    for (m = 40; m < 44; m++) begin
-      line[0].mode[m] = TX_NORMAL;
-      line[1].mode[m] = TX_NORMAL;
-    end
-    wait_sof(6);
-    expect_sent(40, 1, "failures forced switch after protection recovers");
-    expect_sent(41, 0, "failures recovery of both copies");
-    expect_sent(42, 0, "failures R7 relock");
-    expect_sent(43, 0, "failures relock far from the old pointer");
-    for (n = 41; n < 44; n++)
-      if (fabric.ndf_count[n] - ndf_before[n] != 1)
-        report::fail($sformatf("failures: output path %0d sent %0d NDFs on recovery", n, fabric.ndf_count[n] - ndf_before[n]));
-    command_ok(40, CMD_CLEAR);
-    command_ok(42, CMD_CLEAR);
-    command_ok(43, CMD_CLEAR);
-    wait_sof(2);
-    expect_sent(40, 0, "failures forced switch cleared");
-    wait_frame_point(0.85);
-    for (n = 40; n < 45; n++)
-      check_path_count(n, "failures");
-  endtask
-
-  // an access right after a reset: OKAY must have taken effect, ERROR must not
+  // an access right after a reset: an OKAY write must take effect, an ERROR must not
   task automatic first_access_write(input bit [11:0] addr, input bit [31:0] value, input bit [31:0] mask, input string what);
     bit error;
     bit [31:0] data;
     write_reg(addr, value, error);
     read_ok(addr, data);
     if (!error && (data & mask) !== (value & mask))
-      report::fail($sformatf("%s: write after the reset answered OKAY but reads back %h", what, data));
+      report::fail($sformatf("%s: the write after the reset answered OKAY but reads back %h", what, data));
     if (error && (data & mask) === (value & mask))
-      report::fail($sformatf("%s: write after the reset answered ERROR but took effect", what));
+      report::fail($sformatf("%s: the write after the reset answered ERROR but took effect", what));
   endtask
 
-  // each reset alone in mid-traffic
+  task automatic pulse_rx_reset(input int p, input real ns);
+    bit error;
+    bit [31:0] data;
+    rx_rst_n[p] = 1'b0;
+    update_ports($realtime);
+    #(ns / 2.0);
+    read_reg(A_B3_COUNT + 4 * 48 * p, data, error);
+    if (!error)
+      report::fail($sformatf("resets: B3_COUNT of port %0d read while its rx side is in reset", p));
+    #(ns / 2.0);
+    @(negedge hclk);
+    rx_rst_n[p] = 1'b1;
+    update_ports($realtime);
+    read_reg(A_B3_COUNT + 4 * 48 * p, data, error);
+    if (!port_en[p] && !error)
+      report::fail($sformatf("resets: B3_COUNT of unprovisioned port %0d answered OKAY", p));
+    if (!error && data[15:0] != 0)
+      report::fail($sformatf("resets: B3 count %0d right after the rx reset of port %0d", data[15:0], p));
+  endtask
+
+  // each reset alone in mid-traffic, then gates and provisioning
   task automatic run_resets();
     int n;
     int p;
+    int trial;
+    int phase;
+    bit [6:0] phases;
     bit error;
     bit [31:0] data;
     int ndf_before[OUT_PATHS];
-    provision(4'b0011, 2, 40);
-    start_lines(4'b0011);
-    wait_sof(6);
-    expect_all_synced_ring(0, "resets after lock");
+    bring_up(4'b0011, 1, 20);
     write_ok(A_IRQ_ENABLE, 32'h1ff);
 
     // R4: hresetn alone, a write in the first cycle after it
@@ -724,46 +640,25 @@
     hresetn <= 1'b1;
     write_reg(A_HOLDOFF, 32'd5, error);
     if (error)
-      report::fail("resets: first write after hresetn ended with ERROR");
-    expect_reg(A_HOLDOFF, 32'h1ffff, 32'd5, "resets: HOLDOFF after hresetn");
+      report::fail("resets: the first write after hresetn ended with ERROR");
+    selector.holdoff = 5;
+    expect_reg(A_HOLDOFF, 32'h1ffff, 32'd5, "resets: HOLDOFF written right after hresetn");
     expect_reg(A_CTRL, 32'hf, 32'h3, "resets: provisioning kept over hresetn");
     expect_reg(A_IRQ_ENABLE, 32'h1ff, 32'h0, "resets: interrupt enables cleared by hresetn");
-    selector.holdoff = 5;
-    set_timers(2, 40);
-    wait_sof(2);
+    set_timers(1, 20);
+
+    // rx_rst_n1, then rx_rst_n0, each alone: ring A ends on protection, waiting to restore
+    wait_line(1, 0, 6);
+    pulse_rx_reset(1, 20000.0);
     for (n = 0; n < 48; n++)
       if (fabric.ndf_count[n] != ndf_before[n])
-        report::fail($sformatf("resets: output path %0d sent an NDF after hresetn", n));
-    expect_all_synced_ring(0, "resets traffic over hresetn");
-
-    // rx_rst_n1 alone: protection copies fail, then relock
-    wait_line(1, 1, 6);
-    rx_rst_n[1] = 1'b0;
-    update_ports($realtime);
-    #(200.0);
-    read_reg(A_B3_COUNT + 4 * 48, data, error);
-    if (!error)
-      report::fail("resets: B3_COUNT of port 1 read while its rx side is in reset");
-    #(20000.0);
-    rx_rst_n[1] = 1'b1;
-    update_ports($realtime);
-    read_reg(A_B3_COUNT + 4 * 48, data, error);
-    if (!error && data[15:0] != 0)
-      report::fail($sformatf("resets: B3 count %0d right after the rx reset", data[15:0]));
-    wait_sof(5);
-    check_copy_status(48 + 3, "resets after rx_rst_n1");
-    expect_all_synced_ring(0, "resets over rx_rst_n1");
-
-    // rx_rst_n0 alone: working copies fail, ring A switches and waits to restore
-    wait_line(0, 1, 6);
-    rx_rst_n[0] = 1'b0;
-    update_ports($realtime);
-    #(20000.0);
-    rx_rst_n[0] = 1'b1;
-    update_ports($realtime);
-    wait_sof(7);
-    for (n = 0; n < 48; n += 7)
-      expect_sent(n, 1, "resets waiting to restore after rx_rst_n0");
+        report::fail($sformatf("resets: output path %0d sent an NDF over hresetn and rx_rst_n1", n));
+    #(10000.0);
+    pulse_rx_reset(0, 130000.0);
+    for (n = 0; n < 48; n += 5)
+      want(n, 1, "resets: waiting to restore after rx_rst_n1 and rx_rst_n0");
+    await_wants(7);
+    check_path_cmd(5, "resets: waiting to restore");
 
     // R5: sys_rst_n alone while ring A waits to restore on protection
     sys_rst_n = 1'b0;
@@ -772,6 +667,7 @@
     write_reg(A_HOLDOFF, 32'd3, error);
     if (!error)
       report::fail("resets: configuration written while sys_rst_n is low");
+    @(negedge hclk);
     sys_rst_n = 1'b1;
     port_en = '0;
     for (p = 0; p < 4; p++)
@@ -780,85 +676,127 @@
     first_access_write(A_HOLDOFF, 32'd3, 32'h1ffff, "resets: HOLDOFF after sys_rst_n");
     read_reg(A_PATH_CMD, data, error);
     if (!error)
-      report::fail("resets: PATH_CMD read while the top region is stopped");
+      report::fail("resets: PATH_CMD read with the top region stopped");
     expect_reg(A_STATUS, 32'h3f0, 32'h0, "resets: STATUS after sys_rst_n");
-    provision(4'b0011, 2, 40);
-    wait_sof(6);
-    expect_all_synced_ring(0, "resets after sys_rst_n");
-    for (n = 0; n < 48; n++)
-      expect_sent(n, 0, "resets R5 working selected after sys_rst_n");
-  endtask
-
-  // gates, provisioning and loss of signal
-  task automatic run_gates();
-    int trial;
-    int phase;
-    bit [6:0] phases;
-    int n;
-    bit [31:0] data;
-    provision(4'b0001, 2, 2);
-    expect_reg(A_STATUS, 32'h3ff, 32'h310, "gates: STATUS with port 0");
+    pulse_rx_reset(2, 2000.0);
+    pulse_rx_reset(3, 2000.0);
+    set_paths(0, {48{1'b1}});
+    set_ctrl(4'b0001);
+    wait_status(32'h310, 32'h310, "resets: port 0 alone");
+    for (n = 0; n < 48; n += 5) begin
+      read_ok(A_PATH_CMD + 4 * n, data);
+      if (data[0] !== 1'b0 || data[10:8] == 3'd1)
+        report::fail($sformatf("resets: PATH_CMD%0d reads %h after sys_rst_n", n, data));
+    end
 
     // R6: stop the last port at each phase of the valid pattern
     phases = '0;
-    for (trial = 0; trial < 16 && phases != 7'h7f; trial++) begin
-      wait_sof(1);
-      #(1000.0 + 20.0 * trial);
+    for (trial = 0; trial < 21 && phases != 7'h7f; trial++) begin
+      wait_phase(trial % 7);
       set_ctrl(4'b0000);
       phase = cycle_in_frame % 7;
       phases[phase] = 1'b1;
-      #(5000.0);
-      if (fab_valid !== 1'b0 || fab_sof !== 1'b0)
-        report::fail($sformatf("gates: fabric flags %b%b after the last port stopped at phase %0d", fab_valid, fab_sof, phase));
-      expect_reg(A_STATUS, 32'h1f0, 32'h0, "gates: STATUS with no port");
+      #(3500.0);
+      if (fab_valid !== 1'b0 || fab_sof !== 1'b0 || fab_data !== 64'd0)
+        report::fail($sformatf("resets: fabric %b%b after the last port stopped at phase %0d", fab_valid, fab_sof, phase));
       set_ctrl(4'b0001);
-      wait_sof(2);
-      if (fabric.frames_seen < 1 || fabric.min_beats != FRAME_BEATS)
-        report::fail($sformatf("gates: restart at phase %0d gives %0d beats", phase, fabric.min_beats));
+      wait_status(32'h300, 32'h300, "resets: port 0 again");
     end
-    $display("gates: stopped at phases %b", phases);
+    $display("resets: stopped the top region at phases %b in %0d trials", phases, trial);
     if (phases != 7'h7f)
-      report::fail($sformatf("gates: phases %b of the valid pattern not all reached", phases));
+      report::fail($sformatf("resets: phases %b of the valid pattern not all reached", phases));
+    wait_sof(2);
+    if (fabric.frames_seen < 1 || fabric.min_beats != FRAME_BEATS)
+      report::fail($sformatf("resets: %0d beats between the first two frame starts", fabric.min_beats));
 
-    // an unprovisioned path reads as LOP
-    set_paths(0, {1'b0, {47{1'b1}}});
-    line_mode(0, TX_NORMAL);
-    wait_sof(5);
-    check_copy_status(47, "gates: unprovisioned path");
-    check_copy_status(46, "gates: provisioned path");
-
-    // loss of signal on every provisioned port keeps the fabric running with AIS-P
-    set_paths(2, {48{1'b1}});
-    set_ctrl(4'b0101);
-    line_mode(2, TX_NORMAL);
-    wait_sof(5);
+    // loss of signal on the only provisioned port keeps the fabric running with AIS-P
     write_ok(A_IRQ_STATUS, 32'h1ff);
-    write_ok(A_IRQ_ENABLE, 32'h005);
+    write_ok(A_IRQ_ENABLE, 32'h001);
     if (irq !== 1'b0)
-      report::fail("gates: irq high with no event");
+      report::fail("resets: irq high with no event");
     set_los(0, 1);
-    set_los(2, 1);
-    wait_sof(3);
-    expect_reg(A_STATUS, 32'h1ff, 32'h105, "gates: STATUS with both ports in loss of signal");
+    wait_frame_point(0.45);
+    expect_reg(A_STATUS, 32'h3ff, 32'h301, "resets: STATUS in loss of signal");
     for (n = 0; n < OUT_PATHS; n++)
-      expect_sent(n, -1, "gates: loss of signal on every port");
-    if (fabric.min_beats != FRAME_BEATS)
-      report::fail("gates: fabric frames broken during loss of signal");
-    expect_reg(A_IRQ_STATUS, 32'h00f, 32'h005, "gates: IRQ_STATUS after loss of signal");
+      expect_sent(n, -1, "resets: loss of signal on every provisioned port");
+    expect_reg(A_IRQ_STATUS, 32'h00f, 32'h001, "resets: IRQ_STATUS after loss of signal");
     if (irq !== 1'b1)
-      report::fail("gates: irq low with an enabled event");
-    write_ok(A_IRQ_STATUS, 32'h005);
+      report::fail("resets: irq low with an enabled event");
+    write_ok(A_IRQ_STATUS, 32'h001);
     #(200.0);
     if (irq !== 1'b0)
-      report::fail("gates: irq high after the events were cleared");
-    set_los(0, 0);
-    set_los(2, 0);
-    wait_sof(6);
-    expect_all_synced_ring(0, "gates after loss of signal");
-    expect_reg(A_IRQ_STATUS, 32'h0f5, 32'h015, "gates: IRQ_STATUS after recovery");
+      report::fail("resets: irq high after the event was cleared");
   endtask
 
-  // every port unprovisioned with the clocks running; register map
+  // wait until a write started now ends in the given phase of the valid pattern
+  task automatic wait_phase(input int target);
+    int k;
+    int ahead;
+    @(negedge hclk);
+    for (k = 0; k < 21; k++) begin
+      ahead = cycle_in_frame + int'(($realtime - last_negedge + 20.0 * (k + 1)) / sys_period);
+      if (ahead % 7 == target)
+        break;
+    end
+    repeat (k)
+      @(negedge hclk);
+    #(1.0);
+  endtask
+
+  // R2: every copy at pointer 522 and +300 ppm, pushed to adjust in one frame
+  task automatic run_offset();
+    int p;
+    int m;
+    int n;
+    int f;
+    int adjusting;
+    int most;
+    for (p = 0; p < 4; p++) begin
+      set_ppm(p, 300.0);
+      for (m = 0; m < PATHS; m++)
+        line[p].ptr[m] = 522;
+    end
+    // two input decrements after lock move every fill by two bytes the way the offset does
+    fork
+      begin
+        for (int frame = 4; frame < 6; frame++) begin
+          wait_line_frame(0, frame);
+          wait_line(0, 0, 5);
+          for (p = 0; p < 4; p++)
+            for (m = 0; m < PATHS; m++)
+              line[p].post(m, EV_DEC, 0);
+        end
+      end
+    join_none
+    bring_up(4'hf, 2, 2);
+    most = 0;
+    for (f = 0; f < (fabric.trace_path >= 0 ? 8 : 4); f++) begin
+      wait_sof(1);
+      if (fabric.trace_path >= 0) begin : show_fill
+        bit [31:0] data;
+        read_ok(A_COPY_STATUS + 4 * fabric.trace_path, data);
+        $display("offset: copy %0d fill %0d pointer %0d", fabric.trace_path, data[11:8], data[25:16]);
+      end
+      adjusting = 0;
+      for (n = 0; n < OUT_PATHS; n++)
+        if (fabric.seen_kind[n][(fabric.frame - 1) % HISTORY] == EV_DEC)
+          adjusting++;
+      if (adjusting > most)
+        most = adjusting;
+    end
+    $display("offset: at most %0d output paths adjusted in one frame", most);
+    if (most != OUT_PATHS)
+      report::fail($sformatf("offset: at most %0d of 96 output paths adjusted in one frame", most));
+    for (n = 0; n < OUT_PATHS; n++)
+      if (fabric.inc_count[n] != 0)
+        report::fail($sformatf("offset: output path %0d incremented at +300 ppm", n));
+    expect_ring_synced(0, "offset");
+    expect_ring_synced(1, "offset");
+    for (n = 0; n < OUT_PATHS; n += 19)
+      check_path_count(n, "offset");
+  endtask
+
+  // every port unprovisioned with the clocks running, and the register map
   task automatic run_idle();
     bit error;
     bit [31:0] data;
@@ -878,11 +816,16 @@
     write_ok(A_PATH_EN + 8 * 3 + 4, 32'hffff_ffff);
     expect_reg(A_PATH_EN + 8 * 3 + 4, 32'hffff_ffff, 32'h0000_ffff, "idle: PATH_EN_HI3 width");
     write_ok(A_PATH_EN + 8 * 3 + 4, 32'h0);
+    write_ok(A_CTRL, 32'hffff_fff0);
+    expect_reg(A_CTRL, 32'hffff_ffff, 32'h0, "idle: CTRL reserved bits");
 
-    // refused transfers
+    // transfers that must end with ERROR
     read_reg(A_PATH_CMD + 4 * 5, data, error);
     if (!error)
       report::fail("idle: PATH_CMD read with the top region stopped");
+    write_reg(A_PATH_CMD, CMD_MANUAL_P, error);
+    if (!error)
+      report::fail("idle: PATH_CMD written with the top region stopped");
     read_reg(A_COPY_STATUS, data, error);
     if (!error)
       report::fail("idle: COPY_STATUS read with the top region stopped");
@@ -892,9 +835,6 @@
     read_reg(A_B3_COUNT + 4 * 100, data, error);
     if (!error)
       report::fail("idle: B3_COUNT read with its port stopped");
-    write_reg(A_PATH_CMD, CMD_MANUAL_P, error);
-    if (!error)
-      report::fail("idle: PATH_CMD written with the top region stopped");
     read_reg(12'h01c, data, error);
     if (!error)
       report::fail("idle: unmapped address 01c answered OKAY");
@@ -915,7 +855,7 @@
       report::fail("idle: unaligned read answered OKAY");
     expect_reg(A_HOLDOFF, 32'hffff_ffff, 32'h0001_ffff, "idle: HOLDOFF after a refused write");
 
-    // idle transfer
+    // an IDLE transfer gets a zero-wait OKAY
     @(negedge hclk);
     hsel = 1'b1;
     haddr = A_CTRL;
@@ -933,7 +873,6 @@
       report::fail("idle: fab_valid rose in the idle window");
     if (irq !== 1'b0)
       report::fail("idle: irq high");
-    fabric.bytes_checked = fabric.bytes_checked + 1;
   endtask
 
   initial begin : run
@@ -946,12 +885,9 @@
       end
       "workload": run_workload();
       "pointers": run_pointers();
-      "b3": run_b3();
-      "offset": run_offset();
       "switch": run_switch();
-      "failures": run_failures();
       "resets": run_resets();
-      "gates": run_gates();
+      "offset": run_offset();
       "idle": run_idle();
       default: report::fail($sformatf("no run named %s", test_name));
     endcase

@@ -201,10 +201,13 @@ module sorata_upsr_tb;
   logic mon_sof;
   logic [63:0] mon_data;
 
+  real last_negedge;
+
   always @(negedge sys_clk) begin : fabric_monitor
     real t;
     bit [65:0] word;
     t = $realtime;
+    last_negedge = t;
     if (use_mock) begin
       word = mock.tick(t);
       mon_sof = word[65];
@@ -460,21 +463,6 @@ module sorata_upsr_tb;
     monitor_on = 1;
   endtask
 
-  // provision, lock every provisioned path, and wait for traffic
-  task automatic bring_up(input bit [3:0] ports, input int holdoff, input int wtr);
-    int p;
-    set_timers(holdoff, wtr);
-    for (p = 0; p < 4; p++)
-      if (ports[p])
-        set_paths(p, {48{1'b1}});
-    set_ctrl(ports);
-    wait_status(32'h300 | {24'd0, ports, 4'd0}, 32'h300 | {24'd0, ports, 4'd0}, "bring-up");
-    for (p = 0; p < 4; p++)
-      if (ports[p])
-        line_mode(p, TX_NORMAL);
-    wait_sof(6);
-  endtask
-
   // every output path carries checked traffic from a usable copy
   task automatic expect_all_synced(input string what);
     int n;
@@ -487,7 +475,7 @@ module sorata_upsr_tb;
   endtask
 
   task automatic finish_run();
-    if (fabric.bytes_checked == 0)
+    if (fabric.bytes_checked == 0 && test_name != "idle")
       report::fail("no output byte was checked");
     $display("checked %0d output bytes in %0d output frames", fabric.bytes_checked, fabric.frames_seen);
     if (report::errors == 0) begin
@@ -502,7 +490,7 @@ module sorata_upsr_tb;
     real limit;
     #1;
     if (!$value$plusargs("watchdog_ns=%f", limit))
-      limit = 8.0e6;
+      limit = (test_name == "model") ? 8.0e6 : 4.0e6;
     #(limit);
     report::fail($sformatf("watchdog after %0.0f ns in run %s", limit, test_name));
     finish_run();

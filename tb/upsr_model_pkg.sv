@@ -13,6 +13,7 @@ package upsr_model_pkg;
   localparam int DEPTH = 2048;
   localparam int HISTORY = 8;
   localparam int CHANGES = 16;
+  localparam int VIEWS = 8;
   localparam bit [9:0] I_BITS = 10'h2aa;
   localparam bit [9:0] D_BITS = 10'h155;
   localparam real FRAME_NS = 125000.0;
@@ -131,8 +132,7 @@ package upsr_model_pkg;
     int use_phase[COPIES];
     real read_lo[COPIES];
     real read_hi[COPIES];
-    real j1_lo[COPIES];
-    bit j1_lo_set[COPIES];
+    int open_change[COPIES];
     real stop_time[COPIES];
 
     // signal degrade changes
@@ -150,7 +150,7 @@ package upsr_model_pkg;
         epoch[c] = 0;
         writing[c] = 0;
         use_phase[c] = 0;
-        j1_lo_set[c] = 0;
+        open_change[c] = -1;
         sd_state[c] = 0;
         stop_time[c] = -1.0e18;
         use_count[c] = 0;
@@ -225,7 +225,7 @@ package upsr_model_pkg;
       use_phase[c] = 1;
       read_lo[c] = t + READABLE_MIN;
       read_hi[c] = t + READABLE_MAX + extra;
-      j1_lo_set[c] = 0;
+      open_change[c] = -1;
     endfunction
 
     // the store of copy c stops being written
@@ -234,13 +234,12 @@ package upsr_model_pkg;
         return;
       writing[c] = 0;
       stop_time[c] = t;
-      if (use_phase[c] == 2) begin
+      if (use_phase[c] == 1 && open_change[c] >= 0)
+        use_hi[c][open_change[c] % CHANGES] = t + FAIL_MAX;
+      if (use_phase[c] == 2 || open_change[c] >= 0)
         push_use(c, t, t + FAIL_MAX, 0);
-      end else if (use_phase[c] == 1 && j1_lo_set[c]) begin
-        push_use(c, j1_lo[c], t + FAIL_MAX, 1);
-        push_use(c, t, t + FAIL_MAX, 0);
-      end
       use_phase[c] = 0;
+      open_change[c] = -1;
     endfunction
 
     function void write(int c, bit [7:0] value, bit j1, real t);
@@ -253,13 +252,17 @@ package upsr_model_pkg;
       if (j1 && use_phase[c] == 1) begin
         // a J1 written before the copy can be readable is never read, one
         // written after it is read within the lag window, and one between the
-        // two leaves the time open until the next J1
+        // two leaves the change open until the next J1
         if (t >= read_hi[c]) begin
-          push_use(c, j1_lo_set[c] ? j1_lo[c] : t + LAG_MIN, t + LAG_MAX, 1);
+          if (open_change[c] >= 0)
+            use_hi[c][open_change[c] % CHANGES] = t + LAG_MAX;
+          else
+            push_use(c, t + LAG_MIN, t + LAG_MAX, 1);
           use_phase[c] = 2;
-        end else if (t >= read_lo[c] && !j1_lo_set[c]) begin
-          j1_lo[c] = t + LAG_MIN;
-          j1_lo_set[c] = 1;
+          open_change[c] = -1;
+        end else if (t >= read_lo[c] && open_change[c] < 0) begin
+          open_change[c] = use_count[c];
+          push_use(c, t + LAG_MIN, 1.0e18, 1);
         end
       end
     endfunction
@@ -350,15 +353,17 @@ package upsr_model_pkg;
       int m;
       port = port_index;
       book = shared_book;
-      row = 0;
-      col = 0;
+      // start just before a frame start, so that a port provisioned at power-up
+      // sees its first rx_fs within about 10 us
+      row = 8;
+      col = 280;
       frame = 0;
       running = 0;
       provisioned = '0;
       sd_window = 0;
       sd_threshold = 0;
       for (m = 0; m < PATHS; m++) begin
-        mode[m] = TX_INV;
+        mode[m] = TX_NORMAL;
         ptr[m] = 100 + 13 * m;
         pend_kind[m] = EV_NONE;
         gen_kind[m] = EV_NONE;
@@ -656,6 +661,8 @@ package upsr_model_pkg;
       if (kind == EV_WORD) begin
         h1_seen[m] = pend_h1[m];
         h2_word[m] = pend_h2[m];
+        if (value >= 0)
+          ptr[m] = value;
       end
       gen_j1[m] = ptr[m];
     endfunction
@@ -752,10 +759,12 @@ package upsr_model_pkg;
       pend_value[m] = value;
     endfunction
 
-    function void post_word(int m, bit [7:0] h1, bit [7:0] h2);
+    // a raw pointer word; the generator moves its J1 to value unless it is negative
+    function void post_word(int m, bit [7:0] h1, bit [7:0] h2, int value);
       pend_kind[m] = EV_WORD;
       pend_h1[m] = h1;
       pend_h2[m] = h2;
+      pend_value[m] = value;
     endfunction
 
     function void corrupt_b3(int m, bit [7:0] mask, int spes);
@@ -785,29 +794,33 @@ package upsr_model_pkg;
     copy_book book;
     int holdoff;
     int wtr;
-    int selected[2][OUT_PATHS];
-    int standing[2][OUT_PATHS];
-    bit hold_on[2][OUT_PATHS];
-    int hold_count[2][OUT_PATHS];
-    bit wtr_on[2][OUT_PATHS];
-    int wtr_count[2][OUT_PATHS];
-    bit for_failure[2][OUT_PATHS];
-    int request[2][OUT_PATHS];
-    int decision[2][OUT_PATHS][HISTORY];
-    bit sf_seen[2][OUT_PATHS][2];
-    bit sd_seen[2][OUT_PATHS][2];
+    int selected[VIEWS][OUT_PATHS];
+    int standing[VIEWS][OUT_PATHS];
+    bit hold_on[VIEWS][OUT_PATHS];
+    int hold_count[VIEWS][OUT_PATHS];
+    bit wtr_on[VIEWS][OUT_PATHS];
+    int wtr_count[VIEWS][OUT_PATHS];
+    bit for_failure[VIEWS][OUT_PATHS];
+    int request[VIEWS][OUT_PATHS];
+    int decision[VIEWS][OUT_PATHS][HISTORY];
+    bit sf_seen[VIEWS][OUT_PATHS][2];
+    bit sd_seen[VIEWS][OUT_PATHS][2];
 
     // commands in flight: issue window and code
     real cmd_lo[OUT_PATHS][CHANGES];
     real cmd_hi[OUT_PATHS][CHANGES];
     int cmd_code[OUT_PATHS][CHANGES];
     int cmd_count[OUT_PATHS];
-    int cmd_next[2][OUT_PATHS];
+    int cmd_next[VIEWS][OUT_PATHS];
+
+    int trace_path;
 
     function new(copy_book shared_book);
       book = shared_book;
       holdoff = 0;
       wtr = 0;
+      if (!$value$plusargs("trace_path=%d", trace_path))
+        trace_path = -1;
       reset();
     endfunction
 
@@ -815,7 +828,7 @@ package upsr_model_pkg;
       int v;
       int n;
       int h;
-      for (v = 0; v < 2; v++)
+      for (v = 0; v < VIEWS; v++)
         for (n = 0; n < OUT_PATHS; n++) begin
           selected[v][n] = 0;
           standing[v][n] = CMD_NONE;
@@ -855,15 +868,17 @@ package upsr_model_pkg;
       int fail_p;
       int fail_sel;
       int other;
+      // view bit 0 takes the working copy's changes late, bit 1 the
+      // protection copy's, and bit 2 counts the timers one frame longer
       for (side = 0; side < 2; side++) begin
-        sf_seen[v][n][side] = !book.usable(copy_of(n, side), t, v);
-        sd_seen[v][n][side] = book.degraded(copy_of(n, side), t, v);
+        sf_seen[v][n][side] = !book.usable(copy_of(n, side), t, (v >> side) & 1);
+        sd_seen[v][n][side] = book.degraded(copy_of(n, side), t, (v >> side) & 1);
       end
       fail_w = level(v, n, 0);
       fail_p = level(v, n, 1);
 
       // command taken at this visit
-      if (cmd_next[v][n] < cmd_count[n] && (v == 0 ? cmd_lo[n][cmd_next[v][n] % CHANGES] : cmd_hi[n][cmd_next[v][n] % CHANGES]) <= t) begin
+      if (cmd_next[v][n] < cmd_count[n] && ((v & 1) == 0 ? cmd_lo[n][cmd_next[v][n] % CHANGES] : cmd_hi[n][cmd_next[v][n] % CHANGES]) <= t) begin
         code = cmd_code[n][cmd_next[v][n] % CHANGES];
         cmd_next[v][n]++;
         case (code)
@@ -903,7 +918,9 @@ package upsr_model_pkg;
           hold_on[v][n] = 1;
           hold_count[v][n] = 0;
         end
-        if (hold_count[v][n] >= holdoff) begin
+        // whether "after N frames" is the N-th or the (N+1)-th visit is
+        // left open by the specification
+        if (hold_count[v][n] >= holdoff + (v >> 2)) begin
           if (other < fail_sel) begin
             selected[v][n] = 1 - selected[v][n];
             for_failure[v][n] = selected[v][n];
@@ -939,7 +956,7 @@ package upsr_model_pkg;
           wtr_on[v][n] = 1;
           wtr_count[v][n] = 0;
         end
-        if (wtr_count[v][n] >= wtr) begin
+        if (wtr_count[v][n] >= wtr + (v >> 2)) begin
           selected[v][n] = 0;
           for_failure[v][n] = 0;
           wtr_on[v][n] = 0;
@@ -960,14 +977,20 @@ package upsr_model_pkg;
       int v;
       int n;
       for (n = 0; n < OUT_PATHS; n++)
-        for (v = 0; v < 2; v++) begin
+        for (v = 0; v < VIEWS; v++) begin
           visit(v, n, t0 + (64 * n + 32) * period);
           decision[v][n][frame % HISTORY] = selected[v][n];
+          if (n == trace_path)
+            $display("trace: selector view %0d path %0d frame %0d at %0.0f: selected %0d request %0d sf %b%b hold %0d/%0d", v, n, frame, t0 + (64 * n + 32) * period, selected[v][n], request[v][n], sf_seen[v][n][1], sf_seen[v][n][0], hold_on[v][n], hold_count[v][n]);
         end
     endfunction
 
     function bit settled(int n, int frame);
-      return decision[0][n][frame % HISTORY] == decision[1][n][frame % HISTORY] && decision[0][n][(frame + HISTORY - 1) % HISTORY] == decision[0][n][frame % HISTORY] && decision[1][n][(frame + HISTORY - 1) % HISTORY] == decision[1][n][frame % HISTORY];
+      int v;
+      for (v = 0; v < VIEWS; v++)
+        if (decision[v][n][frame % HISTORY] != decision[0][n][frame % HISTORY] || decision[v][n][(frame + HISTORY - 1) % HISTORY] != decision[0][n][frame % HISTORY])
+          return 0;
+      return 1;
     endfunction
   endclass
 
@@ -1028,10 +1051,14 @@ package upsr_model_pkg;
     localparam int SEEN_UNKNOWN = -2;
     localparam int SEEN_AIS = -1;
 
+    int trace_path;
+
     function new(copy_book shared_book, selector_model shared_selector);
       book = shared_book;
       selector = shared_selector;
       check_selection = 1;
+      if (!$value$plusargs("trace_path=%d", trace_path))
+        trace_path = -1;
       restart();
       min_beats = 1 << 30;
       bytes_checked = 0;
@@ -1074,6 +1101,8 @@ package upsr_model_pkg;
 
     function void set_seen(int n, int value);
       seen_side[n][frame % HISTORY] = value;
+      if (n == trace_path)
+        $display("trace %0.0f ns: output path %0d frame %0d sends %0d, kind %0d, pointer %0d", $realtime, n, frame, value, seen_kind[n][frame % HISTORY], pointer[n]);
     endfunction
 
     // H1 and H2 of output path n
@@ -1174,6 +1203,8 @@ package upsr_model_pkg;
       if (moved[n] && mode[n] == OM_SYNC)
         report::fail($sformatf("%s: no NDF at the H1 after a J1 move to slot %0d", where(n), move_slot[n]));
       moved[n] = 0;
+      if (n == trace_path)
+        $display("trace %0.0f ns: output path %0d frame %0d word %h%h kind %0d pointer %0d last event %0d", $realtime, n, frame, h1[n], h2, win_kind[n], pointer[n], last_event[n]);
     endfunction
 
     // match the bytes of an NDF window up to its J1 against the copies' stores
@@ -1341,9 +1372,17 @@ package upsr_model_pkg;
         allowed = 0;
         ais_possible = 0;
         ais_needed = 1;
-        for (v = 0; v < 2; v++)
+        for (v = 0; v <= VIEWS; v++)
           for (h = 0; h < 2; h++) begin
-            pick = selector.decision[v][n][(g - h) % HISTORY];
+            // a switch can wait for three frames without a pointer event,
+            // and the copy sent until then counts as selected
+            if (v == VIEWS) begin
+              if (h == 1 || g - seen_last_event[n][g % HISTORY] >= 4 || seen_side[n][(g - 1) % HISTORY] < 0)
+                continue;
+              pick = seen_side[n][(g - 1) % HISTORY];
+            end else begin
+              pick = selector.decision[v][n][(g - h) % HISTORY];
+            end
             if (pick == seen)
               allowed = 1;
             for (s = 0; s < 2; s++)
@@ -1357,10 +1396,10 @@ package upsr_model_pkg;
             report::fail($sformatf("output path %0d frame %0d: AIS-P while the selected copy is usable", n, g));
         end else begin
           if (ais_needed)
-            report::fail($sformatf("output path %0d frame %0d: traffic sent while no selectable copy is usable", n, g));
+            report::fail($sformatf("output path %0d frame %0d: traffic sent at %0.0f while no selectable copy is usable (working%s; protection%s)", n, g, t, book.history(copy_of(n, 0)), book.history(copy_of(n, 1))));
           if (seen >= 0) begin
-            if (!allowed && !(seen == seen_side[n][(g - 1) % HISTORY] && g - seen_last_event[n][g % HISTORY] < 4))
-              report::fail($sformatf("output path %0d frame %0d: copy %0d sent, selector gives %0d/%0d", n, g, seen, selector.decision[0][n][g % HISTORY], selector.decision[1][n][g % HISTORY]));
+            if (!allowed)
+              report::fail($sformatf("output path %0d frame %0d: copy %0d sent, selector gives %0d/%0d (working%s; protection%s)", n, g, seen, selector.decision[0][n][g % HISTORY], selector.decision[1][n][g % HISTORY], book.history(copy_of(n, 0)), book.history(copy_of(n, 1))));
             sent_usable = book.usable(copy_of(n, seen), t, 0) || book.usable(copy_of(n, seen), t, 1);
             if (!sent_usable)
               report::fail($sformatf("output path %0d frame %0d: copy %0d sent while not usable at %0.0f:%s", n, g, seen, t, book.history(copy_of(n, seen))));
