@@ -59,6 +59,8 @@ set_output_delay {*}$ahb_reference -min 0.0 $ahb_outputs
 # The chain ends carry no data in this mode and have no budget. They are
 # timed against the mean arrival of the chain's clock and bounded to one of
 # its periods, so that no path is left open; the shift mode times them.
+# Chains 0 to 7 run straight into the partitions. The top's own chains start
+# at shift data pins, which are cut below, so their inputs need no bound.
 set scan_clocks {rx_clk0 sys_clk rx_clk1 sys_clk rx_clk2 sys_clk rx_clk3 sys_clk sys_clk sys_clk hclk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
 set scan_bounds {sys_clk 7.348 hclk 20.0 rx_clk0 12.86 rx_clk1 12.86 rx_clk2 12.86 rx_clk3 12.86}
 dict for {clock bound} $scan_bounds {
@@ -68,9 +70,18 @@ for {set chain 0} {$chain < 15} {incr chain} {
     set clock [lindex $scan_clocks $chain]
     set_input_delay {*}[dict get $scan_references $clock] 0.0 [get_ports scan_in[$chain]]
     set_output_delay {*}[dict get $scan_references $clock] 0.0 [get_ports scan_out[$chain]]
-    set_max_delay [dict get $scan_bounds $clock] -ignore_clock_latency -from [get_ports scan_in[$chain]]
     set_max_delay [dict get $scan_bounds $clock] -ignore_clock_latency -to [get_ports scan_out[$chain]]
+    if {$chain < 8} {
+        set_max_delay [dict get $scan_bounds $clock] -ignore_clock_latency -from [get_ports scan_in[$chain]]
+    }
 }
+
+# scan data inside the top
+# The cells' checks on the shift input do not depend on scan_en, so every
+# chain hop would be timed as a functional path. Shift data is never taken
+# while scan_en is low; the shift mode times these pins. They exist from scan
+# insertion on.
+set_false_path -to [get_pins -quiet */SCD]
 
 # asynchronous inputs
 # loss of signal is a level sampled by a two-stage synchronizer in sys_clk;
@@ -106,4 +117,9 @@ foreach port {0 1 2 3} {
     set_false_path -hold -from [get_clocks sys_clk] -to [get_clocks rx_clk$port]
     set_max_delay 7.348 -ignore_clock_latency -from [get_clocks rx_clk$port] -to [get_clocks sys_clk]
     set_false_path -hold -from [get_clocks rx_clk$port] -to [get_clocks sys_clk]
+    # the partition's configuration comes straight from the AHB bank and is
+    # synchronized into rx_clk inside the partition, which bounds its own part
+    # by one rx_clk period; the same bound holds from the bank's register
+    set_max_delay 12.86 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks rx_clk$port]
+    set_false_path -hold -from [get_clocks hclk] -to [get_clocks rx_clk$port]
 }

@@ -98,4 +98,9 @@ foreach port {0 1 2 3} {
     set_false_path -hold -from [get_clocks sys_clk] -to [get_clocks rx_clk$port]
     set_max_delay 7.348 -ignore_clock_latency -from [get_clocks rx_clk$port] -to [get_clocks sys_clk]
     set_false_path -hold -from [get_clocks rx_clk$port] -to [get_clocks sys_clk]
+    # the partition's configuration comes straight from the AHB bank and is
+    # synchronized into rx_clk inside the partition, which bounds its own part
+    # by one rx_clk period; the same bound holds from the bank's register
+    set_max_delay 12.86 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks rx_clk$port]
+    set_false_path -hold -from [get_clocks hclk] -to [get_clocks rx_clk$port]
 }

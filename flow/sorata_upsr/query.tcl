@@ -163,7 +163,8 @@ proc read_constraints {file} {
     }
 }
 
-# A one-sided false path is looked for on its other side, which stays timed.
+# A one-sided false path is looked for on its other side, which stays timed,
+# and a full one among the paths that it leaves unconstrained.
 proc check_exceptions {} {
     set idle {}
     foreach exception $::constraint_exceptions {
@@ -183,10 +184,11 @@ proc check_exceptions {} {
         if {$command eq "set_min_delay"} {
             set side min
         }
+        set open {}
         if {$command eq "set_false_path" && "-hold" ni $words && "-setup" ni $words} {
-            error "constraints: a full false path cannot be checked: $command $words"
+            set open -unconstrained
         }
-        if {![llength [find_timing_paths {*}$ends -path_delay $side -group_path_count 1]]} {
+        if {![llength [find_timing_paths {*}$ends -path_delay $side {*}$open -group_path_count 1 -endpoint_path_count 1]]} {
             lappend idle "$command $words"
         }
     }
