@@ -2,19 +2,20 @@ TOP_BUILD := build/sorata_upsr
 TOP_FLOW := flow/sorata_upsr
 TOP_THREADS := 4
 TOP_SDC := constraints/sorata_upsr.func.sdc
+TOP_SHIFT_SDC := constraints/sorata_upsr.shift.sdc
 TOP_SOURCES := $(wildcard rtl/common/*.v) $(wildcard rtl/top/*.v) rtl/port/upsr_port.v
 
 # views of the hardened partition, whose Liberty cell stands in for its RTL in synthesis
 PORT_LEF ?= build/upsr_port/upsr_port.lef
 PORT_LIB ?= build/upsr_port/upsr_port_slow.lib
 
-export TOP_BUILD TOP_THREADS TOP_SDC PORT_LEF PORT_LIB
+export TOP_BUILD TOP_THREADS TOP_SDC TOP_SHIFT_SDC PORT_LEF PORT_LIB
 
 .PHONY: top-synth top-floorplan top-place top-check
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
-top-place: $(TOP_BUILD)/placed.png
+top-place: $(TOP_BUILD)/placed.png $(TOP_BUILD)/placed_shift.rpt
 
 $(TOP_BUILD)/synth.v: $(TOP_SOURCES) $(TOP_SDC) $(PORT_LIB) $(PORT_LEF) tools/synth.tcl
 	mkdir -p $(TOP_BUILD)
@@ -28,6 +29,10 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_SDC) $(PORT_LEF) $(PORT_L
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/floorplan.odb
 	$(LAYOUT) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/place.log 2>&1
+
+# the placed design held to the shift mode's constraints
+$(TOP_BUILD)/placed_shift.rpt: $(TOP_BUILD)/placed.odb $(TOP_SHIFT_SDC)
+	$(LAYOUT) $(TOP_FLOW)/shift.tcl > $(TOP_BUILD)/shift.log 2>&1
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.odb
 	$(VIEWER) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/image.log 2>&1

@@ -209,3 +209,31 @@ proc check_constrained {} {
     }
     puts "constraints: every endpoint and input is constrained"
 }
+
+# worst and total slack of each clock's endpoints, setup and hold
+proc report_clocks {channel} {
+    puts $channel "\nclock      endpoints  setup WNS  setup TNS   hold WNS   hold TNS   (ns)"
+    foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+        set figures {}
+        foreach side {max min} {
+            set paths [find_timing_paths -path_delay $side -to [get_clocks $clock] -group_path_count 1000000 -endpoint_path_count 1]
+            set worst ""
+            set total 0.0
+            foreach path $paths {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+                if {$slack < 0} {
+                    set total [expr {$total + $slack}]
+                }
+            }
+            if {$worst eq ""} {
+                lappend figures none 0.000
+            } else {
+                lappend figures [format %.3f $worst] [format %.3f $total]
+            }
+        }
+        puts $channel [format "%-10s %9d %10s %10s %10s %10s" $clock [llength $paths] {*}$figures]
+    }
+}

@@ -49,30 +49,7 @@ foreach row [$block getRows] {
 puts $report [format "top strip      %.1f %% of its row area (%.0f um2)" [expr {100 * $strip_cells / $strip_rows}] $strip_rows]
 
 # timing per clock at the slow corner, placement parasitics
-puts $report "\nclock      endpoints  setup WNS  setup TNS   hold WNS   hold TNS   (ns)"
-foreach clock [lmap clock [all_clocks] { get_name $clock }] {
-    set figures {}
-    foreach side {max min} {
-        set paths [find_timing_paths -path_delay $side -to [get_clocks $clock] -group_path_count 1000000 -endpoint_path_count 1]
-        set worst ""
-        set total 0.0
-        foreach path $paths {
-            set slack [get_property $path slack]
-            if {$worst eq "" || $slack < $worst} {
-                set worst $slack
-            }
-            if {$slack < 0} {
-                set total [expr {$total + $slack}]
-            }
-        }
-        if {$worst eq ""} {
-            lappend figures none 0.000
-        } else {
-            lappend figures [format %.3f $worst] [format %.3f $total]
-        }
-    }
-    puts $report [format "%-10s %9d %10s %10s %10s %10s" $clock [llength $paths] {*}$figures]
-}
+report_clocks $report
 close $report
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/placed_setup.rpt
