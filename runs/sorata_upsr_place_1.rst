@@ -70,7 +70,14 @@ shift mode times.
 The floorplan check passed all 39 items, and ``signoff run --early`` on the
 placed DEF passed lock, sdc, constrained and exceptions in both modes. It
 notes that the false path to ``SCD`` lies inside one clock and needs the
-project's own proof.
+project's own proof. In the shift mode every clock meets setup (sys_clk by
+5.9 ns), and the hold misses are the same RAM pins.
+
+A first look at the grid, with ``analyze_power_grid`` on this placement,
+the top's own cells at a default activity of 0.1 (19.4 mW at the slow
+corner) and the TopMetal2 straps as the sources, gave a static drop of
+0.21% on VDD and 0.37% on VSS against the top's 1.5% share. It leaves out
+the partitions' current, which the TopMetal2 straps also carry.
 
 These figures rest on the partition's abstract and views as they stood,
 and on ideal clocks. Not done: the clock tree, hold repair, routing and the
