@@ -274,6 +274,41 @@ dict for {chain wanted} $chain_clocks {
     incr in_chains $flops
     expect {$ended && [lsort -unique $clocks] in [list $wanted {}]} "chain $chain reaches scan_out through $flops flops of $wanted"
 }
+# every flop's and gate's SCE reaches scan_en through repeaters alone
+proc from_port {net} {
+    global scan_enable_nets
+    if {[dict exists $scan_enable_nets $net]} {
+        return [dict get $scan_enable_nets $net]
+    }
+    set found ""
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set found [$bterm getName]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {$found ne "" || ![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[is_repeater $driver]} {
+            set found [from_port [[$driver findITerm A] getNet]]
+        }
+    }
+    dict set scan_enable_nets $net $found
+    return $found
+}
+set scan_enable_nets {}
+set astray 0
+set enables 0
+foreach instance [$block getInsts] {
+    set pin [$instance findITerm SCE]
+    if {$pin eq "NULL"} continue
+    incr enables
+    if {[$pin getNet] eq "NULL" || [from_port [$pin getNet]] ne "scan_en"} {
+        incr astray
+    }
+}
+expect {$enables > 0 && $astray == 0} "scan_en reaches the SCE pin of every flop and gate ($astray of $enables astray)"
+
 set scan_flops [llength [lmap instance [$block getInsts] { expr {[string match sg13g2_sdfrbp* [[$instance getMaster] getName]] ? $instance : [continue]} }]]
 set plain_flops [llength [lmap instance [$block getInsts] { expr {[regexp {^sg13g2_dfrbpq?_} [[$instance getMaster] getName]] ? $instance : [continue]} }]]
 expect {$in_chains == $scan_flops && $plain_flops == 0} "every flop in a chain ($in_chains of $scan_flops, $plain_flops not replaced)"
