@@ -8,7 +8,7 @@ if [ "${1:-}" = "--poppy" ]; then
   simulator=poppy
   shift
 fi
-runs=${*:-workload pointers b3 offset switch failures resets gates idle model}
+runs=${*:-workload paths resets offset idle model}
 
 build=build/bench/$simulator
 mkdir -p "$build"

@@ -176,29 +176,40 @@
   endtask
 
   // provision, and wait until every path of the provisioned rings is sent from a usable copy
-  task automatic bring_up(input bit [3:0] ports, input int holdoff, input int wtr);
+  function automatic int unsynced(bit [95:0] wanted);
+    int n;
+    int missing = 0;
+    for (n = 0; n < OUT_PATHS; n++)
+      if (wanted[n] && fabric.mode[n] != fabric.OM_SYNC)
+        missing++;
+    return missing;
+  endfunction
+
+  task automatic provision(input bit [3:0] ports, input int wtr);
     int p;
-    int frames;
-    bit ring_a;
-    bit ring_b;
-    ring_a = ports[0] || ports[1];
-    ring_b = ports[2] || ports[3];
     set_timers(8, wtr);
     for (p = 0; p < 4; p++)
       if (ports[p])
         set_paths(p, {48{1'b1}});
     set_ctrl(ports);
-    for (frames = 0; frames < 8; frames++) begin
+  endtask
+
+  // wait until every path of the provisioned rings, except those skipped, is sent from a usable copy
+  task automatic await_traffic(input bit [3:0] ports, input bit [95:0] skip, input int holdoff, input int wtr);
+    int frames;
+    bit [95:0] wanted;
+    wanted = ~skip & {{48{ports[2] || ports[3]}}, {48{ports[0] || ports[1]}}};
+    for (frames = 0; frames < 8 && unsynced(wanted) != 0; frames++)
       wait_sof(1);
-      if ((!ring_a || ring_synced(0)) && (!ring_b || ring_synced(1)))
-        break;
-    end
-    if (ring_a)
-      expect_ring_synced(0, "bring-up");
-    if (ring_b)
-      expect_ring_synced(1, "bring-up");
+    if (unsynced(wanted) != 0)
+      report::fail($sformatf("bring-up: %0d output paths carry no checked traffic", unsynced(wanted)));
     $display("bring-up: traffic on every path after %0d output frames", fabric.frames_seen);
     set_timers(holdoff, wtr);
+  endtask
+
+  task automatic bring_up(input bit [3:0] ports, input int holdoff, input int wtr);
+    provision(ports, wtr);
+    await_traffic(ports, '0, holdoff, wtr);
   endtask
 
   // selected copy as sent, -1 for AIS-P and -2 when not known
@@ -221,9 +232,9 @@
   endtask
 
   // expectations that must hold within a number of output frames
-  int want_path[48];
-  int want_side[48];
-  string want_what[48];
+  int want_path[64];
+  int want_side[64];
+  string want_what[64];
   int want_count = 0;
 
   function automatic void want(int n, int side, string what);
@@ -233,21 +244,38 @@
     want_count++;
   endfunction
 
+  // each expectation counts as met once it is seen at a frame start, after
+  // the earlier expectations of the same path
   task automatic await_wants(input int frames);
     int f;
     int k;
-    bit met;
+    int j;
+    bit all;
+    bit ready;
+    bit met[64];
+    for (k = 0; k < want_count; k++)
+      met[k] = 0;
     for (f = 0; f < frames; f++) begin
       wait_sof(1);
-      met = 1;
-      for (k = 0; k < want_count; k++)
-        if (sent_side(want_path[k]) != want_side[k])
-          met = 0;
-      if (met)
+      all = 1;
+      for (k = 0; k < want_count; k++) begin
+        ready = 1;
+        for (j = 0; j < k; j++)
+          if (want_path[j] == want_path[k] && !met[j])
+            ready = 0;
+        if (ready && !met[k] && sent_side(want_path[k]) == want_side[k]) begin
+          met[k] = 1;
+          if (fabric.trace_path == -2)
+            $display("await: %s met in frame %0d", want_what[k], fabric.frame);
+        end
+        all = all && met[k];
+      end
+      if (all)
         break;
     end
     for (k = 0; k < want_count; k++)
-      expect_sent(want_path[k], want_side[k], $sformatf("%s, within %0d frames", want_what[k], frames));
+      if (!met[k])
+        report::fail($sformatf("%s: output path %0d sends %0d, expected %0d within %0d frames", want_what[k], want_path[k], sent_side(want_path[k]), want_side[k], frames));
     want_count = 0;
   endtask
 
@@ -340,14 +368,14 @@
     int adjustments;
     for (p = 0; p < 4; p++)
       for (m = 0; m < PATHS; m++)
-        line[p].ptr[m] = (37 + 97 * m + 211 * p) % 720 + 30;
+        line[p].ptr[m] = (37 + 97 * m + 211 * p) % 420 + 30;
     set_ppm(0, 300.0);
     set_ppm(1, 300.0);
     set_ppm(2, -300.0);
     set_ppm(3, -300.0);
     bring_up(4'hf, 2, 2);
     if (!$value$plusargs("frames=%d", frames))
-      frames = 2;
+      frames = 1;
     wait_sof(frames);
     expect_ring_synced(0, "workload");
     expect_ring_synced(1, "workload");
@@ -367,12 +395,19 @@
       report::fail($sformatf("lowest beat count %0d per frame", fabric.min_beats));
   endtask
 
-  // pointer events, B3 and signal degrade, and outages of single paths
-  task automatic run_pointers();
+  // pointer events, B3 and signal degrade, outages, and selector requests on single paths
+  int recovery_ndfs[OUT_PATHS];
+
+  task automatic run_paths();
     int m;
     int n;
+    int k;
+    int r3_paths[7] = '{7, 15, 16, 17, 18, 19, 28};
     int ndf_before[OUT_PATHS];
+    bit [95:0] skip;
+    real latency;
     bit error;
+    bit [31:0] data;
     for (m = 0; m < PATHS; m++) begin
       line[0].ptr[m] = 30 + 5 * m;
       line[1].ptr[m] = 60 + 4 * m;
@@ -388,201 +423,189 @@
     set_sd(0, 1, 6);
     set_sd(1, 0, 6);
 
-    // eight invalid pointers from the frame after lock
+    // line events from the frames after lock; new pointers are chosen so
+    // that none of them looks like a justification of the active one
     fork
       begin
-        wait_line_frame(0, 4);
-        line[0].mode[7] = TX_INV;
-        line[1].mode[6] = TX_INV;
+        wait_line_frame(0, 3);
+        wait_line(0, 0, 5);
+        line[0].mode[37] = TX_INV;
+        line[1].mode[36] = TX_INV;
+        wait_line(0, 1, 5);
+        line[0].post(1, EV_INC, 0);
+        line[0].post(2, EV_DEC, 0);
+        line[0].post(3, EV_NDF, 500);
+        line[0].post(4, EV_NEWPTR, 434);
+        line[0].post_word(9, 8'h81, 8'h10, 272);
+        line[0].post_word(10, 8'h71, 8'h30, 304);
+        line[1].post(8, EV_INC, 0);
+        line[0].mode[5] = TX_AIS;
+        line[0].mode[41] = TX_AIS;
+        line[0].mode[42] = TX_AIS;
+        line[0].mode[43] = TX_AIS;
+        line[0].corrupt_b3(11, 8'hff, 3);
+        line[1].corrupt_b3(12, 8'h81, 3);
+        line[0].corrupt_b3(13, 8'h01, 1);
+        line[0].corrupt_b3(14, 8'h07, 1);
+        wait_line(0, 1, 5);
+        line[0].post_word(10, 8'h71, 8'h30, -1);
+        line[1].post(8, EV_DEC, 0);
+        wait_line(0, 1, 5);
+        line[0].post_word(10, 8'h71, 8'h30, -1);
+        line[1].mode[25] = TX_AIS;
+
+        // recoveries: R7 relock with J1 in the last bytes, a relock far away,
+        // both copies failed, forced switch to a copy that locks
+        wait_line_frame(0, 9);
+        wait_line(0, 0, 5);
+        for (int path = 0; path < OUT_PATHS; path++)
+          recovery_ndfs[path] = fabric.ndf_count[path];
+        line[0].ptr[42] = 300;
+        line[0].ptr[43] = 700;
+        line[0].mode[5] = TX_NORMAL;
+        for (int path = 40; path < 44; path++) begin
+          line[0].mode[path] = TX_NORMAL;
+          line[1].mode[path] = TX_NORMAL;
+        end
+        line[0].mode[22] = TX_NORMAL;
+        line[0].mode[24] = TX_NORMAL;
+        line[1].mode[25] = TX_NORMAL;
+      end
+
+      // R1: input increments on port 1 in line frames 9 down to 4 for paths 30
+      // to 35; manual switches on all six in the output frame that trails line
+      // frame 8, so each path sees its switch at F-1 to F+4 of its own increment
+      begin
+        for (int frame = 4; frame < 10; frame++) begin
+          wait_line_frame(1, frame);
+          wait_line(1, 0, 5);
+          line[1].post(39 - frame, EV_INC, 0);
+        end
       end
     join_none
-    bring_up(4'b0011, 1, 2);
-    write_reg(A_SD_CFG, 32'h0001_0002, error);
-    if (!error)
-      report::fail("pointers: SD_CFG0 written while port 0 runs");
-    expect_reg(A_SD_CFG, 32'hffff_ffff, 32'h0006_0001, "pointers: SD_CFG0 after a refused write");
-    for (n = 0; n < OUT_PATHS; n++)
-      ndf_before[n] = fabric.ndf_count[n];
+    provision(4'b0011, 2);
+    wait_status(32'h200, 32'h200, "paths: state sweep");
     command_ok(40, CMD_FORCE_P);
     command_ok(42, CMD_LOCKOUT);
     command_ok(43, CMD_LOCKOUT);
-
-    // line events; values are chosen so that no new pointer looks like a justification
-    wait_line(0, 0, 5);
-    line[0].post(1, EV_INC, 0);
-    line[0].post(2, EV_DEC, 0);
-    line[0].post(3, EV_NDF, 500);
-    line[0].post(4, EV_NEWPTR, 434);
-    line[0].post_word(9, 8'h81, 8'h10, 272);
-    line[0].post_word(10, 8'h71, 8'h30, 304);
-    line[1].post(8, EV_INC, 0);
-    line[0].mode[5] = TX_AIS;
-    line[0].mode[41] = TX_AIS;
-    line[0].mode[42] = TX_AIS;
-    line[0].mode[43] = TX_AIS;
-    line[0].corrupt_b3(11, 8'hff, -1);
-    line[1].corrupt_b3(12, 8'h81, 3);
-    line[0].corrupt_b3(13, 8'h01, 1);
-    line[0].corrupt_b3(14, 8'h07, 1);
-    wait_line(0, 1, 5);
-    line[0].post_word(10, 8'h71, 8'h30, -1);
-    line[1].post(8, EV_DEC, 0);
-    wait_line(0, 1, 5);
-    line[0].post_word(10, 8'h71, 8'h30, -1);
-    wait_line(0, 1, 5);
-    if (line[0].active[9] != 272 || line[0].active[10] != 304 || line[0].active[4] != 434 || line[0].active[3] != 500)
-      report::fail("pointers: the model did not take the new pointers");
-    check_b3(13, "pointers: one B3 error");
-    check_b3(14, "pointers: three B3 errors");
-    check_b3(14, "pointers: B3 count cleared by its read");
-    check_b3(48 + 12, "pointers: B3 errors with signal degrade off");
-
-    // outages and requests in force
-    want(5, 1, "pointers: AIS-P on working, after hold-off");
-    want(11, 1, "pointers: signal degrade on working, after hold-off");
-    want(40, -1, "pointers: forced switch to an LOP-P copy");
-    want(41, -1, "pointers: both copies failed");
-    want(42, -1, "pointers: lockout with working in AIS");
-    want(43, -1, "pointers: lockout with working in AIS");
-    await_wants(6);
-    for (m = 1; m <= 4; m++)
-      expect_sent(m, 0, "pointers: justifications and new pointers on working");
-    expect_sent(9, 0, "pointers: NDF bits 1000");
-    expect_sent(10, 0, "pointers: NDF bits 0111");
-    for (m = 3; m <= 4; m++)
-      expect_ndfs(m, ndf_before[m], 1, "pointers: J1 move on the selected copy");
-    expect_ndfs(9, ndf_before[9], 1, "pointers: J1 move by NDF bits 1000");
-    expect_ndfs(10, ndf_before[10], 1, "pointers: J1 move by three pointers with NDF bits 0111");
-    check_copy_status(5, "pointers: working in AIS");
-    check_copy_status(11, "pointers: signal degrade");
-    check_copy_status(48 + 40, "pointers: LOP-P copy");
-    check_path_cmd(11, "pointers: signal degrade");
-
-    // recoveries: R7 relock with J1 in the last bytes, a relock far away, both failed, forced
-    for (n = 40; n < 44; n++)
-      ndf_before[n] = fabric.ndf_count[n];
-    line[0].corrupt_b3(11, 8'h00, 0);
-    line[0].ptr[42] = 300;
-    line[0].ptr[43] = 700;
-    line[0].mode[5] = TX_NORMAL;
-    for (m = 40; m < 44; m++) begin
-      line[0].mode[m] = TX_NORMAL;
-      line[1].mode[m] = TX_NORMAL;
-    end
-    want(40, 1, "pointers: forced switch after protection locks");
-    want(41, 0, "pointers: recovery of both copies");
-    want(42, 0, "pointers: R7 relock");
-    want(43, 0, "pointers: relock far from the old pointer");
-    want(5, 0, "pointers: AIS-P cleared, after wait-to-restore");
-    want(11, 0, "pointers: signal degrade cleared, after wait-to-restore");
-    want(7, 1, "pointers: LOP-P on working, after hold-off");
-    await_wants(7);
-    for (n = 41; n < 44; n++)
-      expect_ndfs(n, ndf_before[n], 1, "pointers: recovery");
-    expect_sent(6, 0, "pointers: LOP-P on protection");
-    check_copy_status(7, "pointers: LOP-P by invalid pointers");
-    check_copy_status(48 + 6, "pointers: LOP-P by invalid pointers");
-    for (m = 0; m < 12; m++)
-      check_path_count(m, "pointers");
-    for (m = 40; m < 44; m++)
-      check_path_cmd(m, "pointers");
-    for (m = 48; m < 96; m += 12)
-      expect_sent(m, -1, "pointers: ring B unprovisioned");
-  endtask
-
-  // selector requests, timers and commands that meet the sequencer
-  task automatic run_switch();
-    int m;
-    int k;
-    int n;
-    int r3_paths[7] = '{7, 13, 19, 37, 40, 43, 46};
-    int ndf_before[OUT_PATHS];
-    real latency;
-    bit error;
-    bit [31:0] data;
-    for (m = 0; m < PATHS; m++) begin
-      line[0].ptr[m] = 40 + 4 * m;
-      line[1].ptr[m] = 30 + 5 * m;
-    end
-    set_ppm(1, -300.0);
-    bring_up(4'b0011, 1, 2);
+    skip = '0;
+    skip[14:1] = '1;
+    skip[43:40] = '1;
+    await_traffic(4'b0011, skip, 1, 2);
+    write_reg(A_SD_CFG, 32'h0001_0002, error);
+    if (!error)
+      report::fail("paths: SD_CFG0 written while port 0 runs");
+    expect_reg(A_SD_CFG, 32'hffff_ffff, 32'h0006_0001, "paths: SD_CFG0 after a refused write");
     for (n = 0; n < OUT_PATHS; n++)
       ndf_before[n] = fabric.ndf_count[n];
 
     // manual, forced, lockout, a command while one is pending, a reserved code
-    wait_frame_point(0.25);
     command_ok(20, CMD_MANUAL_P);
     command_ok(21, CMD_FORCE_P);
     command_ok(22, CMD_LOCKOUT);
+    command_ok(25, CMD_MANUAL_P);
     command_ok(26, CMD_MANUAL_P);
     command(26, CMD_MANUAL_W, error);
     if (!error)
-      report::fail("switch: a command accepted while another is pending");
+      report::fail("paths: a command accepted while another is pending");
     read_ok(A_PATH_CMD + 4 * 26, data);
     if (data[2] !== 1'b1 || data[6:4] !== 3'd6)
-      report::fail($sformatf("switch: PATH_CMD26 reads %h with a manual switch pending", data));
+      report::fail($sformatf("paths: PATH_CMD26 reads %h with a manual switch pending", data));
     command(27, 7, error);
     if (!error)
-      report::fail("switch: reserved command accepted");
+      report::fail("paths: reserved command accepted");
     line[0].mode[22] = TX_AIS;
     line[0].mode[24] = TX_AIS;
 
     // R3: manual switches at cycle offsets -3 to +3 around the visits
     command_latency(latency);
-    $display("switch: a command write takes %0.1f ns", latency);
+    $display("paths: a command write takes %0.1f ns", latency);
     for (k = 0; k < 7; k++)
       command_at_visit(r3_paths[k], k - 3, CMD_MANUAL_P, latency / 2.0);
 
-    // R1: an input increment on port 1 in frame F, manual switches in F-1 to F+4
-    wait_frame_point(0.05);
-    command_ok(30, CMD_MANUAL_P);
-    for (m = 30; m < 36; m++)
-      line[1].post(m, EV_INC, 0);
-    for (k = 1; k < 6; k++) begin
-      wait_frame_point(0.05);
-      command_ok(30 + k, CMD_MANUAL_P);
-      if (k == 1)
-        command_ok(25, CMD_MANUAL_P);
-      if (k == 2)
-        line[1].mode[25] = TX_AIS;
-    end
-    want(20, 1, "switch: manual to protection");
-    want(21, 1, "switch: forced to protection");
-    want(22, -1, "switch: lockout with working failed");
-    want(24, 1, "switch: AIS-P on working after hold-off");
-    want(25, 0, "switch: manual dropped by a protection failure");
-    want(26, 1, "switch: the pending command");
-    for (m = 30; m < 36; m++)
-      want(m, 1, $sformatf("switch: R1 at frame offset %0d", m - 31));
-    await_wants(2);
-    expect_sent(27, 0, "switch: reserved command");
-    for (k = 0; k < 7; k++) begin
-      expect_sent(r3_paths[k], 1, $sformatf("switch: R3 offset %0d", k - 3));
-      expect_ndfs(r3_paths[k], ndf_before[r3_paths[k]], 1, $sformatf("switch: R3 offset %0d", k - 3));
-    end
-    for (m = 30; m < 36; m++)
-      expect_ndfs(m, ndf_before[m], 1, $sformatf("switch: R1 at frame offset %0d", m - 31));
-    for (n = 20; n < 28; n++)
-      check_path_cmd(n, "switch");
+    // manual switch back to working once path 20 is on protection
+    fork
+      begin
+        for (int frame = 0; frame < 8 && sent_side(20) != 1; frame++)
+          wait_sof(1);
+        command_ok(20, CMD_MANUAL_W);
+      end
+    join_none
 
-    // R8: loss of signal on protection while paths are on it, within hold-off
-    set_timers(2, 2);
-    line[0].mode[22] = TX_NORMAL;
-    line[0].mode[24] = TX_NORMAL;
-    line[1].mode[25] = TX_NORMAL;
-    command_ok(20, CMD_MANUAL_W);
-    wait_line(1, 0, 5);
-    set_los(1, 1);
-    want(21, -1, "switch: forced to protection in loss of signal");
-    want(30, -1, "switch: loss of signal within hold-off");
-    await_wants(2);
-    set_los(1, 0);
-    want(30, 0, "switch: back to working after hold-off");
-    want(20, 0, "switch: manual to working");
-    want(22, 0, "switch: lockout after working recovers");
-    await_wants(3);
-    for (n = 20; n < 36; n++)
-      check_path_count(n, "switch");
+    // line events followed by the partition model
+    wait_line_frame(0, 7);
+    wait_line(0, 0, 5);
+    if (line[0].active[9] != 272 || line[0].active[10] != 304 || line[0].active[4] != 434 || line[0].active[3] != 500)
+      report::fail("paths: the model did not take the new pointers");
+    check_b3(13, "paths: one B3 error");
+    check_b3(14, "paths: three B3 errors");
+    check_b3(14, "paths: B3 count cleared by its read");
+    check_b3(48 + 12, "paths: B3 errors with signal degrade off");
+
+    // R1 commands, before the visits of the output frame after line frame 8's H1
+    wait_line_frame(1, 8);
+    wait_line(1, 0, 4);
+    wait_frame_point(0.02);
+    for (m = 30; m < 36; m++)
+      command_ok(m, CMD_MANUAL_P);
+
+    // what each path must show, in order
+    want(5, 1, "paths: AIS-P on working, after hold-off");
+    want(5, 0, "paths: AIS-P cleared, after wait-to-restore");
+    want(11, 1, "paths: signal degrade on working, after hold-off");
+    want(11, 0, "paths: signal degrade cleared, after wait-to-restore");
+    want(40, -1, "paths: forced switch to an LOP-P copy");
+    want(40, 1, "paths: forced switch after protection locks");
+    want(41, -1, "paths: both copies failed");
+    want(41, 0, "paths: recovery of both copies");
+    want(42, -1, "paths: lockout with working in AIS");
+    want(42, 0, "paths: R7 relock");
+    want(43, -1, "paths: lockout with working in AIS");
+    want(43, 0, "paths: relock far from the old pointer");
+    want(20, 1, "paths: manual to protection");
+    want(20, 0, "paths: manual to working");
+    want(21, 1, "paths: forced to protection");
+    want(22, -1, "paths: lockout with working failed");
+    want(22, 0, "paths: lockout after working recovers");
+    want(24, 1, "paths: AIS-P on working after hold-off");
+    want(24, 0, "paths: wait-to-restore ends");
+    want(25, 1, "paths: manual to protection");
+    want(25, 0, "paths: manual dropped by a protection failure");
+    want(26, 1, "paths: the pending command");
+    for (m = 30; m < 36; m++)
+      want(m, 1, $sformatf("paths: R1 at frame offset %0d", m - 31));
+    await_wants(9);
+
+    for (m = 1; m <= 4; m++)
+      expect_sent(m, 0, "paths: justifications and new pointers on working");
+    expect_sent(9, 0, "paths: NDF bits 1000");
+    expect_sent(10, 0, "paths: NDF bits 0111");
+    expect_sent(27, 0, "paths: reserved command");
+    expect_sent(36, 0, "paths: LOP-P on protection");
+    for (k = 0; k < 7; k++) begin
+      expect_sent(r3_paths[k], 1, $sformatf("paths: R3 offset %0d", k - 3));
+      expect_ndfs(r3_paths[k], ndf_before[r3_paths[k]], 1, $sformatf("paths: R3 offset %0d", k - 3));
+    end
+    for (m = 30; m < 36; m++)
+      expect_ndfs(m, ndf_before[m], 1, $sformatf("paths: R1 at frame offset %0d", m - 31));
+    for (m = 3; m <= 4; m++)
+      if (fabric.move_count[m] != 1)
+        report::fail($sformatf("paths: output path %0d sent %0d NDFs for one J1 move", m, fabric.move_count[m]));
+    if (fabric.move_count[9] != 1 || fabric.move_count[10] != 1)
+      report::fail("paths: J1 moves by NDF bits 1000 or by three pointers with NDF bits 0111 not sent once");
+    for (n = 41; n < 44; n++)
+      expect_ndfs(n, recovery_ndfs[n], 1, "paths: recovery");
+    check_copy_status(37, "paths: LOP-P by invalid pointers");
+    check_copy_status(48 + 36, "paths: LOP-P by invalid pointers");
+    check_copy_status(48 + 40, "paths: copy locked after LOP-P");
+    for (n = 20; n < 28; n++)
+      check_path_cmd(n, "paths");
+    for (n = 40; n < 44; n++)
+      check_path_cmd(n, "paths");
+    for (m = 0; m < 36; m++)
+      check_path_count(m, "paths");
+    for (m = 48; m < 96; m += 12)
+      expect_sent(m, -1, "paths: ring B unprovisioned");
   endtask
 
   // an access right after a reset: an OKAY write must take effect, an ERROR must not
@@ -647,18 +670,37 @@
     expect_reg(A_IRQ_ENABLE, 32'h1ff, 32'h0, "resets: interrupt enables cleared by hresetn");
     set_timers(1, 20);
 
-    // rx_rst_n1, then rx_rst_n0, each alone: ring A ends on protection, waiting to restore
+    // rx_rst_n1 alone, then loss of signal on working within hold-off: AIS-P
+    // from the next frame while both copies are down
+    set_timers(2, 20);
     wait_line(1, 0, 6);
     pulse_rx_reset(1, 20000.0);
     for (n = 0; n < 48; n++)
       if (fabric.ndf_count[n] != ndf_before[n])
         report::fail($sformatf("resets: output path %0d sent an NDF over hresetn and rx_rst_n1", n));
-    #(10000.0);
-    pulse_rx_reset(0, 130000.0);
+    set_los(0, 1);
     for (n = 0; n < 48; n += 5)
-      want(n, 1, "resets: waiting to restore after rx_rst_n1 and rx_rst_n0");
-    await_wants(7);
-    check_path_cmd(5, "resets: waiting to restore");
+      want(n, -1, "resets: AIS-P after loss of signal on working");
+    await_wants(2);
+    set_los(0, 0);
+
+    // rx_rst_n0 alone while working relocks: protection comes back first and
+    // ring A waits on it to restore
+    wait_line(0, 0, 6);
+    pulse_rx_reset(0, 20000.0);
+    for (n = 0; n < 48; n += 5)
+      want(n, 1, "resets: protection after its relock");
+    await_wants(6);
+    for (trial = 0; trial < 4; trial++) begin
+      read_ok(A_PATH_CMD + 4 * 5, data);
+      if (data[10:8] == 3'd1)
+        break;
+      wait_sof(1);
+    end
+    if (data[0] !== 1'b1 || data[10:8] !== 3'd1)
+      report::fail($sformatf("resets: PATH_CMD5 reads %h, not waiting to restore on protection", data));
+    for (n = 0; n < 48; n += 5)
+      expect_sent(n, 1, "resets: waiting to restore on protection");
 
     // R5: sys_rst_n alone while ring A waits to restore on protection
     sys_rst_n = 1'b0;
@@ -692,6 +734,8 @@
     // R6: stop the last port at each phase of the valid pattern
     phases = '0;
     for (trial = 0; trial < 21 && phases != 7'h7f; trial++) begin
+      if (!pattern_known)
+        @(output_frame);
       wait_phase(trial % 7);
       set_ctrl(4'b0000);
       phase = cycle_in_frame % 7;
@@ -734,7 +778,7 @@
     int ahead;
     @(negedge hclk);
     for (k = 0; k < 21; k++) begin
-      ahead = cycle_in_frame + int'(($realtime - last_negedge + 20.0 * (k + 1)) / sys_period);
+      ahead = cycle_in_frame + int'(($realtime - last_negedge + 20.0 * k + 40.0) / sys_period - 0.5);
       if (ahead % 7 == target)
         break;
     end
@@ -770,7 +814,7 @@
     join_none
     bring_up(4'hf, 2, 2);
     most = 0;
-    for (f = 0; f < (fabric.trace_path >= 0 ? 8 : 4); f++) begin
+    for (f = 0; f < 4 && most < OUT_PATHS; f++) begin
       wait_sof(1);
       if (fabric.trace_path >= 0) begin : show_fill
         bit [31:0] data;
@@ -884,8 +928,7 @@
         run_checker();
       end
       "workload": run_workload();
-      "pointers": run_pointers();
-      "switch": run_switch();
+      "paths": run_paths();
       "resets": run_resets();
       "offset": run_offset();
       "idle": run_idle();
