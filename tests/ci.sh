@@ -47,9 +47,9 @@ step port_check port_place make port-check port-check-test
 step port_equiv port_place make port-equiv
 step port_early port_place signoff run signoff/upsr_port.toml -j $threads --early build/upsr_port/placed.def --out $build/port_early
 
-# The top's synthesis reads the partition's abstract and slow timing view, so make first takes the
-# partition through routing.
-step top_synth - make top-synth
+# The top reads the partition's abstract and its timing views of every corner, so make first takes
+# the partition through routing.
+step top_synth - make port-views top-synth
 step top_early top_synth signoff run signoff/sorata_upsr.toml -j $threads --early build/sorata_upsr/synth.v --out $build/top_early
 step top_check top_synth make top-check
 
