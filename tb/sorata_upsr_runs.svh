@@ -759,7 +759,7 @@
     if (irq !== 1'b0)
       report::fail("resets: irq high with no event");
     set_los(0, 1);
-    wait_frame_point(0.45);
+    #(0.45 * FRAME_NS);
     expect_reg(A_STATUS, 32'h3ff, 32'h301, "resets: STATUS in loss of signal");
     for (n = 0; n < OUT_PATHS; n++)
       expect_sent(n, -1, "resets: loss of signal on every provisioned port");

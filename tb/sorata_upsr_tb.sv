@@ -106,6 +106,10 @@ module sorata_upsr_tb;
   line_port line[4];
   selector_model selector;
   fabric_checker fabric;
+  mock_read_side mock;
+  bit use_mock;
+  event line_row[4];
+  event output_frame;
 
   // what the bench has set, as the model sees it
   bit [3:0] port_en;
@@ -180,9 +184,6 @@ module sorata_upsr_tb;
     end
   end
 
-  event line_row[4];
-  event output_frame;
-
   function automatic void set_ppm(int p, real ppm);
     rx_ppm[p] = ppm;
     rx_half[p] = sys_period * 0.875 / (1.0 + ppm * 1.0e-6);
@@ -195,8 +196,6 @@ module sorata_upsr_tb;
   real last_valid_time;
 
   // the model run takes the fabric from a behavioural read side instead
-  mock_read_side mock;
-  bit use_mock;
   logic mon_valid;
   logic mon_sof;
   logic [63:0] mon_data;

@@ -1252,10 +1252,11 @@ package upsr_model_pkg;
         report::fail($sformatf("%s: bytes written before the copy's last lock are sent after it", where(n)));
       if (t - book.stamp[c][found_at % DEPTH] < LAG_MIN)
         report::fail($sformatf("%s: J1 sent %0.0f ns after it reached the line", where(n), t - book.stamp[c][found_at % DEPTH]));
+      if (last_side[n] >= 0 && found_side != last_side[n])
+        switch_count[n]++;
       if (!resync_after_ais[n] && found_side == last_side[n])
         report::fail($sformatf("%s: NDF with neither a switch nor a J1 move", where(n)));
       if (!resync_after_ais[n] && found_side != last_side[n]) begin
-        switch_count[n]++;
         if (frame - seen_last_event[n][frame % HISTORY] < 4)
           report::fail($sformatf("%s: switch %0d frames after the previous pointer event", where(n), frame - seen_last_event[n][frame % HISTORY]));
       end
