@@ -80,8 +80,11 @@ for {set chain 0} {$chain < 15} {incr chain} {
 # The cells' checks on the shift input do not depend on scan_en, so every
 # chain hop would be timed as a functional path. Shift data is never taken
 # while scan_en is low; the shift mode times these pins. They exist from scan
-# insertion on.
-set_false_path -to [get_pins -quiet */SCD]
+# insertion on, and the synthesized netlist has none.
+set scan_data [get_pins -quiet */SCD]
+if {[llength $scan_data]} {
+    set_false_path -to $scan_data
+}
 
 # asynchronous inputs
 # loss of signal is a level sampled by a two-stage synchronizer in sys_clk;
