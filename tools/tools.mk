@@ -6,3 +6,6 @@ LAYOUT = laypnr -exit
 
 # Pictures and the floorplan check use the open tools.
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# Four-state simulation takes: work folder, bench top, file list, plusargs.
+FOURSTATE = tools/fourstate.sh
