@@ -86,7 +86,7 @@
       end
   endtask
 
-  // the fabric checker against the behavioural read side, with faults it must find
+  // the fabric checker against the behavioral read side, with faults it must find
   task automatic run_checker();
     int p;
     int errors;
@@ -151,19 +151,11 @@
 
   // common steps
 
-  // a point in the current output frame, after the generator visits
+  // a point in the next output frame
   task automatic wait_frame_point(input real fraction);
     @(output_frame);
     #(fraction * FRAME_NS);
   endtask
-
-  function automatic bit ring_synced(int ring);
-    int n;
-    for (n = 48 * ring; n < 48 * ring + 48; n++)
-      if (fabric.mode[n] != fabric.OM_SYNC)
-        return 0;
-    return 1;
-  endfunction
 
   task automatic expect_ring_synced(input int ring, input string what);
     int n;
@@ -175,7 +167,7 @@
       report::fail($sformatf("%s: %0d output paths of ring %0d carry no checked traffic", what, missing, ring));
   endtask
 
-  // provision, and wait until every path of the provisioned rings is sent from a usable copy
+  // output paths not yet carrying checked traffic
   function automatic int unsynced(bit [95:0] wanted);
     int n;
     int missing = 0;
@@ -185,6 +177,7 @@
     return missing;
   endfunction
 
+  // provisioning with a long hold-off, so that no path switches while its copies lock
   task automatic provision(input bit [3:0] ports, input int wtr);
     int p;
     set_timers(8, wtr);
@@ -207,6 +200,7 @@
     set_timers(holdoff, wtr);
   endtask
 
+  // provision and wait for traffic on every path
   task automatic bring_up(input bit [3:0] ports, input int holdoff, input int wtr);
     provision(ports, wtr);
     await_traffic(ports, '0, holdoff, wtr);
@@ -491,7 +485,7 @@
     skip = '0;
     skip[14:1] = '1;
     skip[43:40] = '1;
-    await_traffic(4'b0011, skip, 1, 2);
+    await_traffic(4'b0011, skip, 2, 2);
     write_reg(A_SD_CFG, 32'h0001_0002, error);
     if (!error)
       report::fail("paths: SD_CFG0 written while port 0 runs");

@@ -189,13 +189,13 @@ module sorata_upsr_tb;
     rx_half[p] = sys_period * 0.875 / (1.0 + ppm * 1.0e-6);
   endfunction
 
-  // fabric monitor: valid pattern, idle output, and the fabric
+  // fabric monitor: valid pattern, idle output and the checker
   int cycle_in_frame;
   bit pattern_known;
   int valid_run;
   real last_valid_time;
 
-  // the model run takes the fabric from a behavioural read side instead
+  // the model run takes the fabric from a behavioral read side instead
   logic mon_valid;
   logic mon_sof;
   logic [63:0] mon_data;
@@ -410,10 +410,6 @@ module sorata_upsr_tb;
       @(line_row[p]);
   endtask
 
-  task automatic wait_ns(input real ns);
-    #(ns);
-  endtask
-
   task automatic wait_status(input bit [31:0] mask, input bit [31:0] value, input string what);
     bit [31:0] data;
     int tries;
@@ -477,6 +473,8 @@ module sorata_upsr_tb;
     if (fabric.bytes_checked == 0 && test_name != "idle")
       report::fail("no output byte was checked");
     $display("checked %0d output bytes in %0d output frames", fabric.bytes_checked, fabric.frames_seen);
+    if (fabric.latency_samples > 0)
+      $display("fill latency from %0d justification samples: %0.0f to %0.0f ns", fabric.latency_samples, fabric.latency_lo, fabric.latency_hi);
     if (report::errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -441,7 +441,7 @@ package upsr_model_pkg;
       writable[m] = now;
     endfunction
 
-    // pointer interpretation as the specification states it
+    // pointer interpretation
     function pointer_class classify(int m, bit [7:0] h1, bit [7:0] h2);
       bit [9:0] value = {h1[1:0], h2};
       bit [3:0] flag = h1[7:4];
@@ -918,8 +918,8 @@ package upsr_model_pkg;
           hold_on[v][n] = 1;
           hold_count[v][n] = 0;
         end
-        // whether "after N frames" is the N-th or the (N+1)-th visit is
-        // left open by the specification
+        // a timer may end at the N-th or the (N+1)-th visit after it
+        // starts, and bit 2 of the view takes the later
         if (hold_count[v][n] >= holdoff + (v >> 2)) begin
           if (other < fail_sel) begin
             selected[v][n] = 1 - selected[v][n];
@@ -1038,6 +1038,12 @@ package upsr_model_pkg;
     int seen_last_event[OUT_PATHS][HISTORY];
     int seen_kind[OUT_PATHS][HISTORY];
 
+    // bounds of the fill latency implied by the justifications
+    real latency_lo;
+    real latency_hi;
+    int latency_samples;
+    bit latency_failed;
+
     // counts of events sent
     int inc_count[OUT_PATHS];
     int dec_count[OUT_PATHS];
@@ -1062,6 +1068,46 @@ package upsr_model_pkg;
       restart();
       min_beats = 1 << 30;
       bytes_checked = 0;
+      latency_lo = -1.0e18;
+      latency_hi = 1.0e18;
+      latency_samples = 0;
+      latency_failed = 0;
+    endfunction
+
+    function real stamp_at(int c, longint x);
+      if (x >= book.count[c])
+        return 1.0e18;
+      return book.stamp[c][x % DEPTH];
+    endfunction
+
+    // The fill a copy samples at H1 counts the bytes that reached the line a
+    // fixed time K earlier, less the bytes already sent. Every justification,
+    // and every frame without one where one was allowed, bounds K; together
+    // they must leave some K, give or take the sampling jitter.
+    function void check_justification(int n, event_kind kind, int quiet_frames, real t);
+      int c = copy_of(n, side[n]);
+      longint r = next_read[n];
+      real lower = -1.0e18;
+      real upper = 1.0e18;
+      if (kind == EV_INC) begin
+        lower = t - stamp_at(c, r + 6);
+      end else if (kind == EV_DEC) begin
+        upper = t - stamp_at(c, r + 9);
+      end else if (quiet_frames >= 4) begin
+        upper = t - stamp_at(c, r + 6);
+        lower = t - stamp_at(c, r + 9);
+      end else begin
+        return;
+      end
+      if (lower > latency_lo)
+        latency_lo = lower;
+      if (upper < latency_hi)
+        latency_hi = upper;
+      latency_samples++;
+      if (latency_lo > latency_hi + 40.0 && !latency_failed) begin
+        latency_failed = 1;
+        report::fail($sformatf("%s: %s leaves no fill latency that fits every justification so far (%0.0f to %0.0f ns)", where(n), kind == EV_INC ? "increment" : kind == EV_DEC ? "decrement" : "no justification", latency_lo, latency_hi));
+      end
     endfunction
 
     // top region restarted: forget everything about the output
@@ -1173,13 +1219,15 @@ package upsr_model_pkg;
         return;
       end
 
-      // synchronised path
+      // synchronized path
       set_seen(n, side[n]);
       if (value == pointer[n][9:0]) begin
         win_j1[n] = pointer[n];
+        check_justification(n, EV_NONE, frame - last_event[n], t);
       end else if (value == (pointer[n][9:0] ^ I_BITS)) begin
         if (frame - last_event[n] < 4)
           report::fail($sformatf("%s: increment %0d frames after the previous pointer event", where(n), frame - last_event[n]));
+        check_justification(n, EV_INC, frame - last_event[n], t);
         win_kind[n] = EV_INC;
         seen_kind[n][frame % HISTORY] = EV_INC;
         inc_count[n]++;
@@ -1189,6 +1237,7 @@ package upsr_model_pkg;
       end else if (value == (pointer[n][9:0] ^ D_BITS)) begin
         if (frame - last_event[n] < 4)
           report::fail($sformatf("%s: decrement %0d frames after the previous pointer event", where(n), frame - last_event[n]));
+        check_justification(n, EV_DEC, frame - last_event[n], t);
         win_kind[n] = EV_DEC;
         seen_kind[n][frame % HISTORY] = EV_DEC;
         dec_count[n]++;
@@ -1473,7 +1522,7 @@ package upsr_model_pkg;
     endfunction
   endclass
 
-  // behavioural read side for checking the fabric checker itself
+  // behavioral read side for checking the fabric checker itself
   class mock_read_side;
     copy_book book;
     int cycle;
