@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# usage: scripts/run_bench.sh [--poppy] [RUN ...]
+# usage: scripts/run_bench.sh [--four-state] [RUN ...]
 set -u
 cd "$(dirname "$0")/.."
 
 simulator=verilator
-if [ "${1:-}" = "--poppy" ]; then
-  simulator=poppy
+if [ "${1:-}" = "--four-state" ]; then
+  simulator=fourstate
   shift
 fi
 runs=${*:-workload paths resets offset idle model}
@@ -44,8 +44,7 @@ for run in $runs; do
   if [ "$simulator" = verilator ]; then
     "$build/obj/bench" +test=$run +period_ns=7.348 > "$log" 2>&1
   else
-    poppy sim -f "$build/files.f" --top sorata_upsr_tb --build-threads 4 --threads 1 \
-      --cache "$build/cache" +test=$run +period_ns=7.348 > "$log" 2>&1
+    tools/fourstate.sh "$build" sorata_upsr_tb "$build/files.f" +test=$run +period_ns=7.348 > "$log" 2>&1
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
