@@ -32,6 +32,40 @@ proc clock_port {iterm} {
     return ""
 }
 
+# a flop with a live reset whose data does not come from a RAM, through buffers
+proc known_after_reset {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+        return 0
+    }
+    foreach iterm [[$reset getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 1
+        }
+        if {[[$driver getMaster] isBlock]} {
+            return 0
+        }
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return 1
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 1
+}
+
 set scan_masters [dict values $scan_twins]
 set flops {}
 foreach inst [$block getInsts] {
@@ -117,10 +151,22 @@ foreach clock $scan_chain_clocks {
         set along [expr {$row % 2 ? $x : -$x}]
         lappend keyed [list $row $along $run]
     }
-    set order {}
+    set units {}
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend order {*}[lindex $item 2]
+        lappend units [lindex $item 2]
     }
+
+    # In the functional mode scan_out shows the last flop of its chain, so the chain ends on the
+    # nearest unit whose last flop is reset and not loaded from a RAM. A store's read-data register
+    # holds the RAM's unknown output until its lane is first read.
+    for {set index [expr {[llength $units] - 1}]} {$index >= 0} {incr index -1} {
+        if {[known_after_reset [lindex $units $index end]]} break
+    }
+    if {$index < 0} {
+        error "chain $chain_index has no flop that is known after reset"
+    }
+    set units [concat [lreplace $units $index $index] [list [lindex $units $index]]]
+    set order [concat {*}$units]
 
     # scan_in to the first SCD, each Q to the next SCD, the last Q to scan_out
     set source [$scan_in getNet]
