@@ -485,7 +485,7 @@
     skip = '0;
     skip[14:1] = '1;
     skip[43:40] = '1;
-    await_traffic(4'b0011, skip, 2, 2);
+    await_traffic(4'b0011, skip, 2, 1);
     write_reg(A_SD_CFG, 32'h0001_0002, error);
     if (!error)
       report::fail("paths: SD_CFG0 written while port 0 runs");
@@ -644,10 +644,15 @@
     bit error;
     bit [31:0] data;
     int ndf_before[OUT_PATHS];
+    for (n = 0; n < PATHS; n++) begin
+      line[0].ptr[n] = 30 + 4 * n;
+      line[1].ptr[n] = 40 + 5 * n;
+    end
     bring_up(4'b0011, 1, 20);
     write_ok(A_IRQ_ENABLE, 32'h1ff);
 
     // R4: hresetn alone, a write in the first cycle after it
+    $display("resets: R4 at %0.0f ns", $realtime);
     for (n = 0; n < 48; n++)
       ndf_before[n] = fabric.ndf_count[n];
     @(posedge hclk);
@@ -679,6 +684,7 @@
     set_los(0, 0);
 
     // rx_rst_n0 alone while working relocks: protection comes back first and
+    $display("resets: rx_rst_n0 alone while working relocks at %0.0f ns", $realtime);
     // ring A waits on it to restore
     wait_line(0, 0, 6);
     pulse_rx_reset(0, 20000.0);
@@ -697,6 +703,7 @@
       expect_sent(n, 1, "resets: waiting to restore on protection");
 
     // R5: sys_rst_n alone while ring A waits to restore on protection
+    $display("resets: R5 at %0.0f ns", $realtime);
     sys_rst_n = 1'b0;
     update_ports($realtime);
     #(300.0);
@@ -726,6 +733,7 @@
     end
 
     // R6: stop the last port at each phase of the valid pattern
+    $display("resets: R6 at %0.0f ns", $realtime);
     phases = '0;
     for (trial = 0; trial < 21 && phases != 7'h7f; trial++) begin
       if (!pattern_known)
@@ -748,6 +756,7 @@
       report::fail($sformatf("resets: %0d beats between the first two frame starts", fabric.min_beats));
 
     // loss of signal on the only provisioned port keeps the fabric running with AIS-P
+    $display("resets: loss of signal on the only provisioned port keeps the fabric running with AIS-P at %0.0f ns", $realtime);
     write_ok(A_IRQ_STATUS, 32'h1ff);
     write_ok(A_IRQ_ENABLE, 32'h001);
     if (irq !== 1'b0)
