@@ -816,17 +816,13 @@
       end
     join_none
     bring_up(4'hf, 2, 2);
+    // every H1 of a frame has been seen 40% into it
     most = 0;
     for (f = 0; f < 4 && most < OUT_PATHS; f++) begin
-      wait_sof(1);
-      if (fabric.trace_path >= 0) begin : show_fill
-        bit [31:0] data;
-        read_ok(A_COPY_STATUS + 4 * fabric.trace_path, data);
-        $display("offset: copy %0d fill %0d pointer %0d", fabric.trace_path, data[11:8], data[25:16]);
-      end
+      wait_frame_point(0.4);
       adjusting = 0;
       for (n = 0; n < OUT_PATHS; n++)
-        if (fabric.seen_kind[n][(fabric.frame - 1) % HISTORY] == EV_DEC)
+        if (fabric.seen_kind[n][fabric.frame % HISTORY] == EV_DEC)
           adjusting++;
       if (adjusting > most)
         most = adjusting;
@@ -839,6 +835,9 @@
         report::fail($sformatf("offset: output path %0d incremented at +300 ppm", n));
     expect_ring_synced(0, "offset");
     expect_ring_synced(1, "offset");
+
+    // counters after the generator visits of this frame
+    #(0.4 * FRAME_NS);
     for (n = 0; n < OUT_PATHS; n += 19)
       check_path_count(n, "offset");
   endtask
