@@ -702,6 +702,12 @@
     for (n = 0; n < 48; n += 5)
       expect_sent(n, 1, "resets: waiting to restore on protection");
 
+    // interrupt status since hresetn: loss of signal on port 0, lock changes
+    // on ports 0 and 1, a selector switch; cleared by writing ones
+    expect_reg(A_IRQ_STATUS, 32'h1ff, 32'h131, "resets: IRQ_STATUS after the outages");
+    write_ok(A_IRQ_STATUS, 32'h1ff);
+    expect_reg(A_IRQ_STATUS, 32'h1ff, 32'h000, "resets: IRQ_STATUS after it was cleared");
+
     // R5: sys_rst_n alone while ring A waits to restore on protection
     $display("resets: R5 at %0.0f ns", $realtime);
     sys_rst_n = 1'b0;
