@@ -58,16 +58,11 @@
    "tb"
   ],
   "data": [],
-  "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=pointers",
-   "+test=b3",
-   "+test=offset",
-   "+test=switch",
-   "+test=failures",
+   "+test=paths",
    "+test=resets",
-   "+test=gates",
+   "+test=offset",
    "+test=idle"
   ],
   "timescale": "1ns/1ps",
