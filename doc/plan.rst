@@ -495,23 +495,15 @@ stand. Its runs are these.
    * - run
      - covers
    * - workload
-     - sustained traffic on all four ports, the lowest count of valid beats between two output frame starts (``FIGURE fabric_beats_per_frame``), and the activity for power
-   * - pointers
-     - NDF, increments, decrements, AIS-P and LOP-P on the line
-   * - b3
-     - B3 errors, error counts and signal-degrade windows
-   * - offset
-     - frequency offset between rx_clk and sys_clk, with every copy adjusting in one frame
-   * - switch
-     - selector requests, hold-off, wait-to-restore, switches around pointer events, and commands that meet the sequencer
-   * - failures
-     - loss of signal, LOP-P and AIS-P on selected copies, outages, relocks and J1 moves
+     - sustained traffic on all four ports and 192 paths at +-300 ppm, every output byte checked, the lowest count of valid beats between two output frame starts (``FIGURE fabric_beats_per_frame``), and the activity for power
+   * - paths
+     - pointer events on the line (NDF, increments, decrements, AIS-P, LOP-P), B3 counts and signal degrade, selector requests, hold-off, wait-to-restore, commands that meet the sequencer, switches around pointer events, outages and relocks
    * - resets
-     - each reset alone in mid-traffic, with an access in the first cycle after it
-   * - gates
-     - provisioning and unprovisioning of ports at each phase of the valid pattern
+     - each reset alone in mid-traffic with an access in the first cycle after it, loss of signal, the enable and disable sequences at each phase of the valid pattern, interrupts
+   * - offset
+     - every copy at pointer 522 adjusting in one frame under a frequency offset
    * - idle
-     - every port unprovisioned with all clocks running, the activity for the idle ratio
+     - every port unprovisioned with all clocks running, the activity for the idle ratio, and the register map
 
 Targets
 -------
