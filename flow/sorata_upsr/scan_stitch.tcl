@@ -127,7 +127,7 @@ proc serpentine {units band} {
         set x [um [$box xMin]]
         lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
     }
-    lmap entry [lsort -real -index 1 [lsort -integer -decreasing -index 0 $keyed]] { lindex $entry 2 }
+    lmap entry [lsort -integer -decreasing -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
 }
 
 proc port_net {name} {
