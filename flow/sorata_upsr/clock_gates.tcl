@@ -32,14 +32,16 @@ proc enable_registers {iterm {depth 0}} {
     lsort -unique $found
 }
 
-# a cell fixed in the row that holds y, its right edge at x
+# a cell fixed in the row that holds y, its right edge at x or at the row's
+# end where the row stops short of a macro's edge
 proc place_fixed {instance right y} {
     set block [ord::get_db_block]
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {[$box yMin] <= [dbu $y] && [dbu $y] < [$box yMax] && [$box xMin] < [dbu $right] && [dbu $right] <= [$box xMax]} {
+        if {[$box yMin] <= [dbu $y] && [dbu $y] < [$box yMax] && [$box xMin] < [dbu $right] && [dbu $right] <= [$box xMax] + [dbu 1.0]} {
             set site [[$row getSite] getWidth]
-            set x [expr {([dbu $right] - [[$instance getMaster] getWidth] - [$box xMin]) / $site * $site + [$box xMin]}]
+            set edge [expr {min([dbu $right], [$box xMax])}]
+            set x [expr {($edge - [[$instance getMaster] getWidth] - [$box xMin]) / $site * $site + [$box xMin]}]
             $instance setOrient [$row getOrient]
             $instance setLocation $x [$box yMin]
             $instance setPlacementStatus FIRM
@@ -60,16 +62,61 @@ proc place_gate {gate right y} {
     }
 }
 
-set gates [instances_of sg13g2_slgcp_1]
+# the two stages that a port's input enters, first stage first
+proc synchronizer_of {port} {
+    set stages {}
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    while {[llength $stages] < 2} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] isSequential]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} {
+            error "clock gates: no synchronizer stage behind $port"
+        }
+        lappend stages $next
+        set net [[$next findITerm Q] getNet]
+    }
+    return $stages
+}
+
+set gates [root_gates]
 set placed {}
 foreach instance $partitions {
     foreach {pin right} [list rx_clk [um [[$instance getBBox] xMin]] sys_clk [expr {[um [[$instance getBBox] xMax]] + $channel}]] {
         set gate [driver_of [$instance findITerm $pin]]
-        if {$gate eq "" || [$gate getMaster] ne [[lindex $gates 0] getMaster]} {
+        if {$gate ni $gates} {
             error "clock gates: [$instance getName]/$pin is not driven by a clock gate"
         }
         set box [[$instance findITerm $pin] getBBox]
-        place_gate $gate $right [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        place_gate $gate $right $y
+
+        # The gate also clocks the partition's reset synchronizer in the top,
+        # whose output enters the partition beside the clock pin. Its stages
+        # stand in the rows above the gate, so that the gate's output net
+        # stays short.
+        set above $y
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            set register [$iterm getInst]
+            if {![$iterm isInputSignal] || $register eq $instance} continue
+            set above [expr {$above + [um [[$gate getMaster] getHeight]]}]
+            place_fixed $register $right $above
+        }
+
+        # The port's loss-of-signal synchronizer runs on the always-on
+        # sys_clk and reset and feeds the sequencer of this gate. Its stages
+        # stand above the others beside the sys_clk gate, since near its pin
+        # in the west strip the always-on clock and reset had to cross the
+        # die to reach it.
+        if {$pin eq "sys_clk"} {
+            foreach register [synchronizer_of rx_los[port_number $instance]] {
+                set above [expr {$above + [um [[$gate getMaster] getHeight]]}]
+                place_fixed $register $right $above
+            }
+        }
         lappend placed $gate
     }
 }

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/query.tcl
+read_corners slow
 
 read_verilog $build/synth.v
 link_design sorata_upsr
@@ -77,9 +78,10 @@ if {[pin_side $ram A_CLK] ne "west"} {
 }
 
 # rows and keep-outs
-# the rows next to a macro's north and south edges go, so that no Metal1 rail
-# runs along its edge; the rows beside its east and west edges stay whole
-cut_rows -halo_width_x 0 -halo_width_y 0.5
+# The rows next to a macro's north and south edges go, so that no Metal1 rail
+# runs along its edge. Beside its east and west edges the rows stop a site
+# short, so that neither a rail nor a cell's pin touches its obstruction.
+cut_rows -halo_width_x $site_width -halo_width_y 0.5
 set keepout [list [expr {$ram_x - $ram_keepout}] [expr {$ram_y - $ram_keepout}] \
     [expr {$ram_x + $ram_width + $ram_keepout}] [expr {$ram_y + $ram_height + $ram_keepout}]]
 odb::dbBlockage_create $block {*}[lmap value $keepout { dbu $value }]
@@ -94,8 +96,8 @@ for {set port 1} {$port < 4} {incr port} {
 
 source [file dirname [info script]]/scan_replace.tcl
 source [file dirname [info script]]/clock_gates.tcl
-source [file dirname [info script]]/pins.tcl
 source [file dirname [info script]]/grid.tcl
+source [file dirname [info script]]/pins.tcl
 
 # floorplan checks
 check_macros_legal

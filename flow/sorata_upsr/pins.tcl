@@ -49,4 +49,23 @@ set_io_pin_constraint -pin_names $ahb_pins -region top:$strip_x-$die_width
 set scan_pins [concat scan_en test_mode [port_names scan_in*] [port_names scan_out*]]
 set_io_pin_constraint -pin_names $scan_pins -region bottom:$strip_x-$die_width
 
-place_pins -hor_layers Metal3 -ver_layers Metal2
+# The TopMetal1 straps reach the Metal1 rails along the north and south
+# edges through stacks of vias, whose Metal2 pads would short a pin there.
+set stacks {}
+foreach net {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal1"} continue
+            lappend stacks [list [um [$shape xMin]] [um [$shape xMax]]]
+        }
+    }
+}
+set excluded {}
+foreach stack [lsort -unique $stacks] {
+    lassign $stack low high
+    foreach edge {top bottom} {
+        lappend excluded -exclude $edge:[expr {$low - 1.0}]-[expr {$high + 1.0}]
+    }
+}
+
+place_pins -hor_layers Metal3 -ver_layers Metal2 {*}$excluded

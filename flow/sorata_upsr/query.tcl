@@ -25,6 +25,20 @@ proc instances_of {master} {
     return $found
 }
 
+# the nine gates of the RTL at the clock roots, apart from those that synthesis infers
+proc root_gates {} {
+    set found {}
+    foreach instance [instances_of sg13g2_slgcp_1] {
+        if {[string match {u_clk_ctrl.*.u_gate.u_cell} [$instance getName]]} {
+            lappend found $instance
+        }
+    }
+    if {[llength $found] != 9} {
+        error "expected nine root clock gates, found [llength $found]"
+    }
+    return $found
+}
+
 proc partition_instances {} {
     set found [lsort -command {apply {{a b} {expr {[port_number $a] - [port_number $b]}}}} [instances_of upsr_port]]
     if {[llength $found] != 4} {
@@ -201,39 +215,61 @@ proc check_exceptions {} {
     puts "constraints: each of [llength $::constraint_exceptions] exceptions covers a path"
 }
 
+# Once the tree is built, the layout tool lists an input that drives nothing
+# as an unconstrained endpoint, because its delay counts from a reference
+# pin. OpenSTA does not, and such inputs are left out here.
 proc check_constrained {} {
     with_output_to_variable report { check_setup -unconstrained_endpoints -no_input_delay }
-    if {[string trim $report] ne ""} {
+    set block [ord::get_db_block]
+    set faults {}
+    foreach line [split $report \n] {
+        set name [string trim $line]
+        if {$name eq "" || [regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name]} continue
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
+            && ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} continue
+        lappend faults $line
+    }
+    if {[llength $faults]} {
         puts $report
         error "constraints: unconstrained endpoints or inputs"
     }
     puts "constraints: every endpoint and input is constrained"
 }
 
-# worst and total slack of each clock's endpoints, setup and hold
-proc report_clocks {channel} {
-    puts $channel "\nclock      endpoints  setup WNS  setup TNS   hold WNS   hold TNS   (ns)"
-    foreach clock [lmap clock [all_clocks] { get_name $clock }] {
-        set figures {}
-        foreach side {max min} {
-            set paths [find_timing_paths -path_delay $side -to [get_clocks $clock] -group_path_count 1000000 -endpoint_path_count 1]
-            set worst ""
-            set total 0.0
-            foreach path $paths {
-                set slack [get_property $path slack]
-                if {$worst eq "" || $slack < $worst} {
-                    set worst $slack
+# worst and total slack of each clock's endpoints, setup and hold, at each
+# corner that is named or at the session's one
+proc report_clocks {channel {corners {}}} {
+    puts $channel "\nclock      corner endpoints  setup WNS  setup TNS   hold WNS   hold TNS   (ns)"
+    if {![llength $corners]} {
+        set corners {{}}
+    }
+    foreach corner $corners {
+        set scene [expr {$corner eq "" ? {} : [list -scenes $corner]}]
+        foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+            set figures {}
+            foreach side {max min} {
+                set paths [find_timing_paths -path_delay $side -to [get_clocks $clock] {*}$scene \
+                    -group_path_count 1000000 -endpoint_path_count 1]
+                set worst ""
+                set total 0.0
+                foreach path $paths {
+                    set slack [get_property $path slack]
+                    if {$worst eq "" || $slack < $worst} {
+                        set worst $slack
+                    }
+                    if {$slack < 0} {
+                        set total [expr {$total + $slack}]
+                    }
                 }
-                if {$slack < 0} {
-                    set total [expr {$total + $slack}]
+                if {$worst eq ""} {
+                    lappend figures none 0.000
+                } else {
+                    lappend figures [format %.3f $worst] [format %.3f $total]
                 }
             }
-            if {$worst eq ""} {
-                lappend figures none 0.000
-            } else {
-                lappend figures [format %.3f $worst] [format %.3f $total]
-            }
+            puts $channel [format "%-10s %-6s %9d %10s %10s %10s %10s" $clock [expr {$corner eq "" ? "-" : $corner}] \
+                [llength $paths] {*}$figures]
         }
-        puts $channel [format "%-10s %9d %10s %10s %10s %10s" $clock [llength $paths] {*}$figures]
     }
 }

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/query.tcl
+read_corners slow
 
 # the placed design in the shift mode
 read_db $build/placed.odb

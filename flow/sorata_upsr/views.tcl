@@ -13,7 +13,25 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/$ram_cell.lef
 read_lef $::env(PORT_LEF)
 
-# slow corner
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/${ram_cell}_slow_1p08V_125C.lib
-read_liberty $::env(PORT_LIB)
+# timing views by corner
+set corner_libs [dict create \
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+        $kit/sg13g2_sram/lib/${ram_cell}_slow_1p08V_125C.lib $::env(PORT_LIB)] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+        $kit/sg13g2_sram/lib/${ram_cell}_fast_1p32V_m55C.lib $::env(PORT_FAST_LIB)]]
+
+# a session of one corner reads its views without naming it
+proc read_corners {corners} {
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        foreach lib [dict get $::corner_libs $corner] {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
+    }
+}
