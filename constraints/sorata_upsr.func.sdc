@@ -79,11 +79,15 @@ for {set chain 0} {$chain < 15} {incr chain} {
 # scan data inside the top
 # The cells' checks on the shift input do not depend on scan_en, so every
 # chain hop would be timed as a functional path. Shift data is never taken
-# while scan_en is low; the shift mode times these pins. They exist from scan
-# insertion on, and the synthesized netlist has none.
+# while scan_en is low, so its setup is cut; the shift mode times these pins.
+# Their hold stays, so that the hold repairs of this mode keep the hops of
+# the chains apart too. The pins exist from scan insertion on, and the
+# synthesized netlist has none. That every flop and clock gate takes its SCE
+# from scan_en is proved by the items "scan_en reaches the SCE pin of every
+# scan flop" and "... of every clock gate" of scripts/check_floorplan_top.tcl.
 set scan_data [get_pins -quiet */SCD]
 if {[llength $scan_data]} {
-    set_false_path -to $scan_data
+    set_false_path -setup -to $scan_data
 }
 
 # asynchronous inputs

@@ -10,7 +10,11 @@ read_lef $::env(PORT_LEF)
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/${ram_cell}_slow_1p08V_125C.lib
 read_liberty $::env(PORT_LIB)
-read_def $build/placed.def
+set def_file $build/placed.def
+if {[info exists ::env(CHECK_DEF)]} {
+    set def_file $::env(CHECK_DEF)
+}
+read_def $def_file
 read_sdc $::env(TOP_SDC)
 
 set block [ord::get_db_block]
@@ -190,8 +194,10 @@ foreach bterm [$block getBTerms] {
 }
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    foreach shape [[$net getWire] getShapes] {
-        if {[$shape getTechLayer] eq $top_layer} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        if {[$decoder getLayer] eq $top_layer} {
             incr signal_shapes
         }
     }
@@ -209,11 +215,11 @@ foreach net [$block getNets] {
 }
 expect {$signal_shapes == 0 && $supply_shapes > 0} "TopMetal2 only for supply ($supply_shapes supply shapes, $signal_shapes signal)"
 
-# utilization of the rows
+# utilization of the rows, fill left out
 set cells 0.0
 foreach instance [$block getInsts] {
     set master [$instance getMaster]
-    if {![$master isBlock]} {
+    if {![$master isBlock] && ![string match sg13g2_fill_* [$master getName]]} {
         set cells [expr {$cells + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
 }
@@ -226,8 +232,9 @@ expect {$utilization < 70} [format "utilization %.1f%% of the rows, under 70%%" 
 expect {![catch {check_placement}]} "legal placement"
 
 # scan chains: each from its scan_in to its scan_out through flops of one clock
+# buffers, inverters and the hold cells that repair puts on scan paths
 proc is_repeater {instance} {
-    regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$instance getMaster] getName]
+    regexp {^sg13g2_(buf_|inv_|dlygate4sd)[0-9]} [[$instance getMaster] getName]
 }
 
 # the scan inputs and ports that a net reaches, seen through repeaters
@@ -274,7 +281,8 @@ dict for {chain wanted} $chain_clocks {
     incr in_chains $flops
     expect {$ended && [lsort -unique $clocks] in [list $wanted {}]} "chain $chain reaches scan_out through $flops flops of $wanted"
 }
-# every flop's and gate's SCE reaches scan_en through repeaters alone
+# every flop's and gate's SCE reaches scan_en through repeaters alone, an
+# even number of them inverters
 proc from_port {net} {
     global scan_enable_nets
     if {[dict exists $scan_enable_nets $net]} {
@@ -291,23 +299,34 @@ proc from_port {net} {
         set driver [$iterm getInst]
         if {[is_repeater $driver]} {
             set found [from_port [[$driver findITerm A] getNet]]
+            if {[string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+                set found [expr {[string index $found 0] eq "!" ? [string range $found 1 end] : "!$found"}]
+            }
         }
     }
     dict set scan_enable_nets $net $found
     return $found
 }
 set scan_enable_nets {}
-set astray 0
-set enables 0
+set gates 0
+set gates_astray 0
+set flops 0
+set flops_astray 0
 foreach instance [$block getInsts] {
     set pin [$instance findITerm SCE]
     if {$pin eq "NULL"} continue
-    incr enables
-    if {[$pin getNet] eq "NULL" || [from_port [$pin getNet]] ne "scan_en"} {
-        incr astray
+    set astray [expr {[$pin getNet] eq "NULL" || [from_port [$pin getNet]] ne "scan_en"}]
+    if {[string match sg13g2_*lgcp* [[$instance getMaster] getName]]} {
+        incr gates
+        incr gates_astray $astray
+    } else {
+        incr flops
+        incr flops_astray $astray
     }
 }
-expect {$enables > 0 && $astray == 0} "scan_en reaches the SCE pin of every flop and gate ($astray of $enables astray)"
+# The functional constraints cut the scan data pins on the strength of these two items.
+expect {$gates >= 9 && $gates_astray == 0} "scan_en reaches the SCE pin of every clock gate ($gates_astray of $gates astray)"
+expect {$flops > 0 && $flops_astray == 0} "scan_en reaches the SCE pin of every scan flop ($flops_astray of $flops astray)"
 
 set scan_flops [llength [lmap instance [$block getInsts] { expr {[string match sg13g2_sdfrbp* [[$instance getMaster] getName]] ? $instance : [continue]} }]]
 set plain_flops [llength [lmap instance [$block getInsts] { expr {[regexp {^sg13g2_dfrbpq?_} [[$instance getMaster] getName]] ? $instance : [continue]} }]]
