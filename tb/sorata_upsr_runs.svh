@@ -298,7 +298,8 @@
       report::fail($sformatf("%s: COPY_STATUS%0d fill %0d", what, c, data[11:8]));
     if (data[4] && data[25:16] > 782)
       report::fail($sformatf("%s: COPY_STATUS%0d output pointer %0d", what, c, data[25:16]));
-    if (data[5] && fabric.mode[n] == fabric.OM_SYNC && fabric.side[n] == side_of(c) && fabric.last_event[n] < fabric.frame - 1 && data[25:16] != fabric.pointer[n])
+    // a J1 read at a new slot moves the output pointer ahead of the NDF that announces it
+    if (data[5] && fabric.mode[n] == fabric.OM_SYNC && fabric.side[n] == side_of(c) && fabric.last_event[n] < fabric.frame - 1 && !fabric.moved[n] && data[25:16] != fabric.pointer[n])
       report::fail($sformatf("%s: COPY_STATUS%0d output pointer %0d, sent %0d", what, c, data[25:16], fabric.pointer[n]));
   endtask
 

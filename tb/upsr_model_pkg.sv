@@ -92,6 +92,19 @@ package upsr_model_pkg;
     return x[7:0];
   endfunction
 
+  // B3 errors of line path m in frame f of its degrade windows of w frames:
+  // eight bits in every frame of alternate windows, phased by the path's
+  // group, and 0 to 7 bits in the others
+  function automatic bit [7:0] b3_error_mask(int m, int f, int w);
+    int bits;
+    int k;
+    bit [7:0] mask = '0;
+    bits = ((f / w + m / 4) % 2 == 0) ? 8 : (5 * m + 3 * f) % 8;
+    for (k = 0; k < bits; k++)
+      mask[(k + m + f) % 8] = 1'b1;
+    return mask;
+  endfunction
+
   class report;
     static int errors = 0;
     static string first = "";
@@ -141,7 +154,6 @@ package upsr_model_pkg;
     bit sd_val[COPIES][CHANGES];
     int sd_count[COPIES];
     bit sd_state[COPIES];
-    real sd_last[COPIES];
 
     function new();
       int c;
@@ -267,19 +279,11 @@ package upsr_model_pkg;
       end
     endfunction
 
-    // B3 errors seen by the line side, for the signal degrade flag
-    function void b3_errors(int c, int bits, real t, int window, int threshold);
-      if (window == 0)
-        return;
-      if (bits >= threshold && bits > 0) begin
-        if (!sd_state[c]) begin
-          push_sd(c, t, t + window * FRAME_NS + SD_MARGIN, 1);
-          sd_state[c] = 1;
-        end
-        sd_last[c] = t;
-      end else if (sd_state[c] && bits == 0 && t > sd_last[c] + 0.5 * FRAME_NS) begin
-        push_sd(c, sd_last[c] + window * FRAME_NS - SD_MARGIN, sd_last[c] + 2 * window * FRAME_NS + SD_MARGIN, 0);
-        sd_state[c] = 0;
+    // signal degrade flag as set or cleared at the end of a window
+    function void set_sd(int c, bit value, real t);
+      if (value != sd_state[c]) begin
+        push_sd(c, t, t + SD_MARGIN, value);
+        sd_state[c] = value;
       end
     endfunction
 
@@ -306,6 +310,7 @@ package upsr_model_pkg;
     int ptr[PATHS];
     event_kind pend_kind[PATHS];
     int pend_value[PATHS];
+    bit [9:0] pend_flip[PATHS];
     bit [7:0] pend_h1[PATHS];
     bit [7:0] pend_h2[PATHS];
     event_kind gen_kind[PATHS];
@@ -348,6 +353,17 @@ package upsr_model_pkg;
     int b3_count[PATHS];
     int b3_total[PATHS];
     real b3_last[PATHS];
+    bit b3_pattern[PATHS];
+
+    // the partition finds rows and counts its windows from the first frame
+    // start after it starts running
+    bit aligned;
+    int aligned_frame;
+    int window_errors[PATHS];
+    int window_frames;
+
+    // idle beats sent ahead of the next frame start
+    int gap_beats;
 
     function new(int port_index, copy_book shared_book);
       int m;
@@ -360,12 +376,17 @@ package upsr_model_pkg;
       frame = 0;
       running = 0;
       provisioned = '0;
+      aligned = 0;
+      aligned_frame = 0;
+      window_frames = 0;
+      gap_beats = 0;
       sd_window = 0;
       sd_threshold = 0;
       for (m = 0; m < PATHS; m++) begin
         mode[m] = TX_NORMAL;
         ptr[m] = 100 + 13 * m;
         pend_kind[m] = EV_NONE;
+        pend_flip[m] = '0;
         gen_kind[m] = EV_NONE;
         gen_j1[m] = ptr[m];
         spe[m] = 0;
@@ -378,6 +399,8 @@ package upsr_model_pkg;
         b3_count[m] = 0;
         b3_total[m] = 0;
         b3_last[m] = -1.0e18;
+        b3_pattern[m] = 0;
+        window_errors[m] = 0;
         lock_events[m] = 0;
         ndf_events[m] = 0;
         inc_events[m] = 0;
@@ -412,9 +435,11 @@ package upsr_model_pkg;
       if (on) begin
         run_since = t;
       end else begin
+        aligned = 0;
         for (m = 0; m < PATHS; m++) begin
           reset_path(m);
           b3_count[m] = 0;
+          window_errors[m] = 0;
           book.sd_clear_all(copy_index(m), t);
         end
       end
@@ -425,8 +450,36 @@ package upsr_model_pkg;
     function void set_provisioned(bit [47:0] paths, real t);
       int m;
       provisioned = paths;
-      for (m = 0; m < PATHS; m++)
+      for (m = 0; m < PATHS; m++) begin
+        if (!paths[m])
+          book.set_sd(copy_index(m), 0, t);
         update_writable(m, t);
+      end
+    endfunction
+
+    // a line frame start aligns the partition, then ends a window every sd_window frames
+    function void frame_start(real t);
+      int m;
+      if (!running)
+        return;
+      if (!aligned) begin
+        // the partition leaves reset up to a few microseconds after the model's start
+        if (sd_window > 1 && t - run_since < 5000.0)
+          report::fail($sformatf("model: port %0d started %0.0f ns before a frame start, so its window phase is not known", port, t - run_since));
+        aligned = 1;
+        aligned_frame = frame;
+        window_frames = 0;
+        return;
+      end
+      if (window_frames != sd_window - 1) begin
+        window_frames++;
+        return;
+      end
+      window_frames = 0;
+      for (m = 0; m < PATHS; m++) begin
+        book.set_sd(copy_index(m), provisioned[m] && window_errors[m] >= sd_threshold, t);
+        window_errors[m] = 0;
+      end
     endfunction
 
     function void update_writable(int m, real t);
@@ -598,7 +651,7 @@ package upsr_model_pkg;
           b3_count[m] = (b3_count[m] + bits > 65535) ? 65535 : b3_count[m] + bits;
           b3_total[m] += bits;
           b3_last[m] = t;
-          book.b3_errors(c, bits, t, sd_window, sd_threshold);
+          window_errors[m] += bits;
         end
         b3_acc[m] ^= value;
         since_j1[m]++;
@@ -611,6 +664,7 @@ package upsr_model_pkg;
     function void start_frame_path(int m);
       event_kind kind;
       bit [9:0] word;
+      bit [9:0] flip;
       bit [3:0] flag;
       int value;
       gen_kind[m] = EV_NONE;
@@ -624,6 +678,8 @@ package upsr_model_pkg;
       kind = pend_kind[m];
       value = pend_value[m];
       pend_kind[m] = EV_NONE;
+      flip = pend_flip[m];
+      pend_flip[m] = '0;
       if (resume_ndf[m] && kind == EV_NONE && mode[m] == TX_NORMAL) begin
         kind = EV_NDF;
         value = ptr[m];
@@ -654,6 +710,7 @@ package upsr_model_pkg;
         end
         default: ;
       endcase
+      word ^= flip;
       if (mode[m] == TX_INV)
         flag = 4'b0000;
       h1_seen[m] = {flag, 2'b00, word[9:8]};
@@ -682,6 +739,8 @@ package upsr_model_pkg;
         value = payload_byte(n, side, spe[m], 4096 + index[m]);
       end else if (index[m] == 87) begin
         value = b3_send[m];
+        if (b3_pattern[m])
+          value ^= b3_error_mask(m, frame - aligned_frame, (sd_window > 0) ? sd_window : 1);
         if (err_left[m] != 0) begin
           value ^= err_mask[m];
           if (err_left[m] > 0)
@@ -705,8 +764,14 @@ package upsr_model_pkg;
       bit [7:0] value;
       bit is_data;
       bit j1;
-      if (fs)
+      if (row == 0 && col == 0 && gap_beats > 0) begin
+        gap_beats--;
+        return {1'b0, word};
+      end
+      if (fs) begin
         frame++;
+        frame_start(t);
+      end
       for (k = 0; k < 4; k++) begin
         m = 4 * (col % 12) + k;
         value = 8'h00;
@@ -719,7 +784,7 @@ package upsr_model_pkg;
               value = h1_seen[m];
             end else if (col < 24) begin
               value = h2_word[m];
-              if (running)
+              if (running && aligned)
                 interpret(m, h1_seen[m], value, t);
             end else begin
               if (mode[m] == TX_AIS) begin
@@ -757,6 +822,14 @@ package upsr_model_pkg;
     function void post(int m, event_kind kind, int value);
       pend_kind[m] = kind;
       pend_value[m] = value;
+      pend_flip[m] = '0;
+    endfunction
+
+    // a justification whose word has bits of the other half flipped as well
+    function void post_flipped(int m, event_kind kind, bit [9:0] flip);
+      pend_kind[m] = kind;
+      pend_value[m] = 0;
+      pend_flip[m] = flip;
     endfunction
 
     // a raw pointer word; the generator moves its J1 to value unless it is negative
