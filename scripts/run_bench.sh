@@ -8,9 +8,9 @@ if [ "${1:-}" = "--four-state" ]; then
   simulator=fourstate
   shift
 fi
-runs=${*:-workload paths resets offset idle model}
+runs=${*:-workload paths resets offset idle lanes model}
 
-build=build/bench/$simulator
+build=${BENCH_BUILD:-build/bench}/$simulator
 mkdir -p "$build"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cat > "$build/files.f" <<LIST

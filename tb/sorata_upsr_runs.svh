@@ -928,6 +928,133 @@
       report::fail("idle: irq high");
   endtask
 
+  // the lanes run reads registers in rows 6 to 2, away from its pointers in
+  // row 3, J1 bytes in row 4 and B3 bytes in row 5
+  task automatic wait_quiet(input int p);
+    while ((line[p].row >= 3 && line[p].row <= 5) || (line[p].row == 2 && line[p].col > 1000))
+      #(200.0);
+  endtask
+
+  // each count read twice, so the second read sees it cleared
+  task automatic check_port_b3(input int p, input string what);
+    int m;
+    for (m = 0; m < PATHS; m++) begin
+      wait_quiet(p);
+      check_b3(48 * p + m, what);
+      wait_quiet(p);
+      check_b3(48 * p + m, what);
+    end
+  endtask
+
+  task automatic check_port_status(input int p, input string what);
+    int m;
+    for (m = 0; m < PATHS; m++) begin
+      wait_quiet(p);
+      check_copy_status(48 * p + m, what);
+    end
+  endtask
+
+  function automatic bit justifies(int value, int pointer);
+    int i_diff = ones10((value ^ pointer) & I_BITS);
+    int d_diff = ones10((value ^ pointer) & D_BITS);
+    return (i_diff >= 3) != (d_diff >= 3);
+  endfunction
+
+  // round k of pointer words on path m of port 0: justifications on alternate
+  // groups, and on the others a word whose class depends on its engine
+  task automatic lane_word(input int m, input int k);
+    int pointer;
+    int value;
+    bit [3:0] flag;
+    bit [3:0] ndf_flips[4] = '{4'b1000, 4'b1011, 4'b1101, 4'b0001};
+    pointer = line[0].ptr[m];
+    if ((m / 4) % 2 == k % 2) begin
+      line[0].post(m, (k < 2) ? EV_INC : EV_DEC, 0);
+      return;
+    end
+    case (m % 4)
+      0: begin
+        if (k < 2) begin
+          flag = 4'b0110;
+          value = 783 + (7 * m) % 241;
+          while (justifies(value, pointer))
+            value++;
+        end else begin
+          flag = 4'b1001;
+          value = 800 + m;
+        end
+        line[0].post_word(m, {flag, 2'b00, value[9:8]}, value[7:0], -1);
+      end
+      1: begin
+        if (k < 2)
+          line[0].post_word(m, {(m % 8 == 1) ? 4'b1010 : 4'b0101, 2'b00, pointer[9:8]}, pointer[7:0], -1);
+        else
+          line[0].post_flipped(m, EV_DEC, 10'h202);
+      end
+      2: begin
+        flag = ndf_flips[(m / 4 + k / 2) % 4];
+        value = 90 + (pointer - 90 + 40) % 79;
+        line[0].post_word(m, {flag, 2'b00, value[9:8]}, value[7:0], value);
+      end
+      default: begin
+        if (k < 2) begin
+          value = pointer ^ 10'h3ff;
+          line[0].post_word(m, {4'b0110, 2'b00, value[9:8]}, value[7:0], -1);
+        end else begin
+          line[0].post_flipped(m, EV_INC, 10'h101);
+        end
+      end
+    endcase
+  endtask
+
+  // port 0 alone: B3 errors on every path, signal degrade windows of two
+  // frames, every B3 count and copy status, and pointer words on every path
+  task automatic run_lanes();
+    int m;
+    int k;
+    int n;
+    // pointers from 90, so that after the rx reset no J1 comes before the
+    // 87th byte and the first B3 after lock stays unchecked on every path
+    for (m = 0; m < PATHS; m++) begin
+      line[0].ptr[m] = 90 + (29 * m) % 79;
+      line[0].b3_pattern[m] = 1;
+    end
+    set_sd(0, 2, 15);
+
+    // an offset from sys_clk, so that status is sampled at every phase of rx_clk
+    set_ppm(0, 120.0);
+
+    // started early in a line frame, so that the windows have a known phase;
+    // every path is in LOP-P for the two frames before it locks
+    wait_line(0, 0, 1);
+    provision(4'b0001, 2);
+    for (k = 0; k < 2; k++) begin
+      wait_line(0, 1, 6);
+      check_port_status(0, "lanes: before lock");
+    end
+    await_traffic(4'b0001, '0, 8, 2);
+    wait_line(0, 0, 6);
+    $display("lanes: traffic by line frame %0d", line[0].frame);
+    check_port_b3(0, "lanes: B3 since lock");
+    check_port_status(0, "lanes: after lock");
+
+    // a round of pointer words in each frame, applied at its row 3, and one
+    // idle beat ahead of a frame start, which moves every J1 by one beat
+    for (k = 0; k < 4; k++) begin
+      for (m = 0; m < PATHS; m++)
+        lane_word(m, k);
+      if (k == 1)
+        line[0].gap_beats = 1;
+      wait_line(0, 0, 6);
+      check_port_status(0, $sformatf("lanes: round %0d", k));
+    end
+    check_port_b3(0, "lanes: B3 over the pointer words");
+    wait_sof(1);
+    expect_ring_synced(0, "lanes");
+    for (n = 0; n < 48; n++)
+      check_path_count(n, "lanes");
+  endtask
+
   initial begin : run
     #1;
     power_up();
@@ -941,6 +1068,7 @@
       "resets": run_resets();
       "offset": run_offset();
       "idle": run_idle();
+      "lanes": run_lanes();
       default: report::fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
