@@ -10,3 +10,6 @@ upsr_port_route_1,upsr_port,detailed route,0.599,0.000,0.077,0,0,890322
 sorata_upsr_place_1,sorata_upsr,global placement,-3.906,-73.998,-0.422,0.0992,,1072795
 upsr_port_signoff_1,upsr_port,sign-off,0.611,0.000,0.065,0,0,1564927
 sorata_upsr_place_2,sorata_upsr,global placement,-0.265,-32.024,-0.418,0.0987,,1089934
+sorata_upsr_route_1,sorata_upsr,global route,-0.513,-1.862,0.100,1388320,,1067419
+sorata_upsr_cts_1,sorata_upsr,clock tree,-0.131,-0.131,0.101,,,
+sorata_upsr_route_2,sorata_upsr,detailed route,0.205,0.000,0.091,1,0,979976
