@@ -63,7 +63,8 @@
    "+test=paths",
    "+test=resets",
    "+test=offset",
-   "+test=idle"
+   "+test=idle",
+   "+test=lanes"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_port0"
