@@ -1,0 +1,120 @@
+CHECKS_BUILD := build/checks_sta
+CHECKS_THREADS := 4
+TIMER := sta -no_init -exit -threads $(CHECKS_THREADS)
+
+# sign-off runs of both levels, whose layouts and parasitics the checks read
+PORT_RUN ?= build/signoff/upsr_port
+TOP_RUN ?= build/signoff/sorata_upsr
+export PORT_RUN TOP_RUN
+
+.PHONY: checks-sta-always checks-sta checks-sta-test clock-table clock-table-test flat-timing flat-timing-test \
+	ir-share ir-share-test idle-ratio idle-ratio-estimate idle-ratio-test
+
+checks-sta: clock-table flat-timing ir-share idle-ratio
+checks-sta-test: clock-table-test flat-timing-test ir-share-test idle-ratio-test
+
+# per-region insertion delay and skew
+clock-table:
+	mkdir -p $(CHECKS_BUILD)
+	$(TIMER) scripts/clock_table.tcl > $(CHECKS_BUILD)/clock_table.log 2>&1; status=$$?; \
+		grep -E '^(verdict|PASS|FAIL|gate|clock table)' $(CHECKS_BUILD)/clock_table.log; exit $$status
+
+# The table must fail on a partition whose sys_clk leaf buffer was swapped for a delay cell.
+clock-table-test:
+	mkdir -p $(CHECKS_BUILD)
+	sed -f tests/cases/clock_table_slow_leaf.sed $(PORT_RUN)/layout/final.v > $(CHECKS_BUILD)/slow_leaf.v
+	! cmp -s $(PORT_RUN)/layout/final.v $(CHECKS_BUILD)/slow_leaf.v
+	! PORT_NETLIST=$(CHECKS_BUILD)/slow_leaf.v CLOCK_TABLE_OUT=$(CHECKS_BUILD)/slow_leaf.rst \
+		$(TIMER) scripts/clock_table.tcl > $(CHECKS_BUILD)/slow_leaf.log 2>&1
+	grep -E '^FAIL +sys_clk (u_port0 |in upsr_port alone)' $(CHECKS_BUILD)/slow_leaf.log
+
+# setup and hold of both levels together, in each mode at the slow and fast corners
+flat-timing:
+	mkdir -p $(CHECKS_BUILD)
+	status=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			log=$(CHECKS_BUILD)/flat_$${mode}_$${corner}.log; \
+			STA_MODE=$$mode STA_CORNER=$$corner $(TIMER) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+			grep -E '^(PASS|FAIL|NOTE) ' $$log || echo "FAIL $$mode $$corner: no result, see $$log"; \
+		done; \
+	done; \
+	exit $$status
+
+# The same leaf makes hold fail at the fast corner.
+flat-timing-test:
+	mkdir -p $(CHECKS_BUILD)
+	sed -f tests/cases/clock_table_slow_leaf.sed $(PORT_RUN)/layout/final.v > $(CHECKS_BUILD)/slow_leaf.v
+	! PORT_NETLIST=$(CHECKS_BUILD)/slow_leaf.v STA_MODE=func STA_CORNER=fast \
+		$(TIMER) scripts/flat_timing.tcl > $(CHECKS_BUILD)/slow_leaf_timing.log 2>&1
+	grep -E '^FAIL func fast hold sys_clk: WNS -' $(CHECKS_BUILD)/slow_leaf_timing.log
+
+# static IR drop of each level against its share
+ir-share:
+	python3 scripts/ir_share.py --port-run $(PORT_RUN) --top-run $(TOP_RUN)
+
+ir-share-test:
+	mkdir -p $(CHECKS_BUILD)
+	! python3 scripts/ir_share.py --port-run tests/cases/ir_share_over/upsr_port \
+		--top-run tests/cases/ir_share_over/sorata_upsr > $(CHECKS_BUILD)/ir_share_over.log
+	grep '^FAIL VDD sum of both levels' $(CHECKS_BUILD)/ir_share_over.log
+
+# Idle and workload activity come from the bench on the netlists of both levels. The simulation
+# takes its cells from the typical Liberty, with a model of the clock gate, which that leaves out.
+IDLE_BUILD ?= $(CHECKS_BUILD)/idle
+IDLE_PORT_NETLIST ?= $(PORT_RUN)/layout/final.v
+IDLE_TOP_NETLIST ?= $(TOP_RUN)/layout/final.v
+IDLE_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IDLE_SIMULATION = $(IDLE_BUILD)/obj/simulation
+
+$(IDLE_BUILD)/cells.v:
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(IDLE_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
+		write_verilog -noattr $@"
+
+# The netlists are not prerequisites, so that make never rebuilds a level from here. A stamp
+# holds a hash of their contents and changes only with them.
+$(IDLE_BUILD)/netlists.hash: checks-sta-always
+	mkdir -p $(@D)
+	test -f $(IDLE_PORT_NETLIST) || { echo "FAIL idle ratio: no partition netlist at $(IDLE_PORT_NETLIST)"; exit 1; }
+	test -f $(IDLE_TOP_NETLIST) || { echo "FAIL idle ratio: no top netlist at $(IDLE_TOP_NETLIST)"; exit 1; }
+	{ echo $(IDLE_PORT_NETLIST) $(IDLE_TOP_NETLIST); cat $(IDLE_PORT_NETLIST) $(IDLE_TOP_NETLIST); } | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(IDLE_BUILD)/files.f: $(IDLE_BUILD)/netlists.hash $(IDLE_BUILD)/cells.v
+	printf '%s\n' scripts/idle_ratio.vlt $(IDLE_BUILD)/cells.v scripts/idle_ratio.cells.v \
+		$(IDLE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+		$(IDLE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+		$(IDLE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+		$(IDLE_PORT_NETLIST) $(IDLE_TOP_NETLIST) +incdir+tb $$(cat tb/files.f) > $@
+
+$(IDLE_SIMULATION): $(IDLE_BUILD)/files.f scripts/idle_ratio.cpp scripts/idle_ratio.cells.v scripts/idle_ratio.vlt \
+		$(shell cat tb/files.f) tb/sorata_upsr_runs.svh
+	verilator --cc --exe --build --timing --trace-saif --trace-underscore -O3 -j $(CHECKS_THREADS) \
+		--threads $(CHECKS_THREADS) --top-module sorata_upsr_tb --timescale 1ns/1ps \
+		-Wno-fatal -Wno-lint -Wno-style -f $< scripts/idle_ratio.cpp \
+		-Mdir $(IDLE_BUILD)/obj -o simulation > $(IDLE_BUILD)/build.log 2>&1
+
+$(IDLE_BUILD)/%.saif: $(IDLE_SIMULATION) scripts/idle_ratio.sh
+	bash scripts/idle_ratio.sh $(IDLE_SIMULATION) $* $@
+
+idle-ratio: $(IDLE_BUILD)/idle.saif $(IDLE_BUILD)/workload.saif
+	IDLE_ACTIVITY=$(IDLE_BUILD)/idle.saif WORKLOAD_ACTIVITY=$(IDLE_BUILD)/workload.saif TOP_NETLIST=$(IDLE_TOP_NETLIST) \
+		$(TIMER) scripts/idle_ratio.tcl > $(IDLE_BUILD)/idle_ratio.log 2>&1; status=$$?; \
+		grep -E '^(PASS|FAIL|NOTE) ' $(IDLE_BUILD)/idle_ratio.log || echo "FAIL idle ratio: no result"; exit $$status
+
+# Until the top is routed, its synthesized netlist gives an estimate, without its clock trunk.
+idle-ratio-estimate:
+	$(MAKE) idle-ratio IDLE_BUILD=$(CHECKS_BUILD)/estimate IDLE_TOP_NETLIST=build/sorata_upsr/synth.v
+
+# The ratio must fail when the workload's activity stands in for idle, and the flop count when
+# the four rx root gates are no longer the named ones.
+# It reads the workload activity already written, without building it again.
+idle-ratio-test:
+	test -f $(IDLE_BUILD)/workload.saif || { echo "FAIL idle ratio test: run idle-ratio first"; exit 1; }
+	sed -f tests/cases/idle_ratio_rx_gates.sed $(IDLE_TOP_NETLIST) > $(IDLE_BUILD)/rx_gates.v
+	! cmp -s $(IDLE_TOP_NETLIST) $(IDLE_BUILD)/rx_gates.v
+	! IDLE_ACTIVITY=$(IDLE_BUILD)/workload.saif WORKLOAD_ACTIVITY=$(IDLE_BUILD)/workload.saif \
+		TOP_NETLIST=$(IDLE_BUILD)/rx_gates.v $(TIMER) scripts/idle_ratio.tcl > $(IDLE_BUILD)/bad_input.log 2>&1
+	grep '^FAIL idle ratio' $(IDLE_BUILD)/bad_input.log
+	grep '^FAIL gated flops' $(IDLE_BUILD)/bad_input.log
