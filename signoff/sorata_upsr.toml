@@ -32,3 +32,62 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan chains are stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "the slave serves every transfer as a single and ignores protection; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["rx_los*"]
+to = ["u_clk_ctrl.status_sync[*].u_los.stage1"]
+reason = "loss of signal is an asynchronous level from the line interface"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.cfg_tgl_q", "u_ahb_regs.port_en_q", "u_ahb_regs.req_tgl_q", "u_clk_ctrl.rx_region[*].state", "u_clk_ctrl.status_sync[*].u_los.stage2", "u_clk_ctrl.sys_region[*].running", "u_clk_ctrl.sys_region[*].state", "u_read_sched*.evt_lock_tgl", "u_reg_bridge.ack_q", "u_selector.evt_switch_tgl", "u_selector.sweep_done"]
+reason = "port enables and status bits are levels, each on its own synchronizer; the register handshake, the configuration copy and the event reports move by toggles; the gate sequencers exchange request and acknowledge levels"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n*"]
+to = ["u_clk_ctrl.rx_region[*].u_reset.first_stage", "u_clk_ctrl.rx_region[*].u_reset.second_stage", "u_clk_ctrl.rx_region[*].u_sequencer_reset.first_stage", "u_clk_ctrl.rx_region[*].u_sequencer_reset.second_stage"]
+reason = "each line reset asserts at any time and is released through a two-stage synchronizer in its rx_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["sys_rst_n"]
+to = ["u_ahb_regs.u_cfg_reset.first_stage", "u_ahb_regs.u_cfg_reset.second_stage", "u_clk_ctrl.sys_region[*].u_reset.first_stage", "u_clk_ctrl.sys_region[*].u_reset.second_stage", "u_clk_ctrl.u_aon_reset.first_stage", "u_clk_ctrl.u_aon_reset.second_stage"]
+reason = "the system reset asserts at any time and is released through a two-stage synchronizer in sys_clk, and in hclk for the configuration registers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.req_write_q", "u_ahb_regs.req_wdata_q", "u_ahb_regs.req_addr_q"]
+to = ["u_reg_bridge.write_q", "u_reg_bridge.wdata_q", "u_reg_bridge.addr_q"]
+reason = "the request is held from its toggle until the acknowledge, and the bridge takes it once the toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.holdoff_out", "u_ahb_regs.wtr_out"]
+to = ["u_reg_bridge.holdoff_q", "u_reg_bridge.wtr_q"]
+reason = "the timer settings are held from the configuration toggle until the next write, and the bridge copies them once the toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.rsp_err_q", "u_reg_bridge.rsp_rdata_q"]
+to = ["u_ahb_regs.state", "u_ahb_regs.response_q"]
+reason = "the response is held from the acknowledge toggle until the next request, and the bus side takes it once the toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_regs.port_cfg[*].path_enable", "u_ahb_regs.port_cfg[*].window", "u_ahb_regs.port_cfg[*].threshold"]
+to = ["u_port*.cfg_path_en", "u_port*.cfg_sd_window", "u_port*.cfg_sd_threshold"]
+reason = "the partition takes every configuration bit through its own two-stage synchronizer, which its own sign-off checks; the signal-degrade settings change only while the port is not running"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+reason = "scan data moves only in the shift mode, where each chain keeps to one clock"
