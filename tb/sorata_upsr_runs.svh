@@ -1024,9 +1024,8 @@
     // an offset from sys_clk, so that status is sampled at every phase of rx_clk
     set_ppm(0, 120.0);
 
-    // started early in a line frame, so that the windows have a known phase;
-    // every path is in LOP-P for the two frames before it locks
-    wait_line(0, 0, 1);
+    // started well ahead of the first frame start, so that the windows have
+    // a known phase; every path is in LOP-P for the two frames before it locks
     provision(4'b0001, 2);
     for (k = 0; k < 2; k++) begin
       wait_line(0, 1, 6);
