@@ -1047,6 +1047,11 @@
       wait_line(0, 0, 6);
       check_port_status(0, $sformatf("lanes: round %0d", k));
     end
+
+    // the words took effect in the model as planned
+    for (m = 0; m < PATHS; m++)
+      if (line[0].inc_events[m] != 1 + (m % 4 == 3) || line[0].dec_events[m] != 1 + (m % 4 == 1) || line[0].ndf_events[m] != 2 * (m % 4 == 2))
+        report::fail($sformatf("lanes: the model took %0d increments, %0d decrements and %0d NDFs on path %0d", line[0].inc_events[m], line[0].dec_events[m], line[0].ndf_events[m], m));
     check_port_b3(0, "lanes: B3 over the pointer words");
     wait_sof(1);
     expect_ring_synced(0, "lanes");
