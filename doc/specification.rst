@@ -9,8 +9,8 @@ fabric port. Ports 0 and 1 form ring A, ports 2 and 3 ring B. Port 0 and
 port 2 carry the working copy of their ring, ports 1 and 3 the protection
 copy.
 
-This document states the behaviour. Ports and registers are in
-``interface.rst``, the floorplan and clocking in ``plan.rst``.
+This document states the behaviour. Ports and registers are in the
+Sorata-UPSR interface, the floorplan and clocking in the Sorata-UPSR plan.
 
 Frame format
 ------------
@@ -56,8 +56,11 @@ N+1.
 
 The H3 byte of a path is the negative stuff opportunity and the byte in slot 0
 is the positive stuff opportunity. In a frame with an increment the slot-0
-byte is a stuff byte and carries no SPE data. In a frame with a decrement the
-H3 byte carries the SPE byte that precedes slot 0.
+byte is a stuff byte and carries no SPE data, and the fabric sends it as
+zero. In a frame with a decrement the H3 byte carries the SPE byte that
+precedes slot 0, and it counts as slot 782 of the window before. A
+decrement from pointer 0 therefore gives pointer 782 and puts J1 in the H3
+byte of the decrement frame.
 
 The SPE is 783 bytes, 9 rows of 87 in slot order, J1 first. B3 is the byte 87
 SPE bytes after J1.
@@ -71,6 +74,11 @@ Capture
 ``rx_fs`` is high on beat 0 of row 0. The capture counters restart at every
 ``rx_fs`` and count rows and beats otherwise. A line that sends ``rx_fs``
 elsewhere than every 9,720 beats simply restarts the count.
+
+After a reset of the rx_clk side the counters start as if the reset were
+beat 0 of row 0, so bytes taken as H1 and H2 before the first ``rx_fs`` come
+from arbitrary positions. Pointer interpretation, and every result of the
+partition, is specified from the first ``rx_fs`` after its reset.
 
 Pointer interpretation
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -280,10 +288,10 @@ Usable copy and AIS-P
 
 A copy is usable when it is reading and has seen a J1 since reading started.
 A copy that is readable but not yet usable is in signal fail for the
-selector. While the selected copy is not usable, the output path is sent as
-AIS-P: H1, H2, H3 and every payload byte of the path are all ones. AIS-P ends
-at the H1 of the first frame in which the selected copy is usable, and that
-H1 carries the NDF.
+selector. From the path's next beat after the selected copy stops being
+usable, the output path is sent as AIS-P: H1, H2, H3 and every payload byte
+of the path are all ones. AIS-P ends only at an H1, the H1 of the first
+frame in which the selected copy is usable, and that H1 carries the NDF.
 
 Selector
 ~~~~~~~~
@@ -301,24 +309,30 @@ protection:
 - lockout of protection selects working, whatever its state.
 - forced switch to protection selects protection; forced switch to working
   selects working.
-- SF or SD of the working copy, after hold-off, selects protection if the
-  protection copy is not in SF, and not in SD when the working copy is only
-  in SD.
-- SF or SD of the protection copy while it is selected, after hold-off,
-  selects working if working is better.
+- SF or SD of the selected copy, after hold-off, selects the other copy if
+  that copy is strictly better. SF is worse than SD, and SD is worse than
+  neither. Otherwise the selection stays and the request stands.
 - manual switch to protection selects protection if neither copy is in SF or
   SD, and manual switch to working selects working likewise.
 - when working recovers while protection is selected because of a working
   failure, wait-to-restore starts. If working stays clear of SF and SD for
   ``WTR`` frames, working is selected again. A new failure of working stops
-  the timer.
+  the timer. Wait-to-restore follows only such a protection.
 
 Hold-off starts when a failure appears on the selected copy. The switch
 happens when the failure is still present after ``HOLDOFF`` frames. A value of
 0 switches at the next visit.
 
 A forced or manual switch and a lockout stand until a clear command.
-A manual switch is dropped when an SF or SD appears on either copy.
+A manual switch is dropped when an SF or SD appears on either copy. A new
+command is taken at the visit as follows. A lockout always replaces the
+standing command. A forced switch replaces it unless a lockout stands. A
+manual switch is taken only when neither copy is in SF or SD and no lockout
+or forced switch stands, and is dropped otherwise. A clear ends the
+standing command. If neither copy is then in SF or SD, working is selected
+at that visit, with no wait-to-restore, and otherwise the SF and SD requests
+decide as above. The request that stands after each visit reads in
+``PATH_CMD`` bits 10:8 with the codes of the interface.
 
 A switch decided by the selector takes effect at the H1 of the path in an
 output frame that follows at least three frames without a pointer event on
@@ -365,7 +379,9 @@ gate. hclk is not gated.
 
 A port is running when it is provisioned (``CTRL.PORT_EN``) and ``rx_losN``,
 synchronized, is low. The top region is running when any port is provisioned,
-whatever the loss-of-signal state.
+whatever the loss-of-signal state. A port counts as running, in
+``STATUS`` and for register accesses, only once both its sys_clk and its
+rx_clk regions have been released from reset.
 
 A region that is not running has its gates closed and its logic in reset. The
 enable sequence opens the gates first, then releases the region's resets once
@@ -390,23 +406,27 @@ Resets
    * - ``sys_rst_n``
      - top region, partitions' sys_clk sides, gate sequencers, configuration registers (which run in hclk but take this reset through a synchronizer)
      - rx_clk sides until the sequencers assert their resets, AHB slave state
-     - fabric idle, every gate closes, AHB accesses to configuration end with ERROR until the reset ends
+     - fabric idle, every gate closes, AHB accesses to configuration end with ERROR while the reset is asserted and for one hclk cycle after its release has passed the configuration's synchronizer
    * - ``rx_rst_nN``
      - partition N's rx_clk side (interpreters, stores' write pointers, B3 counts)
      - everything else
      - port N's copies go to SF, the selector acts as for a failure
    * - ``hresetn``
-     - AHB slave state, interrupt status and enables, pending handshakes
-     - configuration and provisioning, sys_clk and rx_clk state
-     - traffic continues; the first transfer after the reset is served
+     - AHB slave state, interrupt status and enables
+     - configuration and provisioning, sys_clk and rx_clk state, a register request already passed into sys_clk
+     - traffic continues, and the first transfer after the reset is served. A request already passed into sys_clk completes there and its response is dropped
 
 The sys_clk and rx_clk resets assert asynchronously and deassert through a
 two-stage synchronizer in their domain. In ``test_mode`` the pin drives the
 reset directly. ``hresetn`` is used without a synchronizer, since AHB
-deasserts it synchronously to hclk.
+deasserts it synchronously to hclk. Every writable register, interrupt
+status bit, pending command and counter is 0 after its reset.
 
 No port accepts a transfer while the logic behind it is in reset or its gate
 is closed: an AHB access to such logic ends with ERROR and changes nothing.
+An access to an address outside the register map also ends with ERROR. The
+unused ranges are 0x01C, 0x030 to 0x03C, 0x060 to 0x0FC, 0x280 to 0x2FC,
+0x480 to 0x5FC and every address from 0xC00 up.
 
 Frequency offset
 ~~~~~~~~~~~~~~~~
