@@ -6,9 +6,11 @@ Sorata-UPSR is built on IHP SG13G2 in two levels. The partition
 as ``u_port0`` to ``u_port3``, in a column along the west edge. The top level
 ``sorata_upsr`` holds the selector, the read side, the registers and the clock
 gates, in a strip east of the column and a narrow strip west of it. The
-behaviour is stated in ``specification.rst`` and the ports and registers in
-``interface.rst``. This document gives the clocking, floorplan, budgets and
-sizes that the constraints and layout scripts follow.
+behaviour is stated in the Sorata-UPSR specification and the ports and
+registers in the Sorata-UPSR interface. This document gives the clocking,
+floorplan, budgets and sizes that the constraints and layout scripts follow,
+and the figures that the layouts reached. A measured figure names the run
+record or build report that it comes from.
 
 Clocks and modes
 ----------------
@@ -90,87 +92,150 @@ the last decision at two engines. A smaller count saves area only.
      - function
    * - ``upsr_ahb_regs``
      - hclk
-     - AHB-Lite slave, provisioning, commands, thresholds, status, counters, interrupt
+     - AHB-Lite slave, provisioning, thresholds, status, interrupt
+   * - ``upsr_reg_bridge``
+     - ungated sys_clk
+     - register requests from hclk into sys_clk, counter reads from the partitions, copy of hold-off and wait-to-restore
    * - ``upsr_clk_ctrl``
      - ungated sys_clk and rx_clkN
-     - the nine root gates, their enable registers, enable and disable sequences
+     - the nine root gates, their enable registers, enable and disable sequences, region resets
    * - ``upsr_frame_gen``
      - sys_clk
-     - output frame counter, 4-of-7 valid pattern, row and column
-   * - ``upsr_read_sched``
+     - output frame counter, 4-of-7 valid pattern, beat descriptor
+   * - ``upsr_read_sched`` x4 (``u_read_sched0`` to ``u_read_sched3``)
      - sys_clk
-     - 16 store reads per valid beat, read pointers and fill of the 192 copies
-   * - ``upsr_ptr_gen``
+     - one per port: four lane reads per valid beat, read pointers, fill and status of the port's 48 copies
+   * - ``upsr_ptr_gen`` x2 (``u_ptr_gen_a``, ``u_ptr_gen_b``)
      - sys_clk
-     - justification from fill, J1 tracking, H1/H2/H3, new pointer with NDF
+     - one per ring: justification from fill, J1 tracking, H1/H2/H3, NDF and AIS-P, the ring's 32 fabric bits
    * - ``upsr_selector``
      - sys_clk
-     - selection, hold-off, wait-to-restore and commands of the 96 output paths
+     - selection, hold-off, wait-to-restore and commands of the 96 output paths, state RAM sequencer and sweep
    * - ``upsr_state_ram``
      - sys_clk
      - wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist``
    * - ``upsr_fab_tx``
      - sys_clk
-     - output multiplexer and fabric registers
+     - fabric output registers
+
+Read side
+~~~~~~~~~
+
+The read side is split where its state lives. Each port has its own read
+scheduler, which placement puts beside its partition, and each ring has its
+own pointer generator. The frame generator sends its beat descriptor a cycle
+ahead, and every scheduler and generator registers a copy of it, so no
+descriptor net crosses the strip within a cycle. With a single scheduler the
+first placement missed sys_clk setup by 3.906 ns, mostly on descriptor nets
+that reached the address registers of all four ports over 3 mm of the strip
+(run sorata_upsr_place_1). With the split the placed top missed by 0.028 ns
+on one path (run sorata_upsr_place_2), and the routed top meets setup
+(run sorata_upsr_route_2).
+
+The generators stay three cycles behind the reads, so that the store data
+meets their decision stage. The fabric output comes one cycle later against
+the frame counter than with a single scheduler. The selector does not reach
+every copy. It sends one path index, and each scheduler and generator
+registers the state of that path beside its own registers two cycles later.
+A sequencer visit holds the view from four cycles before its take, and a
+register read waits until the view has held its path for two cycles.
+
+Every unit of the top region passes the region reset through a reset
+synchronizer of its own (``upsr_reset_sync``), beside its registers, because
+one reset net across the strip missed recovery by up to 2.313 ns
+(run sorata_upsr_place_2). All units use the same two stages, so the whole
+region leaves reset in one cycle, two sys_clk cycles after the region reset
+from ``upsr_clk_ctrl``.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis turns register enables into ``sg13g2_slgcp_1`` gates at both
+levels, in place of a hold multiplexer in front of each bit. The partition
+has 980 of them, in front of 4,273 of its 7,217 register bits
+(run upsr_port_clock_gating). The top has 87, all in the AHB bank, besides
+its nine root gates (96 ``sg13g2_slgcp_1`` in
+``build/sorata_upsr/synth.counts.txt``). Synthesis ties each gate's test
+enable low, and the scan replacement step of each level moves it onto
+``scan_en``, so that shift opens every gate. The floorplan checks fail on a
+gate whose test enable does not reach ``scan_en``.
 
 Sizes
 -----
 
-The estimate counts a scan flop (``sg13g2_sdfrbpq_1``) at 63.5 um2 and any
-other cell at about 12 um2. The flops of a partition follow from its per-path
-state.
+The plan was sized before synthesis from the per-path state, with a scan
+flop (``sg13g2_sdfrbpq_1``) at 63.5 um2 and any other cell at about 12 um2.
+It counted about 5,800 flops and 15,000 cells in a partition and 3,300 flops
+and 14,000 cells at the top. That gave a partition of about 1,478 x 922 um
+at 52% and a die of about 1,790 x 3,800 um. Each 256x16 RAM is
+419.95 x 136.97 um in the kit's LEF and the 256x32 RAM 702.83 x 136.97 um.
+The limits allow 30,000 cells for the partition and 28,000 for the top, and
+the sign-off size check holds each synthesized netlist to 1.5 times that.
 
-.. list-table:: Partition flops
+.. list-table:: Measured sizes
    :header-rows: 1
 
-   * - group
-     - flops
-   * - pointer interpretation, 48 paths x 31 (active and candidate pointer, counts, state, event)
-     - 1,488
-   * - B3, 48 x 42 (BIP-8, error count, window count, two flags)
-     - 2,016
-   * - write pointers, 48 x 8 (binary and Gray)
-     - 384
-   * - synchronizers, 48 x 18 (Gray pointer and status in two stages, path enable)
-     - 864
-   * - capture and the 24-beat delay to the writer, 25 x 33
-     - 825
-   * - store write and read registers, frame counters, counter read group
-     - about 250
-   * - total
-     - about 5,800
+   * - figure
+     - ``upsr_port``
+     - ``sorata_upsr``
+     - source
+   * - cells after synthesis
+     - 17,510
+     - 40,522
+     - ``synth.counts.txt`` of each level
+   * - logic cells, buffers and ties apart
+     - 16,596
+     - 38,486
+     - the same
+   * - estimate
+     - 15,000
+     - 14,000
+     -
+   * - allowed by the size check
+     - 45,000
+     - 42,000
+     -
+   * - registers
+     - 7,217
+     - 9,335
+     - the same
+   * - register clock gates
+     - 980
+     - 87, and the nine root gates
+     - the same
+   * - cells routed, without fill
+     - 25,503 and 4 RAMs
+     - 52,099, the 4 partitions and the RAM
+     - ``final.rpt`` of each level
+   * - die
+     - 1,600.3 x 1,013.0 um
+     - 2,067.84 x 4,165.56 um
+     - run sorata_upsr_place_1, ``build/sorata_upsr/final.rpt``
+   * - core
+     - 1,580.2 x 990.4 um (1,564,927 um2)
+     - the die, with 1,990,513 um2 of rows outside the macros
+     - run upsr_port_clock_gating, ``final.rpt`` of each level
+   * - utilization at the floorplan
+     - 52%
+     - 52% of the top strip, by its sizing
+     - run upsr_port_clock_gating
+   * - utilization after placement
+     - 53.8% (841,475 um2 of cells and RAMs)
+     - 47.1% of the rows, 55.0% of the top strip's rows
+     - run upsr_port_clock_gating, ``build/sorata_upsr/placed.rpt``
+   * - utilization routed
+     - 56.9% (cells and RAMs over the core)
+     - 49.2% of the rows
+     - ``final.rpt`` of each level
 
-Of the 15,000 cells of a partition, 5,800 flops take 368,300 um2 and the
-other 9,200 cells about 110,400 um2, so about 480,000 um2 in all. Each
-256x16 two-port RAM is 419.95 x 136.97 um in the kit's LEF (57,520 um2), and
-the four take 230,100 um2. At 52% utilization the partition needs
-(480,000 + 230,100) / 0.52 = 1,366,000 um2, which at 1.6:1 is about
-1,478 x 922 um (244 rows of 3.78 um).
-
-The top's 14,000 cells include about 3,300 flops: 2,300 per-copy registers
-and about 1,000 for selection, frames, fill and the AHB bank. They take
-3,300 x 63.5 + 10,700 x 12 = 338,000 um2. The 256x32 state RAM is
-702.83 x 136.97 um (96,270 um2), and with a keep-out of four rows (15.12 um)
-on each side it takes 122,600 um2.
-
-The column is 4 x 922.3 + 3 x 37.8 = 3,802.7 um tall, which sets the die
-height. By area the top strip would need
-(338,000 / 0.52 + 122,600) / 3,803 = 203 um. It cannot be narrower than the
-RAM with its keep-out, a logic band of two channels on the RAM's pin side and
-the east lane, 2 x 37.8 + 2 x 15.12 + 136.97 + 37.8 = 280.6 um, and this
-sets its width. The top's cells can grow by about 45% before area sets the
-width instead, which covers the risk that the per-copy registers take the
-top past its estimate. With the 30 um west strip the die is
-30.2 + 1,478.4 + 280.6 = 1,789 um wide, about 1,790 x 3,800 um, and the top
-strip starts at about 41%.
-
-The block holds 4 x 15,000 + 14,000 = 74,000 cells and 4 x 4 + 1 = 17 RAMs.
-The limits plan 30,000 cells for the partition and 28,000 for the top, twice
-the logic estimates, and the sign-off size check holds each synthesized
-netlist to 1.5 times its planned count.
-
-These figures are estimates. The first synthesis replaces them, and this
-section will be updated from its run record.
+The partition's 17,510 cells are 17% over its estimate. The top's 40,522
+cells are 2.9 times its estimate, and its 9,335 registers 2.8 times the
+planned 3,300, most of them per-copy state of the read side. The split of
+the read side gave 41,400 cells at its commit (run sorata_upsr_place_2),
+and the selector change that followed brought the count to 40,522. Both
+levels stay under their size check. The block holds
+4 x 17,510 + 40,522 - 4 = 110,558 synthesized cells, the 17 RAMs among
+them, against the 74,000 of the first estimate.
 
 Floorplan
 ---------
@@ -181,27 +246,36 @@ Top level
 The four partitions stand in one column along the west edge, port 0 at the
 north, all in orientation R0. The channels between them are 37.8 um, ten
 rows of 3.78 um, which is the most that fits in 40 um and keeps each
-partition on the row and track grid. A 30 um strip between the die's west
-edge and the column holds the line input buffers, the four rx gates and
-their enable registers.
+partition on the row and track grid. The column is
+4 x 1,013.04 + 3 x 37.8 = 4,165.56 um tall, which is the die height. A west
+strip of 30.24 um between the die's west edge and the column holds the line
+input buffers, the rx trunks and the four rx gates.
 
-The top strip lies east of the column. Ring A's logic sits in its north half
-and ring B's in its south half. The state RAM stands at mid-height, turned a
-quarter (R270) so that its pins face west to the partitions, with a keep-out
-of four rows. A lane of 37.8 um along the east edge, beside the RAM, holds
-the sys_clk entry and trunk stem and the fabric output registers.
+The top strip east of the column is 2,067.84 - 30.24 - 1,600.32 = 437.28 um
+wide. The floorplan sizes it for the top's cells at 52%, with flops at their
+scan size, plus the state RAM and its keep-out. That is wider than the
+280.6 um that the RAM, a logic band of two channels on its pin side and the
+east lane need, so area sets the width. The state RAM stands near mid-height,
+turned a quarter (R270) so that its pins face west to the partitions, with a
+keep-out of four rows. A lane of 37.8 um along the east edge holds the
+sys_clk stem and the fabric output registers. The channels carry a soft
+blockage against the top's logic. Global placement can still spread cells
+into them, and after the split of the read side 45 flops stood in the
+channels (run sorata_upsr_place_2). The rows stop a site short
+of each macro's east and west edges, so that no rail or pin touches a
+macro's obstruction (run sorata_upsr_route_2).
 
 Partition
 ~~~~~~~~~
 
-The partition is about 1,478 x 922 um at 52%. Its four RAMs stand in two
-rows, lanes 0 and 1 along the north edge and lanes 2 and 3 along the south
-edge, placed as far east as they go with a keep-out of four rows. The north
-row is in R0, whose pins lie on the lower edge, and the south row is flipped
-(MX), so that the pins of all four RAMs face the middle band. The write
-logic fills the middle band. The read-address and read-data registers stand in the band
-along the RAMs' pin edges, and the synchronizers along the east edge. The
-capture and interpreter logic fills the 600 um west of the RAMs.
+The partition's core is 1,580.2 x 990.4 um, at 52% and about 1.6:1
+(run upsr_port_clock_gating). Its four RAMs stand in two rows at the east
+end of the core, lanes 0 and 1 along the north edge in R0 and lanes 2 and 3
+along the south edge flipped (MX), so that the pins of all four face the
+middle band. A keep-out of 40 um surrounds each RAM. The write logic fills
+the middle band, the read registers stand along the RAMs' pin edges and the
+synchronizers along the east edge. The capture and interpreter logic fills
+the west part of the core.
 
 Each partition routes Metal1 to Metal5. Its line pins are on the west edge,
 and all its other signal pins, clocks and resets included, on the east
@@ -213,50 +287,29 @@ status (192), the configuration (80), the counter read group (24) and scan
 Pins
 ~~~~
 
-Pins on the east and west edges sit on Metal3 (track pitch 0.42 um), and
-pins on the north and south edges on Metal2 (0.48 um). With a pin on
-alternate tracks they need 0.84 um and 0.96 um each.
+The partition's side pins use Metal3 and Metal5, two tracks (0.84 um)
+apart. The 594 east pins other than ``sys_clk`` and ``sys_rst_n`` share the
+band between the RAM rows, and at the first placement they took 594 of its
+1,760 places (run upsr_port_place_1).
 
-.. list-table:: Pins per edge
+.. list-table:: Pins of the top level
    :header-rows: 1
 
-   * - level
-     - edge
+   * - edge
      - pins
-     - length available
-     - length needed
-   * - ``upsr_port``
-     - west
-     - 35 (``rx_clk``, ``rx_rst_n``, ``rx_data``, ``rx_fs``)
-     - 618 um between the RAM rows
-     - 29 um
-   * - ``upsr_port``
-     - east
-     - 596
-     - 618 um between the RAM rows (922.3 - 2 x (136.97 + 15.12))
-     - 501 um
-   * - ``sorata_upsr``
-     - west
-     - 144, 36 beside each partition
-     - 922 um per partition
-     - 30 um per partition
-   * - ``sorata_upsr``
-     - east
-     - 68, ring A's data north of the RAM, ring B's south of it, ``sys_clk``, ``sys_rst_n`` and the flags at mid-height
-     - 3,803 um
-     - 57 um
-   * - ``sorata_upsr``
-     - north
+     - place
+   * - west
+     - 144, 36 for each partition
+     - beside that partition's own west pins
+   * - east
+     - 68
+     - ring A's data north of the RAM, ring B's south of it, ``sys_clk``, ``sys_rst_n`` and the flags at mid-height
+   * - north
      - 96 (AHB)
-     - 281 um over the top strip
-     - 92 um
-   * - ``sorata_upsr``
-     - south
+     - over the top strip, clear of the TopMetal1 supply stacks
+   * - south
      - 32 (scan)
-     - 281 um over the top strip
-     - 31 um
-
-The partition's east edge is the only crowded one, at 81% of the band.
+     - over the top strip, clear of the TopMetal1 supply stacks
 
 Clock structure
 ---------------
@@ -264,39 +317,66 @@ Clock structure
 sys_clk
 ~~~~~~~
 
-``sys_clk`` enters at the middle of the east edge and runs as a planned trunk
-to five branch roots, one gate (a wrapped ``sg13g2_slgcp_1``) for each
-partition and one for the top region. The stem runs in the east lane and
-carries the delay cells that bring each region to its insertion target, so
-the five branches have them in common. From the split, a bar runs north and south in
-the lane to the heights between partitions 0 and 1 and between partitions 2
-and 3, crosses the strip westward and splits again to the mid-heights of the
-two partitions beside it. Each partition gate stands in the top strip one
-channel east of that partition's ``sys_clk`` pin, with its enable registers
-below it. The branch from the split to each partition gate runs 960 um
-along the bar, 224 um across the strip and 480 um to the partition's
-mid-height, 1,664 um in all and the same for all four. The top region's
-gate stands at mid-height in the logic band beside the RAM, and its short
-branch is padded to the same delay. Its tree covers the whole strip, so it
-gets a spine north and south from the gate.
+``sys_clk`` enters at the middle of the east edge and runs as a trunk to
+five branch roots, one gate (a wrapped ``sg13g2_slgcp_1``) for each
+partition and one for the top region. The stem stands in the east lane,
+carries the delay that all five branches need and ends in a split buffer.
+From the split, bars of ``sg13g2_buf_8`` repeaters, at most 300 um apart,
+run north and south in the lane to the channels between ports 0 and 1 and
+between ports 2 and 3, cross the strip to the column of the partitions'
+gates and split again to each gate, about 1,960 um in all. The top region's
+gate and the always-on registers take short branches from the split. Each
+partition gate stands in the top strip beside the partition's ``sys_clk``
+pin, with its enable register beside it and the two stages of the
+partition's reset synchronizer in the rows above it (run sorata_upsr_cts_1).
 
-The trees after the gates are about 1.1 ns, so a gate sees its clock at
-about 4.0 ns. For two regions only the branches (about 1 ns) and the trees
-after the gates are separate, about 2.1 ns, and 5% OCV early and late on that costs a
-hold check across the boundary about 2 x 0.05 x 2.1 = 0.21 ns. With the
-delay after the gates, the separate part would be over 4.5 ns and cost
-0.46 ns, which would need thousands of hold cells on the boundary nets.
+The clock stage measures each branch at a probe and puts delay cells
+(``sg13g2_dlygate4sd3_1``, 0.571 ns) and single buffers (``sg13g2_buf_1``,
+0.107 ns) ahead of its head until the probe meets its aim. The route stage
+measures every branch again on the extracted wires, with the slow corner's
+capacitance, and adds or removes cells ahead of the head, because the
+routed wires left the branches up to 0.26 ns short of the placement
+estimates. Three rounds of this trim were needed. The trunks hold 204 cells
+on the routed top (run sorata_upsr_cts_1).
+
+.. list-table:: Arrival at the root gates, slow corner, routed
+   :header-rows: 1
+
+   * - gate
+     - arrival
+     - gate and tree after it
+   * - four partitions, sys_clk
+     - 3.79 to 3.83 ns
+     - 1.28 to 1.29 ns, the partition's own tree 0.86 ns
+   * - top region, sys_clk
+     - 3.06 ns
+     - 2.05 ns
+   * - four partitions, rx_clk
+     - 2.76 to 2.80 ns
+     - about 1.8 ns, the partition's own tree 1.45 ns
+
+Gate arrivals are from ``build/sorata_upsr/final.rpt`` and the trees after
+the gates from runs sorata_upsr_cts_1 and upsr_port_route_1.
+The plan expected about 1.1 ns after each gate. The partition's sys_clk tree
+is shorter than that and its rx_clk tree longer, and the top region's tree
+reaches its 8,548 sinks through 1,291 buffers at 1.72 to 1.99 ns. The trunks
+make up the difference ahead of the gates. The split lies a short branch
+ahead of the top region's gate, so each region has an estimated 2.1 ns of
+clock path of its own after it, as planned, and 5% OCV early and late on
+that costs a hold check across the boundary about 2 x 0.05 x 2.1 = 0.21 ns.
+With the delay after the gates the separate part would be over 4.5 ns and
+cost 0.46 ns.
 
 rx_clk and hclk
 ~~~~~~~~~~~~~~~
 
-Each ``rx_clkN`` enters on the west edge beside partition N. Its input
-buffer and delay cells stand in the west strip, and its gate at the
-partition's ``rx_clk`` pin. The partition's rx tree after the gate is about
-1.1 ns, so the gate sees its clock at about 3.5 ns and the registers at
-4.6 ns. ``hclk`` enters on the north edge and is not gated. Its tree reaches
-the AHB bank in the north of the top strip at 2.7 ns. The bank's registers
-sit behind register-level gates.
+Each ``rx_clkN`` enters on the west edge beside partition N and has a stem
+and a split in the west strip, with a branch to its gate at the partition's
+``rx_clk`` pin and one to its always-on registers. ``hclk`` enters on the
+north edge, is not gated, and has one tree from its pin to the AHB bank.
+Its registers spread over 0.45 ns, because the tree builder does not balance
+the branches behind the bank's 87 gates against the rest of the tree.
+``hclk`` has no skew target.
 
 Acceptance
 ~~~~~~~~~~
@@ -335,21 +415,95 @@ as a separate figure. The rx_clk target puts the capture edge near the
 middle of the input eye, and the sys_clk target lines the fabric registers up
 with the TSI, which is clocked 5.1 ns after the pin.
 
+The table below is the routed top's, at the slow corner with the trunks
+trimmed (``build/sorata_upsr/final.rpt``, runs sorata_upsr_cts_1 and
+sorata_upsr_route_2). A partition's registers are taken from the arrival at
+its clock pin and the latency that its timing view gives. Every region's
+mean lies within 0.05 ns of its target and every spread within its limit.
+
+.. list-table:: Insertion and skew by region, slow corner
+   :header-rows: 1
+
+   * - region
+     - sinks
+     - mean ns
+     - spread ns
+     - offset ns
+   * - sys_clk ``u_port0``
+     - timing view
+     - 5.122
+     - 0.077
+     - +0.022
+   * - sys_clk ``u_port1``
+     - timing view
+     - 5.096
+     - 0.077
+     - -0.004
+   * - sys_clk ``u_port2``
+     - timing view
+     - 5.103
+     - 0.077
+     - +0.003
+   * - sys_clk ``u_port3``
+     - timing view
+     - 5.069
+     - 0.077
+     - -0.031
+   * - sys_clk top
+     - 8,755
+     - 5.114
+     - 0.289
+     - +0.014
+   * - sys_clk across the hierarchy
+     -
+     - 4.914 to 5.203
+     - 0.289
+     -
+   * - rx_clk0, ``u_port0`` and top
+     - timing view, 12
+     - 4.609, 4.617
+     - 0.145 across both
+     - +0.009, +0.017
+   * - rx_clk1, ``u_port1`` and top
+     - timing view, 12
+     - 4.595, 4.617
+     - 0.145 across both
+     - -0.005, +0.017
+   * - rx_clk2, ``u_port2`` and top
+     - timing view, 12
+     - 4.623, 4.575
+     - 0.145 across both
+     - +0.023, -0.025
+   * - rx_clk3, ``u_port3`` and top
+     - timing view, 12
+     - 4.649, 4.571
+     - 0.154 across both
+     - +0.049, -0.029
+   * - hclk top
+     - 534
+     - 2.724
+     - 0.451
+     - +0.024
+
+The partition alone reaches its 874 sys_clk sinks at a mean of 0.862 ns and
+its 6,351 rx_clk sinks at 1.455 ns, slow corner (run upsr_port_route_1).
+
 Gate enables and always-on registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every register of a clock is built to that clock's insertion target, gated or
 not. The always-on registers (gate enables, reset synchronizers, loss-of-signal
-synchronizers and handshakes) therefore hang on ungated branches of the same
-latency, taken from the trunk beside the gates.
+synchronizers, the register bridge and handshakes) therefore hang on
+ungated branches of the same latency, taken from the trunk beside the gates.
 
-A sys_clk gate sees its clock at about 4.0 ns, while its enable register
-launches at 5.1 ns. The enable has 4.0 + 7.348 - 5.1 - 0.25 = 6.0 ns to the
-gate's next rising edge, less the gate's setup and a little OCV, so about
-6 ns. Each enable register still stands within 50 um of its gate and reaches
-the ``GATE`` pin through two cells at most, so the path keeps its margin if
-the trunk changes. An rx gate has 3.5 + 12.86 - 4.6 - 0.4 = 11.4 ns.
-``scan_en`` drives the ``SCE`` pin of every gate.
+A partition's sys_clk gate sees its clock at 3.79 to 3.83 ns, while its
+enable register launches at 5.1 ns. The enable has
+3.79 + 7.348 - 5.1 - 0.25 = 5.8 ns to the gate's next rising edge, less the
+gate's setup and a little OCV. The top region's gate, at 3.06 ns, leaves
+5.06 ns, and an rx gate at 2.76 ns leaves 2.76 + 12.86 - 4.6 - 0.4 = 10.6 ns.
+Each enable register stands beside its gate and drives the ``GATE`` pin
+directly, so the path keeps its margin if the trunk changes. ``scan_en``
+drives the test enable of every gate.
 
 Timing budgets
 --------------
@@ -399,13 +553,15 @@ partition's constraints see the outside part as the top's 3.2 ns plus the
 0.7 ns skew, 3.9 ns against the mean arrival. Hold across the boundary loses
 the skew between the two registers and about 0.21 ns of OCV. The skew is
 split evenly for hold, so each side brings 0.35 ns, and delay cells are added
-where the registers' clock-to-output does not cover it.
+where the registers' clock-to-output does not cover it. Most of the 656
+hold cells of the partition's first hold repair delay its output ports for
+this reason (run upsr_port_cts_1).
 
 The store read allows 0.2 ns beyond the 1.2 ns because the RAM's clock to
 output rises to 5.2 ns and more with a slow clock edge and a 30 fF load. The
 RAM's address and data pins need about 0.8 ns of hold at the slow corner,
-about 0.6 ns more than a register beside them gives, so each gets one delay
-cell.
+about 0.6 ns more than a register beside them gives, so each gets delay
+cells from hold repair.
 
 The Gray pointer's bound keeps all bits of a pointer within one sampling
 cycle, so a sample is either the old or the new value. The pointer changes on
@@ -413,22 +569,71 @@ the rx_clk edge that writes the byte, two synchronizer stages follow in the
 partition, and the top's fill register decodes and subtracts in the next
 cycle. With one cycle of sampling uncertainty that is four sys_clk edges.
 
+Timing as routed
+~~~~~~~~~~~~~~~~
+
+Both levels are extracted with the platform's nominal rules, the
+capacitance taken 1.12 times at the slow corner and 0.88 times at the fast
+one, as sign-off reads them. No endpoint has negative slack at either level.
+
+.. list-table:: Worst slack of the functional mode, ns
+   :header-rows: 1
+
+   * - level and clock
+     - setup slow
+     - hold slow
+     - setup fast
+     - hold fast
+   * - ``upsr_port``, any clock
+     - 0.774
+     - 0.242
+     - 0.611
+     - 0.065
+   * - ``sorata_upsr``, sys_clk
+     - 0.205
+     - 0.304
+     - 3.035
+     - 0.102
+   * - ``sorata_upsr``, rx_clk0 to rx_clk3
+     - 2.606 to 2.684
+     - 0.326 to 0.461
+     - 1.267 to 1.299
+     - 0.137 to 0.166
+   * - ``sorata_upsr``, hclk
+     - 4.358
+     - 0.340
+     - 6.223
+     - 0.091
+
+The partition's figures are from its sign-off run on the routed layout
+(run upsr_port_route_1) and the top's from ``build/sorata_upsr/final.rpt``
+(run sorata_upsr_route_2). The partition's worst setup at slow is recovery
+from ``sys_rst_n`` and at fast the line input into the capture registers.
+In the shift mode the partition met setup by 5.9 ns, and the top by
+2.941 ns with 0.091 ns of hold at the fast corner. The top's sign-off reads
+the partitions as their Liberty views, so the paths across the boundary are
+timed by ``scripts/flat_timing``, which has no passing run on the routed
+top yet.
+
 Power
 -----
 
 Idle means every port unprovisioned with all clocks running. All nine root
 gates are then closed, and only these remain active: the trunks up to the
-gates, the hclk tree and the AHB bank behind its register-level gates, about
-100 always-on registers, and leakage. Idle standard-cell power must be at
+gates, the hclk tree and the AHB bank behind its register-level gates, the
+always-on registers, and leakage. Idle standard-cell power must be at
 most 15% of the full-load power of the sustained workload, and at least 90%
 of all flops must stand behind root gates.
 
-The block has about 4 x 5,800 + 3,300 = 26,600 flops. Outside the root gates
-are the hclk bank (about 600) and the always-on registers (about 100), so
-about 1 - 700 / 26,600 = 97% are behind root gates. At full load the clock
-reaches all 26,600 flops and their trees at speed. In idle it reaches a few
-hundred trunk buffers and delay cells, and the estimate is about 1 to 2% of
-full load. The idle bench run measures the ratio.
+The block has 4 x 7,217 + 9,335 = 38,203 flops. Outside the root gates are
+the 534 flops of hclk (run sorata_upsr_scan_xcheck), the 199 always-on
+sys_clk registers and ten always-on registers on each rx_clk
+(run sorata_upsr_cts_1), 773 in all, so 1 - 773 / 38,203 = 98.0% stand
+behind root gates. At full load the clock reaches all flops and their trees
+at speed. In idle it reaches the trunks, the ungated branches and the hclk
+tree, and the plan's estimate of the idle ratio is about 1 to 2% of full
+load. ``scripts/idle_ratio`` measures it from the idle and workload bench
+runs.
 
 The 3% static IR-drop limit is split into 1.5% in the partition and 1.5% at
 the top, since the two drops add. Each level's drop is measured at that
@@ -442,14 +647,42 @@ level's sign-off against its part.
      - power grid
    * - ``upsr_port``
      - Metal1 to Metal5
-     - Metal5 horizontal and TopMetal1 vertical, Metal5 straps across the RAMs' Metal4 supply pins, supply pins on TopMetal1
+     - Metal1 rails, Metal5 straps of 1.6 um every 16 rows (60.48 um) midway between two rails, TopMetal1 straps of 3 um at a 60 um pitch as the supply pins, and Metal5 straps of 2 um at a 15 um pitch over the RAMs' Metal4 supply pins
    * - ``sorata_upsr``
      - Metal1 to TopMetal1
-     - TopMetal2 horizontal over the whole die, joined to the partitions' TopMetal1 pins, and vertical TopMetal1 straps over the top strip, the west strip and the rotated state RAM
+     - Metal1 rails, TopMetal2 straps of 5 um running east to west over the whole die at 75.06 um, vertical TopMetal1 pairs of 2.2 um at a 75.6 um pitch from the west strip across the top strip, the partitions' TopMetal1 pins joined to TopMetal2, and TopMetal1 straps of 2.2 um at a 25.2 um pitch over the state RAM
 
-The state RAM's Metal4 supply pins run east to west once it is turned, in
-parallel with Metal5 and TopMetal2. The vertical TopMetal1 straps are
-therefore stacked down to them, and to the Metal1 rails of the top's rows.
+In the partition a Metal5 strap laid over a rail of the other net blocks
+every via stack from that rail to TopMetal1, and the grid stage then stopped
+on unrepaired channels. Midway between two rails the straps leave the stacks
+free (runs upsr_port_grid_metal5 and upsr_port_grid_metal5_2). At the top the
+TopMetal2 pitch divides a partition and its channel exactly,
+(1,013.04 + 37.8) / 14 = 75.06 um, so every partition sees the same straps
+and one strap runs along the middle of each channel. The state RAM's Metal4
+supply pins run east to west once it is turned, in parallel with Metal5 and
+TopMetal2, so its TopMetal1 straps cross them and are stacked down to them.
+
+.. list-table:: Static IR drop, slow corner (estimates)
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - source
+   * - ``upsr_port``, routed, fed over its TopMetal1 pins
+     - 2.60 mV, 0.24%
+     - 4.42 mV, 0.41%
+     - ``build/upsr_port/final.rpt``
+   * - ``sorata_upsr``, placed, its own cells only, fed from TopMetal2
+     - 0.21%
+     - 0.37%
+     - run sorata_upsr_place_1
+
+Both figures rest on a default input activity of 0.1 rather than the
+workload's. The top's figure leaves out the partitions' current, which its
+TopMetal2 straps also carry, and the routed top's drop has not been
+measured. The sum of the two estimates is 0.45% on VDD and 0.78% on VSS
+against 3%.
 
 Scan
 ----
@@ -457,37 +690,42 @@ Scan
 Each chain holds the flops of one clock domain, as the scan table of the
 specification gives, so no chain needs a lockup latch. In shift all clocks
 run at 20 MHz, ``scan_en`` opens the gates and ``test_mode`` bypasses the
-reset synchronizers. No chain ends on a synchronizer's first stage.
+reset synchronizers. No chain ends on a synchronizer's first stage, and
+each partition chain ends on a flop with a live reset and no RAM behind its
+data input, so that ``scan_out`` is known after reset
+(run upsr_port_signoff_1). The top's chains are ordered in bands 50 um high
+and along each band (run sorata_upsr_route_1).
 
-.. list-table:: Chain lengths (estimate)
+.. list-table:: Chain lengths (run sorata_upsr_scan_xcheck)
    :header-rows: 1
 
    * - chain
      - domain
      - flops
-   * - 2N
+   * - 0, 2, 4, 6
      - partition N, rx_clk
-     - about 4,900
-   * - 2N+1
+     - 6,347 each
+   * - 1, 3, 5, 7
      - partition N, sys_clk
-     - about 900
+     - 870 each
    * - 8, 9
      - top, sys_clk
-     - about 1,300 each
+     - 4,375 and 4,378
    * - 10
      - top, hclk
-     - about 600
+     - 534
    * - 11 to 14
      - top, rx_clk0 to rx_clk3
-     - about 20 each
+     - 12 each
 
-The longest chain takes 4,900 x 50 ns = 245 us to load.
+The longest chain takes 6,347 x 50 ns = 317 us to load.
 
 Bench runs
 ----------
 
 The testbench is one self-checking top that tests the partitions where they
-stand. Its runs are these.
+stand, against a reference model of the line side, the selector and the
+fabric port. Its runs are these.
 
 .. list-table::
    :header-rows: 1
@@ -497,13 +735,19 @@ stand. Its runs are these.
    * - workload
      - sustained traffic on all four ports and 192 paths at +-300 ppm, every output byte checked, the lowest count of valid beats between two output frame starts (``FIGURE fabric_beats_per_frame``), and the activity for power
    * - paths
-     - pointer events on the line (NDF, increments, decrements, AIS-P, LOP-P), B3 counts and signal degrade, selector requests, hold-off, wait-to-restore, commands that meet the sequencer, switches around pointer events, outages and relocks
+     - pointer events on the line (NDF, increments, decrements, AIS-P, LOP-P), B3 counts and signal degrade, selector requests, hold-off, wait-to-restore, commands that meet the sequencer or a pending command, switches around pointer events, J1 moves, outages and relocks
    * - resets
-     - each reset alone in mid-traffic with an access in the first cycle after it, loss of signal, the enable and disable sequences at each phase of the valid pattern, interrupts
+     - each reset alone in mid-traffic with an access in the first cycle after it, loss of signal within hold-off and on the only provisioned port, the enable and disable sequences at each phase of the valid pattern, interrupts
    * - offset
-     - every copy at pointer 522 adjusting in one frame under a frequency offset
+     - every copy at pointer 522 adjusting in one frame under a frequency offset, with the counters after the generator's visits
    * - idle
-     - every port unprovisioned with all clocks running, the activity for the idle ratio, and the register map
+     - every port unprovisioned with all clocks running, the activity for the idle ratio, and the register map with the transfers that end with ERROR
+   * - lanes
+     - port 0 alone: every B3 count, read twice, under B3 errors that depend on path and frame, signal degrade of every path over two-frame windows, LOP-P and lock in every copy status, and pointer words of every class on every path
+
+All six runs pass on the RTL from commit 48b9b14 on. ``scripts/xcheck_reset``
+adds a four-state run from power-up on the RTL and the netlists, and
+``scripts/scan_flush`` shifts every chain of the final netlists.
 
 Targets
 -------
@@ -514,63 +758,83 @@ Targets
    * - target
      - figure
      - checked by
+     - status
    * - clock periods
      - sys_clk 7.348 ns, rx_clk 12.86 ns, hclk 20 ns, all 50 ns in shift
      - sign-off ``sdc`` and ``slack``
+     - passed at both levels (runs upsr_port_signoff_1, sorata_upsr_route_2)
    * - uncertainty
      - setup 0.25 ns sys_clk, 0.4 ns rx_clk, 0.6 ns hclk, hold 0.05 ns
      - sign-off ``sdc``
+     - passed at both levels
    * - corners and OCV
      - slow (1.08 V, 125 C) and fast, extracted parasitics, 5% derates
      - sign-off ``corners``, ``parasitics`` and ``sdc``
+     - passed at both levels
    * - rx input
      - 0.3 to 5.8 ns after the falling edge, at the pin
      - sign-off ``sdc`` and ``slack``
+     - passed, least setup slack 0.611 ns at the fast corner in the partition
    * - fabric output
      - 3.7 ns against the mean arrival
      - sign-off ``sdc``, ``slack`` and ``clocks``
+     - passed on the routed top, top region's mean 0.014 ns from 5.1 ns
    * - AHB
      - input 11 ns, output 8 ns
      - sign-off ``sdc`` and ``slack``
+     - passed, hclk setup slack 4.358 ns
    * - insertion delay
      - sys_clk 5.1 ns, rx_clk 4.6 ns, hclk 2.7 ns, each region's mean within 0.1 ns
      - ``scripts/clock_table``
+     - within 0.05 ns in the flow's table of the routed top, ``scripts/clock_table`` on that top not yet run
    * - skew
      - sys_clk 0.7 ns across the hierarchy and 0.5 ns within a region, rx_clk 0.5 ns
      - ``scripts/clock_table``
+     - 0.289 ns and 0.154 ns at most in the flow's table, the script as above
    * - timing across the boundary
      - setup and hold at slow and fast on all partition-to-top paths
      - ``scripts/flat_timing``
+     - no passing run on the routed top yet
    * - slew, capacitance, fanout
      - Liberty's limits, fanout 8
      - sign-off ``electrical``
+     - passed at both levels
    * - idle power
      - at most 15% of full load
      - ``scripts/idle_ratio`` on the idle bench run
+     - not measured on the routed top
    * - gated flops
      - at least 90% behind root gates
      - ``scripts/idle_ratio``
+     - 98.0% by count
    * - static IR drop
      - 3% per rail, 1.5% per level
      - sign-off ``ir`` at each level, ``scripts/ir_share`` for the sum
+     - partition 0.41% at most, top measured only at placement
    * - throughput
      - 9,720 beats per 17,010-cycle frame
      - bench run workload, sign-off ``goals`` (``bench_fabric_beats_per_frame``)
+     - workload passes
    * - cells
-     - 15,000 per partition, 14,000 at the top, 74,000 in all
+     - 45,000 per partition and 42,000 at the top, synthesized
      - sign-off ``size``
+     - 17,510 and 40,522
    * - RAMs
      - 17, legal and on the grid
      - sign-off ``macros`` and ``grid``, ``scripts/check_floorplan``
+     - passed at both levels
    * - floorplan
      - 52% and 1.6:1 in the partition, keep-outs, pin sides, RAM orientation, routing layers
      - ``scripts/check_floorplan``, sign-off ``placement`` and ``routing``
+     - passed, 41 items on the routed top
    * - scan
      - chains by domain, shift at 20 MHz
      - ``scripts/scan_flush``, ``scripts/check_floorplan``
+     - 15 chains flushed on the routed top
    * - reset
      - no control output unknown after reset
      - ``scripts/xcheck_reset``
+     - passed on the RTL and the routed top
 
 ``scripts/clock_table`` prints each region's mean arrival and spread, the
 spread across the hierarchy, the trunk arrival at the five sys_clk gates and
@@ -581,3 +845,8 @@ with each level's parasitics and counts the hold cells on boundary nets.
 ``scripts/ir_share`` adds each partition's drop to the top's drop at that
 partition's supply pins. ``scripts/idle_ratio`` compares the power of the
 idle run with the workload's and counts the flops behind root gates.
+
+The partition passed sign-off's layout, timing, deck, equivalence and RTL
+checks, DRC and LVS among them (run upsr_port_signoff_1). The routed top has
+passed the timing and layout groups only (run sorata_upsr_route_2). DRC, LVS,
+power and IR drop of the top have not been run.
