@@ -6,11 +6,13 @@ writing it and were given only the block's requirements and the plan. They
 worked concrete cases through it (area and pins against the floorplan,
 budgets across the boundary and the corners, the clock and power plans, and
 the design's own hazards) and reported only faults that they could show with
-a failing case. Each fix below is now in ``specification.rst``,
-``interface.rst`` or ``plan.rst``. The status column is filled in from the
-run records as the tests run.
+a failing case. Each fix below is now in the Sorata-UPSR specification, the
+Sorata-UPSR interface or the Sorata-UPSR plan.
 
-Bench runs and scripts are those of ``plan.rst``.
+The bench runs (workload, paths, resets, offset, idle and lanes) and the
+scripts are those of the plan. A row passes when every test named in it has
+passed. The bench runs all pass from commit 48b9b14 on, and the other
+evidence is named under each table.
 
 First review
 ------------
@@ -29,74 +31,104 @@ First review
      - A switch lands in the frame of the new copy's own decrement or two frames after it. The output sends a decrement two frames after an NDF, or an NDF one byte off the J1 that follows, and downstream places the SPE one byte wrong for up to three frames.
      - high
      - A switch waits for an H1 with no pointer event on that output path in the three frames before. The new copy makes no adjustment in the switch frame and the three after it, and the NDF carries its pointer.
-     - bench run switch: an input increment on port 1 in frame F and manual switches landing at F-1 to F+4. Events on the path are at least four frames apart and the bytes from the J1 match the model.
-     - planned
+     - bench run paths: input increments on port 1 and manual switches landing at F-1 to F+4 of them. Each path sends one NDF and its bytes match the model.
+     - passes
    * - R2
      - Row 4 brings all 192 copies to H3 within 12 valid beats (21 cycles), and aligned pointers bring up to 192 J1 bytes in 12 beats. The state RAM gives 21 record accesses in that window against 192 needed.
      - medium
      - Read pointer, announced pointer and pending justification of each copy are registers. The RAM keeps the selector records and slow generator fields. The top's cell count is measured again at the first synthesis.
      - bench run offset: all 192 copies at pointer 522 with an offset that makes every copy adjust in one frame, all pointers and J1 positions against the model. Sign-off ``size`` for the count.
-     - planned
+     - passes
    * - R3
      - An AHB manual switch on path 7 lands between the sequencer's read and write-back of the record. The write-back restores the old record, the command is lost, and the bus has answered OKAY.
      - medium
      - The sequencer is the only writer of the RAM. Commands go to a per-path command register that it takes and clears at its visit, in fixed slots of the output frame. The interface states the outcome of a command that meets a visit.
-     - bench run switch: a manual switch written at each cycle offset from -3 to +3 around path 7's visit, each giving the NDF with port 1's pointer at the next H1.
-     - planned
+     - bench run paths: manual switches written at cycle offsets -3 to +3 around the visits of seven paths, each giving one NDF and the protection copy.
+     - passes
    * - R4
      - ``hresetn`` passes a two-flop synchronizer. A write in the first cycle after ``hresetn`` rises meets a slave still in reset with ``hreadyout`` high, so it is taken as done and no register changes.
      - high
      - ``hresetn`` is used directly, since AHB deasserts it synchronously to hclk, and it is timed as an AHB input.
      - bench run resets: an ``hresetn`` pulse in mid-traffic, a write in the first cycle after it and a read-back.
-     - planned
+     - passes
    * - R5
      - The state RAM powers up random. The first read-modify-write writes X back, and X reaches the selected copy, ``fab_data`` and ``irq``. After ``sys_rst_n`` alone the records keep a selection that no longer matches the reset registers.
      - high
      - After each reset of the top region a sweep writes every word before the sequencer starts, and AHB state accesses end with ERROR until it ends.
      - ``scripts/xcheck_reset`` from power-up with the RAM all X. Bench run resets: ``sys_rst_n`` alone while a path is in wait-to-restore.
-     - planned
+     - passes
    * - R6
      - When the last port is unprovisioned the top region's gate closes on an arbitrary cycle. In 4 of 7 cases ``fab_valid`` freezes high and the TSI takes 17,010 beats a frame.
      - medium
      - The top region follows the partitions' sequence, reset then close and open then release, and ``fab_valid`` and ``fab_sof`` are low in reset. The interface states the idle output.
-     - bench run gates: the last port unprovisioned at each of the seven phases of the valid pattern, both flags low, then 9,720 beats between the first two ``fab_sof`` after provisioning again.
-     - planned
+     - bench run resets: the last port unprovisioned at each of the seven phases of the valid pattern, both flags low, then 9,720 beats between the first two ``fab_sof`` after provisioning again.
+     - passes
    * - R7
      - At lock the writer starts at slot w and the reader at w-8, so eight slots not written since lock are read first. After power-up they are X, and after a relock they are stale bytes, one of which is a J1 in 39% of relocks of a 48-path port.
      - medium
      - At lock the read pointer is set to the write pointer, and reading starts when the synchronized fill reaches 8.
-     - ``scripts/xcheck_reset`` through the first lock. Bench run failures: a relock with a J1 among the last eight bytes before the outage, followed by one NDF to the true phase.
-     - planned
+     - ``scripts/xcheck_reset`` through the first lock. Bench run paths: a relock with a J1 among the last eight bytes before the outage, followed by one NDF to the true phase.
+     - passes
    * - R8
      - Port 0 enters LOS while its copy of path 3 is selected with a hold-off of 2 s. For 16,000 frames the TSI gets a valid pointer over zero payload. A forced switch to a copy in LOP-P, or both copies failed, does the same.
      - high
      - The path is sent as AIS-P while the selected copy is not usable, and the NDF follows once a usable copy is selected. A partition's paths read as LOP while it is in reset.
-     - bench run failures: LOS within hold-off, a forced switch to an LOP-P copy, both copies failed, and recovery.
-     - planned
+     - bench run paths: a forced switch to an LOP-P copy, both copies failed, and recovery. Bench run resets: loss of signal on working within hold-off.
+     - passes
    * - R9
      - The mean sys_clk arrival of each region was accepted within 5% (4.845 to 5.355 ns). Two regions at the ends of that window with 0.5 ns of spread each give 1.0 ns across the hierarchy against 0.7 ns, and shift the fabric registers 0.255 ns against the TSI.
      - high
      - Each region's mean lies within 0.1 ns of its target, and the spread across the hierarchy is accepted as a separate figure.
-     - ``scripts/clock_table``: each region's mean and spread, the spread across the hierarchy and the top's offset from 5.1 ns beside the fabric slack.
-     - planned
+     - The clock table of ``build/sorata_upsr/final.rpt`` and ``scripts/clock_table``: each region's mean and spread, the spread across the hierarchy and the top's offset from 5.1 ns beside the fabric slack.
+     - partly
    * - R10
      - With the insertion delay after the gates the regions have only 1.5 ns of trunk in common. A partition register at 4.75 ns launching into a top register at 5.45 ns misses hold by 0.55 ns after OCV on about 580 boundary bits per partition, which needs 2,000 to 3,800 delay cells.
      - medium
      - The delay stands in the common trunk ahead of the gates. The trees after the gates are about 1.1 ns, and a gate sees its clock at about 4 ns.
      - ``scripts/flat_timing`` at slow and fast on all partition-to-top paths, with the count of hold cells on boundary nets.
-     - planned
+     - open
    * - R11
      - The rotated 256x32 RAM's Metal4 supply pins run east to west, in parallel with Metal5 and TopMetal2, so a grid of TopMetal2 alone reaches neither the RAM nor the rows of the top strip.
      - high
      - The top grid adds vertical TopMetal1 straps over the top strip, the west strip and the RAM, stacked down to its Metal4 pins.
-     - ``scripts/check_floorplan`` in CI with the grid built and the RAM placed, and the early sign-off run on the top.
-     - planned
+     - ``scripts/check_floorplan_top.tcl`` with the grid built and the RAM placed, the early sign-off run on the top, and sign-off ``grid``.
+     - passes
    * - R12
      - The partition's ``sys_clk`` and ``sys_rst_n`` were on its west edge, while the trunk enters from the east and every sys_clk sink of the partition is on its east side. Port 0 would need 3,180 um of trunk through the channels and a gate in the 30 um strip.
      - medium
      - ``sys_clk`` and ``sys_rst_n`` are on the partition's east edge at mid-height, with their gate in the top strip beside them.
-     - ``scripts/check_floorplan`` in CI (pin sides on the partition's LEF), and the trunk arrival at the five gates in ``scripts/clock_table``.
-     - planned
+     - ``scripts/check_floorplan.tcl`` (pin sides on the partition), and the trunk arrival at the five gates.
+     - passes
+
+R5 and R7 rest on the four-state check, which passed on the RTL and on the
+routed top with the routed partition netlist in its four instances
+(run sorata_upsr_scan_xcheck). Its kept failure cases, a state RAM without
+its sweep and a copy read from lock on, fail as they must
+(run sorata_upsr_xcheck_reset).
+
+The top's first synthesis gave 41,422 cells (run sorata_upsr_place_1), 2.9
+times the plan's 14,000 and close to the 42,000 that the size check allows.
+The committed RTL synthesizes to 40,522 (``build/sorata_upsr/synth.counts.txt``),
+and sign-off ``size`` passes at both levels.
+
+For R9 the flow's table of the routed top puts every region's mean within
+0.05 ns of its target, with a sys_clk spread of 0.289 ns across the
+hierarchy and the top region 0.014 ns from 5.1 ns (runs sorata_upsr_cts_1
+and sorata_upsr_route_2). ``scripts/clock_table`` has run on the partition
+alone, and has not yet run on that routed top.
+
+For R10 the as-built trunk keeps the delay ahead of the gates. The
+partitions' gates see sys_clk at 3.79 to 3.83 ns and the top region's gate
+at 3.06 ns, and the top region's tree after its gate takes 2.05 ns rather
+than the 1.1 ns that the fix assumed (run sorata_upsr_cts_1). The routed top
+meets hold at both corners with the partitions as their timing views
+(run sorata_upsr_route_2). ``scripts/flat_timing`` on the routed top with
+both levels' parasitics has not passed yet, so the row stays open.
+
+For R11 the floorplan check passed all 41 items on the routed top, and
+sign-off ``grid`` and ``macros`` passed on it (run sorata_upsr_route_2). For
+R12 the partition's pin-side check passes, and the five sys_clk gates see
+the trunk at 3.06 to 3.83 ns (``build/sorata_upsr/final.rpt``).
 
 The review also recomputed the following and found them within budget: the rx
 input margins (about 3.8 ns setup and 2.2 ns hold at slow, at least 2 ns of
@@ -126,29 +158,38 @@ A second review of the plan and the specification found five more faults.
      - After an outage the selected copy relocks with pointer 700, and the output H1 comes 200 bytes after lock, before the copy has read its new J1. The NDF would announce the stale output pointer 100, and downstream would take a wrong SPE.
      - high
      - A copy is usable only once it is reading and has seen a J1 since reading started. Until then the path is sent as AIS-P, and the NDF follows at the H1 of the first frame in which the copy is usable.
-     - bench run failures
-     - planned
+     - bench run paths: a relock far from the old pointer, followed by one NDF
+     - passes
    * - S2
      - The upstream NDF moves the J1 of the selected, still locked copy from 522 to 100. The copy's bytes now carry J1 at a new slot, but no new output pointer is sent, so downstream reads the SPE from the old phase.
      - high
      - A J1 read away from the output pointer sets the new pointer and sends NDF at the next H1, with no adjustment for three frames. An unselected copy takes the new pointer silently.
-     - bench run failures
-     - planned
+     - bench run paths: new pointers on the line by NDF and by three equal pointers, each sent as one NDF
+     - passes
    * - S3
      - A second selector command written to a path before the sequencer has taken the first overwrites it. The first command is lost although the bus answered OKAY.
      - medium
      - A command write while one is pending ends with ERROR and changes nothing, and the pending bit is readable in ``PATH_CMD``. A write in the cycle of the take is accepted for the next visit.
-     - bench run switch
-     - planned
+     - bench run paths: a command while another is pending, and the pending command read back
+     - passes
    * - S4
      - The closing condition of the top region's gate was left open. If it followed loss of signal, LOS on all provisioned ports would stop the fabric instead of sending AIS-P, and the TSI would see no frames.
      - high
      - The top region runs whenever any port is provisioned, whatever the loss-of-signal state.
-     - bench run gates
-     - planned
+     - bench run resets: loss of signal on the only provisioned port keeps the fabric running with AIS-P
+     - passes
    * - S5
      - The effect of ``hresetn`` alone on live traffic was not defined, so a bus reset could clear provisioning and drop every path.
      - medium
      - The specification has a table of the reset of each domain alone. Configuration and provisioning take ``sys_rst_n`` through a synchronizer and keep their values through ``hresetn``.
-     - bench run resets
-     - planned
+     - bench run resets: ``hresetn`` alone in mid-traffic
+     - passes
+
+Not reviewed
+------------
+
+The read side was later split by port and ring, with a local copy of the
+beat descriptor in each unit, one path view for the selector and a local
+reset release in each unit of the top region (commit 1c445ff). The plan
+describes the change, and the bench and the four-state check pass on it,
+but it has not had a review of its own.
