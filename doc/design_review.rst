@@ -193,3 +193,40 @@ beat descriptor in each unit, one path view for the selector and a local
 reset release in each unit of the top region (commit 1c445ff). The plan
 describes the change, and the bench and the four-state check pass on it,
 but it has not had a review of its own.
+
+Review of the split read side
+-----------------------------
+
+A review of the split read side of commit 1c445ff found one fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 19 6
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - status
+   * - T1
+     - The specification judges both copies at the visit, at cycle 64n+32, but after the split the sequencer acts on the view of four cycles before its take. With ``HOLDOFF`` 0 the working copy of path 10 stops being usable at cycle 670. The specification switches at the visit at cycle 672 and at path 10's H1 at cycle 5,672 of the same frame, while the design sees the failure a visit later and sends one more frame of AIS-P. A manual switch or a clear taken at that visit is judged on the same older state.
+     - low
+     - The specification states that a visit judges both copies by their state at cycle 64n+28, and gives the fixed offset between the frame counter that times the visits and ``fab_sof``. The bench's reference model samples the copies at that cycle.
+     - bench run paths: with ``HOLDOFF`` 0, the working copy of one path made unusable at each cycle from 64n+24 to 64n+34 around its visit, with the frame of the NDF checked against the model
+     - open
+
+The review also worked through the following cases and found them within
+budget: a switch between ports 0 and 1 at the H1, since both copies are read
+in every payload beat by schedulers that register the descriptor in the same
+cycle and both output pointers stay in the ring's generator, the fill latency
+of four sys_clk edges (29.4 ns of the 56.9 ns allowed) with no new stage
+between the Gray pointer and the fill, the three-frame rule and the event
+counts, since pointer events fall only at the H1s (cycles 5,670 to 5,687) and
+come at least 22 cycles after or 42 cycles before a visit of the same path
+and over 450 cycles before the first generator record at cycle 6,176, the
+release of the region reset on one edge in every unit as long as its net to
+the local synchronizers stays timed for recovery and removal, ``COPY_STATUS``
+with both views of a copy registered from one index in one cycle, and the
+paths across the strip, which run from register to register and meet setup on
+the routed top.
