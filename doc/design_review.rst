@@ -185,15 +185,6 @@ A second review of the plan and the specification found five more faults.
      - bench run resets: ``hresetn`` alone in mid-traffic
      - passes
 
-Not reviewed
-------------
-
-The read side was later split by port and ring, with a local copy of the
-beat descriptor in each unit, one path view for the selector and a local
-reset release in each unit of the top region (commit 1c445ff). The plan
-describes the change, and the bench and the four-state check pass on it,
-but it has not had a review of its own.
-
 Review of the split read side
 -----------------------------
 
@@ -214,7 +205,7 @@ A review of the split read side of commit 1c445ff found one fault.
      - low
      - The specification states that a visit judges both copies by their state at cycle 64n+28, and gives the fixed offset between the frame counter that times the visits and ``fab_sof``. The bench's reference model samples the copies at that cycle.
      - bench run paths: with ``HOLDOFF`` 0, the working copy of one path made unusable at each cycle from 64n+24 to 64n+34 around its visit, with the frame of the NDF checked against the model
-     - open
+     - specification states the sampling point at cycle 64n+28; the pipeline offset is stated without its cycle count, and the bench's model tolerates one frame of uncertainty there; the directed test at each cycle is not written
 
 The review also worked through the following cases and found them within
 budget: a switch between ports 0 and 1 at the H1, since both copies are read

@@ -347,8 +347,12 @@ the 96 output paths. Output path n is STS-1 n of ring A for n below 48 and
 STS-1 n-48 of ring B otherwise. Its selector record is word n and its
 generator record word 128+n. The sequencer visits the selector record of path
 n at cycle 64n+32 of the output frame and its generator record at cycle
-64(96+n)+32, by a read and a write-back two cycles later. It is the only
-writer. Selector records hold the request state and the hold-off and
+64(96+n)+32, by a read and a write-back two cycles later. A visit judges both
+copies of its path by their state at cycle 64n+28, because each port and ring
+registers the path's state beside its own registers before the sequencer
+reads it. The frame counter that times the visits runs ahead of ``fab_sof``
+at the pins by the fixed latency of the output pipeline. The sequencer is the
+only writer. Selector records hold the request state and the hold-off and
 wait-to-restore timer. Generator records hold the counts of increments,
 decrements and NDFs sent on the output path.
 
