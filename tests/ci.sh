@@ -2,10 +2,11 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Mutants join the function checks once the bench passes, by setting this to ",mutants".
-CI_MUTANTS=""
+# the bench passes at both levels, so mutants run with it; their open figures stand in signoff/pending
+CI_MUTANTS=",mutants"
 
 threads=4
+function_threads=12
 build=build/ci
 mkdir -p "$build"
 
@@ -37,9 +38,9 @@ step() {
     printf '%-4s  %-14s %5d s  %s\n' "${results[$name]}" "$name" $((SECONDS - start)) "$log"
 }
 
-# function of both levels
-step port_function - signoff run signoff/upsr_port.toml -j $threads --only lock,design,bench$CI_MUTANTS --out $build/port_function
-step top_function - signoff run signoff/sorata_upsr.toml -j $threads --only lock,design,bench$CI_MUTANTS --out $build/top_function
+# function of both levels, with coverage since the RTL freeze
+step port_function - signoff run signoff/upsr_port.toml -j $function_threads --only lock,design,bench,coverage$CI_MUTANTS --out $build/port_function
+step top_function - signoff run signoff/sorata_upsr.toml -j $function_threads --only lock,design,bench,coverage$CI_MUTANTS --out $build/top_function
 
 # partition through global placement
 step port_place - make port-place
