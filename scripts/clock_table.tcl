@@ -176,7 +176,7 @@ foreach gate $gates {
 }
 
 # table for the documents
-set levels "both levels, the partition placed as u_port0 to u_port3"
+set levels "both levels together"
 if {!$flat} {
     set levels "the partition alone, because the top is not routed yet"
 }
@@ -186,9 +186,9 @@ puts $out ""
 puts $out "Clock insertion and skew"
 puts $out "========================"
 puts $out ""
-puts $out "The table is measured at the slow corner (1.08 V, 125 C) on $levels,"
-puts $out "with each level's extracted parasitics and the propagated clock trees of the"
-puts $out "functional mode. A sink is the clock pin of a register or RAM, and its"
+puts $out "The table is measured at the slow corner (1.08 V, 125 C) on"
+puts $out "$levels, using each level's extracted parasitics and the propagated"
+puts $out "clock trees of the functional mode. A sink is the clock pin of a register or RAM, and its"
 puts $out "arrival is the midpoint of its early and late arrival under the 5% derates."
 puts $out "A region's mean must lie within $mean_window ns of its clock's target, and its"
 puts $out "spread is the latest arrival less the earliest. The partition's layout is"
