@@ -29,8 +29,8 @@ from the layouts of commit 17690ca (RTL of ece5534) and the runs that each row n
 | rx_clk 77.76 MHz, hclk 50 MHz, shift mode at 20 MHz | met in both modes at both corners, worst rx_clk setup +2.61 ns, hclk +4.36 ns | top flow report, sign-off `slack` |
 | uncertainty 0.25 / 0.4 / 0.6 ns setup, 50 ps hold | as specified | sign-off `sdc` |
 | rx data 0.3 to 5.8 ns after the falling edge, fabric output 3.7 ns, AHB 11 ns in and 8 ns out | met | sign-off `sdc`, `slack`, `clocks` |
-| insertion delay 5.1 / 4.6 / 2.7 ns, each region's mean within 0.1 ns | sys_clk regions 5.069 to 5.122 ns, rx_clk 4.571 to 4.649 ns, hclk 2.724 ns | top flow clock table (run sorata_upsr_route_2); `scripts/clock_table` not yet run on the signed-off layouts |
-| sys_clk skew 0.7 ns across the hierarchy, 0.5 ns within a region; rx_clk 0.5 ns | 0.289 ns across, top region 0.289 ns, partitions 0.077 ns; rx_clk 0.145 ns | same |
+| insertion delay 5.1 / 4.6 / 2.7 ns, each region's mean within 0.1 ns | flat: top region 5.072 ns and hclk 2.718 ns pass; partitions' sys_clk 4.754 to 4.793 ns and rx_clk 4.126 to 4.157 ns miss (the top flow's own table, which takes the partitions' latency from their timing views, gave 5.069 to 5.122 and 4.571 to 4.649 ns) | `scripts/clock_table` on both levels' sign-off layouts, doc/clock_table.rst; top flow report of run sorata_upsr_route_2 |
+| sys_clk skew 0.7 ns across the hierarchy, 0.5 ns within a region; rx_clk 0.5 ns | 0.456 ns across, top region 0.447 ns, partitions 0.070 ns; rx_clk 0.502 to 0.575 ns, a miss | same |
 | throughput 9,720 valid beats per 17,010-cycle frame | 9,720 | bench run workload, sign-off `bench` |
 | idle standard-cell power at most 15% of full load | 1.24% (estimate: synthesized top netlist, typical corner, no parasitics) | `scripts/idle_ratio` on the bench runs idle and workload, run record checks_sta_first |
 | 90% of flops behind root gates | 98.0% (37,430 of 38,203 flops) | `scripts/idle_ratio`, run record checks_sta_first |
@@ -68,11 +68,12 @@ Open (each stands in `signoff/pending` or below):
   generator and the read scheduler need directed tests.
 - Top DRC with the kit's extra rules had not finished, and the top's LVS must
   run again now that the partition's GDS has its own clean DRC and LVS.
-- Flat clock table: on an earlier routed top the partitions' registers were
-  0.3 ns (sys_clk) and 0.4 ns (rx_clk) early against their insertion target,
-  because the top's trunks were balanced to the partition's timing views
-  (run record checks_sta_first). The final top has not yet been measured
-  flat.
+- Flat clock table (doc/clock_table.rst): the partitions' registers are
+  0.31 to 0.35 ns (sys_clk) and 0.44 to 0.47 ns (rx_clk) early against their
+  insertion targets, and the rx_clk spread reaches 0.575 ns, because the
+  top's trunks were balanced to the partition's timing views, whose clock
+  latency exceeds the flat arrival. The trunk balancing must take the
+  partition's flat latency.
 - Flat timing across the hierarchy: on that earlier top, the register paths
   across the boundary passed, but scan-data pins inside the partitions missed
   under the top's crossing bounds and one loss-of-signal synchronizer's
