@@ -13,3 +13,5 @@ sorata_upsr_place_2,sorata_upsr,global placement,-0.265,-32.024,-0.418,0.0987,,1
 sorata_upsr_route_1,sorata_upsr,global route,-0.513,-1.862,0.100,1388320,,1067419
 sorata_upsr_cts_1,sorata_upsr,clock tree,-0.131,-0.131,0.101,,,
 sorata_upsr_route_2,sorata_upsr,detailed route,0.205,0.000,0.091,1,0,979976
+upsr_port_signoff_2,upsr_port,sign-off,,,,0,0,
+sorata_upsr_signoff_1,sorata_upsr,sign-off,0.210,0.000,0.086,1,0,979976
