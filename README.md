@@ -25,7 +25,7 @@ from the layouts of commit 17690ca (RTL of ece5534) and the runs that each row n
 
 | target (slow corner, 1.08 V, 125 C, 5% OCV) | measured | source |
 |---|---|---|
-| sys_clk 136.08 MHz (7.348 ns), setup and hold at slow and fast | partition: setup +0.611 ns, hold +0.065 ns; top: setup +0.210 ns, hold +0.086 ns, no negative slack in either mode | sign-off `slack` of each level (run records upsr_port_signoff_1, sorata_upsr_route_2) |
+| sys_clk 136.08 MHz (7.348 ns), setup and hold at slow and fast | partition: setup +0.580 ns, hold +0.024 ns; top: setup +0.210 ns, hold +0.086 ns, no negative slack in either mode | sign-off `slack` of each level (run records upsr_port_signoff_2, sorata_upsr_route_2) |
 | rx_clk 77.76 MHz, hclk 50 MHz, shift mode at 20 MHz | met in both modes at both corners, worst rx_clk setup +2.61 ns, hclk +4.36 ns | top flow report, sign-off `slack` |
 | uncertainty 0.25 / 0.4 / 0.6 ns setup, 50 ps hold | as specified | sign-off `sdc` |
 | rx data 0.3 to 5.8 ns after the falling edge, fabric output 3.7 ns, AHB 11 ns in and 8 ns out | met | sign-off `sdc`, `slack`, `clocks` |
@@ -54,9 +54,11 @@ Closed:
 - Both levels synthesized, placed, clock-tree built, routed and streamed to
   GDS with no router DRC, antenna or wiring fault, and timing met in both
   modes at the slow and fast corners.
-- The partition: every sign-off check passes but `record` (the run table of
-  sign-off figures has no row yet), including DRC and LVS with the kit's
-  decks, gate-level simulation, equivalence, crossings and IR drop.
+- The partition: its whole sign-off run passed 28 checks and failed only
+  `record` (the run table of sign-off figures has no row yet), with DRC and
+  LVS with the kit's decks, gate-level simulation, mutants (90% and 95%),
+  equivalence, crossings, power and IR drop among them; setup slack
+  +0.580 ns, hold +0.024 ns (run record upsr_port_signoff_2).
 - The top: every layout, timing, logic and function check that has finished
   passes, with bench, coverage, gatesim, power and IR among them.
 - Scan flush of all 15 chains and the four-state reset check on the routed
