@@ -46,8 +46,9 @@ from the layouts of commit 17690ca (RTL of ece5534) and the runs that each row n
 
 Closed:
 
-- Specification, interface, plan and design review (doc/), with every review
-  finding covered by a bench run, an own check or a flow check.
+- Specification, interface, plan and design review (doc/). Each review
+  finding names the bench run, own check or flow check that covers it, and
+  the table gives its status (R10 and T1 are still open).
 - RTL of both levels at full size, and a self-checking bench of six runs that
   passes in both simulators and at sign-off, with 90% line and branch coverage
   at both levels.
