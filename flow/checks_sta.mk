@@ -19,14 +19,20 @@ clock-table:
 	$(TIMER) scripts/clock_table.tcl > $(CHECKS_BUILD)/clock_table.log 2>&1; status=$$?; \
 		grep -E '^(verdict|PASS|FAIL|gate|clock table)' $(CHECKS_BUILD)/clock_table.log; exit $$status
 
-# The table must fail on a partition whose sys_clk leaf buffer was swapped for a delay cell.
+# The table must fail on a partition whose sys_clk leaf buffer was swapped for a delay cell, and
+# pass on the partition as it is. Both are timed alone, so that the top's own misses do not count.
+CHECKS_NO_TOP = TOP_NETLIST=$(CHECKS_BUILD)/no_top.v
+
 clock-table-test:
 	mkdir -p $(CHECKS_BUILD)
 	sed -f tests/cases/clock_table_slow_leaf.sed $(PORT_RUN)/layout/final.v > $(CHECKS_BUILD)/slow_leaf.v
 	! cmp -s $(PORT_RUN)/layout/final.v $(CHECKS_BUILD)/slow_leaf.v
-	! PORT_NETLIST=$(CHECKS_BUILD)/slow_leaf.v CLOCK_TABLE_OUT=$(CHECKS_BUILD)/slow_leaf.rst \
+	! $(CHECKS_NO_TOP) PORT_NETLIST=$(CHECKS_BUILD)/slow_leaf.v CLOCK_TABLE_OUT=$(CHECKS_BUILD)/slow_leaf.rst \
 		$(TIMER) scripts/clock_table.tcl > $(CHECKS_BUILD)/slow_leaf.log 2>&1
-	grep -E '^FAIL +sys_clk (u_port0 |in upsr_port alone)' $(CHECKS_BUILD)/slow_leaf.log
+	grep -E '^FAIL +sys_clk in upsr_port alone' $(CHECKS_BUILD)/slow_leaf.log
+	! $(CHECKS_NO_TOP) CLOCK_TABLE_OUT=$(CHECKS_BUILD)/good_leaf.rst \
+		$(TIMER) scripts/clock_table.tcl > $(CHECKS_BUILD)/good_leaf.log 2>&1
+	grep -E '^PASS +sys_clk in upsr_port alone' $(CHECKS_BUILD)/good_leaf.log
 
 # setup and hold of both levels together, in each mode at the slow and fast corners
 flat-timing:
@@ -41,13 +47,16 @@ flat-timing:
 	done; \
 	exit $$status
 
-# The same leaf makes hold fail at the fast corner.
+# The same leaf makes hold fail at the fast corner, where the partition as it is passes.
 flat-timing-test:
 	mkdir -p $(CHECKS_BUILD)
 	sed -f tests/cases/clock_table_slow_leaf.sed $(PORT_RUN)/layout/final.v > $(CHECKS_BUILD)/slow_leaf.v
-	! PORT_NETLIST=$(CHECKS_BUILD)/slow_leaf.v STA_MODE=func STA_CORNER=fast \
+	! $(CHECKS_NO_TOP) PORT_NETLIST=$(CHECKS_BUILD)/slow_leaf.v STA_MODE=func STA_CORNER=fast \
 		$(TIMER) scripts/flat_timing.tcl > $(CHECKS_BUILD)/slow_leaf_timing.log 2>&1
 	grep -E '^FAIL func fast hold sys_clk: WNS -' $(CHECKS_BUILD)/slow_leaf_timing.log
+	! $(CHECKS_NO_TOP) STA_MODE=func STA_CORNER=fast \
+		$(TIMER) scripts/flat_timing.tcl > $(CHECKS_BUILD)/good_leaf_timing.log 2>&1
+	grep -E '^PASS func fast hold sys_clk: WNS ' $(CHECKS_BUILD)/good_leaf_timing.log
 
 # static IR drop of each level against its share
 ir-share:

@@ -175,7 +175,9 @@ and 10 on each rx_clk. Both targets are met with a wide margin.
 Failure cases
 -------------
 
-Each check was run once on a bad input and failed as it should:
+Each check was run once on a bad input and failed as it should. The clock
+table and flat timing tests time the partition alone, where the partition of
+the whole run passes, so that the top's own misses cannot make them fail.
 
 .. list-table::
    :header-rows: 1
@@ -185,10 +187,10 @@ Each check was run once on a bad input and failed as it should:
      - result
    * - clock table
      - a sys_clk leaf buffer of the partition swapped for a delay cell
-     - spread 0.671 ns, FAIL
+     - spread 0.606 ns, FAIL, against 0.070 ns as built
    * - flat timing
      - the same netlist
-     - func fast hold sys_clk -0.208 ns, FAIL
+     - func fast hold sys_clk -0.121 ns, FAIL, against 0.052 ns as built
    * - IR share
      - reports of 1.2% and 1.9% on VDD
      - top over its share and sum 3.1%, FAIL
