@@ -32,7 +32,7 @@ from the layouts of commit 17690ca (RTL of ece5534) and the runs that each row n
 | insertion delay 5.1 / 4.6 / 2.7 ns, each region's mean within 0.1 ns | flat: top region 5.072 ns and hclk 2.718 ns pass; partitions' sys_clk 4.754 to 4.793 ns and rx_clk 4.126 to 4.157 ns miss (the top flow's own table, which takes the partitions' latency from their timing views, gave 5.069 to 5.122 and 4.571 to 4.649 ns) | `scripts/clock_table` on both levels' sign-off layouts, doc/clock_table.rst; top flow report of run sorata_upsr_route_2 |
 | sys_clk skew 0.7 ns across the hierarchy, 0.5 ns within a region; rx_clk 0.5 ns | 0.456 ns across, top region 0.447 ns, partitions 0.070 ns; rx_clk 0.502 to 0.575 ns, a miss | same |
 | throughput 9,720 valid beats per 17,010-cycle frame | 9,720 | bench run workload, sign-off `bench` |
-| idle standard-cell power at most 15% of full load | 1.24% (estimate: synthesized top netlist, typical corner, no parasitics) | `scripts/idle_ratio` on the bench runs idle and workload, run record checks_sta_first |
+| idle standard-cell power at most 15% of full load | 2.81% (4.968 mW idle against 176.6 mW, routed netlists of both levels, typical corner) | `scripts/idle_ratio` on the bench runs idle and workload, run record checks_sta_first |
 | 90% of flops behind root gates | 98.0% (37,430 of 38,203 flops) | `scripts/idle_ratio`, run record checks_sta_first |
 | static IR drop 3% per rail, 1.5% per level | partition and top each within 1.5% | sign-off `ir` of each level; the top's figure leaves out the partitions' current |
 | about 74,000 cells: 15,000 per partition, 14,000 at the top | partition 17,506 synthesized (16,596 logic cells), top 40,522 (38,486 logic cells), about 110,500 in all | synthesis counts, sign-off `size` passes at both levels |
@@ -77,13 +77,11 @@ Open (each stands in `signoff/pending` or below):
   top's trunks were balanced to the partition's timing views, whose clock
   latency exceeds the flat arrival. The trunk balancing must take the
   partition's flat latency.
-- Flat timing across the hierarchy: on that earlier top, the register paths
-  across the boundary passed, but scan-data pins inside the partitions missed
-  under the top's crossing bounds and one loss-of-signal synchronizer's
-  recovery missed by 0.119 ns. The constraints of the two levels must agree
-  on the scan-data pins.
-- Idle ratio: 1.24% on the synthesized top, an estimate; the routed figure
-  is not yet measured.
+- Flat timing across the hierarchy (run record checks_sta_first): the
+  register paths across the boundary pass at slow and fast, but a scan hop
+  inside a partition misses the top's rx_clk to sys_clk bound by 0.566 ns and
+  hold on the top's scan-data pins misses by up to 0.031 ns at fast. The
+  constraints of the two levels must agree on the scan-data pins.
 - The top's IR drop leaves out the partitions' current; the summed figure is
   an estimate.
 - Review row T1: the directed test of a failure at each cycle around a visit
