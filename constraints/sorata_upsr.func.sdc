@@ -85,7 +85,11 @@ for {set chain 0} {$chain < 15} {incr chain} {
 # synthesized netlist has none. That every flop and clock gate takes its SCE
 # from scan_en is proved by the items "scan_en reaches the SCE pin of every
 # scan flop" and "... of every clock gate" of scripts/check_floorplan_top.tcl.
-set scan_data [get_pins -quiet */SCD]
+# The search is hierarchical, so that a flat analysis of both levels cuts the
+# partitions' shift data by the same rule. There the proof is the sign-off
+# equivalence of the partition's final netlist with its RTL, which holds
+# scan_en low.
+set scan_data [get_pins -quiet -hierarchical */SCD]
 if {[llength $scan_data]} {
     set_false_path -setup -to $scan_data
 }
