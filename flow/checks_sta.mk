@@ -8,13 +8,30 @@ TOP_RUN ?= build/signoff/sorata_upsr
 export PORT_RUN TOP_RUN
 
 .PHONY: checks-sta-always checks-sta checks-sta-test clock-table clock-table-test flat-timing flat-timing-test \
-	ir-share ir-share-test idle-ratio idle-ratio-estimate idle-ratio-test
+	spef-stitch-test ir-share ir-share-test idle-ratio idle-ratio-estimate idle-ratio-test
 
 checks-sta: clock-table flat-timing ir-share idle-ratio
-checks-sta-test: clock-table-test flat-timing-test ir-share-test idle-ratio-test
+checks-sta-test: clock-table-test flat-timing-test spef-stitch-test ir-share-test idle-ratio-test
+
+# both levels' parasitics in one flat SPEF per corner, for the timing of both levels together
+# A stamp holds the names of the sign-off runs, so that pointing PORT_RUN or TOP_RUN at another
+# run stitches again even where its files are older.
+FLAT_SPEF_DIR = $(CHECKS_BUILD)/stitched
+export FLAT_SPEF_DIR
+.PRECIOUS: $(FLAT_SPEF_DIR)/%.runs
+
+$(FLAT_SPEF_DIR)/%.runs: checks-sta-always
+	mkdir -p $(@D)
+	echo $(TOP_RUN) $(PORT_RUN) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLAT_SPEF_DIR)/%.spef: $(FLAT_SPEF_DIR)/%.runs $(TOP_RUN)/parasitics/%.spef $(PORT_RUN)/parasitics/%.spef \
+		scripts/spef_stitch.py
+	python3 scripts/spef_stitch.py --top $(TOP_RUN)/parasitics/$*.spef --partition $(PORT_RUN)/parasitics/$*.spef \
+		--output $@
 
 # per-region insertion delay and skew
-clock-table:
+clock-table: $(FLAT_SPEF_DIR)/slow_1p08V_125C.spef
 	mkdir -p $(CHECKS_BUILD)
 	$(TIMER) scripts/clock_table.tcl > $(CHECKS_BUILD)/clock_table.log 2>&1; status=$$?; \
 		grep -E '^(verdict|PASS|FAIL|gate|clock table)' $(CHECKS_BUILD)/clock_table.log; exit $$status
@@ -35,7 +52,7 @@ clock-table-test:
 	grep -E '^PASS +sys_clk in upsr_port alone' $(CHECKS_BUILD)/good_leaf.log
 
 # setup and hold of both levels together, in each mode at the slow and fast corners
-flat-timing:
+flat-timing: $(FLAT_SPEF_DIR)/slow_1p08V_125C.spef $(FLAT_SPEF_DIR)/fast_1p32V_m40C.spef
 	mkdir -p $(CHECKS_BUILD)
 	status=0; \
 	for mode in func shift; do \
@@ -57,6 +74,25 @@ flat-timing-test:
 	! $(CHECKS_NO_TOP) STA_MODE=func STA_CORNER=fast \
 		$(TIMER) scripts/flat_timing.tcl > $(CHECKS_BUILD)/good_leaf_timing.log 2>&1
 	grep -E '^PASS func fast hold sys_clk: WNS ' $(CHECKS_BUILD)/good_leaf_timing.log
+
+# The stitcher must stop on a partition SPEF without its sys_clk net, and on a capacitance unit that
+# it cannot convert, where the real files stitch.
+STITCH_TOP_SPEF = $(TOP_RUN)/parasitics/slow_1p08V_125C.spef
+STITCH_PORT_SPEF = $(PORT_RUN)/parasitics/slow_1p08V_125C.spef
+
+spef-stitch-test: $(FLAT_SPEF_DIR)/slow_1p08V_125C.spef
+	mkdir -p $(CHECKS_BUILD)
+	net=$$(sed -n 's/^\*\([0-9]*\) sys_clk$$/\1/p' $(STITCH_PORT_SPEF)); test -n "$$net" && \
+		sed "/^\*D_NET \*$$net /,/^\*END/d" $(STITCH_PORT_SPEF) > $(CHECKS_BUILD)/no_sys_clk.spef
+	! cmp -s $(STITCH_PORT_SPEF) $(CHECKS_BUILD)/no_sys_clk.spef
+	! python3 scripts/spef_stitch.py --top $(STITCH_TOP_SPEF) --partition $(CHECKS_BUILD)/no_sys_clk.spef \
+		--output $(CHECKS_BUILD)/no_sys_clk.flat.spef > $(CHECKS_BUILD)/no_sys_clk.log 2>&1
+	grep -E '^spef_stitch: FAIL pin u_port[0-3]:sys_clk of top net .* has no net in ' $(CHECKS_BUILD)/no_sys_clk.log
+	test ! -e $(CHECKS_BUILD)/no_sys_clk.flat.spef
+	sed 's/^\*C_UNIT .*/*C_UNIT 1 MF/' $(STITCH_PORT_SPEF) > $(CHECKS_BUILD)/unknown_unit.spef
+	! python3 scripts/spef_stitch.py --top $(STITCH_TOP_SPEF) --partition $(CHECKS_BUILD)/unknown_unit.spef \
+		--output $(CHECKS_BUILD)/unknown_unit.flat.spef > $(CHECKS_BUILD)/unknown_unit.log 2>&1
+	grep -E '^spef_stitch: FAIL .*unknown_unit.spef: cannot convert \*C_UNIT 1 MF' $(CHECKS_BUILD)/unknown_unit.log
 
 # static IR drop of each level against its share
 ir-share:

@@ -43,36 +43,49 @@ if {$flat} {
 }
 
 # parasitics
-# The partition's SPEF is read once for each placement, under its instance.
+# Flat, both levels come from one SPEF made by scripts/spef_stitch.py, in which
+# each net that crosses a partition pin holds the wire of both sides. Read per
+# level, the two sides are separate nets and the delay calculator sees only
+# the wire on the driver's side.
 set port_spef [environment PORT_SPEF $port_run/parasitics/$spef_name]
 set top_spef [environment TOP_SPEF $top_run/parasitics/$spef_name]
+set flat_spef [environment FLAT_SPEF_DIR build/checks_sta/stitched]/$spef_name
 set annotated {}
 if {![file exists $port_spef]} {
     error "no partition parasitics at $port_spef"
 }
 if {$flat} {
-    foreach instance $partitions {
-        read_spef -path $instance $port_spef
+    if {![file exists $flat_spef]} {
+        error "no stitched parasitics at $flat_spef, made from $top_spef and $port_spef"
     }
-    if {[file exists $top_spef]} {
-        read_spef $top_spef
-        lappend annotated sorata_upsr
+    foreach level_spef [list $top_spef $port_spef] {
+        if {![file exists $level_spef] || [file mtime $level_spef] > [file mtime $flat_spef]} {
+            error "stitched parasitics at $flat_spef are not made from $level_spef"
+        }
     }
+    read_spef $flat_spef
+
+    # A driver that misses some of its loads sees only part of its net.
+    sta::with_output_to_variable annotation {
+        report_parasitic_annotation
+    }
+    if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
+        error "stitched parasitics at $flat_spef leave nets in part: $annotation"
+    }
+    lappend annotated sorata_upsr upsr_port
 } else {
     read_spef $port_spef
+    lappend annotated upsr_port
 }
-lappend annotated upsr_port
 
 # constraints
 # The SDC measures the mean clock arrival for its port budgets, so the
 # parasitics are read ahead of it. Its set_load is only timed right once the
-# top-level SPEF has been read again after it.
+# SPEF has been read again after it.
 set ::clock_tree_built 1
 if {$flat} {
     read_sdc constraints/sorata_upsr.$mode.sdc
-    if {[lsearch $annotated sorata_upsr] >= 0} {
-        read_spef $top_spef
-    }
+    read_spef $flat_spef
 } else {
     read_sdc constraints/upsr_port.$mode.sdc
     read_spef $port_spef
