@@ -59,7 +59,7 @@ $(eval $(call top_stage,place,$(TOP_BUILD)/placed.odb,$(TOP_BUILD)/floorplan.odb
 $(eval $(call top_stage,cts,$(TOP_BUILD)/cts.odb,$(TOP_BUILD)/placed.odb $(PORT_FAST_LIB) \
 	$(addprefix $(TOP_FLOW)/,trunk.tcl figures.tcl)))
 $(eval $(call top_stage,grt,$(TOP_BUILD)/grt.odb,$(TOP_BUILD)/cts.odb $(TOP_FLOW)/figures.tcl))
-$(eval $(call top_stage,route,$(TOP_BUILD)/route.odb,$(TOP_BUILD)/grt.odb))
+$(eval $(call top_stage,route,$(TOP_BUILD)/route.odb,$(TOP_BUILD)/grt.odb $(TOP_FLOW)/figures.tcl))
 $(eval $(call top_stage,final,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/route.odb $(TOP_FLOW)/figures.tcl))
 
 # each mode in a session of its own: the placed design and the routed one in the shift mode,

@@ -44,12 +44,19 @@ proc view_latency {library pin slew} {
     return $latency
 }
 
+# The view gives each clock pin about 65 fF, less than the wire and root
+# buffer behind it, so the partition's registers arrive later in the flat
+# analysis of both levels' parasitics than the view says. The shortfall was
+# measured there on four partitions (run record sorata_upsr_clock_flat) and is
+# added to the view's latency.
+set ::view_shortfall {sys_clk 0.09 rx_clk 0.06}
+
 # earliest and latest register of a partition's clock at the slow corner: the
 # arrival at its pin and the latencies that its view gives for the slew there
 proc partition_arrivals {instance pin clock} {
     set sta_pin [get_pins [$instance getName]/$pin]
     set slew [get_property $sta_pin slew_max_rise]
-    set arrival [clock_arrival $sta_pin $clock]
+    set arrival [expr {[clock_arrival $sta_pin $clock] + [dict get $::view_shortfall $pin]}]
     lmap latency [view_latency $::env(PORT_LIB) $pin $slew] { expr {$arrival + $latency} }
 }
 
