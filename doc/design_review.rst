@@ -80,13 +80,13 @@ First review
      - high
      - Each region's mean lies within 0.1 ns of its target, and the spread across the hierarchy is accepted as a separate figure.
      - The clock table of ``build/sorata_upsr/final.rpt`` and ``scripts/clock_table``: each region's mean and spread, the spread across the hierarchy and the top's offset from 5.1 ns beside the fabric slack.
-     - partly
+     - closed
    * - R10
      - With the insertion delay after the gates the regions have only 1.5 ns of trunk in common. A partition register at 4.75 ns launching into a top register at 5.45 ns misses hold by 0.55 ns after OCV on about 580 boundary bits per partition, which needs 2,000 to 3,800 delay cells.
      - medium
      - The delay stands in the common trunk ahead of the gates. The trees after the gates are about 1.1 ns, and a gate sees its clock at about 4 ns.
      - ``scripts/flat_timing`` at slow and fast on all partition-to-top paths, with the count of hold cells on boundary nets.
-     - open
+     - closed
    * - R11
      - The rotated 256x32 RAM's Metal4 supply pins run east to west, in parallel with Metal5 and TopMetal2, so a grid of TopMetal2 alone reaches neither the RAM nor the rows of the top strip.
      - high
@@ -111,19 +111,20 @@ times the plan's 14,000 and close to the 42,000 that the size check allows.
 The committed RTL synthesizes to 40,522 (``build/sorata_upsr/synth.counts.txt``),
 and sign-off ``size`` passes at both levels.
 
-For R9 the flow's table of the routed top puts every region's mean within
-0.05 ns of its target, with a sys_clk spread of 0.289 ns across the
-hierarchy and the top region 0.014 ns from 5.1 ns (runs sorata_upsr_cts_1
-and sorata_upsr_route_2). ``scripts/clock_table`` has run on the partition
-alone, and has not yet run on that routed top.
+For R9 the flat clock table of both levels' routed layouts, with the two
+levels' parasitics stitched at the partition pins, puts every region's mean
+within 0.04 ns of its target: the partitions' sys_clk at 5.066 to 5.125 ns,
+the top region at 5.104 ns, rx_clk at 4.611 to 4.631 ns and hclk at
+2.676 ns. The sys_clk spread across the hierarchy is 0.191 ns, and the top's
+offset of 0.004 ns from 5.1 ns stands beside a fabric slack of 2.531 ns setup
+and 0.469 ns hold (run sorata_upsr_clock_flat, doc/clock_table.rst).
 
-For R10 the as-built trunk keeps the delay ahead of the gates. The
-partitions' gates see sys_clk at 3.79 to 3.83 ns and the top region's gate
-at 3.06 ns, and the top region's tree after its gate takes 2.05 ns rather
-than the 1.1 ns that the fix assumed (run sorata_upsr_cts_1). The routed top
-meets hold at both corners with the partitions as their timing views
-(run sorata_upsr_route_2). ``scripts/flat_timing`` on the routed top with
-both levels' parasitics has not passed yet, so the row stays open.
+For R10 the as-built trunk keeps the delay ahead of the gates, which see
+sys_clk at 3.58 to 3.76 ns. The flat timing of both levels passes setup and
+hold in both modes at slow and fast. The worst hold from a partition into the
+top is 0.301 ns at fast and from the top into a partition 0.474 ns, and the
+boundary nets carry 3,475 hold cells, 3,464 of them inside the partitions and
+11 at the top (run sorata_upsr_clock_flat).
 
 For R11 the floorplan check passed all 41 items on the routed top, and
 sign-off ``grid`` and ``macros`` passed on it (run sorata_upsr_route_2). For

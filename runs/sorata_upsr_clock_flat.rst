@@ -103,3 +103,34 @@ parasitics from a sign-off ``--only parasitics`` run) agrees with it within
 Every row passes. Coupling between wires of the two levels is in neither
 SPEF and is not modelled. The stitcher refuses a boundary net with several
 drivers or joined to two top nets; none occur here.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the same layouts, with the stitched parasitics and
+the top's constraints (whose shift-data setup cut now reaches the
+partitions' pins), passes every group in both modes at both corners:
+
+.. list-table:: worst slack in ns
+   :header-rows: 1
+
+   * - check
+     - func slow
+     - func fast
+   * - setup sys_clk / rx_clk0
+     - 0.716 / 2.664
+     - passes
+   * - hold sys_clk / rx_clk0
+     - 0.228 / 0.249
+     - 0.067 / 0.034
+   * - partition to top, setup / hold
+     - 0.716 / 0.951
+     - passes / 0.301
+   * - top to partition, setup / hold
+     - 2.466 / 1.243
+     - passes / 0.474
+
+Before the stitching, hold on the top's scan-data pins missed by up to
+0.031 ns at fast, and a chain entry inside u_port0 missed the scan-in bound
+by 0.566 ns. The script counts 3,475 hold cells on boundary nets, 3,464 of
+them inside the partitions and 11 at the top.
