@@ -1,0 +1,15 @@
+name,figure,value
+upsr_port,bench_fabric_beats_per_frame,9720
+upsr_port,cell_area_um2,657207
+upsr_port,core_area_um2,1.56493e+06
+upsr_port,die_area_um2,1.62119e+06
+upsr_port,excepted_endpoints,20940
+upsr_port,exceptions,15
+upsr_port,hold_slack_ns,0.045877
+upsr_port,max_delays_ns,20.208
+upsr_port,period_ns,7.348
+upsr_port,power_mw,26.3714
+upsr_port,setup_slack_ns,0.264591
+upsr_port,synth_cells,17511
+upsr_port,timed_endpoints,54582
+upsr_port,wire_length_um,1.69326e+06
