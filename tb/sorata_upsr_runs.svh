@@ -226,9 +226,9 @@
   endtask
 
   // expectations that must hold within a number of output frames
-  int want_path[64];
-  int want_side[64];
-  string want_what[64];
+  int want_path[128];
+  int want_side[128];
+  string want_what[128];
   int want_count = 0;
 
   function automatic void want(int n, int side, string what);
@@ -246,7 +246,7 @@
     int j;
     bit all;
     bit ready;
-    bit met[64];
+    bit met[128];
     for (k = 0; k < want_count; k++)
       met[k] = 0;
     for (f = 0; f < frames; f++) begin
@@ -388,6 +388,31 @@
     $display("FIGURE fabric_beats_per_frame %0d", fabric.min_beats);
     if (fabric.min_beats != FRAME_BEATS)
       report::fail($sformatf("lowest beat count %0d per frame", fabric.min_beats));
+
+    // every output path forced to its protection copy, each switch waiting
+    // for three frames without a justification of its own
+    for (n = 0; n < OUT_PATHS; n++)
+      command_ok(n, CMD_FORCE_P);
+    for (n = 0; n < OUT_PATHS; n++)
+      want(n, 1, "workload: forced switch to protection");
+    await_wants(6);
+    expect_ring_synced(0, "workload: on protection");
+    expect_ring_synced(1, "workload: on protection");
+    for (n = 0; n < OUT_PATHS; n++)
+      if (fabric.switch_count[n] != 1)
+        report::fail($sformatf("workload: output path %0d switched %0d times", n, fabric.switch_count[n]));
+    for (n = 2; n < OUT_PATHS; n += 9) begin
+      check_path_cmd(n, "workload: on protection");
+      check_path_count(n, "workload: on protection");
+    end
+
+    // loss of signal on every port: no copy reads on
+    for (p = 0; p < 4; p++)
+      rx_los[p] = 1'b1;
+    update_ports($realtime);
+    #(4000.0);
+    for (n = 0; n < COPIES; n++)
+      check_copy_status(n, "workload: loss of signal on every port");
   endtask
 
   // pointer events, B3 and signal degrade, outages, and selector requests on single paths
@@ -597,6 +622,8 @@
       check_path_cmd(n, "paths");
     for (n = 40; n < 44; n++)
       check_path_cmd(n, "paths");
+    for (n = 84; n < 92; n++)
+      check_path_cmd(n, "paths: ring B beside ring A's commands");
     for (m = 0; m < 36; m++)
       check_path_count(m, "paths");
     for (m = 48; m < 96; m += 12)
@@ -703,6 +730,14 @@
     for (n = 0; n < 48; n += 5)
       expect_sent(n, 1, "resets: waiting to restore on protection");
 
+    // the wait-to-restore of 20 frames is still running three frames later
+    wait_sof(3);
+    for (n = 0; n < 48; n += 5)
+      expect_sent(n, 1, "resets: three frames into wait-to-restore");
+    read_ok(A_PATH_CMD + 4 * 5, data);
+    if (data[0] !== 1'b1 || data[10:8] !== 3'd1)
+      report::fail($sformatf("resets: PATH_CMD5 reads %h three frames into wait-to-restore", data));
+
     // interrupt status since hresetn: loss of signal on port 0, lock changes
     // on ports 0 and 1, a selector switch; cleared by writing ones
     expect_reg(A_IRQ_STATUS, 32'h1ff, 32'h131, "resets: IRQ_STATUS after the outages");
@@ -808,9 +843,10 @@
     for (p = 0; p < 4; p++) begin
       set_ppm(p, 300.0);
       for (m = 0; m < PATHS; m++)
-        line[p].ptr[m] = 522;
+        line[p].ptr[m] = 524;
     end
-    // two input decrements after lock move every fill by two bytes the way the offset does
+    // two input decrements after lock move every fill by two bytes the way the
+    // offset does, and leave every pointer at 522
     fork
       begin
         for (int frame = 4; frame < 6; frame++) begin
@@ -847,6 +883,22 @@
     #(0.4 * FRAME_NS);
     for (n = 0; n < OUT_PATHS; n += 19)
       check_path_count(n, "offset");
+
+    // short frames on the working copies of both rings, with every J1 in the
+    // first payload beat of row 0 of the frame after the cut
+    wait_line(0, 0, 7);
+    $display("offset: line frames cut short at %0.0f ns", $realtime);
+    line[0].cut_frame(8, 1078);
+    line[2].cut_frame(8, 1070);
+    wait_sof(3);
+    expect_ring_synced(0, "offset: after a short frame");
+    expect_ring_synced(1, "offset: after a short frame");
+    for (n = 0; n < OUT_PATHS; n += 7)
+      check_path_count(n, "offset: after a short frame");
+    for (m = 0; m < PATHS; m += 5) begin
+      check_b3(m, "offset: after a short frame");
+      check_b3(96 + m, "offset: after a short frame");
+    end
   endtask
 
   // every port unprovisioned with the clocks running, and the register map
@@ -935,15 +987,15 @@
       #(200.0);
   endtask
 
-  // each count read twice, so the second read sees it cleared
-  task automatic check_port_b3(input int p, input string what);
+  // each count read once or twice, where the second read sees it cleared
+  task automatic check_port_b3(input int p, input int reads, input string what);
     int m;
-    for (m = 0; m < PATHS; m++) begin
-      wait_quiet(p);
-      check_b3(48 * p + m, what);
-      wait_quiet(p);
-      check_b3(48 * p + m, what);
-    end
+    int k;
+    for (m = 0; m < PATHS; m++)
+      for (k = 0; k < reads; k++) begin
+        wait_quiet(p);
+        check_b3(48 * p + m, what);
+      end
   endtask
 
   task automatic check_port_status(input int p, input string what);
@@ -954,22 +1006,41 @@
     end
   endtask
 
+  // every posted pointer word has been sent
+  task automatic wait_posted();
+    int p;
+    int m;
+    for (p = 0; p < 4; p++)
+      for (m = 0; m < PATHS; m++)
+        while (line[p].pend_kind[m] != EV_NONE)
+          @(line_row[p]);
+  endtask
+
   function automatic bit justifies(int value, int pointer);
     int i_diff = ones10((value ^ pointer) & I_BITS);
     int d_diff = ones10((value ^ pointer) & D_BITS);
     return (i_diff >= 3) != (d_diff >= 3);
   endfunction
 
-  // round k of pointer words on path m of port 0: justifications on alternate
+  // paths of one group on ports 1 to 3 that send only invalid pointers from
+  // the frame after their lock, one path for each engine
+  function automatic bit lane_invalid(int p, int m);
+    int group[4] = '{-1, 6, 1, 10};
+    return m / 4 == group[p];
+  endfunction
+
+  // round k of pointer words on path m of port p: justifications on alternate
   // groups, and on the others a word whose class depends on its engine
-  task automatic lane_word(input int m, input int k);
+  task automatic lane_word(input int p, input int m, input int k);
     int pointer;
     int value;
     bit [3:0] flag;
     bit [3:0] ndf_flips[4] = '{4'b1000, 4'b1011, 4'b1101, 4'b0001};
-    pointer = line[0].ptr[m];
+    if (lane_invalid(p, m))
+      return;
+    pointer = line[p].ptr[m];
     if ((m / 4) % 2 == k % 2) begin
-      line[0].post(m, (k < 2) ? EV_INC : EV_DEC, 0);
+      line[p].post(m, (k < 2) ? EV_INC : EV_DEC, 0);
       return;
     end
     case (m % 4)
@@ -983,80 +1054,129 @@
           flag = 4'b1001;
           value = 800 + m;
         end
-        line[0].post_word(m, {flag, 2'b00, value[9:8]}, value[7:0], -1);
+        line[p].post_word(m, {flag, 2'b00, value[9:8]}, value[7:0], -1);
       end
       1: begin
         if (k < 2)
-          line[0].post_word(m, {(m % 8 == 1) ? 4'b1010 : 4'b0101, 2'b00, pointer[9:8]}, pointer[7:0], -1);
+          line[p].post_word(m, {(m % 8 == 1) ? 4'b1010 : 4'b0101, 2'b00, pointer[9:8]}, pointer[7:0], -1);
+        else if (k == 2)
+          line[p].post_flipped(m, EV_DEC, 10'h202);
         else
-          line[0].post_flipped(m, EV_DEC, 10'h202);
+          line[p].post_flipped(m, EV_DEC, 10'h140);
       end
       2: begin
         flag = ndf_flips[(m / 4 + k / 2) % 4];
         value = 90 + (pointer - 90 + 40) % 79;
-        line[0].post_word(m, {flag, 2'b00, value[9:8]}, value[7:0], value);
+        line[p].post_word(m, {flag, 2'b00, value[9:8]}, value[7:0], value);
       end
       default: begin
         if (k < 2) begin
           value = pointer ^ 10'h3ff;
-          line[0].post_word(m, {4'b0110, 2'b00, value[9:8]}, value[7:0], -1);
+          line[p].post_word(m, {4'b0110, 2'b00, value[9:8]}, value[7:0], -1);
+        end else if (k == 2) begin
+          line[p].post_flipped(m, EV_INC, 10'h101);
         end else begin
-          line[0].post_flipped(m, EV_INC, 10'h101);
+          line[p].post_flipped(m, EV_INC, 10'h280);
         end
       end
     endcase
   endtask
 
-  // port 0 alone: B3 errors on every path, signal degrade windows of two
+  // every port: B3 errors on every path, signal degrade windows of two
   // frames, every B3 count and copy status, and pointer words on every path
   task automatic run_lanes();
+    int p;
     int m;
     int k;
     int n;
+    real ppm[4] = '{120.0, -90.0, 60.0, -150.0};
     // pointers from 90, so that after the rx reset no J1 comes before the
     // 87th byte and the first B3 after lock stays unchecked on every path
-    for (m = 0; m < PATHS; m++) begin
-      line[0].ptr[m] = 90 + (29 * m) % 79;
-      line[0].b3_pattern[m] = 1;
-    end
-    set_sd(0, 2, 15);
+    for (p = 0; p < 4; p++) begin
+      for (m = 0; m < PATHS; m++) begin
+        line[p].ptr[m] = 90 + (29 * m + 17 * p) % 79;
+        line[p].b3_pattern[m] = 1;
+      end
+      set_sd(p, 2, 15);
 
-    // an offset from sys_clk, so that status is sampled at every phase of rx_clk
-    set_ppm(0, 120.0);
+      // an offset from sys_clk, so that status is sampled at every phase of rx_clk
+      set_ppm(p, ppm[p]);
+    end
 
     // started well ahead of the first frame start, so that the windows have
     // a known phase; every path is in LOP-P for the two frames before it locks
-    provision(4'b0001, 2);
+    provision(4'b1111, 2);
+    fork
+      begin
+        wait_line_frame(2, 3);
+        wait_line(2, 0, 6);
+        for (p = 1; p < 4; p++)
+          for (m = 0; m < PATHS; m++)
+            if (lane_invalid(p, m)) begin
+              if (line[p].state[m] != PI_NORM)
+                report::fail($sformatf("lanes: port %0d path %0d not locked ahead of its invalid pointers", p, m));
+              line[p].mode[m] = TX_INV;
+            end
+      end
+    join_none
     for (k = 0; k < 2; k++) begin
       wait_line(0, 1, 6);
-      check_port_status(0, "lanes: before lock");
+      check_port_status(2 * k, "lanes: before lock");
+      check_port_status(2 * k + 1, "lanes: before lock");
     end
-    await_traffic(4'b0001, '0, 8, 2);
+    await_traffic(4'b1111, '0, 8, 2);
     wait_line(0, 0, 6);
     $display("lanes: traffic by line frame %0d", line[0].frame);
-    check_port_b3(0, "lanes: B3 since lock");
+
+    // a lone AIS pointer on every path, which must not end the lock
+    for (p = 0; p < 4; p++)
+      for (m = 0; m < PATHS; m++)
+        if (!lane_invalid(p, m))
+          line[p].post_word(m, 8'hff, 8'hff, -1);
+    check_port_b3(0, 2, "lanes: B3 since lock");
+    for (p = 1; p < 4; p++)
+      check_port_b3(p, 1, "lanes: B3 since lock");
     check_port_status(0, "lanes: after lock");
+    wait_posted();
 
     // a round of pointer words in each frame, applied at its row 3, and one
     // idle beat ahead of a frame start, which moves every J1 by one beat
     for (k = 0; k < 4; k++) begin
-      for (m = 0; m < PATHS; m++)
-        lane_word(m, k);
-      if (k == 1)
+      for (p = 0; p < 4; p++)
+        for (m = 0; m < PATHS; m++)
+          lane_word(p, m, k);
+      if (k == 1) begin
         line[0].gap_beats = 1;
+        line[3].gap_beats = 1;
+      end
+      wait_posted();
       wait_line(0, 0, 6);
-      check_port_status(0, $sformatf("lanes: round %0d", k));
+      check_port_status(k % 4, $sformatf("lanes: round %0d", k));
     end
 
     // the words took effect in the model as planned
-    for (m = 0; m < PATHS; m++)
-      if (line[0].inc_events[m] != 1 + (m % 4 == 3) || line[0].dec_events[m] != 1 + (m % 4 == 1) || line[0].ndf_events[m] != 2 * (m % 4 == 2))
-        report::fail($sformatf("lanes: the model took %0d increments, %0d decrements and %0d NDFs on path %0d", line[0].inc_events[m], line[0].dec_events[m], line[0].ndf_events[m], m));
-    check_port_b3(0, "lanes: B3 over the pointer words");
+    for (p = 0; p < 4; p++)
+      for (m = 0; m < PATHS; m++)
+        if (!lane_invalid(p, m) && (line[p].inc_events[m] != 1 + (m % 4 == 3) || line[p].dec_events[m] != 1 + (m % 4 == 1) || line[p].ndf_events[m] != 2 * (m % 4 == 2)))
+          report::fail($sformatf("lanes: the model took %0d increments, %0d decrements and %0d NDFs on port %0d path %0d", line[p].inc_events[m], line[p].dec_events[m], line[p].ndf_events[m], p, m));
+    for (p = 0; p < 4; p++)
+      check_port_b3(p, (p == 0) ? 2 : 1, "lanes: B3 over the pointer words");
     wait_sof(1);
     expect_ring_synced(0, "lanes");
-    for (n = 0; n < 48; n++)
+
+    // ring B less the four output paths of port 2's invalid group
+    if (unsynced({{40{1'b1}}, 4'b0000, 4'b1111, {48{1'b0}}}) != 0)
+      report::fail($sformatf("lanes: %0d output paths of ring 1 carry no checked traffic", unsynced({{40{1'b1}}, 4'b0000, 4'b1111, {48{1'b0}}})));
+    for (n = 0; n < OUT_PATHS; n++)
       check_path_count(n, "lanes");
+
+    // eight invalid pointers in a row end the lock
+    for (p = 1; p < 4; p++) begin
+      for (m = 0; m < PATHS; m++)
+        if (lane_invalid(p, m) && line[p].state[m] != PI_LOP)
+          report::fail($sformatf("lanes: port %0d path %0d not in LOP-P after its invalid pointers (line frame %0d)", p, m, line[p].frame));
+      check_port_status(p, "lanes: after the invalid pointers");
+    end
   endtask
 
   initial begin : run

@@ -365,6 +365,11 @@ package upsr_model_pkg;
     // idle beats sent ahead of the next frame start
     int gap_beats;
 
+    // a frame cut short: rx_fs sent in place of this row and beat
+    bit cut_due;
+    int cut_row;
+    int cut_col;
+
     function new(int port_index, copy_book shared_book);
       int m;
       port = port_index;
@@ -380,6 +385,7 @@ package upsr_model_pkg;
       aligned_frame = 0;
       window_frames = 0;
       gap_beats = 0;
+      cut_due = 0;
       sd_window = 0;
       sd_threshold = 0;
       for (m = 0; m < PATHS; m++) begin
@@ -757,13 +763,19 @@ package upsr_model_pkg;
     // one line beat: returns {rx_fs, rx_data} and feeds the partition model
     function bit [32:0] beat(real t);
       bit [31:0] word = '0;
-      bit fs = (row == 0 && col == 0);
+      bit fs;
       int k;
       int m;
       int slot;
       bit [7:0] value;
       bit is_data;
       bit j1;
+      if (cut_due && row == cut_row && col == cut_col) begin
+        cut_due = 0;
+        row = 0;
+        col = 0;
+      end
+      fs = (row == 0 && col == 0);
       if (row == 0 && col == 0 && gap_beats > 0) begin
         gap_beats--;
         return {1'b0, word};
@@ -838,6 +850,13 @@ package upsr_model_pkg;
       pend_h1[m] = h1;
       pend_h2[m] = h2;
       pend_value[m] = value;
+    endfunction
+
+    // the next frame start comes early, at the given row and beat of this frame
+    function void cut_frame(int at_row, int at_col);
+      cut_due = 1;
+      cut_row = at_row;
+      cut_col = at_col;
     endfunction
 
     function void corrupt_b3(int m, bit [7:0] mask, int spes);
