@@ -48,7 +48,14 @@ The Makefile builds these views from a clean checkout, in
      -
 
 The partition's views are needed for flat timing of the block and for
-rebuilding the top. The chip places only ``sorata_upsr``. The slow and fast
+rebuilding the top. Its Liberty views give each clock pin about 65 fF, less
+than the wire and root buffer behind it, so in a flat analysis its registers
+arrive about 0.09 ns (sys_clk) and 0.06 ns (rx_clk) later than the views'
+clock latency says. The top's trunks allow for this (run
+sorata_upsr_clock_flat), and any other user of the views must do the same.
+Flat timing reads both levels' parasitics stitched at the partition pins by
+``scripts/spef_stitch.py``, since a net read from two SPEF files keeps only
+the wire on its driver's side. The chip places only ``sorata_upsr``. The slow and fast
 SPEF of the top are extracted with the capacitance taken 1.12 and 0.88 times
 the nominal, as sign-off reads the corners.
 

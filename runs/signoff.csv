@@ -1,4 +1,18 @@
 name,figure,value
+sorata_upsr,bench_fabric_beats_per_frame,9720
+sorata_upsr,cell_area_um2,985090
+sorata_upsr,core_area_um2,8.61371e+06
+sorata_upsr,die_area_um2,8.61371e+06
+sorata_upsr,excepted_endpoints,31607
+sorata_upsr,exceptions,45
+sorata_upsr,hold_slack_ns,0.09965
+sorata_upsr,max_delays_ns,40.208
+sorata_upsr,period_ns,7.348
+sorata_upsr,power_mw,176.395
+sorata_upsr,setup_slack_ns,0.166376
+sorata_upsr,synth_cells,40505
+sorata_upsr,timed_endpoints,48601
+sorata_upsr,wire_length_um,3.93865e+06
 upsr_port,bench_fabric_beats_per_frame,9720
 upsr_port,cell_area_um2,657207
 upsr_port,core_area_um2,1.56493e+06
