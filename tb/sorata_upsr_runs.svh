@@ -417,6 +417,7 @@
 
   // pointer events, B3 and signal degrade, outages, and selector requests on single paths
   int recovery_ndfs[OUT_PATHS];
+  bit sampling_done;
 
   task automatic run_paths();
     int m;
@@ -503,7 +504,10 @@
         end
       end
     join_none
+    set_paths(2, sampling_paths());
+    set_paths(3, sampling_paths());
     provision(4'b0011, 2);
+    set_ctrl(4'b1111);
     wait_status(32'h200, 32'h200, "paths: state sweep");
     command_ok(40, CMD_FORCE_P);
     command_ok(42, CMD_LOCKOUT);
@@ -543,12 +547,17 @@
     for (k = 0; k < 7; k++)
       command_at_visit(r3_paths[k], k - 3, CMD_MANUAL_P, latency / 2.0);
 
-    // manual switch back to working once path 20 is on protection
+    // manual switch back to working once path 20 is on protection, then
+    // visit sampling on ring B while ring A waits on its timers; the two
+    // share the bus, so they run in turn
+    sampling_done = 0;
     fork
       begin
         for (int frame = 0; frame < 8 && sent_side(20) != 1; frame++)
           wait_sof(1);
         command_ok(20, CMD_MANUAL_W);
+        check_visit_sampling();
+        sampling_done = 1;
       end
     join_none
 
@@ -595,6 +604,7 @@
     for (m = 30; m < 36; m++)
       want(m, 1, $sformatf("paths: R1 at frame offset %0d", m - 31));
     await_wants(9);
+    wait (sampling_done);
 
     for (m = 1; m <= 4; m++)
       expect_sent(m, 0, "paths: justifications and new pointers on working");
@@ -628,6 +638,142 @@
       check_path_count(m, "paths");
     for (m = 48; m < 96; m += 12)
       expect_sent(m, -1, "paths: ring B unprovisioned");
+  endtask
+
+  // Visit sampling (review row T1). Each target path's working copy is
+  // unprovisioned around cycle 64n+28, by one write that also unprovisions an
+  // anchor path of ring B whose payload beat falls at exactly that cycle. The
+  // anchor's beat shows whether the copies were still usable at 64n+28, so the
+  // frame of each switch is known without any allowance.
+  int sampling_target[10] = '{56, 57, 58, 63, 64, 65, 66, 77, 78, 79};
+  int sampling_anchor[10] = '{49, 52, 58, 67, 68, 73, 76, 50, 53, 59};
+  // Write times in cycles from 64n+28, less a lead of 15 cycles, for frame
+  // 10. A write is taken on an hclk edge and the failure follows on an rx_clk
+  // edge, so these values were found by trial. They put the failures, as the
+  // beats show them, at 64n+28 offset by +5, +4, 0, -4, -1, +3, -3, -2, +2
+  // and +1 in turn. No write reaches +6 on these paths in that frame.
+  int sampling_aim[10] = '{4, 2, -2, -6, -2, 1, -5, -4, 0, -1};
+  real sampling_lead = 15.0;
+  int sampling_frame = 10;
+
+  // ring B paths provisioned on ports 2 and 3
+  function automatic bit [47:0] sampling_paths();
+    bit [47:0] paths = '0;
+    for (int k = 0; k < 10; k++) begin
+      paths[sampling_target[k] - 48] = 1'b1;
+      paths[sampling_anchor[k] - 48] = 1'b1;
+    end
+    return paths;
+  endfunction
+
+  task automatic check_visit_sampling();
+    int k;
+    int x;
+    int n;
+    int a;
+    int f;
+    int low;
+    int high;
+    int visit;
+    int expected;
+    int sent;
+    int ring_paths[20];
+    int partner[20];
+    int count;
+    int count_synced;
+    real at;
+    bit [47:0] paths;
+    set_timers(0, 1);
+    do
+      wait_sof(1);
+    while (fabric.frame < sampling_frame);
+    f = fabric.frame;
+    if (f != sampling_frame)
+      report::fail($sformatf("visit sampling: started in frame %0d, while its write times hold for frame %0d", f, sampling_frame));
+
+    // every path on a usable working copy, three frames without a pointer event
+    count = 0;
+    for (k = 0; k < 10; k++) begin
+      ring_paths[count] = sampling_target[k];
+      partner[count] = sampling_anchor[k];
+      count++;
+      if (sampling_anchor[k] != sampling_target[k]) begin
+        ring_paths[count] = sampling_anchor[k];
+        partner[count] = sampling_target[k];
+        count++;
+      end
+    end
+    for (k = 0; k < count; k++) begin
+      x = ring_paths[k];
+      if (sent_side(x) != 0 || fabric.last_event[x] > f - 4)
+        report::fail($sformatf("visit sampling: output path %0d sends %0d with its last pointer event in frame %0d, before frame %0d", x, sent_side(x), fabric.last_event[x], f));
+      fabric.watch(x, f);
+    end
+
+    // one write per target, timed from fab_sof of this frame
+    for (k = 0; k < 10; k++) begin
+      n = sampling_target[k];
+      a = sampling_anchor[k];
+      at = fabric.sof_time[f % HISTORY] + (64 * n + 28 + sampling_aim[k] - sampling_lead) * sys_period;
+      if (at < $realtime)
+        report::fail($sformatf("visit sampling: write for output path %0d due %0.1f ns ago", n, $realtime - at));
+      else
+        #(at - $realtime);
+      paths = path_en[2];
+      paths[n - 48] = 1'b0;
+      paths[a - 48] = 1'b0;
+      write_ok(A_PATH_EN + 16, paths[31:0]);
+      path_en[2] = paths;
+      update_ports($realtime);
+    end
+
+    // the pointers of the next frame
+    wait_frame_point(0.4);
+    for (k = 0; k < count; k++) begin
+      x = ring_paths[k];
+      a = partner[k];
+      low = (fabric.last_data[x] > fabric.last_data[a]) ? fabric.last_data[x] : fabric.last_data[a];
+      high = fabric.first_ais[x];
+      if (high < 0 || (fabric.first_ais[a] >= 0 && fabric.first_ais[a] < high))
+        high = fabric.first_ais[a];
+      visit = 64 * x + 28;
+      if (fabric.first_ais[x] < 0 || fabric.first_ais[a] < 0 || low >= high) begin
+        report::fail($sformatf("visit sampling: output paths %0d and %0d give no common cycle for their failure in frame %0d (data to %0d and %0d, AIS-P from %0d and %0d)", x, a, f, fabric.last_data[x], fabric.last_data[a], fabric.first_ais[x], fabric.first_ais[a]));
+        continue;
+      end
+      if (high <= visit) begin
+        expected = f;
+      end else if (low >= visit) begin
+        expected = f + 1;
+      end else begin
+        report::fail($sformatf("visit sampling: output path %0d failed in cycles %0d to %0d of frame %0d, which leaves its visit's cycle %0d open", x, low + 1, high, f, visit));
+        continue;
+      end
+      sent = -1;
+      if (fabric.seen_kind[x][f % HISTORY] == EV_NDF)
+        sent = f;
+      else if (fabric.seen_side[x][f % HISTORY] == fabric.SEEN_AIS && fabric.seen_kind[x][(f + 1) % HISTORY] == EV_NDF)
+        sent = f + 1;
+      $display("visit sampling: output path %0d failed in cycles %0d to %0d of frame %0d, visit judges cycle %0d, NDF expected in frame %0d, sent in %0d", x, low + 1, high, f, visit, expected, sent);
+      if (sent != expected)
+        report::fail($sformatf("visit sampling: output path %0d, working copy unusable from a cycle in %0d to %0d of frame %0d and the visit judging cycle %0d: NDF due at the H1 of frame %0d, sent in %0s", x, low + 1, high, f, visit, expected, sent < 0 ? "neither frame" : $sformatf("frame %0d", sent)));
+    end
+
+    // ring B stops again once every NDF frame has reached its J1, which also
+    // saves simulation time
+    for (int step = 0; step < 12; step++) begin
+      count_synced = 0;
+      for (k = 0; k < count; k++)
+        if (sent_side(ring_paths[k]) == 1)
+          count_synced++;
+      if (count_synced == count)
+        break;
+      #(FRAME_NS / 8.0);
+    end
+    for (k = 0; k < count; k++)
+      if (sent_side(ring_paths[k]) != 1)
+        report::fail($sformatf("visit sampling: output path %0d sends %0d after its switch", ring_paths[k], sent_side(ring_paths[k])));
+    set_ctrl(4'b0011);
   endtask
 
   // an access right after a reset: an OKAY write must take effect, an ERROR must not

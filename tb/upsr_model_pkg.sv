@@ -1149,6 +1149,13 @@ package upsr_model_pkg;
     localparam int SEEN_UNKNOWN = -2;
     localparam int SEEN_AIS = -1;
 
+    // payload beats of watched paths in one frame: the last cycle that
+    // carried a byte of the copy and the first cycle of AIS-P
+    bit watched[OUT_PATHS];
+    int watch_frame[OUT_PATHS];
+    int last_data[OUT_PATHS];
+    int first_ais[OUT_PATHS];
+
     int trace_path;
 
     function new(copy_book shared_book, selector_model shared_selector);
@@ -1211,6 +1218,7 @@ package upsr_model_pkg;
       frame = 0;
       frames_seen = 0;
       for (n = 0; n < OUT_PATHS; n++) begin
+        watched[n] = 0;
         mode[n] = OM_START;
         pointer[n] = 0;
         win_j1[n] = 783;
@@ -1231,6 +1239,35 @@ package upsr_model_pkg;
           seen_kind[n][h] = EV_NONE;
         end
       end
+    endfunction
+
+    function void watch(int n, int g);
+      watched[n] = 1;
+      watch_frame[n] = g;
+      last_data[n] = -1;
+      first_ais[n] = -1;
+    endfunction
+
+    // a payload byte of a watched path counts only where the copy's byte is
+    // not all ones itself
+    function void watch_byte(int n, int cycle, bit [7:0] value, int expected);
+      if (!watched[n] || frame != watch_frame[n])
+        return;
+      if (expected >= 0 && expected != 8'hff && value == expected[7:0] && first_ais[n] < 0)
+        last_data[n] = cycle;
+      else if (value == 8'hff && (expected >= 0 ? expected != 8'hff : mode[n] == OM_AIS_MID) && first_ais[n] < 0)
+        first_ais[n] = cycle;
+    endfunction
+
+    // byte that the selected copy would send next, or -1
+    function int next_expected(int n);
+      int c;
+      if (mode[n] != OM_SYNC)
+        return -1;
+      c = copy_of(n, side[n]);
+      if (next_read[n] >= book.count[c] || next_read[n] + DEPTH <= book.count[c])
+        return -1;
+      return int'(book.data[c][next_read[n] % DEPTH]);
     endfunction
 
     function string where(int n);
@@ -1559,6 +1596,7 @@ package upsr_model_pkg;
       int row;
       int col;
       int slot;
+      int expected;
       bit [7:0] value;
       if (sof) begin
         if (started) begin
@@ -1606,8 +1644,11 @@ package upsr_model_pkg;
             end
           end else begin
             slot = (row >= 3) ? (row - 3) * 87 + (col - TOH_BEATS) / 12 : 522 + row * 87 + (col - TOH_BEATS) / 12;
-            if (!(slot == 0 && win_kind[n] == EV_INC))
+            if (!(slot == 0 && win_kind[n] == EV_INC)) begin
+              expected = watched[n] ? next_expected(n) : -1;
               take_data(n, slot, value, t);
+              watch_byte(n, 7 * (beat / 4) + beat % 4, value, expected);
+            end
           end
         end
       beat++;
