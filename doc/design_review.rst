@@ -206,7 +206,7 @@ A review of the split read side of commit 1c445ff found one fault.
      - low
      - The specification states that a visit judges both copies by their state at cycle 64n+28, and gives the fixed offset between the frame counter that times the visits and ``fab_sof``. The bench's reference model samples the copies at that cycle.
      - bench run paths: with ``HOLDOFF`` 0, the working copy of one path made unusable at each cycle from 64n+24 to 64n+34 around its visit, with the frame of the NDF checked against the model
-     - specification states the sampling point at cycle 64n+28; the pipeline offset is stated without its cycle count, and the bench's model tolerates one frame of uncertainty there; the directed test at each cycle is not written
+     - closed: the directed check in run paths judges failures from 64n+24 to 64n+33 exactly; it found the design sampling at 64n+27 and passes since the view's state is taken unregistered in the take cycle
 
 The review also worked through the following cases and found them within
 budget: a switch between ports 0 and 1 at the H1, since both copies are read
