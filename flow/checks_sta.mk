@@ -143,7 +143,7 @@ $(IDLE_SIMULATION): $(IDLE_BUILD)/files.f scripts/idle_ratio.cpp scripts/idle_ra
 $(IDLE_BUILD)/%.saif: $(IDLE_SIMULATION) scripts/idle_ratio.sh
 	bash scripts/idle_ratio.sh $(IDLE_SIMULATION) $* $@
 
-idle-ratio: $(IDLE_BUILD)/idle.saif $(IDLE_BUILD)/workload.saif
+idle-ratio: $(IDLE_BUILD)/idle.saif $(IDLE_BUILD)/workload.saif $(FLAT_SPEF_DIR)/typ_1p20V_25C.spef
 	IDLE_ACTIVITY=$(IDLE_BUILD)/idle.saif WORKLOAD_ACTIVITY=$(IDLE_BUILD)/workload.saif TOP_NETLIST=$(IDLE_TOP_NETLIST) \
 		$(TIMER) scripts/idle_ratio.tcl > $(IDLE_BUILD)/idle_ratio.log 2>&1; status=$$?; \
 		grep -E '^(PASS|FAIL|NOTE) ' $(IDLE_BUILD)/idle_ratio.log || echo "FAIL idle ratio: no result"; exit $$status
@@ -155,7 +155,7 @@ idle-ratio-estimate:
 # The ratio must fail when the workload's activity stands in for idle, and the flop count when
 # the four rx root gates are no longer the named ones.
 # It reads the workload activity already written, without building it again.
-idle-ratio-test:
+idle-ratio-test: $(FLAT_SPEF_DIR)/typ_1p20V_25C.spef
 	test -f $(IDLE_BUILD)/workload.saif || { echo "FAIL idle ratio test: run idle-ratio first"; exit 1; }
 	sed -f tests/cases/idle_ratio_rx_gates.sed $(IDLE_TOP_NETLIST) > $(IDLE_BUILD)/rx_gates.v
 	! cmp -s $(IDLE_TOP_NETLIST) $(IDLE_BUILD)/rx_gates.v
