@@ -108,7 +108,7 @@ its sweep and a copy read from lock on, fail as they must
 
 The top's first synthesis gave 41,422 cells (run sorata_upsr_place_1), 2.9
 times the plan's 14,000 and close to the 42,000 that the size check allows.
-The committed RTL synthesizes to 40,522 (``build/sorata_upsr/synth.counts.txt``),
+The committed RTL synthesizes to 40,669 (``build/sorata_upsr/synth.counts.txt``),
 and sign-off ``size`` passes at both levels.
 
 For R9 the flat clock table of both levels' routed layouts, with the two

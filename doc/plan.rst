@@ -180,12 +180,12 @@ the sign-off size check holds each synthesized netlist to 1.5 times that.
      - ``sorata_upsr``
      - source
    * - cells after synthesis
-     - 17,510
-     - 40,522
+     - 17,515
+     - 40,669
      - ``synth.counts.txt`` of each level
    * - logic cells, buffers and ties apart
-     - 16,596
-     - 38,486
+     - 16,597
+     - 38,528
      - the same
    * - estimate
      - 15,000
@@ -224,17 +224,17 @@ the sign-off size check holds each synthesized netlist to 1.5 times that.
      - 47.1% of the rows, 55.0% of the top strip's rows
      - run upsr_port_clock_gating, ``build/sorata_upsr/placed.rpt``
    * - utilization routed
-     - 56.9% (cells and RAMs over the core)
-     - 49.2% of the rows
+     - 56.7% (cells and RAMs over the core)
+     - 49.4% of the rows
      - ``final.rpt`` of each level
 
-The partition's 17,510 cells are 17% over its estimate. The top's 40,522
-cells are 2.9 times its estimate, and its 9,335 registers 2.8 times the
+The partition's 17,515 cells are 17% over its estimate. The top's 40,669
+cells are 2.9 times its estimate, and its 9,304 registers 2.8 times the
 planned 3,300, most of them per-copy state of the read side. The split of
 the read side gave 41,400 cells at its commit (run sorata_upsr_place_2),
-and the selector change that followed brought the count to 40,522. Both
+and the changes that followed brought the count to 40,669. Both
 levels stay under their size check. The block holds
-4 x 17,510 + 40,522 - 4 = 110,558 synthesized cells, the 17 RAMs among
+4 x 17,515 + 40,669 - 4 = 110,725 synthesized cells, the 17 RAMs among
 them, against the 74,000 of the first estimate.
 
 Floorplan
@@ -818,7 +818,7 @@ Targets
    * - cells
      - 45,000 per partition and 42,000 at the top, synthesized
      - sign-off ``size``
-     - 17,510 and 40,522
+     - 17,515 and 40,669
    * - RAMs
      - 17, legal and on the grid
      - sign-off ``macros`` and ``grid``, ``scripts/check_floorplan``
