@@ -197,7 +197,7 @@ the sign-off size check holds each synthesized netlist to 1.5 times that.
      -
    * - registers
      - 7,217
-     - 9,335
+     - 9,304
      - the same
    * - register clock gates
      - 980
@@ -625,10 +625,10 @@ always-on registers, and leakage. Idle standard-cell power must be at
 most 15% of the full-load power of the sustained workload, and at least 90%
 of all flops must stand behind root gates.
 
-The block has 4 x 7,217 + 9,335 = 38,203 flops. Outside the root gates are
+The block has 4 x 7,217 + 9,304 = 38,172 flops. Outside the root gates are
 the 534 flops of hclk (run sorata_upsr_scan_xcheck), the 199 always-on
 sys_clk registers and ten always-on registers on each rx_clk
-(run sorata_upsr_cts_1), 773 in all, so 1 - 773 / 38,203 = 98.0% stand
+(run sorata_upsr_cts_1), 773 in all, so 1 - 773 / 38,172 = 98.0% stand
 behind root gates. At full load the clock reaches all flops and their trees
 at speed. In idle it reaches the trunks, the ungated branches and the hclk
 tree, and the plan's estimate of the idle ratio is about 1 to 2% of full
