@@ -1,18 +1,18 @@
 name,figure,value
 sorata_upsr,bench_fabric_beats_per_frame,9720
-sorata_upsr,cell_area_um2,985090
+sorata_upsr,cell_area_um2,983269
 sorata_upsr,core_area_um2,8.61371e+06
 sorata_upsr,die_area_um2,8.61371e+06
-sorata_upsr,excepted_endpoints,31607
+sorata_upsr,excepted_endpoints,31514
 sorata_upsr,exceptions,45
-sorata_upsr,hold_slack_ns,0.09965
+sorata_upsr,hold_slack_ns,0.065487
 sorata_upsr,max_delays_ns,40.208
 sorata_upsr,period_ns,7.348
-sorata_upsr,power_mw,176.395
-sorata_upsr,setup_slack_ns,0.166376
-sorata_upsr,synth_cells,40505
-sorata_upsr,timed_endpoints,48601
-sorata_upsr,wire_length_um,3.93865e+06
+sorata_upsr,power_mw,174.726
+sorata_upsr,setup_slack_ns,0.163078
+sorata_upsr,synth_cells,40664
+sorata_upsr,timed_endpoints,48446
+sorata_upsr,wire_length_um,3.89837e+06
 upsr_port,bench_fabric_beats_per_frame,9720
 upsr_port,cell_area_um2,657207
 upsr_port,core_area_um2,1.56493e+06
@@ -22,7 +22,7 @@ upsr_port,exceptions,15
 upsr_port,hold_slack_ns,0.045877
 upsr_port,max_delays_ns,20.208
 upsr_port,period_ns,7.348
-upsr_port,power_mw,26.3714
+upsr_port,power_mw,26.0206
 upsr_port,setup_slack_ns,0.264591
 upsr_port,synth_cells,17511
 upsr_port,timed_endpoints,54582
