@@ -29,10 +29,10 @@ The Makefile builds these views from a clean checkout, in
      - ``final.gds``, merged with the four partitions, the cells and the RAM
      - ``upsr_port.gds``
    * - LEF abstract
-     - not written yet
+     - ``sorata_upsr.lef`` (``make top-views``)
      - ``upsr_port.lef``
    * - Liberty
-     - not written yet
+     - ``sorata_upsr_slow.lib`` and ``sorata_upsr_fast.lib``, each written with one corner loaded and without the constraints' driving cells
      - ``upsr_port_slow.lib``, ``upsr_port_typ.lib`` and ``upsr_port_fast.lib``, each written with one corner loaded
    * - netlist
      - ``final.v``, with scan
@@ -223,13 +223,14 @@ known from reset on (run sorata_upsr_scan_xcheck).
 Known limits
 ------------
 
-- The block is not signed off. The routed top has passed sign-off's timing
-  and layout groups only. Its DRC, LVS, IR drop and power have not been
-  run.
-- The top's LEF abstract and Liberty views are not written by the flow yet.
+- The top's Liberty views leave out path exceptions with ``-through`` or
+  ``-to``, which the timing model cannot hold, so they are tighter than the
+  top's own constraints. There is no typical-corner view of the top.
 - Timing across the partition boundary is checked by the project's flat
   timing script, because the sign-off of the top reads the partitions as
-  Liberty views. That script has not passed on the routed top.
+  Liberty views. It passes on the signed-off layouts (run record
+  checks_sta_final), with signal coupling between the two levels' wires
+  left out.
 - Only the shift mode is constrained for test. There is no capture-mode
   constraint and no test pattern set, and the chains are checked by a shift
   flush.

@@ -16,7 +16,7 @@ PORT_GDS ?= build/upsr_port/upsr_port.gds
 
 export TOP_BUILD TOP_THREADS TOP_SDC TOP_SHIFT_SDC PORT_LEF PORT_LIB PORT_FAST_LIB
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-check top-check-final
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-views top-check top-check-final
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -25,6 +25,7 @@ top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final_shift.rpt doc/images/sorata_upsr.png
 top-gds: $(TOP_BUILD)/final.gds
+top-views: $(TOP_BUILD)/sorata_upsr.lef $(foreach corner,slow fast,$(TOP_BUILD)/sorata_upsr_$(corner).lib)
 
 # A stage runs again only when the content of its inputs changes. Its stamp holds a hash of their
 # names and contents and is rewritten only when that hash differs.
@@ -66,6 +67,17 @@ $(eval $(call top_stage,final,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/route.odb $(TO
 # whose constraints are written out with the functional ones
 $(eval $(call top_stage,shift,$(TOP_BUILD)/placed_shift.rpt,$(TOP_BUILD)/placed.odb $(TOP_SHIFT_SDC)))
 $(eval $(call top_stage,final_shift,$(TOP_BUILD)/final_shift.rpt,$(TOP_BUILD)/final.odb $(TOP_SHIFT_SDC)))
+
+# hand-off views of the routed top: Liberty of each sign-off corner, each in a session of its own,
+# and the abstract with the slow one
+.SECONDARY: $(foreach corner,slow fast,$(TOP_BUILD)/handoff_$(corner).hash)
+$(TOP_BUILD)/handoff_%.hash: $(TOP_BUILD)/final.odb $(TOP_FLOW)/handoff.tcl $(TOP_COMMON) FORCE
+	$(top_stamp)
+
+$(TOP_BUILD)/sorata_upsr_%.lib: $(TOP_BUILD)/handoff_%.hash
+	VIEW_CORNER=$* $(LAYOUT) $(TOP_FLOW)/handoff.tcl > $(TOP_BUILD)/handoff_$*.log 2>&1
+
+$(TOP_BUILD)/sorata_upsr.lef: $(TOP_BUILD)/sorata_upsr_slow.lib
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/image.tcl
 	$(VIEWER) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/image.log 2>&1

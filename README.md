@@ -125,6 +125,7 @@ verdict SIGNOFF PASS signs a level off.
     make ci            # the test command: function checks, partition flow to placement, equivalence, early sign-off, floorplan checks
     make port-gds      # partition from RTL to GDS
     make top-gds       # top level from RTL to GDS, with the partition's views
+    make top-views     # the top's LEF abstract and Liberty views of the slow and fast corners
     make signoff       # both levels rebuilt and signed off, with the own checks
     scripts/run_bench.sh            # every bench run in the simulator
 
