@@ -25,7 +25,8 @@ on the same layouts. `runs/signoff.csv` holds the recorded figures of both
 runs. `make signoff`, which repeats the layouts, both runs and the own
 checks in one go from a clean checkout, was not run end to end on this
 commit; its steps were run one by one on layouts that make built from the
-committed files.
+committed files. Later commits change only documents, run records and the
+target that writes the top's hand-off views.
 
 | target (slow corner, 1.08 V, 125 C, 5% OCV) | measured | source |
 |---|---|---|
