@@ -6,7 +6,7 @@ PORT_SOURCES := rtl/port/files.f $(shell cat rtl/port/files.f 2>/dev/null)
 PORT_SDC := constraints/upsr_port.func.sdc constraints/upsr_port.crossings.sdc
 PORT_COMMON := $(PORT_FLOW)/settings.tcl flow/common/stage.tcl $(PORT_SDC)
 
-.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-views port-gds port-check port-check-final port-check-test FORCE
+.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-views port-gds port-check port-check-final port-check-test port-engines FORCE
 
 port-synth: $(PORT_BUILD)/synth.v
 port-floorplan: $(PORT_BUILD)/5_grid.odb
@@ -16,6 +16,10 @@ port-route: $(PORT_BUILD)/10_route.odb
 port-final: $(PORT_BUILD)/final.odb doc/images/upsr_port.png
 port-views: $(PORT_BUILD)/upsr_port.lef $(foreach corner,slow typ fast,$(PORT_BUILD)/upsr_port_$(corner).lib)
 port-gds: $(PORT_BUILD)/upsr_port.gds
+
+# synthesis and bench at each accepted engine count
+port-engines:
+	SYNTHESIS="$(SYNTHESIS)" scripts/engine_sweep.sh 2 3 4
 
 # A stage runs again only when the content of its inputs changes. Its stamp holds a hash of their
 # names and contents and is rewritten only when that hash differs.

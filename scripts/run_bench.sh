@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # usage: scripts/run_bench.sh [--four-state] [RUN ...]
+# BENCH_RTL names another list of the top's sources, BENCH_BUILD another build folder.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -14,7 +15,7 @@ build=${BENCH_BUILD:-build/bench}/$simulator
 mkdir -p "$build"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cat > "$build/files.f" <<LIST
--f rtl/top/files.f
+-f ${BENCH_RTL:-rtl/top/files.f}
 -f tb/files.f
 +incdir+tb
 -DFUNCTIONAL
