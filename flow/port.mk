@@ -1,10 +1,13 @@
 PORT_BUILD := build/upsr_port
 PORT_FLOW := flow/upsr_port
 PORT_THREADS := 4
+PORT_LAYOUT_THREADS := 8
 PORT_CLOCK_GATE := sg13g2_slgcp_1
 PORT_SOURCES := rtl/port/files.f $(shell cat rtl/port/files.f 2>/dev/null)
 PORT_SDC := constraints/upsr_port.func.sdc constraints/upsr_port.crossings.sdc
 PORT_COMMON := $(PORT_FLOW)/settings.tcl flow/common/stage.tcl $(PORT_SDC)
+
+export PORT_LAYOUT_THREADS
 
 .PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-views port-gds port-check port-check-final port-check-test port-engines FORCE
 

@@ -4,7 +4,7 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 set netlist $build_dir/synth.v
 set sdc_file constraints/upsr_port.func.sdc
 set ram_master RM_IHPSG13_2P_256x16_c2_bm_bist
-set threads 8
+set threads [expr {[info exists ::env(PORT_LAYOUT_THREADS)] ? $::env(PORT_LAYOUT_THREADS) : 8}]
 
 # kit: the cells' views as the flow platform and sign-off read them, the RAM's from the kit itself
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
