@@ -9,13 +9,14 @@ PORT_COMMON := $(PORT_FLOW)/settings.tcl flow/common/stage.tcl $(PORT_SDC)
 
 export PORT_LAYOUT_THREADS
 
-.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-views port-gds port-check port-check-final port-check-test port-engines FORCE
+.PHONY: port-synth port-floorplan port-place port-cts port-route port-eco port-final port-views port-gds port-check port-check-final port-check-test port-engines FORCE
 
 port-synth: $(PORT_BUILD)/synth.v
 port-floorplan: $(PORT_BUILD)/5_grid.odb
 port-place: $(PORT_BUILD)/placed.png
 port-cts: $(PORT_BUILD)/8_cts.odb
 port-route: $(PORT_BUILD)/10_route.odb
+port-eco: $(PORT_BUILD)/11_eco.odb
 port-final: $(PORT_BUILD)/final.odb doc/images/upsr_port.png
 port-views: $(PORT_BUILD)/upsr_port.lef $(foreach corner,slow typ fast,$(PORT_BUILD)/upsr_port_$(corner).lib)
 port-gds: $(PORT_BUILD)/upsr_port.gds
@@ -59,7 +60,8 @@ $(eval $(call port_stage,report,$(PORT_BUILD)/placed.odb,$(PORT_BUILD)/7_stitch.
 $(eval $(call port_stage,cts,$(PORT_BUILD)/8_cts.odb,$(PORT_BUILD)/placed.odb $(PORT_FLOW)/figures.tcl))
 $(eval $(call port_stage,grt,$(PORT_BUILD)/9_grt.odb,$(PORT_BUILD)/8_cts.odb $(PORT_FLOW)/figures.tcl))
 $(eval $(call port_stage,route,$(PORT_BUILD)/10_route.odb,$(PORT_BUILD)/9_grt.odb))
-$(eval $(call port_stage,final,$(PORT_BUILD)/final.odb,$(PORT_BUILD)/10_route.odb $(PORT_FLOW)/figures.tcl))
+$(eval $(call port_stage,eco,$(PORT_BUILD)/11_eco.odb,$(PORT_BUILD)/10_route.odb flow/common/eco.tcl))
+$(eval $(call port_stage,final,$(PORT_BUILD)/final.odb,$(PORT_BUILD)/11_eco.odb $(PORT_FLOW)/figures.tcl))
 $(eval $(call port_stage,abstract,$(PORT_BUILD)/upsr_port.lef,$(PORT_BUILD)/final.odb))
 
 # Each timing view is written in a session of its own corner.

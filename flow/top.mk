@@ -16,13 +16,14 @@ PORT_GDS ?= build/upsr_port/upsr_port.gds
 
 export TOP_BUILD TOP_THREADS TOP_SDC TOP_SHIFT_SDC PORT_LEF PORT_LIB PORT_FAST_LIB
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds top-views top-check top-check-final
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds top-views top-check top-check-final
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/placed.png $(TOP_BUILD)/placed_shift.rpt
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final_shift.rpt doc/images/sorata_upsr.png
 top-gds: $(TOP_BUILD)/final.gds
 top-views: $(TOP_BUILD)/sorata_upsr.lef $(foreach corner,slow fast,$(TOP_BUILD)/sorata_upsr_$(corner).lib)
@@ -61,7 +62,8 @@ $(eval $(call top_stage,cts,$(TOP_BUILD)/cts.odb,$(TOP_BUILD)/placed.odb $(PORT_
 	$(addprefix $(TOP_FLOW)/,trunk.tcl figures.tcl)))
 $(eval $(call top_stage,grt,$(TOP_BUILD)/grt.odb,$(TOP_BUILD)/cts.odb $(TOP_FLOW)/figures.tcl))
 $(eval $(call top_stage,route,$(TOP_BUILD)/route.odb,$(TOP_BUILD)/grt.odb $(TOP_FLOW)/figures.tcl))
-$(eval $(call top_stage,final,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/route.odb $(TOP_FLOW)/figures.tcl))
+$(eval $(call top_stage,eco,$(TOP_BUILD)/eco.odb,$(TOP_BUILD)/route.odb $(TOP_FLOW)/figures.tcl flow/common/eco.tcl))
+$(eval $(call top_stage,final,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/eco.odb $(TOP_FLOW)/figures.tcl))
 
 # each mode in a session of its own: the placed design and the routed one in the shift mode,
 # whose constraints are written out with the functional ones

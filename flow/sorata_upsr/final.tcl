@@ -4,7 +4,7 @@ source [file dirname [info script]]/figures.tcl
 read_corners {slow fast}
 
 set ::clock_tree_built 1
-read_db $build/route.odb
+read_db $build/eco.odb
 read_constraints $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl

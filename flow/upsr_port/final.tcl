@@ -3,7 +3,7 @@ source flow/common/stage.tcl
 source flow/upsr_port/figures.tcl
 set_thread_count $threads
 set ::clock_tree_built 1
-load_stage $build_dir/10_route.odb {slow fast}
+load_stage $build_dir/11_eco.odb {slow fast}
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
