@@ -21,34 +21,48 @@ set port_height [um [$port_master getHeight]]
 set ram_width [um [[$ram getMaster] getHeight]]
 set ram_height [um [[$ram getMaster] getWidth]]
 
+# outline frozen at RTL freeze
+set die_width 2067.84
+set die_height 4165.56
+set strip_width 437.28
+
 # column and channels
 # the channels may be up to 40 um; whole rows keep the partitions on the
 # row and track grid, so they are the rows that fit in 40 um
 set channel [expr {floor(40.0 / $row_height) * $row_height}]
 set west_strip [on_grid 30.0 $site_width]
 set column_height [expr {4 * $port_height + 3 * $channel}]
-set die_height [on_grid $column_height $row_height]
+if {$column_height > $die_height + 1e-6} {
+    error [format "floorplan: the column of partitions is %.2f um tall, the frozen die %.2f um" $column_height $die_height]
+}
+set strip_x [expr {$west_strip + $port_width}]
+if {abs($strip_x + $strip_width - $die_width) > 1e-6} {
+    error [format "floorplan: west strip, partition and top strip are %.2f um wide, the frozen die %.2f um" \
+        [expr {$strip_x + $strip_width}] $die_width]
+}
 
 # top strip
-# The strip holds the top's cells at the partitions' starting utilization,
+# The strip must hold the top's cells at the partitions' starting utilization,
 # flops counted at their scan size, and the RAM with its keep-out. It is never
 # narrower than the RAM and its keep-out, a logic band of two channels on the
 # RAM's pin side and the east lane.
 # The keep-out of four rows leaves room for the escape of the RAM's 300 pins
 # and for the via stacks of its grid. The east lane, one channel wide, takes
 # the sys_clk entry and the 66 fabric output flops, which need a third of it.
-set utilization 0.52
+set target_utilization 0.52
 set ram_keepout [expr {4 * $row_height}]
 set lane $channel
 set cell_area [standard_cell_area]
 set ram_area [expr {($ram_width + 2 * $ram_keepout) * ($ram_height + 2 * $ram_keepout)}]
-set strip_by_area [expr {($cell_area / $utilization + $ram_area) / $die_height}]
+set strip_by_area [expr {($cell_area / $target_utilization + $ram_area) / $die_height}]
 set strip_least [expr {2 * $channel + 2 * $ram_keepout + $ram_width + $lane}]
-set strip_width [on_grid [expr {max($strip_by_area, $strip_least)}] $site_width]
-set strip_x [expr {$west_strip + $port_width}]
-set die_width [expr {$strip_x + $strip_width}]
-puts [format "floorplan: die %.2f x %.2f um, top strip %.2f um (%.0f um2 of cells)" \
-    $die_width $die_height $strip_width $cell_area]
+set utilization [expr {$cell_area / ($strip_width * $die_height - $ram_area)}]
+puts [format "floorplan: die %.2f x %.2f um, top strip %.2f um (%.0f um2 of cells, utilization %.1f %%)" \
+    $die_width $die_height $strip_width $cell_area [expr {100 * $utilization}]]
+if {max($strip_by_area, $strip_least) > $strip_width + 1e-6} {
+    error [format "floorplan: the top strip needs %.2f um at %g %% utilization, more than the frozen %.2f um" \
+        [expr {max($strip_by_area, $strip_least)}] [expr {100 * $target_utilization}] $strip_width]
+}
 
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height]

@@ -29,22 +29,30 @@ foreach inst [$block getInsts] {
     }
 }
 
-# core at the target utilization, wider than tall, on whole sites and rows
+# core inside the frozen outline, on whole sites and rows
 foreach lib [$db getLibs] {
     set site_master [$lib findSite $site]
     if {$site_master ne "NULL"} break
 }
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set margin_x [expr {ceil($core_margin / $track_pitch_x) * $track_pitch_x}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+foreach {side step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($side / $step - round($side / $step)) > 1e-6} {
+        error [format "floorplan: a core side of %.2f um is no whole number of %.2f um steps" $side $step]
+    }
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f %%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
+if {$utilization > $target_utilization} {
+    error [format "floorplan: the cells need %.0f um2 of core at %g %% utilization, more than the frozen core of %.0f um2" \
+        [expr {($cell_area + $macro_area) / $target_utilization}] [expr {100 * $target_utilization}] \
+        [expr {$core_width * $core_height}]]
+}
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

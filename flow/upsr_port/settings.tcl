@@ -18,6 +18,9 @@ set typ_libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $kit/sg13g2_sr
 set site CoreSite
 
 # floorplan
+# The outline is the one frozen at RTL freeze, and the cells must fit it at the target utilization.
+set die_width 1600.32
+set die_height 1013.04
 set target_utilization 0.52
 set aspect_ratio 1.6
 set core_margin 10.0
