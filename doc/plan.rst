@@ -82,7 +82,36 @@ Levels and units
 
 PI_ENGINES is 4 in the delivered partition. Two to four engines give the same
 throughput, because the writer runs 24 beats behind capture and that covers
-the last decision at two engines. A smaller count saves area only.
+the last decision at two engines. A smaller count does not save area. Fewer
+engines need more dispatch steps per frame, so the pair queue must hold more
+of the twelve H2 beats (4 entries at four engines, 16 at three, 28 at two)
+and each engine's view of the path table widens. Four engines give the
+smallest partition, as the table below shows (run upsr_port_engines,
+``make port-engines``).
+
+.. list-table:: Partition size by engine count, synthesized
+   :header-rows: 1
+
+   * - PI_ENGINES
+     - cells, RAMs apart
+     - registers
+     - area (um2, RAMs included)
+     - bench
+   * - 2
+     - 18,374
+     - 7,521
+     - 728,030
+     - six runs pass, 9,720 beats per frame
+   * - 3
+     - 18,310
+     - 7,375
+     - 720,453
+     - six runs pass, 9,720 beats per frame
+   * - 4
+     - 17,511
+     - 7,217
+     - 706,422
+     - six runs pass, 9,720 beats per frame
 
 .. list-table:: Top level ``sorata_upsr``
    :header-rows: 1
@@ -228,14 +257,20 @@ the sign-off size check holds each synthesized netlist to 1.5 times that.
      - 49.4% of the rows
      - ``final.rpt`` of each level
 
-The partition's 17,515 cells are 17% over its estimate. The top's 40,669
+The partition's 17,515 cells (17,511 without its RAMs) are 17% over its
+estimate, at the engine count that gives the fewest cells. The top's 40,669
 cells are 2.9 times its estimate, and its 9,304 registers 2.8 times the
-planned 3,300, most of them per-copy state of the read side. The split of
-the read side gave 41,400 cells at its commit (run sorata_upsr_place_2),
-and the changes that followed brought the count to 40,669. Both
-levels stay under their size check. The block holds
-4 x 17,515 + 40,669 - 4 = 110,725 synthesized cells, the 17 RAMs among
-them, against the 74,000 of the first estimate.
+planned 3,300. The plan kept the per-copy state in the state RAM, but one RAM
+cannot serve the 192 copies that reach H3 together in row 4 (review row R2),
+so the read pointer, the announced pointer and the pending justification of
+every copy are registers. The read side is also split into a read scheduler
+for each port and a pointer generator for each ring, each with its own
+descriptor and pipeline registers. The split gave 41,400 cells at its commit (run
+sorata_upsr_place_2), and the changes that followed brought the count to
+40,669. No function was added or removed to meet the estimate. Both levels
+stay under their size check. The block holds 4 x 17,515 + 40,669 - 4 =
+110,725 synthesized cells, the 17 RAMs among them, against the 74,000 of the
+first estimate.
 
 Floorplan
 ---------
@@ -252,10 +287,14 @@ strip of 30.24 um between the die's west edge and the column holds the line
 input buffers, the rx trunks and the four rx gates.
 
 The top strip east of the column is 2,067.84 - 30.24 - 1,600.32 = 437.28 um
-wide. The floorplan sizes it for the top's cells at 52%, with flops at their
-scan size, plus the state RAM and its keep-out. That is wider than the
-280.6 um that the RAM, a logic band of two channels on its pin side and the
-east lane need, so area sets the width. The state RAM stands near mid-height,
+wide. It was sized for the top's cells at 52%, with flops at their scan
+size, plus the state RAM and its keep-out. That is wider than the 280.6 um
+that the RAM, a logic band of two channels on its pin side and the east lane
+need, so area set the width. The outline of both levels was frozen with the
+RTL and is now a goal on die area, so the floorplans take these dimensions
+as settings. Each floorplan still works out the area that its cells need at
+52% and stops when that exceeds the frozen outline, which leaves the top
+strip about 0.3 um of width to spare. The state RAM stands near mid-height,
 turned a quarter (R270) so that its pins face west to the partitions, with a
 keep-out of four rows. A lane of 37.8 um along the east edge holds the
 sys_clk stem and the fabric output registers. The channels carry a soft
@@ -268,8 +307,9 @@ macro's obstruction (run sorata_upsr_route_2).
 Partition
 ~~~~~~~~~
 
-The partition's core is 1,580.2 x 990.4 um, at 52% and about 1.6:1
-(run upsr_port_clock_gating). Its four RAMs stand in two rows at the east
+The partition's die is 1,600.32 x 1,013.04 um and its core 1,580.2 x
+990.4 um, sized at 52% and about 1.6:1 (run upsr_port_clock_gating). Both were fixed at the RTL freeze, and the
+netlist fills 51.8% of the core at the floorplan. Its four RAMs stand in two rows at the east
 end of the core, lanes 0 and 1 along the north edge in R0 and lanes 2 and 3
 along the south edge flipped (MX), so that the pins of all four face the
 middle band. A keep-out of 40 um surrounds each RAM. The write logic fills
@@ -614,6 +654,19 @@ In the shift mode the partition met setup by 5.9 ns, and the top by
 the partitions as their Liberty views, so the paths across the boundary are
 timed by ``scripts/flat_timing``, which has no passing run on the routed
 top yet.
+
+Post-route ECO
+--------------
+
+Each level has an ECO stage between the detailed route and the final stage
+(``flow/upsr_port/eco.tcl``, ``flow/sorata_upsr/eco.tcl``). It extracts the
+routed database at slow and fast and reads setup, hold, slew, capacitance and
+fanout. A miss is repaired with the margins of the earlier stages, the
+unchanged cells locked while the new and resized ones are legalized, and only
+the nets that changed are routed again. The stage then repeats the final
+checks of DRC, antennas and wiring, and its report ``eco.rpt`` lists every
+cell added, resized or removed with the figures before and after. With
+nothing to fix, the routed database passes on unchanged.
 
 Power
 -----

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 synthesis_threads=4
 layout_threads=8
 check_threads=4
-signoff_threads=8
+signoff_threads=13
 threads=(PORT_THREADS=$synthesis_threads TOP_SYNTH_THREADS=$synthesis_threads
     PORT_LAYOUT_THREADS=$layout_threads TOP_THREADS=$layout_threads CHECKS_THREADS=$check_threads)
 
@@ -66,6 +66,9 @@ stages=(
     top_route build/sorata_upsr/route.odb
     top_eco build/sorata_upsr/eco.odb
     top_final build/sorata_upsr/final.odb
+    top_final_shift build/sorata_upsr/final_shift.rpt
+    top_views_slow build/sorata_upsr/sorata_upsr_slow.lib
+    top_views_fast build/sorata_upsr/sorata_upsr_fast.lib
     top_gds build/sorata_upsr/final.gds
 )
 layout_failed=0
