@@ -104,7 +104,8 @@
    "+test=resets",
    "+test=offset",
    "+test=idle",
-   "+test=lanes"
+   "+test=lanes",
+   "+test=directed"
   ],
   "timescale": "1ns/1ps"
  },

@@ -64,7 +64,8 @@
    "+test=resets",
    "+test=offset",
    "+test=idle",
-   "+test=lanes"
+   "+test=lanes",
+   "+test=directed"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_port0"

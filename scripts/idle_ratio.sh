@@ -5,7 +5,6 @@ simulation=$1
 run=$2
 activity=$3
 log_folder=$(dirname "$activity")
-frame_ns=125000
 
 # The first pass finds the window, the second writes its activity.
 first=$log_folder/$run.first.log
@@ -17,16 +16,23 @@ if ! tail -3 "$first" | grep -q '^BENCH PASS'; then
 fi
 end=$(sed -n 's/^ACTIVITY end \([0-9]*\) ns$/\1/p' "$first")
 
-# idle: the bench's own window; workload: the last output frame of the run
-if [ "$run" = idle ]; then
-  from=$(sed -n 's/^idle: window from \([0-9]*\) ns$/\1/p' "$first")
-  to=$(sed -n 's/^idle: window to \([0-9]*\) ns$/\1/p' "$first")
-else
-  from=$((end - frame_ns))
-  to=$end
+# idle: the bench's idle window; workload: its frames of plain traffic at full load
+case $run in
+  idle) label=idle ;;
+  workload) label=load ;;
+  *)
+    echo "FAIL $run: the bench gives no activity window for this run"
+    exit 1
+    ;;
+esac
+from=$(sed -n "s/^$label: window from \([0-9]*\) ns\$/\1/p" "$first")
+to=$(sed -n "s/^$label: window to \([0-9]*\) ns\$/\1/p" "$first")
+if [ -z "$from" ] || [ -z "$to" ] || [ "$(echo "$from" | wc -l)" -ne 1 ] || [ "$(echo "$to" | wc -l)" -ne 1 ]; then
+  echo "FAIL $run run on the netlist: no single '$label: window' pair in $first"
+  exit 1
 fi
-if [ -z "$from" ] || [ -z "$to" ] || [ "$from" -lt 0 ]; then
-  echo "FAIL $run run on the netlist: no activity window found in $first"
+if [ "$to" -le "$from" ]; then
+  echo "FAIL $run run on the netlist: the window from $from to $to ns in $first is empty"
   exit 1
 fi
 

@@ -91,3 +91,9 @@ scheme = "other"
 from = ["scan_in"]
 to = ["u_port*.scan_in"]
 reason = "scan data moves only in the shift mode, where each chain keeps to one clock"
+
+# full load: the workload run's frames of plain traffic, every port provisioned, no forced switch, no loss of signal
+[power]
+workload = "test=workload"
+from_ns = "load_from_ns"
+to_ns = "load_to_ns"

@@ -80,3 +80,9 @@ scheme = "qualified"
 from = ["u_sync.held_count"]
 to = ["u_sync.mon_count"]
 reason = "the count is held from the acknowledge toggle until the next request, and taken once the toggle has passed its synchronizer"
+
+# full load: the workload run's frames of plain traffic, every port provisioned, no forced switch, no loss of signal
+[power]
+workload = "test=workload"
+from_ns = "load_from_ns"
+to_ns = "load_to_ns"

@@ -182,21 +182,23 @@
     int p;
     set_timers(8, wtr);
     for (p = 0; p < 4; p++)
-      if (ports[p])
+      if (ports[p]) begin
+        line[p].quick_frames = 2;
         set_paths(p, {48{1'b1}});
+      end
     set_ctrl(ports);
   endtask
 
   // wait until every path of the provisioned rings, except those skipped, is sent from a usable copy
   task automatic await_traffic(input bit [3:0] ports, input bit [95:0] skip, input int holdoff, input int wtr);
-    int frames;
+    int steps;
     bit [95:0] wanted;
     wanted = ~skip & {{48{ports[2] || ports[3]}}, {48{ports[0] || ports[1]}}};
-    for (frames = 0; frames < 8 && unsynced(wanted) != 0; frames++)
-      wait_sof(1);
+    for (steps = 0; steps < 64 && unsynced(wanted) != 0; steps++)
+      #(FRAME_NS / 8.0);
     if (unsynced(wanted) != 0)
       report::fail($sformatf("bring-up: %0d output paths carry no checked traffic", unsynced(wanted)));
-    $display("bring-up: traffic on every path after %0d output frames", fabric.frames_seen);
+    $display("bring-up: traffic on every path at %0.0f ns, in output frame %0d", $realtime, fabric.frame);
     set_timers(holdoff, wtr);
   endtask
 
@@ -238,10 +240,10 @@
     want_count++;
   endfunction
 
-  // each expectation counts as met once it is seen at a frame start, after
-  // the earlier expectations of the same path
+  // each expectation counts as met once it is seen at a check, eight times a
+  // frame, after the earlier expectations of the same path
   task automatic await_wants(input int frames);
-    int f;
+    int step;
     int k;
     int j;
     bit all;
@@ -249,8 +251,8 @@
     bit met[128];
     for (k = 0; k < want_count; k++)
       met[k] = 0;
-    for (f = 0; f < frames; f++) begin
-      wait_sof(1);
+    for (step = 0; step < 8 * frames; step++) begin
+      #(FRAME_NS / 8.0);
       all = 1;
       for (k = 0; k < want_count; k++) begin
         ready = 1;
@@ -320,6 +322,15 @@
       report::fail($sformatf("%s: PATH_CMD%0d selects %0d, copy %0d is sent", what, n, data[0], fabric.side[n]));
   endtask
 
+  // The counts move at the generator visits, from 0.36 to 0.72 of a frame,
+  // after the pointer events at its H1s. A read after them, or before the
+  // next H1, sees every event sent.
+  task automatic wait_counts_settled();
+    real into = $realtime - fabric.sof_time[fabric.frame % HISTORY];
+    if (into > 0.3 * FRAME_NS && into < 0.75 * FRAME_NS)
+      #(0.75 * FRAME_NS - into);
+  endtask
+
   task automatic check_path_count(input int n, input string what);
     bit [31:0] data;
     read_ok(A_PATH_COUNT + 4 * n, data);
@@ -361,9 +372,14 @@
     int n;
     int frames;
     int adjustments;
+    int events_before[OUT_PATHS];
+    real load_from;
+    real load_to;
+    // pointers below 150 put every J1 early in its frame, so that each switch
+    // below is sent in full within the frame that carries it
     for (p = 0; p < 4; p++)
       for (m = 0; m < PATHS; m++)
-        line[p].ptr[m] = (37 + 97 * m + 211 * p) % 420 + 30;
+        line[p].ptr[m] = (37 + 97 * m + 211 * p) % 120 + 30;
     set_ppm(0, 300.0);
     set_ppm(1, 300.0);
     set_ppm(2, -300.0);
@@ -371,9 +387,26 @@
     bring_up(4'hf, 2, 2);
     if (!$value$plusargs("frames=%d", frames))
       frames = 1;
+
+    // full load: whole output frames of plain traffic on every path, which
+    // give the activity for power
+    wait_sof(1);
+    expect_ring_synced(0, "workload: start of the full load");
+    expect_ring_synced(1, "workload: start of the full load");
+    for (n = 0; n < OUT_PATHS; n++)
+      events_before[n] = fabric.ndf_count[n] + fabric.ais_frames[n];
+    load_from = $realtime;
     wait_sof(frames);
-    expect_ring_synced(0, "workload");
-    expect_ring_synced(1, "workload");
+    load_to = $realtime;
+    expect_ring_synced(0, "workload: end of the full load");
+    expect_ring_synced(1, "workload: end of the full load");
+    for (n = 0; n < OUT_PATHS; n++)
+      if (fabric.ndf_count[n] + fabric.ais_frames[n] != events_before[n])
+        report::fail($sformatf("workload: output path %0d sent an NDF or AIS-P during the full load", n));
+    $display("load: window from %0.0f ns", load_from);
+    $display("load: window to %0.0f ns", load_to);
+    $display("FIGURE load_from_ns %0.0f", load_from);
+    $display("FIGURE load_to_ns %0.0f", load_to);
     adjustments = 0;
     for (n = 0; n < OUT_PATHS; n++) begin
       adjustments += fabric.inc_count[n] + fabric.dec_count[n];
@@ -417,7 +450,7 @@
 
   // pointer events, B3 and signal degrade, outages, and selector requests on single paths
   int recovery_ndfs[OUT_PATHS];
-  bit sampling_done;
+  bit wants_done;
 
   task automatic run_paths();
     int m;
@@ -429,9 +462,16 @@
     real latency;
     bit error;
     bit [31:0] data;
+    longint last_checked[2];
+    real checked_from;
+    int traffic_frame;
+    // ring B's J1 bytes leave the stores early in the output frame, so that
+    // a path switched at an H1 is sent again within that frame
     for (m = 0; m < PATHS; m++) begin
       line[0].ptr[m] = 30 + 5 * m;
       line[1].ptr[m] = 60 + 4 * m;
+      line[2].ptr[m] = 245 + 2 * m;
+      line[3].ptr[m] = 245 + 2 * m;
     end
     line[0].ptr[42] = 778;
     line[0].ptr[43] = 100;
@@ -448,10 +488,23 @@
     // that none of them looks like a justification of the active one
     fork
       begin
+        // invalid pointers, AIS-P on working copies and protection of path
+        // 40 locking, from the frame after lock
+        // Paths 44 and 45 reach the AIS state in line frame 6 ahead of their
+        // visits in the output frame that overlaps it, so that their hold-off
+        // ends in time for the earliest switch that the bring-up's NDF allows.
         wait_line_frame(0, 3);
         wait_line(0, 0, 5);
         line[0].mode[37] = TX_INV;
         line[1].mode[36] = TX_INV;
+        line[0].mode[22] = TX_AIS;
+        line[0].mode[41] = TX_AIS;
+        line[0].mode[42] = TX_AIS;
+        line[0].mode[43] = TX_AIS;
+        line[0].mode[44] = TX_AIS;
+        line[0].mode[45] = TX_AIS;
+        line[1].mode[40] = TX_NORMAL;
+
         wait_line(0, 1, 5);
         line[0].post(1, EV_INC, 0);
         line[0].post(2, EV_DEC, 0);
@@ -460,10 +513,8 @@
         line[0].post_word(9, 8'h81, 8'h10, 272);
         line[0].post_word(10, 8'h71, 8'h30, 304);
         line[1].post(8, EV_INC, 0);
-        line[0].mode[5] = TX_AIS;
-        line[0].mode[41] = TX_AIS;
-        line[0].mode[42] = TX_AIS;
-        line[0].mode[43] = TX_AIS;
+        line[1].post(47, EV_INC, 0);
+        line[3].post(47, EV_INC, 0);
         line[0].corrupt_b3(11, 8'hff, 3);
         line[1].corrupt_b3(12, 8'h81, 3);
         line[0].corrupt_b3(13, 8'h01, 1);
@@ -471,25 +522,30 @@
         wait_line(0, 1, 5);
         line[0].post_word(10, 8'h71, 8'h30, -1);
         line[1].post(8, EV_DEC, 0);
+        line[1].post(47, EV_DEC, 0);
+        line[3].post(47, EV_DEC, 0);
         wait_line(0, 1, 5);
         line[0].post_word(10, 8'h71, 8'h30, -1);
         line[1].mode[25] = TX_AIS;
 
         // recoveries: R7 relock with J1 in the last bytes, a relock far away,
-        // both copies failed, forced switch to a copy that locks
-        wait_line_frame(0, 9);
-        wait_line(0, 0, 5);
+        // both copies failed, lockout with working failed
+        wait_line(0, 1, 5);
         for (int path = 0; path < OUT_PATHS; path++)
           recovery_ndfs[path] = fabric.ndf_count[path];
         line[0].ptr[42] = 300;
         line[0].ptr[43] = 700;
-        line[0].mode[5] = TX_NORMAL;
-        for (int path = 40; path < 44; path++) begin
+        for (int path = 41; path < 44; path++) begin
           line[0].mode[path] = TX_NORMAL;
           line[1].mode[path] = TX_NORMAL;
         end
         line[0].mode[22] = TX_NORMAL;
-        line[0].mode[24] = TX_NORMAL;
+
+        // working copies back once their hold-off has switched them away
+        wait_line(0, 1, 5);
+        line[0].mode[44] = TX_NORMAL;
+        line[0].mode[45] = TX_NORMAL;
+        wait_line(0, 2, 5);
         line[1].mode[25] = TX_NORMAL;
       end
 
@@ -504,18 +560,26 @@
         end
       end
     join_none
-    set_paths(2, sampling_paths());
-    set_paths(3, sampling_paths());
+
+    // ring B serves the visit sampling check and the protection copy of line
+    // path 47 on port 3
+    line[2].quick_frames = 2;
+    line[3].quick_frames = 2;
+    set_paths(2, {48{1'b1}});
+    set_paths(3, {48{1'b1}});
     provision(4'b0011, 2);
     set_ctrl(4'b1111);
     wait_status(32'h200, 32'h200, "paths: state sweep");
     command_ok(40, CMD_FORCE_P);
     command_ok(42, CMD_LOCKOUT);
     command_ok(43, CMD_LOCKOUT);
+    command_ok(47, CMD_FORCE_P);
+    command_ok(95, CMD_FORCE_P);
     skip = '0;
     skip[14:1] = '1;
     skip[43:40] = '1;
-    await_traffic(4'b0011, skip, 2, 1);
+    await_traffic(4'b1111, skip, 2, 1);
+    traffic_frame = fabric.frame;
     write_reg(A_SD_CFG, 32'h0001_0002, error);
     if (!error)
       report::fail("paths: SD_CFG0 written while port 0 runs");
@@ -538,49 +602,13 @@
     command(27, 7, error);
     if (!error)
       report::fail("paths: reserved command accepted");
-    line[0].mode[22] = TX_AIS;
-    line[0].mode[24] = TX_AIS;
 
-    // R3: manual switches at cycle offsets -3 to +3 around the visits
-    command_latency(latency);
-    $display("paths: a command write takes %0.1f ns", latency);
-    for (k = 0; k < 7; k++)
-      command_at_visit(r3_paths[k], k - 3, CMD_MANUAL_P, latency / 2.0);
-
-    // manual switch back to working once path 20 is on protection, then
-    // visit sampling on ring B while ring A waits on its timers; the two
-    // share the bus, so they run in turn
-    sampling_done = 0;
-    fork
-      begin
-        for (int frame = 0; frame < 8 && sent_side(20) != 1; frame++)
-          wait_sof(1);
-        command_ok(20, CMD_MANUAL_W);
-        check_visit_sampling();
-        sampling_done = 1;
-      end
-    join_none
-
-    // line events followed by the partition model
-    wait_line_frame(0, 7);
-    wait_line(0, 0, 5);
-    if (line[0].active[9] != 272 || line[0].active[10] != 304 || line[0].active[4] != 434 || line[0].active[3] != 500)
-      report::fail("paths: the model did not take the new pointers");
-    check_b3(13, "paths: one B3 error");
-    check_b3(14, "paths: three B3 errors");
-    check_b3(14, "paths: B3 count cleared by its read");
-    check_b3(48 + 12, "paths: B3 errors with signal degrade off");
-
-    // R1 commands, before the visits of the output frame after line frame 8's H1
-    wait_line_frame(1, 8);
-    wait_line(1, 0, 4);
-    wait_frame_point(0.02);
-    for (m = 30; m < 36; m++)
-      command_ok(m, CMD_MANUAL_P);
-
-    // what each path must show, in order
-    want(5, 1, "paths: AIS-P on working, after hold-off");
-    want(5, 0, "paths: AIS-P cleared, after wait-to-restore");
+    // what each path must show, in order; checked eight times a frame from
+    // now on, beside the steps below
+    want(44, 1, "paths: AIS-P on working, after hold-off");
+    want(44, 0, "paths: AIS-P cleared, after wait-to-restore");
+    want(45, 1, "paths: AIS-P on working, after hold-off");
+    want(45, 0, "paths: AIS-P cleared, after wait-to-restore");
     want(11, 1, "paths: signal degrade on working, after hold-off");
     want(11, 0, "paths: signal degrade cleared, after wait-to-restore");
     want(40, -1, "paths: forced switch to an LOP-P copy");
@@ -596,15 +624,49 @@
     want(21, 1, "paths: forced to protection");
     want(22, -1, "paths: lockout with working failed");
     want(22, 0, "paths: lockout after working recovers");
-    want(24, 1, "paths: AIS-P on working after hold-off");
-    want(24, 0, "paths: wait-to-restore ends");
     want(25, 1, "paths: manual to protection");
     want(25, 0, "paths: manual dropped by a protection failure");
     want(26, 1, "paths: the pending command");
     for (m = 30; m < 36; m++)
       want(m, 1, $sformatf("paths: R1 at frame offset %0d", m - 31));
-    await_wants(9);
-    wait (sampling_done);
+    wants_done = 0;
+    fork
+      begin
+        await_wants(11);
+        wants_done = 1;
+      end
+    join_none
+
+    // R3: manual switches at cycle offsets -3 to +3 around the visits
+    command_latency(latency);
+    $display("paths: a command write takes %0.1f ns", latency);
+    for (k = 0; k < 7; k++)
+      command_at_visit(r3_paths[k], k - 3, CMD_MANUAL_P, latency / 2.0);
+
+    // visit sampling in the frame whose ring A visits end the hold-offs above
+    plan_visit_sampling(traffic_frame + 4);
+
+    // line events followed by the partition model
+    wait_line_frame(0, 7);
+    wait_line(0, 0, 5);
+    if (line[0].active[9] != 272 || line[0].active[10] != 304 || line[0].active[4] != 434 || line[0].active[3] != 500)
+      report::fail("paths: the model did not take the new pointers");
+    check_b3(13, "paths: one B3 error");
+    check_b3(14, "paths: three B3 errors");
+    check_b3(14, "paths: B3 count cleared by its read");
+    check_b3(48 + 12, "paths: B3 errors with signal degrade off");
+    checked_from = $realtime;
+    for (n = 47; n < OUT_PATHS; n += 48)
+      last_checked[n / 48] = fabric.path_checked[n];
+
+    // visit sampling on ring B, then manual switch back to working on path 20
+    // and the R1 commands in the output frame after line frame 8's H1
+    check_visit_sampling();
+
+    // ring A's switches back, the last of which wait for three frames after
+    // their switch away
+    while (!wants_done)
+      #(FRAME_NS / 16.0);
 
     for (m = 1; m <= 4; m++)
       expect_sent(m, 0, "paths: justifications and new pointers on working");
@@ -625,154 +687,411 @@
       report::fail("paths: J1 moves by NDF bits 1000 or by three pointers with NDF bits 0111 not sent once");
     for (n = 41; n < 44; n++)
       expect_ndfs(n, recovery_ndfs[n], 1, "paths: recovery");
+
+    // the protection copies of line path 47 took an increment and a decrement,
+    // each sent from its own store without a break
+    if (line[1].inc_events[47] != 1 || line[1].dec_events[47] != 1 || line[3].inc_events[47] != 1 || line[3].dec_events[47] != 1)
+      report::fail("paths: the model did not take line path 47's justifications on ports 1 and 3");
+    for (n = 47; n < OUT_PATHS; n += 48) begin
+      expect_ndfs(n, ndf_before[n], 0, "paths: protection copy of line path 47");
+      if (fabric.path_checked[n] - last_checked[n / 48] < longint'((sampling_end - checked_from) / FRAME_NS * SPE_BYTES) - 100)
+        report::fail($sformatf("paths: output path %0d checked only %0d bytes after line path 47's justifications", n, fabric.path_checked[n] - last_checked[n / 48]));
+    end
+
     check_copy_status(37, "paths: LOP-P by invalid pointers");
     check_copy_status(48 + 36, "paths: LOP-P by invalid pointers");
     check_copy_status(48 + 40, "paths: copy locked after LOP-P");
     for (n = 20; n < 28; n++)
       check_path_cmd(n, "paths");
-    for (n = 40; n < 44; n++)
+    for (n = 40; n < 46; n++)
       check_path_cmd(n, "paths");
     for (n = 84; n < 92; n++)
       check_path_cmd(n, "paths: ring B beside ring A's commands");
+    wait_counts_settled();
     for (m = 0; m < 36; m++)
+      check_path_count(m, "paths");
+    for (m = 44; m < 46; m++)
       check_path_count(m, "paths");
     for (m = 48; m < 96; m += 12)
       expect_sent(m, -1, "paths: ring B unprovisioned");
   endtask
 
-  // Visit sampling (review row T1). Each target path's working copy is
-  // unprovisioned around cycle 64n+28, by one write that also unprovisions an
-  // anchor path of ring B whose payload beat falls at exactly that cycle. The
-  // anchor's beat shows whether the copies were still usable at 64n+28, so the
-  // frame of each switch is known without any allowance.
-  int sampling_target[10] = '{56, 57, 58, 63, 64, 65, 66, 77, 78, 79};
-  int sampling_anchor[10] = '{49, 52, 58, 67, 68, 73, 76, 50, 53, 59};
-  // Write times in cycles from 64n+28, less a lead of 15 cycles, for frame
-  // 10. A write is taken on an hclk edge and the failure follows on an rx_clk
-  // edge, so these values were found by trial. They put the failures, as the
-  // beats show them, at 64n+28 offset by +5, +4, 0, -4, -1, +3, -3, -2, +2
-  // and +1 in turn. No write reaches +6 on these paths in that frame.
-  int sampling_aim[10] = '{4, 2, -2, -6, -2, 1, -5, -4, 0, -1};
-  real sampling_lead = 15.0;
-  int sampling_frame = 10;
+  // Visit sampling (review row T1). A visit judges both copies of its path by
+  // their state at cycle 64n+28 of the output frame. Here the working copy of
+  // a target path stops being usable at 64n+28+k, for every k from -4 to +6,
+  // with and without a command taken at the same visit: a manual switch, or a
+  // clear of a standing forced switch to working. A target fails by a write of
+  // PATH_EN that also unprovisions one or two anchor paths of its port, whose
+  // payload beats fall at the failure's cycle or at the valid cycle before it.
+  // The output beats of the group then give the failure's cycle, which is
+  // checked against the one aimed at, and the frame of every NDF follows from
+  // it. Each frame has its own phase of hclk against sys_clk and rx_clk, so
+  // the targets, anchors and write times are worked out for the frame that
+  // runs the check.
+  localparam int FRAME_CYCLES = 17010;
+  localparam int SAMPLING_CASES = 15;
+  // targets whose visits come well after ring A's last one, so that hold-off
+  // 0 is written between the two
+  localparam int FIRST_TARGET = 53;
+  localparam int KIND_PLAIN = 0;
+  localparam int KIND_MANUAL = 1;
+  localparam int KIND_CLEAR = 2;
+  int case_kind[SAMPLING_CASES] = '{0, 0, 1, 1, 2, 2, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+  int case_offset[SAMPLING_CASES] = '{0, 1, 0, 1, 0, 1, -4, -3, -2, -1, 2, 3, 4, 5, 6};
+  int case_target[SAMPLING_CASES];
+  int case_landing[SAMPLING_CASES];
+  int case_anchor[SAMPLING_CASES][4];
+  int case_anchors[SAMPLING_CASES];
+  int case_beat[SAMPLING_CASES][2];
+  real case_edge[SAMPLING_CASES];
+  real sampling_end;
+  int sampling_frame;
 
-  // ring B paths provisioned on ports 2 and 3
-  function automatic bit [47:0] sampling_paths();
-    bit [47:0] paths = '0;
-    for (int k = 0; k < 10; k++) begin
-      paths[sampling_target[k] - 48] = 1'b1;
-      paths[sampling_anchor[k] - 48] = 1'b1;
-    end
-    return paths;
+  // The partition takes PATH_EN through two rx_clk stages into its status
+  // register, which is synchronized into sys_clk. A copy then stops being
+  // usable at the output beat of cycle 6 after the first sys_clk cycle that
+  // starts after that status register changed. Both numbers were measured and
+  // every landing is checked below.
+  localparam int RX_EDGES = 3;
+  localparam int SYS_CYCLES = 6;
+
+  function automatic string signed_text(int value);
+    return (value < 0) ? $sformatf("%0d", value) : $sformatf("+%0d", value);
   endfunction
 
-  task automatic check_visit_sampling();
-    int k;
-    int x;
+  // start of cycle c of output frame f, as the pins count it; a frame to come
+  // follows from the current one
+  function automatic real cycle_start(int f, int c);
+    int now = fabric.frame;
+    return fabric.sof_time[now % HISTORY] - sys_period / 2.0 + (c + (f - now) * FRAME_CYCLES) * sys_period;
+  endfunction
+
+  // output beat at cycle c: its ring B group of four paths, or -1 for none
+  function automatic int beat_group(int c);
+    int b;
+    if (c % 7 >= 4)
+      return -1;
+    b = 4 * (c / 7) + c % 7;
+    if (b % ROW_BEATS < TOH_BEATS)
+      return -1;
+    return b % 12;
+  endfunction
+
+  // bus clock edge that ends the write for a copy failure at cycle c of frame
+  // f, or a negative value where no rx_clk edge leads to that cycle
+  function automatic real edge_for(int f, int c);
+    real start = cycle_start(f, c - SYS_CYCLES);
+    real period = 2.0 * rx_half[2];
+    real rise;
+    rise = rx_rise[2] + $ceil((start - sys_period + 0.3 - rx_rise[2]) / period) * period;
+    if (rise > start - 0.3)
+      return -1.0;
+    return rise - (RX_EDGES - 0.5) * period;
+  endfunction
+
+  // a free ring B path of a beat group on the target's PATH_EN word, whose
+  // own visit is well clear of the failure and comes before its H1
+  function automatic int free_anchor(int group, int target, int landing, bit [95:0] used);
+    int a;
+    for (int j = 0; j < 4; j++) begin
+      a = 48 + 4 * group + j;
+      if (!used[a] && (a < 80) == (target < 80) && a <= 88 && (64 * a + 28 > landing + 24 || 64 * a + 28 < landing - 24))
+        return a;
+    end
+    return -1;
+  endfunction
+
+  // Beats that pin a case's failure: at the aimed cycle and the valid cycle
+  // before it next to the visit, else one beat between the failure and the
+  // visit. The target covers a beat of its own group itself.
+  function automatic int pinning_path(int c, int n, int slot, bit [95:0] used);
+    int landing = 64 * n + 28 + case_offset[c];
+    int visit = 64 * n + 28;
+    int cycle;
+    int a;
+    int steps;
+    if (case_offset[c] == 0 || case_offset[c] == 1) begin
+      cycle = landing - slot;
+      case_beat[c][slot] = cycle;
+      if (beat_group(cycle) < 0)
+        return -1;
+      if (beat_group(cycle) == (n - 48) / 4)
+        return n;
+      return free_anchor(beat_group(cycle), n, landing, used);
+    end
+    steps = (case_offset[c] < 0) ? visit - landing + 1 : landing - visit;
+    for (int i = 0; i < steps; i++) begin
+      cycle = (case_offset[c] < 0) ? landing + i : landing - 1 - i;
+      case_beat[c][slot] = cycle;
+      if (beat_group(cycle) < 0)
+        continue;
+      if (beat_group(cycle) == (n - 48) / 4)
+        return n;
+      a = free_anchor(beat_group(cycle), n, landing, used);
+      if (a >= 0)
+        return a;
+    end
+    return -1;
+  endfunction
+
+  // A second path on each pinning beat where one is free, because a beat
+  // whose payload byte happens to be all ones tells nothing.
+  function automatic void add_spares();
+    bit [95:0] used = '0;
+    int a;
+    used[95] = 1'b1;
+    for (int c = 0; c < SAMPLING_CASES; c++) begin
+      used[case_target[c]] = 1'b1;
+      for (int j = 0; j < case_anchors[c]; j++)
+        used[case_anchor[c][j]] = 1'b1;
+    end
+    for (int c = 0; c < SAMPLING_CASES; c++)
+      for (int slot = 0; slot < ((case_offset[c] == 0 || case_offset[c] == 1) ? 2 : 1); slot++) begin
+        a = free_anchor(beat_group(case_beat[c][slot]), case_target[c], case_landing[c], used);
+        if (a >= 0) begin
+          case_anchor[c][case_anchors[c]++] = a;
+          used[a] = 1'b1;
+        end
+      end
+  endfunction
+
+  // one planning attempt: cases in the given order, each on the first target
+  // in the given order of paths that has its pinning beats free
+  function automatic bit plan_attempt(int f, int first_path, bit descending, int rotation);
+    bit [95:0] used = '0;
+    int c;
     int n;
     int a;
+    int slots;
+    bit found;
+    used[95] = 1'b1;
+    for (int i = 0; i < SAMPLING_CASES; i++) begin
+      c = (i < 6) ? i : 6 + (i - 6 + rotation) % (SAMPLING_CASES - 6);
+      found = 0;
+      for (int j = 0; j < 41 && !found; j++) begin
+        n = descending ? 48 + (first_path - 48 - j + 41) % 41 : 48 + (first_path - 48 + j) % 41;
+        if (used[n] || n < FIRST_TARGET || edge_for(f, 64 * n + 28 + case_offset[c]) < 0.0)
+          continue;
+        used[n] = 1'b1;
+        case_anchors[c] = 0;
+        slots = (case_offset[c] == 0 || case_offset[c] == 1) ? 2 : 1;
+        found = 1;
+        for (int slot = 0; slot < slots && found; slot++) begin
+          a = pinning_path(c, n, slot, used);
+          if (a < 0)
+            found = 0;
+          else if (a != n) begin
+            case_anchor[c][case_anchors[c]++] = a;
+            used[a] = 1'b1;
+          end
+        end
+        if (!found) begin
+          used[n] = 1'b0;
+          for (int k = 0; k < case_anchors[c]; k++)
+            used[case_anchor[c][k]] = 1'b0;
+        end else begin
+          case_target[c] = n;
+          case_landing[c] = 64 * n + 28 + case_offset[c];
+        end
+      end
+      if (!found)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // targets and anchors for frame f, by the first attempt that finds room
+  function automatic bit plan_sampling(int f);
+    for (int order = 0; order < 4; order++)
+      for (int rotation = 0; rotation < SAMPLING_CASES - 6; rotation++)
+        if (plan_attempt(f, (order < 2) ? ((order == 0) ? 48 : 88) : ((order == 2) ? 80 : 79), order % 2 == 1, rotation)) begin
+          add_spares();
+          return 1;
+        end
+    return 0;
+  endfunction
+
+  // The data phase of a write ends on the hclk rising edge at time data_end. The
+  // bus clock's low phase is stretched once, a cycle ahead, to put it there.
+  task automatic write_at(input real data_end, input bit [11:0] addr, input bit [31:0] value);
+    real fall;
+    fall = hclk_fall + 20.0 * $floor((data_end - 50.0 - hclk_fall) / 20.0);
+    if (fall < $realtime + 6.0) begin
+      report::fail($sformatf("visit sampling: a write due at %0.3f ns comes too late", data_end));
+      return;
+    end
+    #(fall - 5.0 - $realtime);
+    hclk_stretch = data_end - 50.0 - fall;
+    #(fall + 20.0 + hclk_stretch - 5.0 - $realtime);
+    write_ok(addr, value);
+  endtask
+
+  // the cases are planned at least two frames ahead, so that each clear finds
+  // the forced switch to working standing that it ends
+  task automatic plan_visit_sampling(input int f);
+    sampling_frame = f;
+    if (fabric.frame > f - 2)
+      report::fail($sformatf("visit sampling: planned in frame %0d for frame %0d", fabric.frame, f));
+    if (!plan_sampling(sampling_frame)) begin
+      report::fail($sformatf("visit sampling: no targets and anchors for output frame %0d", sampling_frame));
+      sampling_frame = -1;
+      return;
+    end
+    for (int c = 0; c < SAMPLING_CASES; c++)
+      if (case_kind[c] == KIND_CLEAR)
+        command_ok(case_target[c], CMD_FORCE_W);
+  endtask
+
+  task automatic check_visit_sampling();
     int f;
+    int c;
+    int x;
     int low;
     int high;
-    int visit;
     int expected;
     int sent;
-    int ring_paths[20];
-    int partner[20];
+    int order[SAMPLING_CASES];
+    int members[5];
     int count;
-    int count_synced;
-    real at;
     bit [47:0] paths;
-    set_timers(0, 1);
-    do
-      wait_sof(1);
-    while (fabric.frame < sampling_frame);
-    f = fabric.frame;
-    if (f != sampling_frame)
-      report::fail($sformatf("visit sampling: started in frame %0d, while its write times hold for frame %0d", f, sampling_frame));
+    bit [31:0] data;
+    int want_request;
+    f = sampling_frame;
+    if (f < 0)
+      return;
+    if (fabric.frame >= f)
+      report::fail($sformatf("visit sampling: starts in frame %0d, planned for frame %0d", fabric.frame, f));
+    while (fabric.frame < f)
+      @(output_frame);
 
-    // every path on a usable working copy, three frames without a pointer event
-    count = 0;
-    for (k = 0; k < 10; k++) begin
-      ring_paths[count] = sampling_target[k];
-      partner[count] = sampling_anchor[k];
-      count++;
-      if (sampling_anchor[k] != sampling_target[k]) begin
-        ring_paths[count] = sampling_anchor[k];
-        partner[count] = sampling_target[k];
-        count++;
+    // every case on a usable working copy, three frames without a pointer event
+    if (fabric.frame != f)
+      report::fail($sformatf("visit sampling: runs in frame %0d, planned for frame %0d", fabric.frame, f));
+    for (c = 0; c < SAMPLING_CASES; c++) begin
+      case_edge[c] = edge_for(f, case_landing[c]);
+      for (int j = 0; j <= case_anchors[c]; j++) begin
+        x = (j == 0) ? case_target[c] : case_anchor[c][j - 1];
+        if (sent_side(x) != 0 || fabric.last_event[x] > f - 4)
+          report::fail($sformatf("visit sampling: output path %0d sends %0d with its last pointer event in frame %0d, before frame %0d", x, sent_side(x), fabric.last_event[x], f));
+        fabric.watch(x, f);
       end
-    end
-    for (k = 0; k < count; k++) begin
-      x = ring_paths[k];
-      if (sent_side(x) != 0 || fabric.last_event[x] > f - 4)
-        report::fail($sformatf("visit sampling: output path %0d sends %0d with its last pointer event in frame %0d, before frame %0d", x, sent_side(x), fabric.last_event[x], f));
-      fabric.watch(x, f);
+      if (case_kind[c] == KIND_MANUAL)
+        command_ok(case_target[c], CMD_MANUAL_P);
+      if (case_kind[c] == KIND_CLEAR)
+        command_ok(case_target[c], CMD_CLEAR);
     end
 
-    // one write per target, timed from fab_sof of this frame
-    for (k = 0; k < 10; k++) begin
-      n = sampling_target[k];
-      a = sampling_anchor[k];
-      at = fabric.sof_time[f % HISTORY] + (64 * n + 28 + sampling_aim[k] - sampling_lead) * sys_period;
-      if (at < $realtime)
-        report::fail($sformatf("visit sampling: write for output path %0d due %0.1f ns ago", n, $realtime - at));
-      else
-        #(at - $realtime);
+    // hold-off 0 from here on, after ring A's visits of this frame
+    if ($realtime < cycle_start(f, 64 * 48))
+      #(cycle_start(f, 64 * 48) - $realtime);
+    set_timers(0, 1);
+
+    // one write per case, in the order of the failures
+    for (c = 0; c < SAMPLING_CASES; c++)
+      order[c] = c;
+    order.sort() with (case_landing[item]);
+    for (int i = 0; i < SAMPLING_CASES; i++) begin
+      c = order[i];
+      x = case_target[c];
       paths = path_en[2];
-      paths[n - 48] = 1'b0;
-      paths[a - 48] = 1'b0;
-      write_ok(A_PATH_EN + 16, paths[31:0]);
+      paths[x - 48] = 1'b0;
+      for (int j = 0; j < case_anchors[c]; j++)
+        paths[case_anchor[c][j] - 48] = 1'b0;
+      write_at(case_edge[c], (x < 80) ? A_PATH_EN + 16 : A_PATH_EN + 20, (x < 80) ? paths[31:0] : {16'd0, paths[47:32]});
       path_en[2] = paths;
       update_ports($realtime);
     end
 
+    // the request that stands after the visit, before the next one
+    for (c = 0; c < SAMPLING_CASES; c++) begin
+      if (case_kind[c] == KIND_PLAIN)
+        continue;
+      read_ok(A_PATH_CMD + 4 * case_target[c], data);
+      if (case_kind[c] == KIND_MANUAL)
+        want_request = (case_offset[c] <= 0) ? 4 : 2;
+      else
+        want_request = (case_offset[c] <= 0) ? 4 : 0;
+      if (data[10:8] !== want_request[2:0])
+        report::fail($sformatf("visit sampling: output path %0d with a %s taken at its visit and working unusable from cycle 64n+28%s reads request %0d, expected %0d", case_target[c], case_kind[c] == KIND_MANUAL ? "manual switch" : "clear", signed_text(case_offset[c]), data[10:8], want_request));
+    end
+
+    // manual switch back to working once path 20 is on protection
+    for (int step = 0; step < 16 && sent_side(20) != 1; step++)
+      #(FRAME_NS / 16.0);
+    command_ok(20, CMD_MANUAL_W);
+
+    // R1 commands in the output frame that trails line frame 8's H1
+    while (line[1].frame < 8 || (line[1].frame == 8 && line[1].row < 4))
+      @(line_row[1]);
+    wait_frame_point(0.02);
+    for (int path = 30; path < 36; path++)
+      command_ok(path, CMD_MANUAL_P);
+
     // the pointers of the next frame
-    wait_frame_point(0.4);
-    for (k = 0; k < count; k++) begin
-      x = ring_paths[k];
-      a = partner[k];
-      low = (fabric.last_data[x] > fabric.last_data[a]) ? fabric.last_data[x] : fabric.last_data[a];
-      high = fabric.first_ais[x];
-      if (high < 0 || (fabric.first_ais[a] >= 0 && fabric.first_ais[a] < high))
-        high = fabric.first_ais[a];
-      visit = 64 * x + 28;
-      if (fabric.first_ais[x] < 0 || fabric.first_ais[a] < 0 || low >= high) begin
-        report::fail($sformatf("visit sampling: output paths %0d and %0d give no common cycle for their failure in frame %0d (data to %0d and %0d, AIS-P from %0d and %0d)", x, a, f, fabric.last_data[x], fabric.last_data[a], fabric.first_ais[x], fabric.first_ais[a]));
-        continue;
+    if ($realtime < cycle_start(f + 1, 0) + 0.4 * FRAME_NS)
+      #(cycle_start(f + 1, 0) + 0.4 * FRAME_NS - $realtime);
+    for (c = 0; c < SAMPLING_CASES; c++) begin
+      members[0] = case_target[c];
+      count = 1;
+      for (int j = 0; j < case_anchors[c]; j++)
+        members[count++] = case_anchor[c][j];
+      low = -1;
+      high = -1;
+      for (int j = 0; j < count; j++) begin
+        x = members[j];
+        if (fabric.last_data[x] > low)
+          low = fabric.last_data[x];
+        if (fabric.first_ais[x] >= 0 && (high < 0 || fabric.first_ais[x] < high))
+          high = fabric.first_ais[x];
       end
-      if (high <= visit) begin
-        expected = f;
-      end else if (low >= visit) begin
-        expected = f + 1;
-      end else begin
-        report::fail($sformatf("visit sampling: output path %0d failed in cycles %0d to %0d of frame %0d, which leaves its visit's cycle %0d open", x, low + 1, high, f, visit));
-        continue;
+      $display("visit sampling: output path %0d, %s, aimed at cycle %0d = 64n+28%s, failed in cycles %0d to %0d of frame %0d", case_target[c], case_kind[c] == KIND_PLAIN ? "no command" : case_kind[c] == KIND_MANUAL ? "manual switch" : "clear", case_landing[c], signed_text(case_offset[c]), low + 1, high, f);
+      if (high < 0 || low >= case_landing[c] || high < case_landing[c])
+        report::fail($sformatf("visit sampling: output path %0d aimed at cycle %0d failed in cycles %0d to %0d", case_target[c], case_landing[c], low + 1, high));
+      else if (case_offset[c] >= 0 && case_offset[c] <= 1 && (low != case_landing[c] - 1 || high != case_landing[c]))
+        report::fail($sformatf("visit sampling: output path %0d aimed at cycle %0d failed in cycles %0d to %0d, which does not pin it to the cycle", case_target[c], case_landing[c], low + 1, high));
+
+      // NDF frame of each path of the group
+      for (int j = 0; j < count; j++) begin
+        x = members[j];
+        if (high <= 64 * x + 28) begin
+          expected = f;
+        end else if (low >= 64 * x + 28) begin
+          expected = f + 1;
+        end else begin
+          report::fail($sformatf("visit sampling: output path %0d failed in cycles %0d to %0d of frame %0d, which leaves its visit's cycle %0d open", x, low + 1, high, f, 64 * x + 28));
+          continue;
+        end
+        if (case_kind[c] == KIND_MANUAL && j == 0)
+          expected = f;
+        sent = -1;
+        if (fabric.seen_kind[x][f % HISTORY] == EV_NDF)
+          sent = f;
+        else if (fabric.seen_side[x][f % HISTORY] == fabric.SEEN_AIS && fabric.seen_kind[x][(f + 1) % HISTORY] == EV_NDF)
+          sent = f + 1;
+        if (sent != expected)
+          report::fail($sformatf("visit sampling: output path %0d, working copy unusable from a cycle in %0d to %0d of frame %0d and the visit judging cycle %0d: NDF due at the H1 of frame %0d, sent in %0s", x, low + 1, high, f, 64 * x + 28, expected, sent < 0 ? "neither frame" : $sformatf("frame %0d", sent)));
       end
-      sent = -1;
-      if (fabric.seen_kind[x][f % HISTORY] == EV_NDF)
-        sent = f;
-      else if (fabric.seen_side[x][f % HISTORY] == fabric.SEEN_AIS && fabric.seen_kind[x][(f + 1) % HISTORY] == EV_NDF)
-        sent = f + 1;
-      $display("visit sampling: output path %0d failed in cycles %0d to %0d of frame %0d, visit judges cycle %0d, NDF expected in frame %0d, sent in %0d", x, low + 1, high, f, visit, expected, sent);
-      if (sent != expected)
-        report::fail($sformatf("visit sampling: output path %0d, working copy unusable from a cycle in %0d to %0d of frame %0d and the visit judging cycle %0d: NDF due at the H1 of frame %0d, sent in %0s", x, low + 1, high, f, visit, expected, sent < 0 ? "neither frame" : $sformatf("frame %0d", sent)));
     end
 
     // ring B stops again once every NDF frame has reached its J1, which also
     // saves simulation time
-    for (int step = 0; step < 12; step++) begin
-      count_synced = 0;
-      for (k = 0; k < count; k++)
-        if (sent_side(ring_paths[k]) == 1)
-          count_synced++;
-      if (count_synced == count)
+    for (int step = 0; step < 20; step++) begin
+      count = 0;
+      for (c = 0; c < SAMPLING_CASES; c++)
+        for (int j = 0; j <= case_anchors[c]; j++)
+          if (sent_side((j == 0) ? case_target[c] : case_anchor[c][j - 1]) != 1)
+            count++;
+      if (count == 0)
         break;
-      #(FRAME_NS / 8.0);
+      #(FRAME_NS / 16.0);
     end
-    for (k = 0; k < count; k++)
-      if (sent_side(ring_paths[k]) != 1)
-        report::fail($sformatf("visit sampling: output path %0d sends %0d after its switch", ring_paths[k], sent_side(ring_paths[k])));
+    for (c = 0; c < SAMPLING_CASES; c++)
+      for (int j = 0; j <= case_anchors[c]; j++) begin
+        x = (j == 0) ? case_target[c] : case_anchor[c][j - 1];
+        if (sent_side(x) != 1)
+          report::fail($sformatf("visit sampling: output path %0d sends %0d after its switch", x, sent_side(x)));
+      end
+    sampling_end = $realtime;
     set_ctrl(4'b0011);
   endtask
 
@@ -818,10 +1137,17 @@
     bit error;
     bit [31:0] data;
     int ndf_before[OUT_PATHS];
+    int los_frame;
+    // protection's J1 bytes come early in the frame, so that its paths are
+    // sent again within the frame of the switch
     for (n = 0; n < PATHS; n++) begin
       line[0].ptr[n] = 30 + 4 * n;
-      line[1].ptr[n] = 40 + 5 * n;
+      line[1].ptr[n] = 40 + 2 * n;
     end
+
+    // ring A a little fast, so that its clock's phase against sys_clk moves
+    set_ppm(0, 100.0);
+    set_ppm(1, 100.0);
     bring_up(4'b0011, 1, 20);
     write_ok(A_IRQ_ENABLE, 32'h1ff);
 
@@ -844,13 +1170,23 @@
     set_timers(1, 20);
 
     // rx_rst_n1 alone, then loss of signal on working within hold-off: AIS-P
-    // from the next frame while both copies are down
+    // from the next frame while both copies are down; after the reset the
+    // line restarts its frame and sends two short ones, so that protection
+    // locks again within about 130 us
     set_timers(2, 20);
-    wait_line(1, 0, 6);
     pulse_rx_reset(1, 20000.0);
+    #(1000.0);
+    line[1].restart_frames(2);
     for (n = 0; n < 48; n++)
       if (fabric.ndf_count[n] != ndf_before[n])
         report::fail($sformatf("resets: output path %0d sent an NDF over hresetn and rx_rst_n1", n));
+
+    // the loss of signal comes late in a frame, so that the visits of the next
+    // one see it first and the hold-off of two frames ends in the third
+    if ($realtime > fabric.sof_time[fabric.frame % HISTORY] + 0.9 * FRAME_NS)
+      @(output_frame);
+    #(fabric.sof_time[fabric.frame % HISTORY] + 0.9 * FRAME_NS - $realtime);
+    los_frame = fabric.frame + 1;
     set_los(0, 1);
     for (n = 0; n < 48; n += 5)
       want(n, -1, "resets: AIS-P after loss of signal on working");
@@ -858,10 +1194,16 @@
     set_los(0, 0);
 
     // rx_rst_n0 alone while working relocks: protection comes back first and
+    // ring A waits on it to restore; working locks again between the visits
+    // that end the hold-off and those of the next frame, which start the
+    // wait-to-restore
+    while (fabric.frame < los_frame + 1)
+      @(output_frame);
+    #(0.04 * FRAME_NS);
     $display("resets: rx_rst_n0 alone while working relocks at %0.0f ns", $realtime);
-    // ring A waits on it to restore
-    wait_line(0, 0, 6);
     pulse_rx_reset(0, 20000.0);
+    #(1000.0);
+    line[0].restart_frames(2);
     for (n = 0; n < 48; n += 5)
       want(n, 1, "resets: protection after its relock");
     await_wants(6);
@@ -939,11 +1281,11 @@
     $display("resets: stopped the top region at phases %b in %0d trials", phases, trial);
     if (phases != 7'h7f)
       report::fail($sformatf("resets: phases %b of the valid pattern not all reached", phases));
-    wait_sof(2);
-    if (fabric.frames_seen < 1 || fabric.min_beats != FRAME_BEATS)
-      report::fail($sformatf("resets: %0d beats between the first two frame starts", fabric.min_beats));
 
-    // loss of signal on the only provisioned port keeps the fabric running with AIS-P
+    // loss of signal on the only provisioned port keeps the fabric running
+    // with AIS-P, tried in the first output frame after the last restart
+    if (!fabric.started)
+      @(output_frame);
     $display("resets: loss of signal on the only provisioned port keeps the fabric running with AIS-P at %0.0f ns", $realtime);
     write_ok(A_IRQ_STATUS, 32'h1ff);
     write_ok(A_IRQ_ENABLE, 32'h001);
@@ -961,6 +1303,12 @@
     #(200.0);
     if (irq !== 1'b0)
       report::fail("resets: irq high after the event was cleared");
+
+    // that frame still holds every valid beat
+    while (fabric.frames_seen < 1)
+      @(output_frame);
+    if (fabric.min_beats != FRAME_BEATS)
+      report::fail($sformatf("resets: %0d beats between the first two frame starts", fabric.min_beats));
   endtask
 
   // wait until a write started now ends in the given phase of the valid pattern
@@ -986,6 +1334,8 @@
     int f;
     int adjusting;
     int most;
+    int moves_before[OUT_PATHS];
+    bit cut;
     for (p = 0; p < 4; p++) begin
       set_ppm(p, 300.0);
       for (m = 0; m < PATHS; m++)
@@ -995,7 +1345,7 @@
     // offset does, and leave every pointer at 522
     fork
       begin
-        for (int frame = 4; frame < 6; frame++) begin
+        for (int frame = 3; frame < 5; frame++) begin
           wait_line_frame(0, frame);
           wait_line(0, 0, 5);
           for (p = 0; p < 4; p++)
@@ -1025,18 +1375,36 @@
     expect_ring_synced(0, "offset");
     expect_ring_synced(1, "offset");
 
-    // counters after the generator visits of this frame
-    #(0.4 * FRAME_NS);
-    for (n = 0; n < OUT_PATHS; n += 19)
-      check_path_count(n, "offset");
-
     // short frames on the working copies of both rings, with every J1 in the
-    // first payload beat of row 0 of the frame after the cut
+    // first payload beat of row 0 of the frame after the cut; the protection
+    // copies are not needed from here on and stop, which saves simulation time
+    set_ctrl(4'b0101);
     wait_line(0, 0, 7);
     $display("offset: line frames cut short at %0.0f ns", $realtime);
     line[0].cut_frame(8, 1078);
     line[2].cut_frame(8, 1070);
-    wait_sof(3);
+    for (n = 0; n < OUT_PATHS; n++)
+      moves_before[n] = fabric.move_count[n];
+
+    // counters after the generator visits of the adjustment frame
+    f = fabric.frame;
+    if ($realtime < fabric.sof_time[f % HISTORY] + 0.8 * FRAME_NS)
+      #(fabric.sof_time[f % HISTORY] + 0.8 * FRAME_NS - $realtime);
+    for (n = 0; n < OUT_PATHS; n += 19)
+      check_path_count(n, "offset");
+
+    // the beats cut from row 8 carried slot 521 of some paths, whose J1 then
+    // comes one byte early: each of them announces the move at the next H1 and
+    // sends its J1 at the new pointer before the following frame start
+    while (line[0].cut_due || line[2].cut_due)
+      @(line_row[0]);
+    wait_frame_point(0.4);
+    wait_sof(1);
+    for (n = 0; n < OUT_PATHS; n++) begin
+      cut = (n < 48) ? (n % 48) / 4 >= 1078 % 12 : (n % 48) / 4 >= 1070 % 12;
+      if (fabric.move_count[n] - moves_before[n] != int'(cut))
+        report::fail($sformatf("offset: output path %0d sent %0d NDFs for a J1 move after the short frame, expected %0d", n, fabric.move_count[n] - moves_before[n], int'(cut)));
+    end
     expect_ring_synced(0, "offset: after a short frame");
     expect_ring_synced(1, "offset: after a short frame");
     for (n = 0; n < OUT_PATHS; n += 7)
@@ -1235,7 +1603,10 @@
     int m;
     int k;
     int n;
-    real ppm[4] = '{120.0, -90.0, 60.0, -150.0};
+    int frame;
+    longint last_checked[2];
+    real checked_from;
+    real ppm[4] = '{120.0, 120.0, -150.0, -150.0};
     // pointers from 90, so that after the rx reset no J1 comes before the
     // 87th byte and the first B3 after lock stays unchecked on every path
     for (p = 0; p < 4; p++) begin
@@ -1250,7 +1621,8 @@
     end
 
     // started well ahead of the first frame start, so that the windows have
-    // a known phase; every path is in LOP-P for the two frames before it locks
+    // a known phase; every path is in LOP-P for the two frames before it
+    // locks, which are cut short after their H3 bytes
     provision(4'b1111, 2);
     fork
       begin
@@ -1263,40 +1635,52 @@
                 report::fail($sformatf("lanes: port %0d path %0d not locked ahead of its invalid pointers", p, m));
               line[p].mode[m] = TX_INV;
             end
+
+        // a lone AIS pointer on every other path, which must not end the lock
+        for (p = 0; p < 4; p++)
+          for (m = 0; m < PATHS; m++)
+            if (!lane_invalid(p, m))
+              line[p].post_word(m, 8'hff, 8'hff, -1);
       end
     join_none
     for (k = 0; k < 2; k++) begin
-      wait_line(0, 1, 6);
+      wait_line(0, 1, 0);
       check_port_status(2 * k, "lanes: before lock");
       check_port_status(2 * k + 1, "lanes: before lock");
     end
     await_traffic(4'b1111, '0, 8, 2);
-    wait_line(0, 0, 6);
     $display("lanes: traffic by line frame %0d", line[0].frame);
-
-    // a lone AIS pointer on every path, which must not end the lock
-    for (p = 0; p < 4; p++)
-      for (m = 0; m < PATHS; m++)
-        if (!lane_invalid(p, m))
-          line[p].post_word(m, 8'hff, 8'hff, -1);
-    check_port_b3(0, 2, "lanes: B3 since lock");
-    for (p = 1; p < 4; p++)
-      check_port_b3(p, 1, "lanes: B3 since lock");
-    check_port_status(0, "lanes: after lock");
     wait_posted();
 
     // a round of pointer words in each frame, applied at its row 3, and one
-    // idle beat ahead of a frame start, which moves every J1 by one beat
+    // idle beat ahead of a frame start, which moves every J1 by one beat; the
+    // status of one port is read after each round, away from rows 3 to 5
+    // The idle beat comes ahead of round 2, whose frame start ends a degrade
+    // window. Ahead of the frame start after a window's end, the partition
+    // closes its window a second time, at the beat that it counts as row 0.
     for (k = 0; k < 4; k++) begin
       for (p = 0; p < 4; p++)
         for (m = 0; m < PATHS; m++)
           lane_word(p, m, k);
       if (k == 1) begin
+        checked_from = $realtime;
+        for (n = 47; n < OUT_PATHS; n += 48)
+          last_checked[n / 48] = fabric.path_checked[n];
+      end
+      if (k == 2) begin
         line[0].gap_beats = 1;
         line[3].gap_beats = 1;
       end
+      if (k == 1) begin
+        check_port_b3(0, 2, "lanes: B3 since lock");
+        for (p = 1; p < 4; p++)
+          check_port_b3(p, 1, "lanes: B3 since lock");
+        check_port_status(0, "lanes: after lock");
+      end
       wait_posted();
-      wait_line(0, 0, 6);
+      frame = line[0].frame;
+      while (line[0].frame == frame && line[0].row < 6)
+        @(line_row[0]);
       check_port_status(k % 4, $sformatf("lanes: round %0d", k));
     end
 
@@ -1305,6 +1689,17 @@
       for (m = 0; m < PATHS; m++)
         if (!lane_invalid(p, m) && (line[p].inc_events[m] != 1 + (m % 4 == 3) || line[p].dec_events[m] != 1 + (m % 4 == 1) || line[p].ndf_events[m] != 2 * (m % 4 == 2)))
           report::fail($sformatf("lanes: the model took %0d increments, %0d decrements and %0d NDFs on port %0d path %0d", line[p].inc_events[m], line[p].dec_events[m], line[p].ndf_events[m], p, m));
+
+    // the last pair of a row has its decision before its H3 byte and its
+    // slot-0 byte reach the writer: line path 47 of the working copies took an
+    // increment in round 1 and a decrement in round 3, and the output sent
+    // every byte of both without a break
+    for (n = 47; n < OUT_PATHS; n += 48) begin
+      expect_sent(n, 0, "lanes: line path 47 after its justifications");
+      if (fabric.path_checked[n] - last_checked[n / 48] < longint'(($realtime - checked_from) / FRAME_NS * SPE_BYTES) - 100)
+        report::fail($sformatf("lanes: output path %0d checked only %0d bytes in the %0.0f ns of line path 47's justifications", n, fabric.path_checked[n] - last_checked[n / 48], $realtime - checked_from));
+    end
+
     for (p = 0; p < 4; p++)
       check_port_b3(p, (p == 0) ? 2 : 1, "lanes: B3 over the pointer words");
     wait_sof(1);
@@ -1316,13 +1711,30 @@
     for (n = 0; n < OUT_PATHS; n++)
       check_path_count(n, "lanes");
 
-    // eight invalid pointers in a row end the lock
-    for (p = 1; p < 4; p++) begin
+    // port 0 has no invalid group and stops, which saves simulation time;
+    // the other paths of ports 1 to 3 are read while the invalid groups wait
+    // for their eighth invalid pointer
+    set_ctrl(4'b1110);
+    for (p = 1; p < 4; p++)
       for (m = 0; m < PATHS; m++)
-        if (lane_invalid(p, m) && line[p].state[m] != PI_LOP)
-          report::fail($sformatf("lanes: port %0d path %0d not in LOP-P after its invalid pointers (line frame %0d)", p, m, line[p].frame));
-      check_port_status(p, "lanes: after the invalid pointers");
-    end
+        if (!lane_invalid(p, m)) begin
+          wait_quiet(p);
+          check_copy_status(48 * p + m, "lanes: beside the invalid pointers");
+        end
+
+    // eight invalid pointers in a row end the lock
+    for (p = 1; p < 4; p++)
+      for (m = 0; m < PATHS; m++)
+        while (lane_invalid(p, m) && line[p].state[m] != PI_LOP && line[p].frame < 16)
+          #(1000.0);
+    for (p = 1; p < 4; p++)
+      for (m = 0; m < PATHS; m++)
+        if (lane_invalid(p, m)) begin
+          if (line[p].state[m] != PI_LOP)
+            report::fail($sformatf("lanes: port %0d path %0d not in LOP-P after its invalid pointers (line frame %0d)", p, m, line[p].frame));
+          wait_quiet(p);
+          check_copy_status(48 * p + m, "lanes: after the invalid pointers");
+        end
   endtask
 
   initial begin : run
@@ -1339,6 +1751,7 @@
       "offset": run_offset();
       "idle": run_idle();
       "lanes": run_lanes();
+      "directed": run_directed();
       default: report::fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

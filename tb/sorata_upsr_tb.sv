@@ -139,6 +139,18 @@ module sorata_upsr_tb;
       rx_start[p] = 1.3 + 2.9 * p;
       path_en[p] = '0;
     end
+
+    // Ports whose lines run at one frequency offset share their clock's phase,
+    // which saves the simulator a share of its time steps. Each port's phase
+    // against sys_clk still sweeps every value while the offset runs, and no
+    // logic crosses from one rx_clk to another.
+    if (test_name == "offset")
+      for (p = 1; p < 4; p++)
+        rx_start[p] = rx_start[0];
+    if (test_name == "workload" || test_name == "lanes" || test_name == "resets")
+      rx_start[1] = rx_start[0];
+    if (test_name == "workload" || test_name == "lanes" || test_name == "paths")
+      rx_start[3] = rx_start[2];
     port_en = '0;
     top_on = 0;
     top_change = 0.0;
@@ -153,12 +165,28 @@ module sorata_upsr_tb;
       #(sys_period / 2.0) sys_clk = ~sys_clk;
   end
 
+  // The low phase after a falling edge can be stretched once, which puts the
+  // next bus cycles at a chosen time (see write_at).
+  real hclk_stretch = 0.0;
+
   initial begin : bus_clock
     hclk = 1'b0;
     #2.1;
-    forever
+    forever begin
       #10.0 hclk = ~hclk;
+      if (!hclk && hclk_stretch > 0.0) begin
+        #(hclk_stretch);
+        hclk_stretch = 0.0;
+      end
+    end
   end
+
+  // last edges, from which the coming ones are found
+  real hclk_fall;
+  real rx_rise[4];
+
+  always @(negedge hclk)
+    hclk_fall = $realtime;
 
   for (genvar p = 0; p < 4; p++) begin : line_side
     initial begin : line_clock
@@ -172,6 +200,9 @@ module sorata_upsr_tb;
         next = next + rx_half[p];
       end
     end
+
+    always @(posedge rx_clk[p])
+      rx_rise[p] = $realtime;
 
     // beats launched on the falling edge
     always @(negedge rx_clk[p]) begin : launch
@@ -472,7 +503,7 @@ module sorata_upsr_tb;
   task automatic finish_run();
     if (fabric.bytes_checked == 0 && test_name != "idle")
       report::fail("no output byte was checked");
-    $display("checked %0d output bytes in %0d output frames", fabric.bytes_checked, fabric.frames_seen);
+    $display("checked %0d output bytes in %0d output frames, run ends at %0.0f ns", fabric.bytes_checked, fabric.frames_seen, $realtime);
     if (fabric.latency_samples > 0)
       $display("fill latency from %0d justification samples: %0.0f to %0.0f ns", fabric.latency_samples, fabric.latency_lo, fabric.latency_hi);
     if (report::errors == 0) begin
@@ -493,6 +524,7 @@ module sorata_upsr_tb;
     finish_run();
   end
 
+  `include "sorata_upsr_directed.svh"
   `include "sorata_upsr_runs.svh"
 
 endmodule

@@ -370,6 +370,9 @@ package upsr_model_pkg;
     int cut_row;
     int cut_col;
 
+    // frames that end after the H3 bytes, so that an unlocked port locks sooner
+    int quick_frames;
+
     function new(int port_index, copy_book shared_book);
       int m;
       port = port_index;
@@ -386,6 +389,7 @@ package upsr_model_pkg;
       window_frames = 0;
       gap_beats = 0;
       cut_due = 0;
+      quick_frames = 0;
       sd_window = 0;
       sd_threshold = 0;
       for (m = 0; m < PATHS; m++) begin
@@ -775,6 +779,11 @@ package upsr_model_pkg;
         row = 0;
         col = 0;
       end
+      if (quick_frames > 0 && row == 3 && col == TOH_BEATS) begin
+        quick_frames--;
+        row = 0;
+        col = 0;
+      end
       fs = (row == 0 && col == 0);
       if (row == 0 && col == 0 && gap_beats > 0) begin
         gap_beats--;
@@ -857,6 +866,14 @@ package upsr_model_pkg;
       cut_due = 1;
       cut_row = at_row;
       cut_col = at_col;
+    endfunction
+
+    // the next beat starts a frame, and the frames after it end early
+    function void restart_frames(int count);
+      cut_due = 1;
+      cut_row = row;
+      cut_col = col;
+      quick_frames = count;
     endfunction
 
     function void corrupt_b3(int m, bit [7:0] mask, int spes);
@@ -1128,6 +1145,7 @@ package upsr_model_pkg;
     int seen_side[OUT_PATHS][HISTORY];
     real seen_time[OUT_PATHS][HISTORY];
     int seen_last_event[OUT_PATHS][HISTORY];
+    int seen_copy[OUT_PATHS][HISTORY];
     int seen_kind[OUT_PATHS][HISTORY];
 
     // bounds of the fill latency implied by the justifications
@@ -1144,6 +1162,7 @@ package upsr_model_pkg;
     int switch_count[OUT_PATHS];
     int move_count[OUT_PATHS];
     longint bytes_checked;
+    longint path_checked[OUT_PATHS];
 
     localparam int SEEN_NONE = -3;
     localparam int SEEN_UNKNOWN = -2;
@@ -1167,6 +1186,8 @@ package upsr_model_pkg;
       restart();
       min_beats = 1 << 30;
       bytes_checked = 0;
+      for (int n = 0; n < OUT_PATHS; n++)
+        path_checked[n] = 0;
       latency_lo = -1.0e18;
       latency_hi = 1.0e18;
       latency_samples = 0;
@@ -1286,6 +1307,7 @@ package upsr_model_pkg;
       int was = mode[n];
       seen_time[n][frame % HISTORY] = t;
       seen_last_event[n][frame % HISTORY] = last_event[n];
+      seen_copy[n][frame % HISTORY] = last_side[n];
       seen_kind[n][frame % HISTORY] = EV_NONE;
       move_in_window[n] = 0;
       if (was == OM_RESYNC)
@@ -1526,6 +1548,7 @@ package upsr_model_pkg;
         last_j1[n] = r;
       next_read[n] = r + 1;
       bytes_checked++;
+      path_checked[n]++;
     endfunction
 
     // judge the selected copy of every output path in frame g
@@ -1554,11 +1577,12 @@ package upsr_model_pkg;
         for (v = 0; v <= VIEWS; v++)
           for (h = 0; h < 2; h++) begin
             // a switch can wait for three frames without a pointer event,
-            // and the copy sent until then counts as selected
+            // and the copy sent until then counts as selected, also where it
+            // failed and the path went to AIS-P in the meantime
             if (v == VIEWS) begin
-              if (h == 1 || g - seen_last_event[n][g % HISTORY] >= 4 || seen_side[n][(g - 1) % HISTORY] < 0)
+              if (h == 1 || g - seen_last_event[n][g % HISTORY] >= 4 || seen_copy[n][g % HISTORY] < 0)
                 continue;
-              pick = seen_side[n][(g - 1) % HISTORY];
+              pick = seen_copy[n][g % HISTORY];
             end else begin
               pick = selector.decision[v][n][(g - h) % HISTORY];
             end
@@ -1632,6 +1656,9 @@ package upsr_model_pkg;
           if (col < TOH_BEATS) begin
             if (row == 3 && col < 12) begin
               h1[n] = value;
+              // an AIS H1 bounds a watched path's failure as well
+              if (value == 8'hff && watched[n] && frame == watch_frame[n] && first_ais[n] < 0 && mode[n] != OM_AIS)
+                first_ais[n] = 7 * (beat / 4) + beat % 4;
             end else if (row == 3 && col < 24) begin
               take_pointer(n, value, t);
             end else if (row == 3) begin
