@@ -2,17 +2,13 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# the bench passes at both levels, so mutants run with it; their open figures stand in signoff/pending
-CI_MUTANTS=",mutants"
-
-threads=4
-function_threads=12
+# The function checks and the flow run side by side, on 11 and 4 threads of the 15.
+port_threads=4
+top_threads=7
+flow_threads=4
 build=build/ci
 mkdir -p "$build"
-
-declare -A results
-passed=0
-failed=0
+rm -f "$build"/*.result
 
 # name, the step it needs or -, command
 step() {
@@ -22,37 +18,48 @@ step() {
     local log=$build/$name.log
     local start=$SECONDS
     local status=0
-    if [[ $needs != - && ${results[$needs]:-} != PASS ]]; then
+    if [[ $needs != - && $(cat "$build/$needs.result" 2>/dev/null) != PASS ]]; then
         echo "not run, since $needs did not pass" > "$log"
         status=1
     else
         "$@" > "$log" 2>&1 < /dev/null || status=$?
     fi
-    if ((status == 0)); then
-        results[$name]=PASS
-        passed=$((passed + 1))
-    else
-        results[$name]=FAIL
-        failed=$((failed + 1))
-    fi
-    printf '%-4s  %-14s %5d s  %s\n' "${results[$name]}" "$name" $((SECONDS - start)) "$log"
+    local result=FAIL
+    ((status == 0)) && result=PASS
+    echo "$result" > "$build/$name.result"
+    printf '%-4s  %-14s %5d s  %s\n' "$result" "$name" $((SECONDS - start)) "$log"
 }
 
-# function of both levels, with coverage since the RTL freeze
-step port_function - signoff run signoff/upsr_port.toml -j $function_threads --only lock,design,bench,coverage$CI_MUTANTS --out $build/port_function
-step top_function - signoff run signoff/sorata_upsr.toml -j $function_threads --only lock,design,bench,coverage$CI_MUTANTS --out $build/top_function
+# function of both levels, with coverage since the RTL freeze and mutants
+function_checks="lock,design,bench,coverage,mutants"
+port_function() {
+    step port_function - signoff run signoff/upsr_port.toml -j $port_threads --only $function_checks --out $build/port_function
+}
+top_function() {
+    step top_function - signoff run signoff/sorata_upsr.toml -j $top_threads --only $function_checks --out $build/top_function
+}
 
-# partition through global placement
-step port_place - make port-place
-step port_check port_place make port-check port-check-test
-step port_equiv port_place make port-equiv
-step port_early port_place signoff run signoff/upsr_port.toml -j $threads --early build/upsr_port/placed.def --out $build/port_early
+# The partition goes through global placement, with its checks, equivalence and early sign-off. The
+# top reads the partition's abstract and its timing views of every corner, so make then takes the
+# partition through routing.
+flow() {
+    step port_place - make port-place
+    step port_check port_place make port-check port-check-test
+    step port_equiv port_place make port-equiv
+    step port_early port_place signoff run signoff/upsr_port.toml -j $flow_threads --early build/upsr_port/placed.def --out $build/port_early
+    step top_synth - make port-views top-synth
+    step top_early top_synth signoff run signoff/sorata_upsr.toml -j $flow_threads --early build/sorata_upsr/synth.v --out $build/top_early
+    step top_check top_synth make top-check
+}
 
-# The top reads the partition's abstract and its timing views of every corner, so make first takes
-# the partition through routing.
-step top_synth - make port-views top-synth
-step top_early top_synth signoff run signoff/sorata_upsr.toml -j $threads --early build/sorata_upsr/synth.v --out $build/top_early
-step top_check top_synth make top-check
+start=$SECONDS
+port_function &
+top_function &
+flow &
+wait
+echo "all steps in $((SECONDS - start)) s"
 
+passed=$(grep -lx PASS "$build"/*.result | wc -l)
+failed=$(grep -Lx PASS "$build"/*.result | wc -l)
 echo "$passed passed, $failed failed"
-((failed == 0))
+((passed == 9 && failed == 0))
