@@ -222,3 +222,56 @@ the local synchronizers stays timed for recovery and removal, ``COPY_STATUS``
 with both views of a copy registered from one index in one cycle, and the
 paths across the strip, which run from register to register and meet setup on
 the routed top.
+
+Review of the landed design
+---------------------------
+
+A reading of the design as landed with both levels signed off found six
+gaps between the delivered state and what the block's users expect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 19 6
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - status
+   * - V1
+     - PI_ENGINES was left at 4 without a measurement at 2 and 3, so the partition's size was never shown to come nearest its 15,000-cell estimate.
+     - low
+     - The partition was synthesized and benched at 2, 3 and 4 engines. Four engines give the fewest cells (17,511 against 18,310 and 18,374), because fewer engines need a deeper pair queue, so the default stays 4 and the RTL is unchanged.
+     - run upsr_port_engines (``make port-engines``)
+     - closed
+   * - V2
+     - Seven top mutants and four partition mutants survived, five of them described as out of reach of a short test.
+     - medium
+     - The bench run directed drives each fault's condition from the ports: a clock gate's test pin, a region that closes late, registers loaded while their reset is held, a window of zero, a lone path in one lane and a fast line. One survivor is shown to change no output.
+     - bench run directed, sign-off ``mutants`` of run make_signoff_1
+     - open: the eleven survivors are caught but for partition mutant 12, which changes no output (run record bench_directed), and the shortened runs lost four top mutants (0, 6, 13, 102) that need better tests
+   * - V3
+     - The visit-sampling check of row T1 reached 64n+24 to 64n+33 only, held its write times for one frame and took no command at the visit.
+     - medium
+     - The check covers 64n+24 to 64n+34, holds its write times in every frame of its run, and takes a manual switch and a clear at the visit.
+     - bench run paths, which fails the working copy at every cycle from 64n+24 to 64n+34 and takes a manual switch and a clear at the visit
+     - passes in run make_signoff_1
+   * - V4
+     - The idle ratio took its full load from the workload's last frame, which holds forced switches and loss of signal, so the ratio was overstated.
+     - low
+     - The workload run reports a window of plain traffic at full load, every port provisioned, and the idle ratio and sign-off power read that window.
+     - ``scripts/idle_ratio.sh`` and sign-off ``power`` in run make_signoff_1
+     - closed
+   * - V5
+     - No stage could repair a late violation on the routed database, so a last miss would have meant a new route.
+     - medium
+     - Each level has an ECO stage between the detailed route and the final stage that repairs setup, hold and electrical misses with incremental routing and reports what it changed.
+     - ``flow/upsr_port/eco.tcl``, ``flow/sorata_upsr/eco.tcl``, their ``eco.rpt`` in run make_signoff_1
+     - closed
+   * - V6
+     - ``make signoff`` had never run end to end, so the signed-off state rested on steps run one by one.
+     - high
+     - ``make signoff`` ran once from a fresh clone with an empty build folder and pinned thread counts.
+     - run make_signoff_1
+     - closed: SIGNOFF PASS at both levels and every own check passed

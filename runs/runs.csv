@@ -22,3 +22,5 @@ sorata_upsr_signoff_2,sorata_upsr,sign-off,0.166,0.000,0.100,0,0,985090
 sorata_upsr_route_4,sorata_upsr,detailed route,0.213,0.000,0.067,0,0,983269
 upsr_port_signoff_4,upsr_port,sign-off,0.265,0.000,0.046,0,0,657207
 sorata_upsr_signoff_4,sorata_upsr,sign-off,0.163,0.000,0.065,0,0,983269
+make_signoff_1,upsr_port,sign-off,0.265,0.000,0.046,0,0,657207
+make_signoff_1,sorata_upsr,sign-off,0.163,0.000,0.065,0,0,983269

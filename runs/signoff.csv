@@ -1,5 +1,7 @@
 name,figure,value
 sorata_upsr,bench_fabric_beats_per_frame,9720
+sorata_upsr,bench_load_from_ns,376027
+sorata_upsr,bench_load_to_ns,501017
 sorata_upsr,cell_area_um2,983269
 sorata_upsr,core_area_um2,8.61371e+06
 sorata_upsr,die_area_um2,8.61371e+06
@@ -8,12 +10,14 @@ sorata_upsr,exceptions,45
 sorata_upsr,hold_slack_ns,0.065487
 sorata_upsr,max_delays_ns,40.208
 sorata_upsr,period_ns,7.348
-sorata_upsr,power_mw,174.726
+sorata_upsr,power_mw,207.694
 sorata_upsr,setup_slack_ns,0.163078
 sorata_upsr,synth_cells,40664
 sorata_upsr,timed_endpoints,48446
 sorata_upsr,wire_length_um,3.89837e+06
 upsr_port,bench_fabric_beats_per_frame,9720
+upsr_port,bench_load_from_ns,376027
+upsr_port,bench_load_to_ns,501017
 upsr_port,cell_area_um2,657207
 upsr_port,core_area_um2,1.56493e+06
 upsr_port,die_area_um2,1.62119e+06
@@ -22,7 +26,7 @@ upsr_port,exceptions,15
 upsr_port,hold_slack_ns,0.045877
 upsr_port,max_delays_ns,20.208
 upsr_port,period_ns,7.348
-upsr_port,power_mw,26.0206
+upsr_port,power_mw,32.8223
 upsr_port,setup_slack_ns,0.264591
 upsr_port,synth_cells,17511
 upsr_port,timed_endpoints,54582

@@ -18,32 +18,32 @@ each partition and one 256x32 state RAM at the top.
 
 ## Status
 
-Both levels are **signed off** on commit 4ffd5b6: the whole sign-off run of
-each level ends in SIGNOFF PASS (runs upsr_port_signoff_4 and sorata_upsr_signoff_4, each
-started from a checkout of that commit), and the project's own checks pass
-on the same layouts. `runs/signoff.csv` holds the recorded figures of both
-runs. `make signoff`, which repeats the layouts, both runs and the own
-checks in one go from a clean checkout, was not run end to end on this
-commit; its steps were run one by one on layouts that make built from the
-committed files. Later commits change only documents, run records and the
-target that writes the top's hand-off views.
+Both levels are **signed off** on commit fd2a29a. `make signoff` ran once
+end to end from a fresh clone of that commit with an empty build folder
+(run make_signoff_1): it rebuilt both levels to GDS, ECO stages included,
+the whole sign-off run of each level ended in SIGNOFF PASS with `--record`,
+and the project's own checks passed. `runs/signoff.csv` holds the recorded
+figures of both levels from that run. The layouts are identical to those
+of the earlier signed-off commit 4ffd5b6, since the RTL, constraints and
+layout scripts did not change. Later commits change only documents and run
+records.
 
 | target (slow corner, 1.08 V, 125 C, 5% OCV) | measured | source |
 |---|---|---|
-| sys_clk 136.08 MHz (7.348 ns), setup and hold at slow and fast | partition: setup +0.265 ns, hold +0.046 ns; top: setup +0.163 ns, hold +0.065 ns, in both modes | sign-off `slack` of each level |
+| sys_clk 136.08 MHz (7.348 ns), setup and hold at slow and fast | partition: setup +0.265 ns, hold +0.046 ns; top: setup +0.163 ns, hold +0.065 ns, in both modes | sign-off `slack` of each level, run make_signoff_1 |
 | rx_clk 77.76 MHz, hclk 50 MHz, shift mode at 20 MHz | met in both modes at both corners | sign-off `slack`, top flow report of run sorata_upsr_route_4 |
-| timing across the hierarchy | setup and hold met in both modes at slow and fast, with both levels' parasitics stitched at the partition pins; worst hold 0.026 ns inside the top, 0.270 ns from a partition into the top | `scripts/flat_timing`, run record sorata_upsr_signoff_3 |
-| insertion delay 5.1 / 4.6 / 2.7 ns, each region's mean within 0.1 ns | partitions' sys_clk 5.056 to 5.106 ns, top region 5.110 ns, rx_clk 4.616 to 4.641 ns, hclk 2.648 ns | `scripts/clock_table` on both levels' sign-off layouts, doc/clock_table.rst |
+| timing across the hierarchy | setup and hold met in both modes at slow and fast, with both levels' parasitics stitched at the partition pins; worst hold 0.026 ns inside the top, 0.270 ns from a partition into the top | `scripts/flat_timing`, run make_signoff_1 |
+| insertion delay 5.1 / 4.6 / 2.7 ns, each region's mean within 0.1 ns | partitions' sys_clk 5.056 to 5.106 ns, top region 5.110 ns, rx_clk 4.616 to 4.641 ns, hclk 2.648 ns | `scripts/clock_table` on both levels' sign-off layouts, doc/clock_table.rst, run make_signoff_1 |
 | sys_clk skew 0.7 ns across the hierarchy, 0.5 ns within a region; rx_clk 0.5 ns | 0.250 ns across, top region 0.185 ns, partitions 0.089 ns; rx_clk 0.136 to 0.188 ns | same |
 | throughput 9,720 valid beats per 17,010-cycle frame | 9,720 | bench run workload, sign-off `bench` and `goals` |
 | idle standard-cell power at most 15% of full load, 90% of flops behind root gates | 4.09% (4.968 mW idle against 121.4 mW), 98.0% of flops (37,399 of 38,172) behind the nine root gates | `scripts/idle_ratio` on the bench runs idle and workload, run record checks_sta_final |
-| static IR drop 3% per rail, 1.5% per level | partition 0.042% (VDD) and 0.043% (VSS), top 0.099% and 0.131%, sum at a partition 0.235% and 0.071% | sign-off `ir` of each level, `scripts/ir_share.py` |
-| power | 174.7 mW on the workload at the typical corner, each partition counted with the 26.02 mW of its own run | sign-off `power` of the top |
-| about 74,000 cells: 15,000 per partition, 14,000 at the top | partition 17,511 synthesized, top 40,664, about 110,700 in all | synthesis counts, sign-off `size` passes at both levels |
+| static IR drop 3% per rail, 1.5% per level | partition 0.044% (VDD) and 0.046% (VSS), top 0.099% and 0.139%, sum at a partition 0.244% and 0.081% | sign-off `ir` of each level, `scripts/ir_share.py`, run make_signoff_1 |
+| power | 207.7 mW at the typical corner over the workload's window of plain traffic at full load, each partition counted with the 32.82 mW of its own run | sign-off `power` of the top, run make_signoff_1 |
+| about 74,000 cells: 15,000 per partition, 14,000 at the top | partition 17,511 synthesized at four engines (the fewest of 2 to 4), top 40,664, about 110,700 in all | synthesis counts, run upsr_port_engines, sign-off `size` passes at both levels |
 | 17 SRAMs | 16 RM_IHPSG13_2P_256x16 and 1 RM_IHPSG13_2P_256x32 | sign-off `macros` |
 | DRC and LVS with the kit's decks | clean at both levels, the top with the extra rules | sign-off `drc`, `lvs` |
-| mutants 85% of 30 and 70% of 20 | partition 90% and 95%; top 86.7% and 85% | sign-off `mutants` |
-| coverage 90% of lines and branches | partition 99.3% and 97.0%; top 96.8% and 95.6% | sign-off `coverage` |
+| mutants 85% of 30 and 70% of 20 | partition 96.7% and 100%; top 90% and 95% | sign-off `mutants`, run make_signoff_1 |
+| coverage 90% of lines and branches | partition 99.3% and 97.0%; top 97.0% and 96.5% | sign-off `coverage`, run make_signoff_1 |
 
 Own checks on the final netlists of both levels: the scan flush of all 15
 chains, the four-state reset check on the RTL and both netlists, the clock
@@ -54,25 +54,28 @@ ratio pass.
 
 Nothing stands in `signoff/pending`. The following remain:
 
-- The six bench runs take 52 to 58 s together, over the 40 s that keeps
-  gate-level and mutant runs short, and CI takes about 30 minutes against
-  the 20 aimed at. The sign-off command notes the bench time and passes.
-- Seven mutants of the top's draw survive. Two could be caught by longer
-  runs: a spacing field of one ring B copy (its missing justifications need
-  about four more frames on protection at -300 ppm) and the Gray write
-  pointer of one path in port 2 (its fill is off by a constant and shows only
-  in the timing of justifications). The other five cannot be reached by a
-  short test (registers loaded while their reset is still held, a window of
-  zero that never closes, a clock gate's test pin, a region close two cycles
-  late).
-- The directed check of the visit's sampling point (review T1) reaches
-  failures from 64n+24 to 64n+33 but not 64n+34, and its write times hold
-  for one frame of run paths only. It does not cover a manual switch or a
-  clear taken at the visit, nor failures on the line side.
-- The idle ratio takes the workload's last output frame, which now ends
-  with the forced switches to protection and loss of signal on every port,
-  so its full-load figure (121.4 mW) is below that of a frame of plain
-  traffic and the ratio is overstated rather than understated.
+- The seven bench runs take 56 to 57 s together as the sign-off command
+  timed them in run make_signoff_1, over the 40 s that keeps gate-level and
+  mutant runs short. The runs were shortened (workload 7.2 s to about
+  5.5 s, resets 12.5 to about 7 s on a quiet machine) while they gained the
+  checks below, and the new run directed adds about 6 s. The command notes
+  the time and passes.
+- CI took 22 minutes at commit 0669b64 with the function checks and the
+  flow side by side, against the 20 aimed at; it was not measured on the
+  signed-off commit.
+- Four mutants of the top's draw survive (0, 6, 13 and 102, run
+  make_signoff_1). The bench of commit 4ffd5b6 caught all four, so the
+  shortened workload and lanes runs lost them, and they need better tests.
+  The partition's one survivor changes no output (run record
+  bench_directed).
+- The check of the SD window's top bit holds `sys_clk` and `hclk` still
+  for about 2 ms to stay short. The fabric after that hold is not checked.
+- In `test_mode`, a `sys_rst_n` pulse makes a partition whose counter
+  channel had an odd number of reads serve one extra read of path 0, which
+  clears that count. In the functional mode the sequencers reset the rx_clk
+  sides after `sys_rst_n`, so the counts are cleared anyway.
+- The pointer runs put the last pair's increment and decrement on ports 1
+  and 3 only.
 - The partition's timing views give its clock pins less capacitance than the
   wire and root buffer behind them, so their clock latency reads 0.09 ns
   (sys_clk) and 0.06 ns (rx_clk) early. The top's trunks allow for it.
@@ -94,8 +97,11 @@ Nothing stands in `signoff/pending`. The following remain:
 The RTL was frozen at commit ece5534. Since then it changed twice, each time
 on a failing bench check: in commit d6efa84 for the payload slot count after
 a short line frame (run offset), and in commit 8e5e196 for the sampling
-point of the selector's visit (run paths, review T1). A later change needs a
-reason from a report, a review or a failing test.
+point of the selector's visit (run paths, review T1). The engine count was
+measured at 2, 3 and 4 (run upsr_port_engines). Four engines give the
+fewest cells, because fewer engines need a deeper pair queue, so PI_ENGINES
+stays 4 and the RTL did not change for it. A later change needs a reason
+from a report, a review or a failing test.
 
 ## Repository
 
@@ -104,7 +110,7 @@ reason from a report, a review or a failing test.
 | `rtl/` | Verilog: `port/` the partition, `top/` the top level, `common/` the synchronizer, reset-synchronizer and clock-gate wrappers |
 | `tb/` | the self-checking testbench and its reference model |
 | `constraints/` | SDC of both levels for the modes `func` and `shift` |
-| `flow/` | synthesis settings, floorplan, pins, RAM placement, power grid, scan, placement, clock trees, routing, views and ECO-ready stages of both levels, as Tcl stage scripts and make includes |
+| `flow/` | synthesis settings, floorplan, pins, RAM placement, power grid, scan, placement, clock trees, routing, views and post-route ECO stages of both levels, as Tcl stage scripts and make includes |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools: make include, synthesis script, equivalence job, simulator wrapper and their versions |
 | `signoff/` | the sign-off configuration of each level, the locked limits and the pending list |
 | `designs/` | the design descriptions that sign-off reads |
@@ -128,6 +134,7 @@ verdict SIGNOFF PASS signs a level off.
     make top-gds       # top level from RTL to GDS, with the partition's views
     make top-views     # the top's LEF abstract and Liberty views of the slow and fast corners
     make signoff       # both levels rebuilt and signed off, with the own checks
+    make port-engines  # partition synthesized and benched at 2, 3 and 4 pointer engines
     scripts/run_bench.sh            # every bench run in the simulator
 
 `build/` holds every output and is not committed.
