@@ -206,7 +206,7 @@ A review of the split read side of commit 1c445ff found one fault.
      - low
      - The specification states that a visit judges both copies by their state at cycle 64n+28, and gives the fixed offset between the frame counter that times the visits and ``fab_sof``. The bench's reference model samples the copies at that cycle.
      - bench run paths: with ``HOLDOFF`` 0, the working copy of one path made unusable at each cycle from 64n+24 to 64n+34 around its visit, with the frame of the NDF checked against the model
-     - closed: the directed check in run paths judges failures from 64n+24 to 64n+33 exactly; it found the design sampling at 64n+27 and passes since the view's state is taken unregistered in the take cycle
+     - closed: the directed check in run paths judges failures at every cycle from 64n+24 to 64n+34 and a manual switch and a clear at the visit (row V3); it found the design sampling at 64n+27 and passes since the view's state is taken unregistered in the take cycle
 
 The review also worked through the following cases and found them within
 budget: a switch between ports 0 and 1 at the H1, since both copies are read

@@ -5,10 +5,13 @@ PI_ENGINES had been left at 4, the count of the plan, without a measurement
 at the other accepted counts. ``make port-engines`` synthesizes the partition
 from copies of the RTL with the default set to 2, 3 and 4, and runs the six
 bench runs of the time (workload, paths, resets, offset, idle, lanes) on the
-whole block built from each copy. The bench's pointer runs carry an input
-increment and decrement on line path 47, the last path of the last pair, on
-ports 1 and 3, so a decision that missed its H3 byte at the writer would fail
-at the output. Ports 0 and 2 take no input justification on that path. The table is from the sweep on commit 39af0e4::
+whole block built from each copy. Line path 47, the last path of the last
+pair, takes an input increment and a decrement on every port (run lanes on
+the working copies, run paths on the protection copies of ports 1 and 3),
+and the output must send every byte of it without a break, so a decision
+that missed its H3 byte at the writer would fail at the output. A scratch
+copy with the store writer 2 beats behind capture in place of 24 failed
+both runs at two engines. The table is from the sweep on commit 39af0e4::
 
     engines   cells   flops   logic  area_um2  beats  bench
     2         18374    7521    8782    728030   9720  6 passed, 0 failed

@@ -74,8 +74,18 @@ Nothing stands in `signoff/pending`. The following remain:
   channel had an odd number of reads serve one extra read of path 0, which
   clears that count. In the functional mode the sequencers reset the rx_clk
   sides after `sys_rst_n`, so the counts are cleared anyway.
-- The pointer runs put the last pair's increment and decrement on ports 1
-  and 3 only.
+- A design fault found by the bench is open: when `rx_fs` arrives one beat
+  late right after a frame start that ended a signal-degrade window,
+  `port_rx_capture` closes the window a second time, and copies can read SD
+  0 where the specification sets it. The lanes run places its idle beat
+  where this does not occur, so no bench run fails on it yet.
+- The bench's visit-sampling planning is written inline, which makes the
+  simulator's generated model about 89 MB of C++ (about 13 MB before), so
+  each sign-off build of the bench takes minutes longer. CI, which builds
+  it six times, is likely to exceed its 20 minutes on the signed-off
+  commit.
+- The resets run no longer takes fill-latency samples. The bound is still
+  checked in paths, offset and lanes.
 - The partition's timing views give its clock pins less capacitance than the
   wire and root buffer behind them, so their clock latency reads 0.09 ns
   (sys_clk) and 0.06 ns (rx_clk) early. The top's trunks allow for it.
