@@ -16,7 +16,9 @@ Wall time by stage::
     final_shift 6, views 14, gds 17
     upsr_port    3048 s   SIGNOFF PASS upsr_port: 29 passed
     sorata_upsr  2420 s   SIGNOFF PASS sorata_upsr: 30 passed
-    own checks   OWN_CHECK_TIMES
+    scan_flush 26 s, xcheck_reset 34, clock_table 219, flat_timing 734, ir_share 1,
+    idle_ratio 3786
+    wall time 10547 s, 39 passed, 0 failed
 
 The layouts are byte for byte those of the signed-off commit 4ffd5b6
 (``final.def`` of both levels and the partition's timing views have the
@@ -66,6 +68,14 @@ and sorata_upsr_signoff_4. What moved is the bench's.
    * - bench runs together, as sign-off timed them
      - 58 s (six runs)
      - 56 s at the partition and 57 s at the top (seven runs)
+
+The idle ratio now takes its full load from the same window of plain
+traffic and reads 2.80% (4.968 mW idle against 177.6 mW of standard cells),
+against 4.09% from the last output frame before, with 98.0% of the flops
+(37,399 of 38,172) behind the nine root gates. Most of the idle ratio's hour
+goes into building the netlist simulation with the bench (27 minutes) and
+its two passes of the workload run. The clock table, flat timing and IR
+share give the figures of the earlier runs, within 0.01% on IR.
 
 Power now reads the workload run's window of plain traffic at full load
 (376.0 to 501.0 us), which the bench reports as figures and the sign-off

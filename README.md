@@ -36,7 +36,7 @@ records.
 | insertion delay 5.1 / 4.6 / 2.7 ns, each region's mean within 0.1 ns | partitions' sys_clk 5.056 to 5.106 ns, top region 5.110 ns, rx_clk 4.616 to 4.641 ns, hclk 2.648 ns | `scripts/clock_table` on both levels' sign-off layouts, doc/clock_table.rst, run make_signoff_1 |
 | sys_clk skew 0.7 ns across the hierarchy, 0.5 ns within a region; rx_clk 0.5 ns | 0.250 ns across, top region 0.185 ns, partitions 0.089 ns; rx_clk 0.136 to 0.188 ns | same |
 | throughput 9,720 valid beats per 17,010-cycle frame | 9,720 | bench run workload, sign-off `bench` and `goals` |
-| idle standard-cell power at most 15% of full load, 90% of flops behind root gates | 4.09% (4.968 mW idle against 121.4 mW), 98.0% of flops (37,399 of 38,172) behind the nine root gates | `scripts/idle_ratio` on the bench runs idle and workload, run record checks_sta_final |
+| idle standard-cell power at most 15% of full load, 90% of flops behind root gates | 2.80% (4.968 mW idle against 177.6 mW over a frame of plain traffic at full load), 98.0% of flops (37,399 of 38,172) behind the nine root gates | `scripts/idle_ratio` on the bench runs idle and workload, run make_signoff_1 |
 | static IR drop 3% per rail, 1.5% per level | partition 0.044% (VDD) and 0.046% (VSS), top 0.099% and 0.139%, sum at a partition 0.244% and 0.081% | sign-off `ir` of each level, `scripts/ir_share.py`, run make_signoff_1 |
 | power | 207.7 mW at the typical corner over the workload's window of plain traffic at full load, each partition counted with the 32.82 mW of its own run | sign-off `power` of the top, run make_signoff_1 |
 | about 74,000 cells: 15,000 per partition, 14,000 at the top | partition 17,511 synthesized at four engines (the fewest of 2 to 4), top 40,664, about 110,700 in all | synthesis counts, run upsr_port_engines, sign-off `size` passes at both levels |
