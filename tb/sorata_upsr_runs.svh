@@ -475,6 +475,11 @@
     end
     line[0].ptr[42] = 778;
     line[0].ptr[43] = 100;
+
+    // the working copies of the paths that switch back last send their J1
+    // early in the output frame as well
+    line[0].ptr[11] = 230;
+    line[0].ptr[20] = 235;
     set_ppm(0, 300.0);
     set_ppm(1, -300.0);
 
@@ -664,7 +669,15 @@
     check_visit_sampling();
 
     // ring A's switches back, the last of which wait for three frames after
-    // their switch away
+    // their switch away; the counts are read meanwhile, after the generator
+    // visits of a frame
+    for (int step = 0; step < 32 && !wants_done; step++)
+      #(FRAME_NS / 16.0);
+    wait_counts_settled();
+    for (m = 0; m < 36; m++)
+      check_path_count(m, "paths");
+    for (m = 44; m < 46; m++)
+      check_path_count(m, "paths");
     while (!wants_done)
       #(FRAME_NS / 16.0);
 
@@ -707,11 +720,6 @@
       check_path_cmd(n, "paths");
     for (n = 84; n < 92; n++)
       check_path_cmd(n, "paths: ring B beside ring A's commands");
-    wait_counts_settled();
-    for (m = 0; m < 36; m++)
-      check_path_count(m, "paths");
-    for (m = 44; m < 46; m++)
-      check_path_count(m, "paths");
     for (m = 48; m < 96; m += 12)
       expect_sent(m, -1, "paths: ring B unprovisioned");
   endtask
@@ -720,40 +728,16 @@
   // their state at cycle 64n+28 of the output frame. Here the working copy of
   // a target path stops being usable at 64n+28+k, for every k from -4 to +6,
   // with and without a command taken at the same visit: a manual switch, or a
-  // clear of a standing forced switch to working. A target fails by a write of
-  // PATH_EN that also unprovisions one or two anchor paths of its port, whose
-  // payload beats fall at the failure's cycle or at the valid cycle before it.
-  // The output beats of the group then give the failure's cycle, which is
-  // checked against the one aimed at, and the frame of every NDF follows from
-  // it. Each frame has its own phase of hclk against sys_clk and rx_clk, so
-  // the targets, anchors and write times are worked out for the frame that
-  // runs the check.
+  // clear of a standing forced switch to working. The output beats of each
+  // target's group give the cycle of its failure, which is checked against
+  // the one aimed at, and the frame of every NDF follows from it. Each frame
+  // has its own phase of hclk against sys_clk and rx_clk, so the plan is made
+  // for the frame that runs the check.
   localparam int FRAME_CYCLES = 17010;
-  localparam int SAMPLING_CASES = 15;
-  // targets whose visits come well after ring A's last one, so that hold-off
-  // 0 is written between the two
-  localparam int FIRST_TARGET = 53;
-  localparam int KIND_PLAIN = 0;
-  localparam int KIND_MANUAL = 1;
-  localparam int KIND_CLEAR = 2;
-  int case_kind[SAMPLING_CASES] = '{0, 0, 1, 1, 2, 2, 0, 0, 0, 0, 0, 0, 0, 0, 0};
-  int case_offset[SAMPLING_CASES] = '{0, 1, 0, 1, 0, 1, -4, -3, -2, -1, 2, 3, 4, 5, 6};
-  int case_target[SAMPLING_CASES];
-  int case_landing[SAMPLING_CASES];
-  int case_anchor[SAMPLING_CASES][4];
-  int case_anchors[SAMPLING_CASES];
-  int case_beat[SAMPLING_CASES][2];
-  real case_edge[SAMPLING_CASES];
+  sampling_plan plan = new();
+  real case_edge[sampling_plan::CASES];
   real sampling_end;
   int sampling_frame;
-
-  // The partition takes PATH_EN through two rx_clk stages into its status
-  // register, which is synchronized into sys_clk. A copy then stops being
-  // usable at the output beat of cycle 6 after the first sys_clk cycle that
-  // starts after that status register changed. Both numbers were measured and
-  // every landing is checked below.
-  localparam int RX_EDGES = 3;
-  localparam int SYS_CYCLES = 6;
 
   function automatic string signed_text(int value);
     return (value < 0) ? $sformatf("%0d", value) : $sformatf("+%0d", value);
@@ -764,151 +748,6 @@
   function automatic real cycle_start(int f, int c);
     int now = fabric.frame;
     return fabric.sof_time[now % HISTORY] - sys_period / 2.0 + (c + (f - now) * FRAME_CYCLES) * sys_period;
-  endfunction
-
-  // output beat at cycle c: its ring B group of four paths, or -1 for none
-  function automatic int beat_group(int c);
-    int b;
-    if (c % 7 >= 4)
-      return -1;
-    b = 4 * (c / 7) + c % 7;
-    if (b % ROW_BEATS < TOH_BEATS)
-      return -1;
-    return b % 12;
-  endfunction
-
-  // bus clock edge that ends the write for a copy failure at cycle c of frame
-  // f, or a negative value where no rx_clk edge leads to that cycle
-  function automatic real edge_for(int f, int c);
-    real start = cycle_start(f, c - SYS_CYCLES);
-    real period = 2.0 * rx_half[2];
-    real rise;
-    rise = rx_rise[2] + $ceil((start - sys_period + 0.3 - rx_rise[2]) / period) * period;
-    if (rise > start - 0.3)
-      return -1.0;
-    return rise - (RX_EDGES - 0.5) * period;
-  endfunction
-
-  // a free ring B path of a beat group on the target's PATH_EN word, whose
-  // own visit is well clear of the failure and comes before its H1
-  function automatic int free_anchor(int group, int target, int landing, bit [95:0] used);
-    int a;
-    for (int j = 0; j < 4; j++) begin
-      a = 48 + 4 * group + j;
-      if (!used[a] && (a < 80) == (target < 80) && a <= 88 && (64 * a + 28 > landing + 24 || 64 * a + 28 < landing - 24))
-        return a;
-    end
-    return -1;
-  endfunction
-
-  // Beats that pin a case's failure: at the aimed cycle and the valid cycle
-  // before it next to the visit, else one beat between the failure and the
-  // visit. The target covers a beat of its own group itself.
-  function automatic int pinning_path(int c, int n, int slot, bit [95:0] used);
-    int landing = 64 * n + 28 + case_offset[c];
-    int visit = 64 * n + 28;
-    int cycle;
-    int a;
-    int steps;
-    if (case_offset[c] == 0 || case_offset[c] == 1) begin
-      cycle = landing - slot;
-      case_beat[c][slot] = cycle;
-      if (beat_group(cycle) < 0)
-        return -1;
-      if (beat_group(cycle) == (n - 48) / 4)
-        return n;
-      return free_anchor(beat_group(cycle), n, landing, used);
-    end
-    steps = (case_offset[c] < 0) ? visit - landing + 1 : landing - visit;
-    for (int i = 0; i < steps; i++) begin
-      cycle = (case_offset[c] < 0) ? landing + i : landing - 1 - i;
-      case_beat[c][slot] = cycle;
-      if (beat_group(cycle) < 0)
-        continue;
-      if (beat_group(cycle) == (n - 48) / 4)
-        return n;
-      a = free_anchor(beat_group(cycle), n, landing, used);
-      if (a >= 0)
-        return a;
-    end
-    return -1;
-  endfunction
-
-  // A second path on each pinning beat where one is free, because a beat
-  // whose payload byte happens to be all ones tells nothing.
-  function automatic void add_spares();
-    bit [95:0] used = '0;
-    int a;
-    used[95] = 1'b1;
-    for (int c = 0; c < SAMPLING_CASES; c++) begin
-      used[case_target[c]] = 1'b1;
-      for (int j = 0; j < case_anchors[c]; j++)
-        used[case_anchor[c][j]] = 1'b1;
-    end
-    for (int c = 0; c < SAMPLING_CASES; c++)
-      for (int slot = 0; slot < ((case_offset[c] == 0 || case_offset[c] == 1) ? 2 : 1); slot++) begin
-        a = free_anchor(beat_group(case_beat[c][slot]), case_target[c], case_landing[c], used);
-        if (a >= 0) begin
-          case_anchor[c][case_anchors[c]++] = a;
-          used[a] = 1'b1;
-        end
-      end
-  endfunction
-
-  // one planning attempt: cases in the given order, each on the first target
-  // in the given order of paths that has its pinning beats free
-  function automatic bit plan_attempt(int f, int first_path, bit descending, int rotation);
-    bit [95:0] used = '0;
-    int c;
-    int n;
-    int a;
-    int slots;
-    bit found;
-    used[95] = 1'b1;
-    for (int i = 0; i < SAMPLING_CASES; i++) begin
-      c = (i < 6) ? i : 6 + (i - 6 + rotation) % (SAMPLING_CASES - 6);
-      found = 0;
-      for (int j = 0; j < 41 && !found; j++) begin
-        n = descending ? 48 + (first_path - 48 - j + 41) % 41 : 48 + (first_path - 48 + j) % 41;
-        if (used[n] || n < FIRST_TARGET || edge_for(f, 64 * n + 28 + case_offset[c]) < 0.0)
-          continue;
-        used[n] = 1'b1;
-        case_anchors[c] = 0;
-        slots = (case_offset[c] == 0 || case_offset[c] == 1) ? 2 : 1;
-        found = 1;
-        for (int slot = 0; slot < slots && found; slot++) begin
-          a = pinning_path(c, n, slot, used);
-          if (a < 0)
-            found = 0;
-          else if (a != n) begin
-            case_anchor[c][case_anchors[c]++] = a;
-            used[a] = 1'b1;
-          end
-        end
-        if (!found) begin
-          used[n] = 1'b0;
-          for (int k = 0; k < case_anchors[c]; k++)
-            used[case_anchor[c][k]] = 1'b0;
-        end else begin
-          case_target[c] = n;
-          case_landing[c] = 64 * n + 28 + case_offset[c];
-        end
-      end
-      if (!found)
-        return 0;
-    end
-    return 1;
-  endfunction
-
-  // targets and anchors for frame f, by the first attempt that finds room
-  function automatic bit plan_sampling(int f);
-    for (int order = 0; order < 4; order++)
-      for (int rotation = 0; rotation < SAMPLING_CASES - 6; rotation++)
-        if (plan_attempt(f, (order < 2) ? ((order == 0) ? 48 : 88) : ((order == 2) ? 80 : 79), order % 2 == 1, rotation)) begin
-          add_spares();
-          return 1;
-        end
-    return 0;
   endfunction
 
   // The data phase of a write ends on the hclk rising edge at time data_end. The
@@ -932,14 +771,14 @@
     sampling_frame = f;
     if (fabric.frame > f - 2)
       report::fail($sformatf("visit sampling: planned in frame %0d for frame %0d", fabric.frame, f));
-    if (!plan_sampling(sampling_frame)) begin
+    if (!plan.make(cycle_start(f, 0), sys_period, rx_rise[2], 2.0 * rx_half[2])) begin
       report::fail($sformatf("visit sampling: no targets and anchors for output frame %0d", sampling_frame));
       sampling_frame = -1;
       return;
     end
-    for (int c = 0; c < SAMPLING_CASES; c++)
-      if (case_kind[c] == KIND_CLEAR)
-        command_ok(case_target[c], CMD_FORCE_W);
+    for (int c = 0; c < sampling_plan::CASES; c++)
+      if (plan.kind[c] == sampling_plan::KIND_CLEAR)
+        command_ok(plan.target[c], CMD_FORCE_W);
   endtask
 
   task automatic check_visit_sampling();
@@ -950,7 +789,7 @@
     int high;
     int expected;
     int sent;
-    int order[SAMPLING_CASES];
+    int order[sampling_plan::CASES];
     int members[5];
     int count;
     bit [47:0] paths;
@@ -967,18 +806,18 @@
     // every case on a usable working copy, three frames without a pointer event
     if (fabric.frame != f)
       report::fail($sformatf("visit sampling: runs in frame %0d, planned for frame %0d", fabric.frame, f));
-    for (c = 0; c < SAMPLING_CASES; c++) begin
-      case_edge[c] = edge_for(f, case_landing[c]);
-      for (int j = 0; j <= case_anchors[c]; j++) begin
-        x = (j == 0) ? case_target[c] : case_anchor[c][j - 1];
+    for (c = 0; c < sampling_plan::CASES; c++) begin
+      case_edge[c] = plan.edge_for(plan.landing[c]);
+      for (int j = 0; j <= plan.anchors[c]; j++) begin
+        x = (j == 0) ? plan.target[c] : plan.anchor[c][j - 1];
         if (sent_side(x) != 0 || fabric.last_event[x] > f - 4)
           report::fail($sformatf("visit sampling: output path %0d sends %0d with its last pointer event in frame %0d, before frame %0d", x, sent_side(x), fabric.last_event[x], f));
         fabric.watch(x, f);
       end
-      if (case_kind[c] == KIND_MANUAL)
-        command_ok(case_target[c], CMD_MANUAL_P);
-      if (case_kind[c] == KIND_CLEAR)
-        command_ok(case_target[c], CMD_CLEAR);
+      if (plan.kind[c] == sampling_plan::KIND_MANUAL)
+        command_ok(plan.target[c], CMD_MANUAL_P);
+      if (plan.kind[c] == sampling_plan::KIND_CLEAR)
+        command_ok(plan.target[c], CMD_CLEAR);
     end
 
     // hold-off 0 from here on, after ring A's visits of this frame
@@ -987,32 +826,32 @@
     set_timers(0, 1);
 
     // one write per case, in the order of the failures
-    for (c = 0; c < SAMPLING_CASES; c++)
+    for (c = 0; c < sampling_plan::CASES; c++)
       order[c] = c;
-    order.sort() with (case_landing[item]);
-    for (int i = 0; i < SAMPLING_CASES; i++) begin
+    order.sort() with (plan.landing[item]);
+    for (int i = 0; i < sampling_plan::CASES; i++) begin
       c = order[i];
-      x = case_target[c];
+      x = plan.target[c];
       paths = path_en[2];
       paths[x - 48] = 1'b0;
-      for (int j = 0; j < case_anchors[c]; j++)
-        paths[case_anchor[c][j] - 48] = 1'b0;
+      for (int j = 0; j < plan.anchors[c]; j++)
+        paths[plan.anchor[c][j] - 48] = 1'b0;
       write_at(case_edge[c], (x < 80) ? A_PATH_EN + 16 : A_PATH_EN + 20, (x < 80) ? paths[31:0] : {16'd0, paths[47:32]});
       path_en[2] = paths;
       update_ports($realtime);
     end
 
     // the request that stands after the visit, before the next one
-    for (c = 0; c < SAMPLING_CASES; c++) begin
-      if (case_kind[c] == KIND_PLAIN)
+    for (c = 0; c < sampling_plan::CASES; c++) begin
+      if (plan.kind[c] == sampling_plan::KIND_PLAIN)
         continue;
-      read_ok(A_PATH_CMD + 4 * case_target[c], data);
-      if (case_kind[c] == KIND_MANUAL)
-        want_request = (case_offset[c] <= 0) ? 4 : 2;
+      read_ok(A_PATH_CMD + 4 * plan.target[c], data);
+      if (plan.kind[c] == sampling_plan::KIND_MANUAL)
+        want_request = (plan.offset[c] <= 0) ? 4 : 2;
       else
-        want_request = (case_offset[c] <= 0) ? 4 : 0;
+        want_request = (plan.offset[c] <= 0) ? 4 : 0;
       if (data[10:8] !== want_request[2:0])
-        report::fail($sformatf("visit sampling: output path %0d with a %s taken at its visit and working unusable from cycle 64n+28%s reads request %0d, expected %0d", case_target[c], case_kind[c] == KIND_MANUAL ? "manual switch" : "clear", signed_text(case_offset[c]), data[10:8], want_request));
+        report::fail($sformatf("visit sampling: output path %0d with a %s taken at its visit and working unusable from cycle 64n+28%s reads request %0d, expected %0d", plan.target[c], plan.kind[c] == sampling_plan::KIND_MANUAL ? "manual switch" : "clear", signed_text(plan.offset[c]), data[10:8], want_request));
     end
 
     // manual switch back to working once path 20 is on protection
@@ -1030,11 +869,11 @@
     // the pointers of the next frame
     if ($realtime < cycle_start(f + 1, 0) + 0.4 * FRAME_NS)
       #(cycle_start(f + 1, 0) + 0.4 * FRAME_NS - $realtime);
-    for (c = 0; c < SAMPLING_CASES; c++) begin
-      members[0] = case_target[c];
+    for (c = 0; c < sampling_plan::CASES; c++) begin
+      members[0] = plan.target[c];
       count = 1;
-      for (int j = 0; j < case_anchors[c]; j++)
-        members[count++] = case_anchor[c][j];
+      for (int j = 0; j < plan.anchors[c]; j++)
+        members[count++] = plan.anchor[c][j];
       low = -1;
       high = -1;
       for (int j = 0; j < count; j++) begin
@@ -1044,11 +883,11 @@
         if (fabric.first_ais[x] >= 0 && (high < 0 || fabric.first_ais[x] < high))
           high = fabric.first_ais[x];
       end
-      $display("visit sampling: output path %0d, %s, aimed at cycle %0d = 64n+28%s, failed in cycles %0d to %0d of frame %0d", case_target[c], case_kind[c] == KIND_PLAIN ? "no command" : case_kind[c] == KIND_MANUAL ? "manual switch" : "clear", case_landing[c], signed_text(case_offset[c]), low + 1, high, f);
-      if (high < 0 || low >= case_landing[c] || high < case_landing[c])
-        report::fail($sformatf("visit sampling: output path %0d aimed at cycle %0d failed in cycles %0d to %0d", case_target[c], case_landing[c], low + 1, high));
-      else if (case_offset[c] >= 0 && case_offset[c] <= 1 && (low != case_landing[c] - 1 || high != case_landing[c]))
-        report::fail($sformatf("visit sampling: output path %0d aimed at cycle %0d failed in cycles %0d to %0d, which does not pin it to the cycle", case_target[c], case_landing[c], low + 1, high));
+      $display("visit sampling: output path %0d, %s, aimed at cycle %0d = 64n+28%s, failed in cycles %0d to %0d of frame %0d", plan.target[c], plan.kind[c] == sampling_plan::KIND_PLAIN ? "no command" : plan.kind[c] == sampling_plan::KIND_MANUAL ? "manual switch" : "clear", plan.landing[c], signed_text(plan.offset[c]), low + 1, high, f);
+      if (high < 0 || low >= plan.landing[c] || high < plan.landing[c])
+        report::fail($sformatf("visit sampling: output path %0d aimed at cycle %0d failed in cycles %0d to %0d", plan.target[c], plan.landing[c], low + 1, high));
+      else if (plan.offset[c] >= 0 && plan.offset[c] <= 1 && (low != plan.landing[c] - 1 || high != plan.landing[c]))
+        report::fail($sformatf("visit sampling: output path %0d aimed at cycle %0d failed in cycles %0d to %0d, which does not pin it to the cycle", plan.target[c], plan.landing[c], low + 1, high));
 
       // NDF frame of each path of the group
       for (int j = 0; j < count; j++) begin
@@ -1061,7 +900,7 @@
           report::fail($sformatf("visit sampling: output path %0d failed in cycles %0d to %0d of frame %0d, which leaves its visit's cycle %0d open", x, low + 1, high, f, 64 * x + 28));
           continue;
         end
-        if (case_kind[c] == KIND_MANUAL && j == 0)
+        if (plan.kind[c] == sampling_plan::KIND_MANUAL && j == 0)
           expected = f;
         sent = -1;
         if (fabric.seen_kind[x][f % HISTORY] == EV_NDF)
@@ -1077,17 +916,17 @@
     // saves simulation time
     for (int step = 0; step < 20; step++) begin
       count = 0;
-      for (c = 0; c < SAMPLING_CASES; c++)
-        for (int j = 0; j <= case_anchors[c]; j++)
-          if (sent_side((j == 0) ? case_target[c] : case_anchor[c][j - 1]) != 1)
+      for (c = 0; c < sampling_plan::CASES; c++)
+        for (int j = 0; j <= plan.anchors[c]; j++)
+          if (sent_side((j == 0) ? plan.target[c] : plan.anchor[c][j - 1]) != 1)
             count++;
       if (count == 0)
         break;
       #(FRAME_NS / 16.0);
     end
-    for (c = 0; c < SAMPLING_CASES; c++)
-      for (int j = 0; j <= case_anchors[c]; j++) begin
-        x = (j == 0) ? case_target[c] : case_anchor[c][j - 1];
+    for (c = 0; c < sampling_plan::CASES; c++)
+      for (int j = 0; j <= plan.anchors[c]; j++) begin
+        x = (j == 0) ? plan.target[c] : plan.anchor[c][j - 1];
         if (sent_side(x) != 1)
           report::fail($sformatf("visit sampling: output path %0d sends %0d after its switch", x, sent_side(x)));
       end

@@ -201,8 +201,10 @@ module sorata_upsr_tb;
       end
     end
 
-    always @(posedge rx_clk[p])
-      rx_rise[p] = $realtime;
+    if (p == 2) begin : rise
+      always @(posedge rx_clk[p])
+        rx_rise[p] = $realtime;
+    end
 
     // beats launched on the falling edge
     always @(negedge rx_clk[p]) begin : launch

@@ -1682,6 +1682,198 @@ package upsr_model_pkg;
     endfunction
   endclass
 
+  // Targets, anchors and bus write times of the visit sampling check (review
+  // row T1), for one output frame. The check fails the working copy of each
+  // target at cycle 64n+28+k of the frame by a PATH_EN write that also
+  // unprovisions anchor paths of ring B, whose payload beats pin the failure's
+  // cycle. A class keeps the search a function of its own, which the
+  // simulator would otherwise expand at every call.
+  class sampling_plan;
+    localparam int CASES = 15;
+    localparam int KIND_PLAIN = 0;
+    localparam int KIND_MANUAL = 1;
+    localparam int KIND_CLEAR = 2;
+
+    // targets whose visits come well after ring A's last one, so that
+    // hold-off 0 is written between the two
+    localparam int FIRST_TARGET = 53;
+
+    // The partition takes PATH_EN through two rx_clk stages into its status
+    // register, which is synchronized into sys_clk. A copy then stops being
+    // usable at the output beat of cycle 6 after the first sys_clk cycle that
+    // starts after that status register changed. Both numbers were measured
+    // and every landing is checked by the bench.
+    localparam int RX_EDGES = 3;
+    localparam int SYS_CYCLES = 6;
+
+    int kind[CASES] = '{0, 0, 1, 1, 2, 2, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    int offset[CASES] = '{0, 1, 0, 1, 0, 1, -4, -3, -2, -1, 2, 3, 4, 5, 6};
+    int target[CASES];
+    int landing[CASES];
+    int anchor[CASES][4];
+    int anchors[CASES];
+    int beat[CASES][2];
+
+    // start of cycle 0 of the frame, sys_clk period, an rx_clk rising edge of
+    // the port and its period
+    real frame_start;
+    real period;
+    real rx_rise;
+    real rx_period;
+
+    function real cycle_start(int c);
+      return frame_start + c * period;
+    endfunction
+
+    // output beat at cycle c: its ring B group of four paths, or -1 for none
+    function int beat_group(int c);
+      int b;
+      if (c % 7 >= 4)
+        return -1;
+      b = 4 * (c / 7) + c % 7;
+      if (b % ROW_BEATS < TOH_BEATS)
+        return -1;
+      return b % 12;
+    endfunction
+
+    // bus clock edge that ends the write for a copy failure at cycle c, or a
+    // negative value where no rx_clk edge leads to that cycle
+    function real edge_for(int c);
+      real start = cycle_start(c - SYS_CYCLES);
+      real rise;
+      rise = rx_rise + $ceil((start - period + 0.3 - rx_rise) / rx_period) * rx_period;
+      if (rise > start - 0.3)
+        return -1.0;
+      return rise - (RX_EDGES - 0.5) * rx_period;
+    endfunction
+
+    // a free ring B path of a beat group on the target's PATH_EN word, whose
+    // own visit is well clear of the failure and comes before its H1
+    function int free_anchor(int group, int n, int cycle, bit [95:0] used);
+      int a;
+      for (int j = 0; j < 4; j++) begin
+        a = 48 + 4 * group + j;
+        if (!used[a] && (a < 80) == (n < 80) && a <= 88 && (64 * a + 28 > cycle + 24 || 64 * a + 28 < cycle - 24))
+          return a;
+      end
+      return -1;
+    endfunction
+
+    // Beats that pin a case's failure: at the aimed cycle and the valid cycle
+    // before it next to the visit, else one beat between the failure and the
+    // visit. The target covers a beat of its own group itself.
+    function int pinning_path(int c, int n, int slot, bit [95:0] used);
+      int aimed = 64 * n + 28 + offset[c];
+      int visit = 64 * n + 28;
+      int cycle;
+      int a;
+      int steps;
+      if (offset[c] == 0 || offset[c] == 1) begin
+        cycle = aimed - slot;
+        beat[c][slot] = cycle;
+        if (beat_group(cycle) < 0)
+          return -1;
+        if (beat_group(cycle) == (n - 48) / 4)
+          return n;
+        return free_anchor(beat_group(cycle), n, aimed, used);
+      end
+      steps = (offset[c] < 0) ? visit - aimed + 1 : aimed - visit;
+      for (int i = 0; i < steps; i++) begin
+        cycle = (offset[c] < 0) ? aimed + i : aimed - 1 - i;
+        beat[c][slot] = cycle;
+        if (beat_group(cycle) < 0)
+          continue;
+        if (beat_group(cycle) == (n - 48) / 4)
+          return n;
+        a = free_anchor(beat_group(cycle), n, aimed, used);
+        if (a >= 0)
+          return a;
+      end
+      return -1;
+    endfunction
+
+    // A second path on each pinning beat where one is free, because a beat
+    // whose payload byte happens to be all ones tells nothing.
+    function void add_spares();
+      bit [95:0] used = '0;
+      int a;
+      used[95] = 1'b1;
+      for (int c = 0; c < CASES; c++) begin
+        used[target[c]] = 1'b1;
+        for (int j = 0; j < anchors[c]; j++)
+          used[anchor[c][j]] = 1'b1;
+      end
+      for (int c = 0; c < CASES; c++)
+        for (int slot = 0; slot < ((offset[c] == 0 || offset[c] == 1) ? 2 : 1); slot++) begin
+          a = free_anchor(beat_group(beat[c][slot]), target[c], landing[c], used);
+          if (a >= 0) begin
+            anchor[c][anchors[c]++] = a;
+            used[a] = 1'b1;
+          end
+        end
+    endfunction
+
+    // one attempt: cases in the given order, each on the first target in the
+    // given order of paths that has its pinning beats free
+    function bit attempt(int first_path, bit descending, int rotation);
+      bit [95:0] used = '0;
+      int c;
+      int n;
+      int a;
+      int slots;
+      bit found;
+      used[95] = 1'b1;
+      for (int i = 0; i < CASES; i++) begin
+        c = (i < 6) ? i : 6 + (i - 6 + rotation) % (CASES - 6);
+        found = 0;
+        for (int j = 0; j < 41 && !found; j++) begin
+          n = descending ? 48 + (first_path - 48 - j + 41) % 41 : 48 + (first_path - 48 + j) % 41;
+          if (used[n] || n < FIRST_TARGET || edge_for(64 * n + 28 + offset[c]) < 0.0)
+            continue;
+          used[n] = 1'b1;
+          anchors[c] = 0;
+          slots = (offset[c] == 0 || offset[c] == 1) ? 2 : 1;
+          found = 1;
+          for (int slot = 0; slot < slots && found; slot++) begin
+            a = pinning_path(c, n, slot, used);
+            if (a < 0)
+              found = 0;
+            else if (a != n) begin
+              anchor[c][anchors[c]++] = a;
+              used[a] = 1'b1;
+            end
+          end
+          if (!found) begin
+            used[n] = 1'b0;
+            for (int k = 0; k < anchors[c]; k++)
+              used[anchor[c][k]] = 1'b0;
+          end else begin
+            target[c] = n;
+            landing[c] = 64 * n + 28 + offset[c];
+          end
+        end
+        if (!found)
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    // the first attempt that finds room
+    function bit make(real start, real sys_period, real rise, real rise_period);
+      frame_start = start;
+      period = sys_period;
+      rx_rise = rise;
+      rx_period = rise_period;
+      for (int order = 0; order < 4; order++)
+        for (int rotation = 0; rotation < CASES - 6; rotation++)
+          if (attempt((order < 2) ? ((order == 0) ? 48 : 88) : ((order == 2) ? 80 : 79), order % 2 == 1, rotation)) begin
+            add_spares();
+            return 1;
+          end
+      return 0;
+    endfunction
+  endclass
+
   // behavioral read side for checking the fabric checker itself
   class mock_read_side;
     copy_book book;
