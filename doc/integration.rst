@@ -1,196 +1,300 @@
 Sorata-UPSR integration notes
 =============================
 
-Sorata-UPSR is delivered as one hard block, ``sorata_upsr``, of
-2,067.84 x 4,165.56 um on IHP SG13G2. It contains four placed copies of the
-hardened partition ``upsr_port`` (``u_port0`` to ``u_port3``) and 17 RAMs.
-The line ports are on the west edge, the fabric port and ``sys_clk`` on the
-east edge, AHB on the north edge and scan on the south edge. Every port and
-register is listed in the Sorata-UPSR interface, the behaviour is in the
-Sorata-UPSR specification, and the floorplan, budgets and measured figures
-are in the Sorata-UPSR plan.
+Sorata-UPSR is one hard block, ``sorata_upsr``, on IHP SG13G2. It takes
+four STS-48 line ports on its west edge, selects each of the 96 ring paths
+from one of its two copies, and sends two realigned STS-48 streams to the
+time-slot interchange (TSI) over a 64-bit fabric port on its east edge. An
+AHB-Lite slave on the north edge holds provisioning, commands and status,
+and the scan ports are on the south edge. Inside, four placed copies of the
+hardened partition ``upsr_port`` (``u_port0`` to ``u_port3``) stand in a
+column along the west edge, and the top level fills a strip east of them.
+The behaviour is stated in the Sorata-UPSR specification, every port and
+register in the Sorata-UPSR interface, and the floorplan and budgets are
+derived in the Sorata-UPSR plan.
 
-Delivered views
----------------
+Both levels were signed off on commit fd2a29a by run make_signoff_1, which
+rebuilt them from a clean checkout to GDS. Every measured figure below comes
+from that run unless its table names another run record in ``runs/``. Each
+figure stands in one table only, so that a later release run can renew it
+there.
 
-The Makefile builds these views from a clean checkout, in
-``build/upsr_port`` and ``build/sorata_upsr``.
+Outline
+-------
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - item
+     - value
+   * - die
+     - 2,067.84 x 4,165.56 um, the outline fixed at the RTL freeze
+   * - partitions
+     - four of 1,600.32 x 1,013.04 um in orientation R0, port 0 at the north, 37.8 um channels, behind a west strip of 30.24 um
+   * - RAMs
+     - 16 ``RM_IHPSG13_2P_256x16_c2_bm_bist`` in the partitions and one ``RM_IHPSG13_2P_256x32_c2_bm_bist`` at the top
+   * - signal pins
+     - west 144 (36 beside each partition), east 68, north 96, south 32
+   * - pin layers
+     - Metal3 on the east and west edges, Metal2 on the north and south edges
+   * - routing inside the block
+     - Metal1 to TopMetal1 for signals, TopMetal2 for the supply
+   * - obstruction in the LEF abstract
+     - every layer from Metal1 to TopMetal2 over the whole outline
+
+The abstract obstructs TopMetal2 as well, so the chip routes no signal over
+the block.
+
+.. list-table:: Layout figures (run make_signoff_1)
+   :header-rows: 1
+
+   * - figure
      - ``sorata_upsr``
      - ``upsr_port``
-   * - layout database
-     - routed (``final.odb``, ``final.def``)
-     - routed (``final.odb``, ``final.def``)
-   * - GDS
-     - ``final.gds``, merged with the four partitions, the cells and the RAM
-     - ``upsr_port.gds``
-   * - LEF abstract
-     - ``sorata_upsr.lef`` (``make top-views``)
-     - ``upsr_port.lef``
-   * - Liberty
-     - ``sorata_upsr_slow.lib`` and ``sorata_upsr_fast.lib``, each written with one corner loaded and without the constraints' driving cells
-     - ``upsr_port_slow.lib``, ``upsr_port_typ.lib`` and ``upsr_port_fast.lib``, each written with one corner loaded
-   * - netlist
-     - ``final.v``, with scan
-     - ``final.v``, with scan
-   * - SPEF
-     - nominal, slow and fast
-     - nominal
-   * - SDC
-     - ``sorata_upsr.func.sdc`` and ``sorata_upsr.shift.sdc``
-     - ``constraints/upsr_port.func.sdc`` and ``constraints/upsr_port.shift.sdc``
-   * - clock table
-     - mean insertion and skew of each region, across the hierarchy and at the nine root gates, in ``final.rpt``
-     -
+   * - cell area, RAMs included
+     - 983,269 um2
+     - 657,207 um2
+   * - synthesized cells
+     - 40,664
+     - 17,511
+   * - utilization routed
+     - 49.4% of the rows
+     - 56.7% of the core
 
-The partition's views are needed for flat timing of the block and for
-rebuilding the top. Its Liberty views give each clock pin about 65 fF, less
-than the wire and root buffer behind it, so in a flat analysis its registers
-arrive about 0.09 ns (sys_clk) and 0.06 ns (rx_clk) later than the views'
-clock latency says. The top's trunks allow for this (run
-sorata_upsr_clock_flat), and any other user of the views must do the same.
-Flat timing reads both levels' parasitics stitched at the partition pins by
-``scripts/spef_stitch.py``, since a net read from two SPEF files keeps only
-the wire on its driver's side. The chip places only ``sorata_upsr``. The slow and fast
-SPEF of the top are extracted with the capacitance taken 1.12 and 0.88 times
-the nominal, as sign-off reads the corners.
+The routed layouts of run make_signoff_1 are those of runs
+sorata_upsr_route_4 and upsr_port_route_2, rebuilt to the same
+``final.def``.
 
-Instantiation
--------------
+Ports and timing
+----------------
 
-``sorata_upsr`` has no parameters, and every port must be connected.
-``hburst`` and ``hprot`` are accepted and ignored. The scan ports
-are part of the RTL, so the RTL and the layout have the same pins. Inside the
-block each partition is an instance of ``upsr_port`` with its parameter
-``PI_ENGINES`` left at its default of 4, the value that was hardened. A
-change of that value needs a new partition layout.
+The ports are listed in the Sorata-UPSR interface. All timing is given at
+the slow corner (1.08 V, 125 C) with 5% derates early and late, and hold is
+also met at the fast corner. The constraints drive every input with
+``sg13g2_buf_4`` and load every output with 20 fF, so the chip's drivers
+and loads should be of that order.
 
-Clocks and resets
------------------
+Fabric and AHB delays count from the clock edge at the block's registers,
+which is the mean clock arrival measured on the layout and lies within
+0.1 ns of the clock pin plus the insertion target. The line inputs count
+from the falling edge at the ``rx_clkN`` pin in the functional mode, so each
+deserializer's clock and data must reach the block's pins with matched
+delays. In the shift mode every port counts from the mean arrival of its
+clock.
+
+.. list-table:: Port budgets by mode
+   :header-rows: 1
+
+   * - ports
+     - reference
+     - ``func``
+     - ``shift``
+   * - ``rx_dataN[31:0]``, ``rx_fsN``
+     - ``rx_clkN`` pin, falling edge (func), mean arrival (shift)
+     - valid 0.3 to 5.8 ns after the falling edge
+     - input delay 0, at most 20 ns into the block
+   * - ``fab_data[63:0]``, ``fab_valid``, ``fab_sof``
+     - mean ``sys_clk`` arrival
+     - output delay 3.7 ns max, 0 ns min
+     - output delay 0, at most 20 ns out of the block
+   * - AHB inputs, ``hresetn`` among them
+     - mean ``hclk`` arrival
+     - input delay 11 ns max, 0 ns min
+     - input delay 0, at most 20 ns into the block
+   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``, ``irq``
+     - mean ``hclk`` arrival
+     - output delay 8 ns max, 0 ns min
+     - output delay 0, at most 20 ns out of the block
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - mean arrival of chain k's clock
+     - no data, bounded to one period of that clock
+     - delay 0, at most 20 ns on each side
+   * - ``rx_losN``
+     - asynchronous
+     - at most 7.348 ns to its synchronizer, hold cut
+     - at most 20 ns, held by the tester
+   * - ``sys_rst_n``, ``rx_rst_nN``
+     - asynchronous assertion
+     - at most 7.348 ns to the reset synchronizer, hold cut
+     - at most 20 ns, held high by the tester
+   * - ``scan_en``, ``test_mode``
+     - static
+     - held at 0
+     - held at 1
+
+The fabric registers are clocked 5.1 ns after the ``sys_clk`` pin, at the
+same time as the TSI. The block's outputs settle within
+7.348 - 3.7 - 0.25 = 3.4 ns of that edge, which leaves the TSI 3.7 ns for
+its wiring and setup. The outputs change no earlier than that edge, so the
+TSI's hold must be covered by its input wiring. If the chip clocks the TSI
+at another time than 5.1 ns after the block's pin, the difference comes off
+one of these two budgets. With the 11 ns and 8 ns AHB delays the block has
+20 - 11 - 0.6 = 8.4 ns for its inputs and 20 - 8 - 0.6 = 11.4 ns for its
+outputs.
+
+.. list-table:: Port timing results (run make_signoff_1)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - fabric port against the top region's mean arrival
+     - setup slack 2.439 ns, hold slack 0.475 ns
+   * - every port budget, both modes, slow and fast
+     - met in the top's sign-off timing
+
+While the top region is in reset or stopped, ``fab_valid`` and ``fab_sof``
+are low and ``fab_data`` is zero. Once it runs, ``fab_valid`` is high on 4
+of every 7 cycles, and a frame of 17,010 cycles carries 9,720 beats.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - frequency
-     - insertion in the block, target
-     - measured mean, slow corner
-     - note
+     - pin
+     - ``func``
+     - ``shift``
+     - gating inside the block
+     - insertion target
+     - skew target
    * - ``sys_clk``
-     - 136.08 MHz, 7 x 19.44 MHz
+     - middle of the east edge
+     - 136.08 MHz (7.348 ns), 7 x 19.44 MHz
+     - 20 MHz
+     - five root gates, one per partition and one for the top region
      - 5.1 ns
-     - 5.069 to 5.122 ns
-     - one pin at the middle of the east edge
+     - 0.7 ns across the hierarchy, 0.5 ns within a region
    * - ``rx_clk0`` to ``rx_clk3``
-     - 77.76 MHz
+     - west edge, beside partition N
+     - 77.76 MHz (12.86 ns)
+     - 20 MHz
+     - one root gate at partition N
      - 4.6 ns
-     - 4.571 to 4.649 ns
-     - one per deserializer, on the west edge beside its partition
+     - 0.5 ns
    * - ``hclk``
-     - 50 MHz
+     - north edge
+     - 50 MHz (20 ns)
+     - 20 MHz
+     - none at the root, register-level gates in the AHB bank
      - 2.7 ns
-     - 2.724 ns
-     - AHB clock, north edge
+     - none
 
-The measured means are those of the routed top (``build/sorata_upsr/final.rpt``,
-run sorata_upsr_route_2), by region. All five clocks are asynchronous to
-each other, and every crossing between them has its synchronizer inside the
-block. ``sys_clk`` and the rx clocks are gated inside the block, and ``hclk``
-is not. The line inputs are timed against the ``rx_clkN`` pin, so each
-deserializer's clock and data must reach the block's pins with matched
-delays.
+All six clocks are asynchronous to each other, and every crossing between
+them has its synchronizer inside the block. A region's insertion is the mean
+arrival at the clock pins of its registers and RAMs at the slow corner, and
+it meets its target within 0.1 ns. The root gates are closed for every
+unprovisioned port and every port in loss of signal, and opened by
+``scan_en``.
 
-``sys_rst_n`` and ``rx_rst_n0`` to ``rx_rst_n3`` may assert at any time and
-reset their domain at once. They may also deassert at any time, because the
+.. list-table:: Insertion and skew by region, slow corner (run make_signoff_1, doc/clock_table.rst)
+   :header-rows: 1
+
+   * - region
+     - mean ns
+     - spread ns
+   * - sys_clk ``u_port0`` to ``u_port3``
+     - 5.100, 5.092, 5.106, 5.056
+     - 0.089 each
+   * - sys_clk top region
+     - 5.110
+     - 0.185
+   * - sys_clk across the hierarchy
+     - 5.104
+     - 0.250
+   * - rx_clk0 to rx_clk3
+     - 4.639, 4.616, 4.623, 4.641
+     - 0.152, 0.136, 0.141, 0.188
+   * - hclk
+     - 2.648
+     - 0.461
+
+The clock table also gives the trunk's arrival at each of the nine root
+gates. Insertion was measured at the slow corner only.
+
+.. to be updated from the release run
+
+The partition's Liberty views give its clock pins less load than the
+partition's own wire and root buffer present. In a flat analysis with both
+levels' parasitics, the partition's registers arrive 0.09 ns (sys_clk) and
+0.06 ns (rx_clk) later than the views' clock latency says
+(run sorata_upsr_clock_flat). The top's trunks are balanced with these
+figures added to the views' latency, so the table above, which is measured
+flat, meets its targets. Work under way may make the views carry the real
+load. Until it lands, any other user of the partition's views must allow
+for the same offset.
+
+Resets
+------
+
+Each domain has its own active-low reset. The sys_clk and rx_clk resets
+assert asynchronously at any time and may deassert at any time, because the
 block releases them through a two-stage synchronizer in their clock domain.
-``hresetn`` is used directly and must deassert synchronously to ``hclk``,
-within the AHB input budget, as the AHB protocol requires. The reset table
-of the specification gives what the reset of each domain alone clears and
-keeps. ``hresetn`` alone does not stop traffic. A register request that has
-already passed into sys_clk when ``hresetn`` asserts completes there, and
-its response is dropped.
+In ``test_mode`` the pins drive the flops directly. ``hresetn`` is used
+directly and must deassert synchronously to ``hclk``, within the AHB input
+budget, as the AHB protocol requires. No port accepts a transfer while the
+logic behind it is in reset, and an AHB access to such logic ends with
+ERROR.
 
-Enable sequence
-~~~~~~~~~~~~~~~
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - resets
+     - at the ports
+   * - ``sys_rst_n``
+     - top region, the partitions' sys_clk sides, the gate sequencers and the configuration registers, and through the sequencers the rx_clk sides
+     - fabric idle, every root gate closes, configuration accesses end with ERROR until one hclk cycle after the release has passed the configuration's synchronizer
+   * - ``rx_rst_nN``
+     - partition N's rx_clk side (interpreters, write pointers, B3 counts)
+     - port N's copies go to signal fail and the selectors act as for a failure, the other ports and the fabric run on
+   * - ``hresetn``
+     - AHB slave state, interrupt status and enables
+     - traffic continues and the first transfer after the release is served, while a request already passed into sys_clk completes there and its response is dropped
+
+The specification's reset table gives what each reset clears and keeps.
+
+Bring-up
+--------
 
 After the resets are released, software brings the block up as follows:
 
 1. Write ``SD_CFG``\ N, ``HOLDOFF``, ``WTR`` and the ``PATH_EN`` registers.
-   ``SD_CFG``\ N is written only while port N is not running. Configuration
-   answers with ERROR while ``sys_rst_n`` is low and for one hclk cycle
-   after its release has passed the configuration's synchronizer.
+   ``SD_CFG``\ N is written only while port N is not running.
 2. Set the ports' bits in ``CTRL.PORT_EN``. The block opens each region's
-   gates, and releases the region's reset once its synchronizer has seen two
+   gates and releases the region's reset once its synchronizer has seen two
    edges of the gated clock. Each unit of the top region releases its own
    registers two sys_clk cycles after that.
 3. Wait for ``STATUS`` to show the top region running (bit 8), the state
-   RAM sweep done (bit 9) and each port running (bits 7:4). A port runs once
-   both its sys_clk and its rx_clk regions are released. Accesses to sys_clk
-   state end with ERROR until bits 8 and 9 are set, and accesses to a port's
-   rx_clk state until that port runs.
+   RAM sweep done (bit 9) and each port running (bits 7:4). Accesses to
+   sys_clk state end with ERROR until bits 8 and 9 are set, and accesses to
+   a port's rx_clk state until that port runs.
 
 Clearing a port's bit asserts the port's resets first and closes its gates
-two cycles later. The port's copies then go to signal fail, and the
-selectors act as for a failure. The top region stops when no port is
-provisioned, and the fabric port is then idle.
+two cycles later. The port's copies then go to signal fail. The top region
+stops when no port is provisioned, and the fabric port is then idle.
 
-A port runs only while ``rx_losN`` is low. The deserializer should hold
+A port runs only while ``rx_losN`` is low. The deserializer must hold
 ``rx_losN`` high whenever ``rx_clkN`` is stopped or unstable, because a port
 whose gated clock does not toggle is not released from reset and its copies
 stay in signal fail.
 
-Fabric timing
--------------
-
-The block's fabric registers are clocked 5.1 ns after the ``sys_clk`` pin,
-at the same time as the TSI. Their outputs settle at most
-7.348 - 3.7 - 0.25 = 3.4 ns after that edge, which leaves the TSI 3.7 ns for
-its wiring and setup before the next edge. The outputs change no earlier than
-that edge (a minimum output delay of 0 ns), so the TSI's hold time must be
-covered by its input wiring. If the chip's clock reaches the TSI at
-another time than 5.1 ns after the block's pin, the difference comes off one
-of these two budgets. In the routed top the top region's registers reach a
-mean of 5.114 ns, and sign-off's timing of the fabric port passes
-(run sorata_upsr_route_2).
-
-While the top region is in reset or stopped, ``fab_valid`` and ``fab_sof``
-are low and ``fab_data`` is zero. Once it runs, ``fab_valid`` is high on 4 of
-every 7 cycles and a frame of 17,010 cycles carries 9,720 beats.
-
-Power
------
-
-The block has one supply, ``VDD`` and ``VSS``. Its supply pins are TopMetal2
-straps of 5 um at a 75.06 um pitch, running east to west over the whole
-die, and the chip's grid connects to them. Signals inside the block are
-routed up to TopMetal1, so the chip can route over the block only between
-those straps on TopMetal2.
-
-The block's 3% static IR-drop limit is split into 1.5% in the partition and
-1.5% at the top, measured with the block fed along its TopMetal2 straps. The
-chip's drop up to those straps comes on top of it. The routed partition's
-drop is 0.24% on VDD and 0.41% on VSS (``build/upsr_port/final.rpt``). The
-top's own cells gave 0.21% and 0.37% at placement
-(run sorata_upsr_place_1). Both are estimates at a default activity, and
-the routed top's drop has not been measured.
-
-Idle, with every port unprovisioned and all clocks running, the block's
-standard-cell power is held to at most 15% of its full-load power. By count,
-98.0% of the block's 38,203 flops stand behind root gates. The idle ratio
-has not yet been measured on the routed top.
-
 Scan
 ----
 
-The block has 15 chains, ``scan_in[k]`` to ``scan_out[k]``, each in one clock
-domain as the specification's scan table gives. No chain crosses domains, so
-there are no lockup latches, and each chain shifts on the clock of its domain.
+The block has 15 chains, ``scan_in[k]`` to ``scan_out[k]``. Each chain
+holds the flops of one clock domain and shifts on that clock, so there are
+no lockup latches and the clocks need no phase relation while shifting.
 
-.. list-table:: Chains of the routed top (run sorata_upsr_scan_xcheck)
+To shift, the tester holds ``scan_en`` and ``test_mode`` high and every
+reset pin high, and runs all six clocks at 20 MHz. ``scan_en`` selects the
+scan inputs and opens every clock gate, and ``test_mode`` bypasses the reset
+synchronizers. The shift constraints give the tester 40% of the 50 ns
+period on each side of a chain. In functional operation both pins must be
+low, and ``scan_out`` is then known from reset on.
+
+.. list-table:: Scan chains (run sorata_upsr_scan_xcheck, partition chains again in run checks_sta_final)
    :header-rows: 1
 
    * - chains
@@ -212,31 +316,165 @@ there are no lockup latches, and each chain shifts on the clock of its domain.
      - ``rx_clk0`` to ``rx_clk3``
      - 12 each
 
-In shift all six clocks run at 20 MHz with ``scan_en`` and ``test_mode``
-high. ``scan_en`` selects the scan inputs and opens every clock gate.
-``test_mode`` bypasses the reset synchronizers, so the reset pins then drive
-the flops directly and must be held high while shifting. The shift
-constraints give the tester 40% of the 50 ns period on each side of a chain.
-In functional operation both pins must be low, and ``scan_out`` is then
-known from reset on (run sorata_upsr_scan_xcheck).
+The longest chain takes 6,347 x 50 ns = 317 us to load. In run
+make_signoff_1 the scan flush shifted a pattern through every chain of the
+final netlists, and the four-state check found every control output known
+after reset, on the RTL and on both netlists.
 
-Known limits
-------------
+Power
+-----
 
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the
+top's TopMetal2 straps, which the chip's grid joins from above.
+
+.. list-table:: Supply pins and grid (flow/sorata_upsr/grid.tcl, flow/upsr_port/grid.tcl)
+   :header-rows: 1
+
+   * - level
+     - layer
+     - straps
+   * - ``sorata_upsr``, the block's pins
+     - TopMetal2
+     - 5 um wide, east to west over the whole die, ``VDD`` and ``VSS`` alternating 37.53 um apart, each at a 75.06 um pitch
+   * - ``sorata_upsr``
+     - TopMetal1
+     - pairs of 2.2 um at a 75.6 um pitch from the west strip across the top strip, and 2.2 um at a 25.2 um pitch over the state RAM
+   * - ``upsr_port``, joined to the top's TopMetal2
+     - TopMetal1
+     - 3 um at a 60 um pitch
+   * - ``upsr_port``
+     - Metal5
+     - 1.6 um every 16 rows midway between two rails, and 2 um at a 15 um pitch over the RAMs
+
+The TopMetal2 pitch is (1,013.04 + 37.8) / 14 = 75.06 um, so every partition
+sees the same straps and one strap runs along the middle of each channel.
+
+.. list-table:: Power and static IR drop (run make_signoff_1)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - block power, typical corner, workload window of plain traffic at full load
+     - 207.7 mW, each partition counted with the 32.82 mW of its own run
+   * - standard-cell power at full load and in idle
+     - 177.6 mW and 4.968 mW, a ratio of 2.80% against the limit of 15%
+   * - flops behind the nine root gates
+     - 37,399 of 38,172 (98.0%) against at least 90%
+   * - static IR drop of the partition, VDD and VSS
+     - 0.044% and 0.046% against 1.5%
+   * - static IR drop of the top, VDD and VSS
+     - 0.099% and 0.139% against 1.5%
+   * - sum of both levels at a partition, VDD and VSS
+     - 0.244% and 0.081% against 3%
+
+Idle means every port unprovisioned with all clocks running, so that all
+nine root gates are closed. The power figures are taken from the bench's
+workload and idle runs on the final netlists. The 3% static IR-drop limit
+is shared as 1.5% in the partition and 1.5% at the top, measured with the
+block fed along its TopMetal2 straps. The chip's drop up to those straps
+comes on top of it.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of each level from its final routed
+database into ``build/handoff/<level>/``, with a manifest that names each
+file, its SHA-256, the make target that made it and the commit. Nothing of
+it is committed. The corners are slow (1.08 V, 125 C), typical (1.20 V,
+25 C) and fast (1.32 V, -40 C). Each Liberty view is written in a session
+with one corner loaded, and the top's without the constraints' driving
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+     - checked in run make_signoff_1
+   * - database
+     - routed ``final.odb`` and ``final.def`` of each level
+     - sign-off placement, routing, antennas, grid and IR at each level
+   * - GDS
+     - the top merged with the four partitions, the cells and the RAMs, and the partition with its four RAMs
+     - sign-off DRC and LVS with the kit's decks, clean at both levels, the top with the extra rules
+   * - LEF abstract
+     - ``sorata_upsr.lef`` and ``upsr_port.lef``, pins with their antenna areas
+     - the partition's is the one the top was placed and routed on, with the partition's own GDS in the top's DRC and LVS, and the top's abstract is checked by no run
+   * - Liberty
+     - slow, typical and fast views of each level
+     - the partition's views are read by the top's sign-off timing and power, and the top's views have no check yet (see below)
+   * - netlist
+     - ``final.v`` of each level, with scan
+     - sign-off equivalence with the RTL, the bench on the netlists, LVS, scan flush and four-state reset check
+   * - SPEF
+     - one per corner for each level, the slow and fast capacitance taken 1.12 and 0.88 times the nominal extraction
+     - read by sign-off timing, and joined at the partition pins by ``scripts/spef_stitch.py`` for flat timing
+   * - SDC
+     - ``constraints/sorata_upsr.func.sdc`` and ``constraints/sorata_upsr.shift.sdc``, and the partition's own
+     - sign-off ``sdc``, and in CI no unconstrained endpoint or unmatched constraint at placement
+
+The chip places only ``sorata_upsr``. The partition's views are handed over
+for flat timing of the block and for rebuilding the top. Flat timing reads
+both levels' parasitics stitched at the partition pins, since a net read
+from two SPEF files keeps only the wire on its driver's side.
+
+.. list-table:: Timing across the partition boundary (run make_signoff_1, top into partition from run checks_sta_final)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, both modes, slow and fast
+     - setup and hold met
+   * - worst hold, inside the top
+     - 0.026 ns
+   * - worst hold, partition into the top
+     - 0.270 ns
+   * - worst hold, top into a partition
+     - 0.503 ns
+
+.. to be updated from the release run
+
+The top's Liberty views have not yet been checked against flat timing of
+both levels. A check that compares each view's clock latency and port
+timing with the flat figures, at slow and fast, is being written and has
+not been run. Until it has, the chip's timing of the block's ports rests on
+the views as written and on the port budgets that the top's sign-off
+passed.
+
+Not run or not checked
+----------------------
+
+- ``make handoff`` was not part of run make_signoff_1. The views of that
+  run were built by the level targets in ``build/upsr_port`` and
+  ``build/sorata_upsr``, and the hand-off set has not yet been built by a
+  release run.
+- Signal coupling between wires of the two levels is in neither level's
+  extraction, so flat timing leaves it out.
+- Only the shift mode is constrained for test. There is no capture-mode
+  constraint and no test pattern set, and the chains are checked by a
+  shift flush.
+- IR drop was checked static only.
+- Insertion delay is tabulated at the slow corner only.
+
+Known limitations
+-----------------
+
+- The layouts of run make_signoff_1 (commit fd2a29a) hold a design fault.
+  When ``rx_fs`` arrives one beat late right after a frame start that ended
+  a signal-degrade window, the partition closes the window a second time,
+  and copies can read SD 0 where the specification sets it. The RTL is
+  fixed in commit dfdd9e9, which no layout run holds yet.
+- In ``test_mode``, a ``sys_rst_n`` pulse makes a partition whose counter
+  channel had an odd number of reads serve one extra read of path 0, which
+  clears that count. In the functional mode the rx_clk sides are reset
+  after ``sys_rst_n``, so the counts are cleared anyway.
 - The top's Liberty views leave out path exceptions with ``-through`` or
   ``-to``, which the timing model cannot hold, so they are tighter than the
-  top's own constraints. There is no typical-corner view of the top.
-- Timing across the partition boundary is checked by the project's flat
-  timing script, because the sign-off of the top reads the partitions as
-  Liberty views. It passes on the signed-off layouts (run record
-  checks_sta_final), with signal coupling between the two levels' wires
-  left out.
-- Only the shift mode is constrained for test. There is no capture-mode
-  constraint and no test pattern set, and the chains are checked by a shift
-  flush.
-- The RAMs' BIST ports are not brought out, so the block has no memory BIST.
-- The stores and generator cover a frequency difference of up to 300 ppm
-  between a line and sys_clk / 1.75.
-- The LEF abstracts may carry no antenna values on their pins. The chip's
-  antenna check then does not see nets into the block, and each such net
-  should get a diode beside the pin.
+  top's own constraints.
+- The RAMs' BIST ports are not brought out, so the block has no memory
+  BIST.
+- ``hburst`` and ``hprot`` are accepted and ignored. Every port must be
+  connected, and ``sorata_upsr`` has no parameters. The partitions keep
+  ``PI_ENGINES`` at its default of 4, the value that was hardened.
+- The stores and the pointer generator cover a frequency difference of up
+  to 300 ppm between a line and sys_clk / 1.75.
