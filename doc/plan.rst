@@ -7,10 +7,9 @@ as ``u_port0`` to ``u_port3``, in a column along the west edge. The top level
 ``sorata_upsr`` holds the selector, the read side, the registers and the clock
 gates, in a strip east of the column and a narrow strip west of it. The
 behaviour is stated in the Sorata-UPSR specification and the ports and
-registers in the Sorata-UPSR interface. This document gives the clocking,
-floorplan, budgets and sizes that the constraints and layout scripts follow,
-and the figures that the layouts reached. A measured figure names the run
-record or build report that it comes from.
+registers in the Sorata-UPSR interface. Both levels were signed off on
+commit fd2a29a by run make_signoff_1, and a measured figure names the run
+that made it.
 
 Clocks and modes
 ----------------
@@ -183,8 +182,7 @@ Synthesis turns register enables into ``sg13g2_slgcp_1`` gates at both
 levels, in place of a hold multiplexer in front of each bit. The partition
 has 980 of them, in front of 4,273 of its 7,217 register bits
 (run upsr_port_clock_gating). The top has 87, all in the AHB bank, besides
-its nine root gates (96 ``sg13g2_slgcp_1`` in
-``build/sorata_upsr/synth.counts.txt``). Synthesis ties each gate's test
+its nine root gates (run sorata_upsr_cts_1). Synthesis ties each gate's test
 enable low, and the scan replacement step of each level moves it onto
 ``scan_en``, so that shift opens every gate. The floorplan checks fail on a
 gate whose test enable does not reach ``scan_en``.
@@ -207,57 +205,61 @@ the sign-off size check holds each synthesized netlist to 1.5 times that.
    * - figure
      - ``upsr_port``
      - ``sorata_upsr``
-     - source
-   * - cells after synthesis
+     - run
+   * - cells after synthesis, RAMs and partitions apart
+     - 17,511
+     - 40,664
+     - make_signoff_1, sign-off ``size``
+   * - cells after synthesis, RAMs and partitions included
      - 17,515
      - 40,669
-     - ``synth.counts.txt`` of each level
-   * - logic cells, buffers and ties apart
-     - 16,597
-     - 38,528
-     - the same
+     - make_signoff_1
    * - estimate
      - 15,000
      - 14,000
-     -
+     - estimate
    * - allowed by the size check
      - 45,000
      - 42,000
-     -
+     - limit
    * - registers
      - 7,217
      - 9,304
-     - the same
+     - upsr_port_engines, make_signoff_1 (flop count of the idle ratio)
    * - register clock gates
      - 980
      - 87, and the nine root gates
-     - the same
+     - upsr_port_clock_gating, sorata_upsr_cts_1
    * - cells routed, without fill
-     - 25,503 and 4 RAMs
-     - 52,099, the 4 partitions and the RAM
-     - ``final.rpt`` of each level
+     - 25,601 and 4 RAMs
+     - 52,688, the 4 partitions and the RAM
+     - upsr_port_route_2, sorata_upsr_route_4
    * - die
-     - 1,600.3 x 1,013.0 um
+     - 1,600.32 x 1,013.04 um
      - 2,067.84 x 4,165.56 um
-     - run sorata_upsr_place_1, ``build/sorata_upsr/final.rpt``
+     - outline fixed at the RTL freeze
    * - core
      - 1,580.2 x 990.4 um (1,564,927 um2)
-     - the die, with 1,990,513 um2 of rows outside the macros
-     - run upsr_port_clock_gating, ``final.rpt`` of each level
+     - the die
+     - make_signoff_1
    * - utilization at the floorplan
      - 52%
      - 52% of the top strip, by its sizing
-     - run upsr_port_clock_gating
+     - target
    * - utilization after placement
      - 53.8% (841,475 um2 of cells and RAMs)
-     - 47.1% of the rows, 55.0% of the top strip's rows
-     - run upsr_port_clock_gating, ``build/sorata_upsr/placed.rpt``
+     - not in a run record
+     - upsr_port_clock_gating
    * - utilization routed
      - 56.7% (cells and RAMs over the core)
      - 49.4% of the rows
-     - ``final.rpt`` of each level
+     - upsr_port_route_2, sorata_upsr_route_4
 
-The partition's 17,515 cells (17,511 without its RAMs) are 17% over its
+The routed layouts of run make_signoff_1 are those of runs
+upsr_port_route_2 and sorata_upsr_route_4, rebuilt to the same
+``final.def``.
+
+The partition's 17,515 cells are 17% over its
 estimate, at the engine count that gives the fewest cells. The top's 40,669
 cells are 2.9 times its estimate, and its 9,304 registers 2.8 times the
 planned 3,300. The plan kept the per-copy state in the state RAM, but one RAM
@@ -308,8 +310,9 @@ Partition
 ~~~~~~~~~
 
 The partition's die is 1,600.32 x 1,013.04 um and its core 1,580.2 x
-990.4 um, sized at 52% and about 1.6:1 (run upsr_port_clock_gating). Both were fixed at the RTL freeze, and the
-netlist fills 51.8% of the core at the floorplan. Its four RAMs stand in two rows at the east
+990.4 um, sized at 52% and about 1.6:1 (run upsr_port_clock_gating). Both
+were fixed at the RTL freeze. The netlist filled 51.8% of the core at the
+floorplan of run upsr_port_place_1. Its four RAMs stand in two rows at the east
 end of the core, lanes 0 and 1 along the north edge in R0 and lanes 2 and 3
 along the south edge flipped (MX), so that the pins of all four face the
 middle band. A keep-out of 40 um surrounds each RAM. The write logic fills
@@ -379,28 +382,29 @@ routed wires left the branches up to 0.26 ns short of the placement
 estimates. Three rounds of this trim were needed. The trunks hold 204 cells
 on the routed top (run sorata_upsr_cts_1).
 
-.. list-table:: Arrival at the root gates, slow corner, routed
+.. list-table:: Arrival at the root gates, slow corner (run make_signoff_1, doc/clock_table.rst)
    :header-rows: 1
 
    * - gate
-     - arrival
-     - gate and tree after it
+     - arrival ns
+     - region's mean less the arrival, ns
    * - four partitions, sys_clk
-     - 3.79 to 3.83 ns
-     - 1.28 to 1.29 ns, the partition's own tree 0.86 ns
+     - 3.594 to 3.638
+     - 1.46 to 1.47
    * - top region, sys_clk
-     - 3.06 ns
-     - 2.05 ns
+     - 3.232
+     - 1.88
    * - four partitions, rx_clk
-     - 2.76 to 2.80 ns
-     - about 1.8 ns, the partition's own tree 1.45 ns
+     - 2.839 to 2.863
+     - 1.78 to 1.79
 
-Gate arrivals are from ``build/sorata_upsr/final.rpt`` and the trees after
-the gates from runs sorata_upsr_cts_1 and upsr_port_route_1.
+The last column is the gate and the tree after it. Of that, the partition's
+own tree takes 0.862 ns on sys_clk and 1.455 ns on rx_clk
+(run upsr_port_route_1), and the top region's tree reached its 8,548 sinks
+through 1,291 buffers at 1.72 to 1.99 ns (run sorata_upsr_cts_1).
 The plan expected about 1.1 ns after each gate. The partition's sys_clk tree
-is shorter than that and its rx_clk tree longer, and the top region's tree
-reaches its 8,548 sinks through 1,291 buffers at 1.72 to 1.99 ns. The trunks
-make up the difference ahead of the gates. The split lies a short branch
+is shorter than that, and its rx_clk tree and the top region's tree are
+longer. The trunks make up the difference ahead of the gates. The split lies a short branch
 ahead of the top region's gate, so each region has an estimated 2.1 ns of
 clock path of its own after it, as planned, and 5% OCV early and late on
 that costs a hold check across the boundary about 2 x 0.05 x 2.1 = 0.21 ns.
@@ -455,78 +459,12 @@ as a separate figure. The rx_clk target puts the capture edge near the
 middle of the input eye, and the sys_clk target lines the fabric registers up
 with the TSI, which is clocked 5.1 ns after the pin.
 
-The table below is the routed top's, at the slow corner with the trunks
-trimmed (``build/sorata_upsr/final.rpt``, runs sorata_upsr_cts_1 and
-sorata_upsr_route_2). A partition's registers are taken from the arrival at
-its clock pin and the latency that its timing view gives. Every region's
-mean lies within 0.05 ns of its target and every spread within its limit.
-
-.. list-table:: Insertion and skew by region, slow corner
-   :header-rows: 1
-
-   * - region
-     - sinks
-     - mean ns
-     - spread ns
-     - offset ns
-   * - sys_clk ``u_port0``
-     - timing view
-     - 5.122
-     - 0.077
-     - +0.022
-   * - sys_clk ``u_port1``
-     - timing view
-     - 5.096
-     - 0.077
-     - -0.004
-   * - sys_clk ``u_port2``
-     - timing view
-     - 5.103
-     - 0.077
-     - +0.003
-   * - sys_clk ``u_port3``
-     - timing view
-     - 5.069
-     - 0.077
-     - -0.031
-   * - sys_clk top
-     - 8,755
-     - 5.114
-     - 0.289
-     - +0.014
-   * - sys_clk across the hierarchy
-     -
-     - 4.914 to 5.203
-     - 0.289
-     -
-   * - rx_clk0, ``u_port0`` and top
-     - timing view, 12
-     - 4.609, 4.617
-     - 0.145 across both
-     - +0.009, +0.017
-   * - rx_clk1, ``u_port1`` and top
-     - timing view, 12
-     - 4.595, 4.617
-     - 0.145 across both
-     - -0.005, +0.017
-   * - rx_clk2, ``u_port2`` and top
-     - timing view, 12
-     - 4.623, 4.575
-     - 0.145 across both
-     - +0.023, -0.025
-   * - rx_clk3, ``u_port3`` and top
-     - timing view, 12
-     - 4.649, 4.571
-     - 0.154 across both
-     - +0.049, -0.029
-   * - hclk top
-     - 534
-     - 2.724
-     - 0.451
-     - +0.024
-
-The partition alone reaches its 874 sys_clk sinks at a mean of 0.862 ns and
-its 6,351 rx_clk sinks at 1.455 ns, slow corner (run upsr_port_route_1).
+Run make_signoff_1 measured every region within its target, with both
+levels' layouts and parasitics read together (doc/clock_table.rst). The top
+flow's own table takes a partition's registers from the latency of its
+timing view, which reads 0.09 ns (sys_clk) and 0.06 ns (rx_clk) early, and
+the top's trunks are balanced with that offset added
+(run sorata_upsr_clock_flat).
 
 Gate enables and always-on registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -536,11 +474,12 @@ not. The always-on registers (gate enables, reset synchronizers, loss-of-signal
 synchronizers, the register bridge and handshakes) therefore hang on
 ungated branches of the same latency, taken from the trunk beside the gates.
 
-A partition's sys_clk gate sees its clock at 3.79 to 3.83 ns, while its
-enable register launches at 5.1 ns. The enable has
-3.79 + 7.348 - 5.1 - 0.25 = 5.8 ns to the gate's next rising edge, less the
-gate's setup and a little OCV. The top region's gate, at 3.06 ns, leaves
-5.06 ns, and an rx gate at 2.76 ns leaves 2.76 + 12.86 - 4.6 - 0.4 = 10.6 ns.
+A partition's sys_clk gate sees its clock at 3.594 ns at the earliest
+(run make_signoff_1), while its enable register launches at 5.1 ns. The
+enable has 3.594 + 7.348 - 5.1 - 0.25 = 5.59 ns to the gate's next rising
+edge, less the gate's setup and a little OCV. The top region's gate, at
+3.232 ns, leaves 5.23 ns, and an rx gate at 2.839 ns leaves
+2.839 + 12.86 - 4.6 - 0.4 = 10.70 ns.
 Each enable register stands beside its gate and drives the ``GATE`` pin
 directly, so the path keeps its margin if the trunk changes. ``scan_en``
 drives the test enable of every gate.
@@ -614,9 +553,36 @@ Timing as routed
 
 Both levels are extracted with the platform's nominal rules, the
 capacitance taken 1.12 times at the slow corner and 0.88 times at the fast
-one, as sign-off reads them. No endpoint has negative slack at either level.
+one, as sign-off reads them.
 
-.. list-table:: Worst slack of the functional mode, ns
+.. list-table:: Worst slack over both modes and corners, signed-off layouts (run make_signoff_1), ns
+   :header-rows: 1
+
+   * - check
+     - setup
+     - hold
+   * - ``upsr_port``, sign-off
+     - 0.265
+     - 0.046
+   * - ``sorata_upsr``, sign-off, partitions as their Liberty views
+     - 0.163
+     - 0.065
+   * - flat, inside the top
+     - met
+     - 0.026
+   * - flat, partition into the top
+     - met
+     - 0.270
+
+The top's sign-off reads the partitions as their Liberty views, so the
+paths across the boundary are timed by ``scripts/flat_timing`` with both
+levels' parasitics stitched at the partition pins. The top's worst setup
+path is the scan input of chain 1 into ``u_port0``, bounded to one sys_clk
+period in the functional mode (run sorata_upsr_signoff_4). The earlier
+layouts of runs upsr_port_route_1 and sorata_upsr_route_2 gave these slacks
+by clock in the functional mode.
+
+.. list-table:: Worst slack of the functional mode by clock (runs upsr_port_route_1 and sorata_upsr_route_2), ns
    :header-rows: 1
 
    * - level and clock
@@ -645,15 +611,10 @@ one, as sign-off reads them. No endpoint has negative slack at either level.
      - 6.223
      - 0.091
 
-The partition's figures are from its sign-off run on the routed layout
-(run upsr_port_route_1) and the top's from ``build/sorata_upsr/final.rpt``
-(run sorata_upsr_route_2). The partition's worst setup at slow is recovery
-from ``sys_rst_n`` and at fast the line input into the capture registers.
-In the shift mode the partition met setup by 5.9 ns, and the top by
-2.941 ns with 0.091 ns of hold at the fast corner. The top's sign-off reads
-the partitions as their Liberty views, so the paths across the boundary are
-timed by ``scripts/flat_timing``, which has no passing run on the routed
-top yet.
+On those layouts the partition's worst setup at slow was recovery from
+``sys_rst_n``, and at fast the line input into the capture registers. In the
+shift mode the partition met setup by 5.9 ns, and the top by 2.941 ns with
+0.091 ns of hold at the fast corner.
 
 Post-route ECO
 --------------
@@ -672,9 +633,9 @@ Power
 -----
 
 Idle means every port unprovisioned with all clocks running. All nine root
-gates are then closed, and only these remain active: the trunks up to the
-gates, the hclk tree and the AHB bank behind its register-level gates, the
-always-on registers, and leakage. Idle standard-cell power must be at
+gates are then closed. The trunks up to the gates, the hclk tree, the AHB
+bank behind its register-level gates, the always-on registers and leakage
+remain. Idle standard-cell power must be at
 most 15% of the full-load power of the sustained workload, and at least 90%
 of all flops must stand behind root gates.
 
@@ -684,9 +645,21 @@ sys_clk registers and ten always-on registers on each rx_clk
 (run sorata_upsr_cts_1), 773 in all, so 1 - 773 / 38,172 = 98.0% stand
 behind root gates. At full load the clock reaches all flops and their trees
 at speed. In idle it reaches the trunks, the ungated branches and the hclk
-tree, and the plan's estimate of the idle ratio is about 1 to 2% of full
-load. ``scripts/idle_ratio`` measures it from the idle and workload bench
-runs.
+tree, which gave an estimated idle ratio of about 1 to 2% of full load.
+``scripts/idle_ratio`` measures it from the idle and workload bench runs on
+the final netlists.
+
+.. list-table:: Power, typical corner (run make_signoff_1)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - block power over the workload's window of plain traffic at full load
+     - 207.7 mW, each partition counted with the 32.82 mW of its own run
+   * - standard-cell power at full load and in idle
+     - 177.6 mW and 4.968 mW, an idle ratio of 2.80%
+   * - flops behind the nine root gates
+     - 37,399 of 38,172 (98.0%)
 
 The 3% static IR-drop limit is split into 1.5% in the partition and 1.5% at
 the top, since the two drops add. Each level's drop is measured at that
@@ -715,27 +688,29 @@ and one strap runs along the middle of each channel. The state RAM's Metal4
 supply pins run east to west once it is turned, in parallel with Metal5 and
 TopMetal2, so its TopMetal1 straps cross them and are stacked down to them.
 
-.. list-table:: Static IR drop, slow corner (estimates)
+.. list-table:: Static IR drop, slow corner (run make_signoff_1)
    :header-rows: 1
 
    * - level
      - VDD
      - VSS
-     - source
-   * - ``upsr_port``, routed, fed over its TopMetal1 pins
-     - 2.60 mV, 0.24%
-     - 4.42 mV, 0.41%
-     - ``build/upsr_port/final.rpt``
-   * - ``sorata_upsr``, placed, its own cells only, fed from TopMetal2
-     - 0.21%
-     - 0.37%
-     - run sorata_upsr_place_1
+     - limit
+   * - ``upsr_port``, fed over its TopMetal1 pins
+     - 0.044%
+     - 0.046%
+     - 1.5%
+   * - ``sorata_upsr``, fed along its TopMetal2 straps
+     - 0.099%
+     - 0.139%
+     - 1.5%
+   * - sum at a partition, the partition's drop and the top's at that partition
+     - 0.244%
+     - 0.081%
+     - 3%
 
-Both figures rest on a default input activity of 0.1 rather than the
-workload's. The top's figure leaves out the partitions' current, which its
-TopMetal2 straps also carry, and the routed top's drop has not been
-measured. The sum of the two estimates is 0.45% on VDD and 0.78% on VSS
-against 3%.
+Each level's drop is measured by its own sign-off at the workload's power,
+and ``scripts/ir_share`` adds each partition's drop to the top's
+drop at that partition's supply pins.
 
 Scan
 ----
@@ -797,13 +772,20 @@ fabric port. Its runs are these.
      - every port unprovisioned with all clocks running, the activity for the idle ratio, and the register map with the transfers that end with ERROR
    * - lanes
      - port 0 alone: every B3 count, read twice, under B3 errors that depend on path and frame, signal degrade of every path over two-frame windows, LOP-P and lock in every copy status, and pointer words of every class on every path
+   * - directed
+     - the conditions of earlier surviving mutants, driven from the top's ports, with only outputs checked
 
-All six runs pass on the RTL from commit 48b9b14 on. ``scripts/xcheck_reset``
+The run ``directed`` is described in run record bench_directed. All seven
+runs passed in the sign-off of both levels in run make_signoff_1.
+``scripts/xcheck_reset``
 adds a four-state run from power-up on the RTL and the netlists, and
 ``scripts/scan_flush`` shifts every chain of the final netlists.
 
 Targets
 -------
+
+The status column gives the result of run make_signoff_1 unless it names
+another run.
 
 .. list-table::
    :header-rows: 1
@@ -815,7 +797,7 @@ Targets
    * - clock periods
      - sys_clk 7.348 ns, rx_clk 12.86 ns, hclk 20 ns, all 50 ns in shift
      - sign-off ``sdc`` and ``slack``
-     - passed at both levels (runs upsr_port_signoff_1, sorata_upsr_route_2)
+     - met at both levels in both modes
    * - uncertainty
      - setup 0.25 ns sys_clk, 0.4 ns rx_clk, 0.6 ns hclk, hold 0.05 ns
      - sign-off ``sdc``
@@ -827,27 +809,27 @@ Targets
    * - rx input
      - 0.3 to 5.8 ns after the falling edge, at the pin
      - sign-off ``sdc`` and ``slack``
-     - passed, least setup slack 0.611 ns at the fast corner in the partition
+     - met
    * - fabric output
      - 3.7 ns against the mean arrival
-     - sign-off ``sdc``, ``slack`` and ``clocks``
-     - passed on the routed top, top region's mean 0.014 ns from 5.1 ns
+     - sign-off ``sdc``, ``slack`` and ``clocks``, ``scripts/clock_table``
+     - met, setup slack 2.439 ns and hold slack 0.475 ns with the top region's mean 0.010 ns from 5.1 ns
    * - AHB
      - input 11 ns, output 8 ns
      - sign-off ``sdc`` and ``slack``
-     - passed, hclk setup slack 4.358 ns
+     - met
    * - insertion delay
      - sys_clk 5.1 ns, rx_clk 4.6 ns, hclk 2.7 ns, each region's mean within 0.1 ns
      - ``scripts/clock_table``
-     - within 0.05 ns in the flow's table of the routed top, ``scripts/clock_table`` on that top not yet run
+     - every region passes (doc/clock_table.rst)
    * - skew
      - sys_clk 0.7 ns across the hierarchy and 0.5 ns within a region, rx_clk 0.5 ns
      - ``scripts/clock_table``
-     - 0.289 ns and 0.154 ns at most in the flow's table, the script as above
+     - every region passes (doc/clock_table.rst)
    * - timing across the boundary
      - setup and hold at slow and fast on all partition-to-top paths
      - ``scripts/flat_timing``
-     - no passing run on the routed top yet
+     - met in both modes at slow and fast
    * - slew, capacitance, fanout
      - Liberty's limits, fanout 8
      - sign-off ``electrical``
@@ -855,23 +837,23 @@ Targets
    * - idle power
      - at most 15% of full load
      - ``scripts/idle_ratio`` on the idle bench run
-     - not measured on the routed top
+     - passed (see Power)
    * - gated flops
      - at least 90% behind root gates
      - ``scripts/idle_ratio``
-     - 98.0% by count
+     - passed (see Power)
    * - static IR drop
      - 3% per rail, 1.5% per level
      - sign-off ``ir`` at each level, ``scripts/ir_share`` for the sum
-     - partition 0.41% at most, top measured only at placement
+     - passed (see Power)
    * - throughput
      - 9,720 beats per 17,010-cycle frame
      - bench run workload, sign-off ``goals`` (``bench_fabric_beats_per_frame``)
-     - workload passes
+     - 9,720
    * - cells
      - 45,000 per partition and 42,000 at the top, synthesized
      - sign-off ``size``
-     - 17,515 and 40,669
+     - passed (see Sizes)
    * - RAMs
      - 17, legal and on the grid
      - sign-off ``macros`` and ``grid``, ``scripts/check_floorplan``
@@ -879,18 +861,22 @@ Targets
    * - floorplan
      - 52% and 1.6:1 in the partition, keep-outs, pin sides, RAM orientation, routing layers
      - ``scripts/check_floorplan``, sign-off ``placement`` and ``routing``
-     - passed, 41 items on the routed top
+     - sign-off passed at both levels, and ``scripts/check_floorplan`` passed 41 items on the routed top of run sorata_upsr_route_2
+   * - DRC and LVS
+     - the kit's decks, no waiver
+     - sign-off ``drc`` and ``lvs``
+     - clean at both levels, the top with the extra rules
    * - scan
      - chains by domain, shift at 20 MHz
      - ``scripts/scan_flush``, ``scripts/check_floorplan``
-     - 15 chains flushed on the routed top
+     - 15 chains flushed on the final netlists
    * - reset
      - no control output unknown after reset
      - ``scripts/xcheck_reset``
-     - passed on the RTL and the routed top
+     - passed on the RTL and both final netlists
 
 ``scripts/clock_table`` prints each region's mean arrival and spread, the
-spread across the hierarchy, the trunk arrival at the five sys_clk gates and
+spread across the hierarchy, the trunk arrival at the nine root gates and
 the top's mean offset from 5.1 ns beside the fabric slack. The latency and
 skew figures of sign-off count only the top's registers, so they do not
 cover the partitions. ``scripts/flat_timing`` times both netlists together
@@ -899,7 +885,7 @@ with each level's parasitics and counts the hold cells on boundary nets.
 partition's supply pins. ``scripts/idle_ratio`` compares the power of the
 idle run with the workload's and counts the flops behind root gates.
 
-The partition passed sign-off's layout, timing, deck, equivalence and RTL
-checks, DRC and LVS among them (run upsr_port_signoff_1). The routed top has
-passed the timing and layout groups only (run sorata_upsr_route_2). DRC, LVS,
-power and IR drop of the top have not been run.
+In run make_signoff_1 the whole sign-off of each level ended in SIGNOFF
+PASS, and the project's own checks passed. The partition's RTL changed after
+that run (commit dfdd9e9, the signal-degrade window after a late frame
+start), and no layout holds that change yet.
