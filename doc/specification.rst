@@ -9,8 +9,8 @@ fabric port. Ports 0 and 1 form ring A, ports 2 and 3 ring B. Port 0 and
 port 2 carry the working copy of their ring, ports 1 and 3 the protection
 copy.
 
-This document states the behaviour. Ports and registers are in the
-Sorata-UPSR interface, the floorplan and clocking in the Sorata-UPSR plan.
+Ports and registers are given in the Sorata-UPSR interface, and the
+floorplan and clocking in the Sorata-UPSR plan.
 
 Frame format
 ------------
@@ -427,7 +427,7 @@ deasserts it synchronously to hclk. Every writable register, interrupt
 status bit, pending command and counter is 0 after its reset.
 
 No port accepts a transfer while the logic behind it is in reset or its gate
-is closed: an AHB access to such logic ends with ERROR and changes nothing.
+is closed. An AHB access to such logic ends with ERROR and changes nothing.
 An access to an address outside the register map also ends with ERROR. The
 unused ranges are 0x01C, 0x030 to 0x03C, 0x060 to 0x0FC, 0x280 to 0x2FC,
 0x480 to 0x5FC and every address from 0xC00 up.
@@ -456,11 +456,12 @@ yet tracked. The store is 16 bytes for that reason.
 Fill latency
 ~~~~~~~~~~~~
 
-A written byte reaches its fill count within one rx_clk cycle plus six sys_clk
-cycles: the Gray pointer changes on the rx_clk edge that writes the byte, two
-synchronizer stages in the partition follow, and the top's fill register
-decodes and subtracts in its own cycle, four sys_clk edges in all with one
-cycle of sampling uncertainty.
+A written byte must reach its fill count within one rx_clk cycle plus six
+sys_clk cycles. The Gray pointer changes on the rx_clk edge that writes the
+byte, and two synchronizer stages in the partition follow. The top's fill
+register then decodes the pointer and subtracts in its own cycle. With one
+cycle of sampling uncertainty the fill is current at most four sys_clk
+edges after the write.
 
 Scan
 ----
