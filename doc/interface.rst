@@ -1,9 +1,11 @@
 Sorata-UPSR interface
 =====================
 
-This document gives every port and register of the block, with the outcome
-wherever two requests can meet on one address or resource. Behaviour behind
-the ports is in ``specification.rst``.
+Sorata-UPSR has four line ports on its west edge, the fabric port and
+``sys_clk`` on its east edge, an AHB-Lite slave on its north edge and the
+scan ports on its south edge. Inside, each partition ``upsr_port`` meets the
+top level at its own ports. The behaviour behind the ports is stated in the
+Sorata-UPSR specification.
 
 Top-level ports
 ---------------
@@ -87,7 +89,7 @@ of the output registers' clock edge.
    * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``, ``hready``
      - in
      -
-     - AHB-Lite address and data phase; ``hburst`` and ``hprot`` are not used
+     - AHB-Lite address and data phase (``hburst`` and ``hprot`` are not used)
    * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``
      - out
      -
@@ -175,7 +177,7 @@ and captured by a register on each side of the boundary.
      - in
      - 48
      - asynchronous
-     - path provisioned; each bit synchronized into rx_clk
+     - path provisioned, each bit synchronized into rx_clk
    * - ``cfg_sd_window``, ``cfg_sd_threshold``
      - in
      - 16 each
@@ -276,7 +278,7 @@ Register map
      - ``SD_CFG``\ N
      - RW
      - hclk
-     - bits 15:0 signal-degrade window in frames, bits 31:16 threshold in errors; a write while port N is running ends with ERROR
+     - bits 15:0 signal-degrade window in frames, bits 31:16 threshold in errors. A write while port N is running ends with ERROR
    * - 0x040 + 8N
      - ``PATH_EN_LO``\ N
      - RW
@@ -353,7 +355,7 @@ SF of protection, bit 15 SD of protection.
    * - command and timer expiry at one visit
      - the command is applied first, then the timer under the new request
    * - AHB read of a record during the sequencer's read-modify-write
-     - the read returns the record as written back by that visit; the sequencer is the only writer
+     - the read returns the record as written back by that visit, since the sequencer is the only writer
 
 Other meetings
 ~~~~~~~~~~~~~~
@@ -366,7 +368,7 @@ Other meetings
      - outcome
    * - store word
      - write (rx_clk) and read (sys_clk) of one address in one cycle
-     - cannot occur while a copy is read, since the read pointer trails the write pointer by at least one word; the RAM gives no conflict handling
+     - cannot occur while a copy is read, since the read pointer trails the write pointer by at least one word. The RAM gives no conflict handling
    * - ``B3_COUNT``
      - read-clear and an error in the same rx_clk cycle
      - the error is counted after the clear
