@@ -188,7 +188,7 @@ it meets its target within 0.1 ns. The root gates are closed for every
 unprovisioned port and every port in loss of signal, and opened by
 ``scan_en``.
 
-.. list-table:: Insertion and skew by region, slow corner (run make_signoff_1, doc/clock_table.rst)
+.. list-table:: Insertion and skew by region, slow corner (run make_signoff_1)
    :header-rows: 1
 
    * - region
@@ -210,8 +210,8 @@ unprovisioned port and every port in loss of signal, and opened by
      - 2.648
      - 0.461
 
-The clock table also gives the trunk's arrival at each of the nine root
-gates. Insertion was measured at the slow corner only.
+The clock table (Clock insertion and skew) holds the same measurement with
+the sink counts and the trunk's arrival at each of the nine root gates. Insertion was measured at the slow corner only.
 
 .. to be updated from the release run
 

@@ -382,7 +382,7 @@ routed wires left the branches up to 0.26 ns short of the placement
 estimates. Three rounds of this trim were needed. The trunks hold 204 cells
 on the routed top (run sorata_upsr_cts_1).
 
-.. list-table:: Arrival at the root gates, slow corner (run make_signoff_1, doc/clock_table.rst)
+.. list-table:: Arrival at the root gates, slow corner (run make_signoff_1)
    :header-rows: 1
 
    * - gate
@@ -460,8 +460,8 @@ middle of the input eye, and the sys_clk target lines the fabric registers up
 with the TSI, which is clocked 5.1 ns after the pin.
 
 Run make_signoff_1 measured every region within its target, with both
-levels' layouts and parasitics read together (doc/clock_table.rst). The top
-flow's own table takes a partition's registers from the latency of its
+levels' layouts and parasitics read together, as the clock table (Clock
+insertion and skew) gives. The top flow's own table takes a partition's registers from the latency of its
 timing view, which reads 0.09 ns (sys_clk) and 0.06 ns (rx_clk) early, and
 the top's trunks are balanced with that offset added
 (run sorata_upsr_clock_flat).
@@ -821,11 +821,11 @@ another run.
    * - insertion delay
      - sys_clk 5.1 ns, rx_clk 4.6 ns, hclk 2.7 ns, each region's mean within 0.1 ns
      - ``scripts/clock_table``
-     - every region passes (doc/clock_table.rst)
+     - every region passes (Clock insertion and skew)
    * - skew
      - sys_clk 0.7 ns across the hierarchy and 0.5 ns within a region, rx_clk 0.5 ns
      - ``scripts/clock_table``
-     - every region passes (doc/clock_table.rst)
+     - every region passes (Clock insertion and skew)
    * - timing across the boundary
      - setup and hold at slow and fast on all partition-to-top paths
      - ``scripts/flat_timing``
