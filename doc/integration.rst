@@ -51,19 +51,19 @@ the block.
    * - figure
      - ``sorata_upsr``
      - ``upsr_port``
-   * - cell area, RAMs included
+   * - cell area, RAMs included, partitions apart
      - 983,269 um2
      - 657,207 um2
-   * - synthesized cells
+   * - synthesized cells, RAMs and partitions apart
      - 40,664
      - 17,511
-   * - utilization routed
+   * - utilization routed (runs sorata_upsr_route_4 and upsr_port_route_2)
      - 49.4% of the rows
      - 56.7% of the core
 
 The routed layouts of run make_signoff_1 are those of runs
 sorata_upsr_route_4 and upsr_port_route_2, rebuilt to the same
-``final.def``.
+``final.def``, so the figures of those runs hold for them.
 
 Ports and timing
 ----------------
@@ -107,7 +107,7 @@ clock.
      - output delay 0, at most 20 ns out of the block
    * - ``scan_in[k]``, ``scan_out[k]``
      - mean arrival of chain k's clock
-     - no data, bounded to one period of that clock
+     - no budget, the outputs and the partitions' chain inputs bounded to one period of that clock
      - delay 0, at most 20 ns on each side
    * - ``rx_losN``
      - asynchronous
