@@ -418,8 +418,9 @@ Each ``rx_clkN`` enters on the west edge beside partition N and has a stem
 and a split in the west strip, with a branch to its gate at the partition's
 ``rx_clk`` pin and one to its always-on registers. ``hclk`` enters on the
 north edge, is not gated, and has one tree from its pin to the AHB bank.
-Its registers spread over 0.45 ns, because the tree builder does not balance
-the branches behind the bank's 87 gates against the rest of the tree.
+Its registers spread over 0.461 ns (run make_signoff_1), because the tree
+builder does not balance the branches behind the bank's 87 gates against
+the rest of the tree.
 ``hclk`` has no skew target.
 
 Acceptance
@@ -635,9 +636,9 @@ Power
 Idle means every port unprovisioned with all clocks running. All nine root
 gates are then closed. The trunks up to the gates, the hclk tree, the AHB
 bank behind its register-level gates, the always-on registers and leakage
-remain. Idle standard-cell power must be at
-most 15% of the full-load power of the sustained workload, and at least 90%
-of all flops must stand behind root gates.
+remain. Idle standard-cell power must be at most 15% of the full-load power
+of the sustained workload, and at least 90% of all flops must stand behind
+root gates.
 
 The block has 4 x 7,217 + 9,304 = 38,172 flops. Outside the root gates are
 the 534 flops of hclk (run sorata_upsr_scan_xcheck), the 199 always-on
@@ -662,8 +663,7 @@ the final netlists.
      - 37,399 of 38,172 (98.0%)
 
 The 3% static IR-drop limit is split into 1.5% in the partition and 1.5% at
-the top, since the two drops add. Each level's drop is measured at that
-level's sign-off against its part.
+the top, since the two drops add.
 
 .. list-table:: Routing and power grid
    :header-rows: 1
@@ -688,7 +688,7 @@ and one strap runs along the middle of each channel. The state RAM's Metal4
 supply pins run east to west once it is turned, in parallel with Metal5 and
 TopMetal2, so its TopMetal1 straps cross them and are stacked down to them.
 
-.. list-table:: Static IR drop, slow corner (run make_signoff_1)
+.. list-table:: Static IR drop (run make_signoff_1)
    :header-rows: 1
 
    * - level
@@ -708,9 +708,9 @@ TopMetal2, so its TopMetal1 straps cross them and are stacked down to them.
      - 0.081%
      - 3%
 
-Each level's drop is measured by its own sign-off at the workload's power,
-and ``scripts/ir_share`` adds each partition's drop to the top's
-drop at that partition's supply pins.
+Each level's drop is measured by its own sign-off at the workload's power
+and compared with its share. ``scripts/ir_share`` adds each partition's drop
+to the top's drop at that partition's supply pins.
 
 Scan
 ----
