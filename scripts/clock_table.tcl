@@ -186,7 +186,12 @@ puts $out ""
 puts $out "Clock insertion and skew"
 puts $out "========================"
 puts $out ""
-puts $out "The table is measured at the slow corner (1.08 V, 125 C) on"
+# the run's name comes from SIGNOFF_RUN, and the commit from the checkout
+set run_name [environment SIGNOFF_RUN "an own run"]
+if {[catch {exec git describe --always --dirty} commit]} {
+    set commit "an unknown commit"
+}
+puts $out "Run $run_name (commit $commit) measured this table at the slow corner (1.08 V, 125 C) on"
 puts $out "$levels, using each level's extracted parasitics and the propagated"
 puts $out "clock trees of the functional mode. A sink is the clock pin of a register or RAM, and its"
 puts $out "arrival is the midpoint of its early and late arrival under the 5% derates."
