@@ -16,9 +16,9 @@ set_clock_uncertainty -setup 0.6 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 
 # test controls
-# scan shift is off in the functional mode; the shift mode times the chains
+# scan shift off, timed in the shift mode
 set_case_analysis 0 [get_ports scan_en]
-# the reset synchronizers are in use, not bypassed, in the functional mode
+# reset synchronizers in use
 set_case_analysis 0 [get_ports test_mode]
 
 # on-chip variation
@@ -58,9 +58,9 @@ set_output_delay {*}$ahb_reference -min 0.0 $ahb_outputs
 # scan chain ends
 # The chain ends carry no data in this mode and have no budget. They are
 # timed against the mean arrival of the chain's clock and bounded to one of
-# its periods, so that no path is left open; the shift mode times them.
-# Chains 0 to 7 run straight into the partitions. The top's own chains start
-# at shift data pins, which are cut below, so their inputs need no bound.
+# its periods to leave no path open. The shift mode times them. Chains 0 to 7
+# run straight into the partitions. The top's chains start at shift data
+# pins, which are cut below, and their inputs need no bound.
 set scan_clocks {rx_clk0 sys_clk rx_clk1 sys_clk rx_clk2 sys_clk rx_clk3 sys_clk sys_clk sys_clk hclk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
 set scan_bounds {sys_clk 7.348 hclk 20.0 rx_clk0 12.86 rx_clk1 12.86 rx_clk2 12.86 rx_clk3 12.86}
 dict for {clock bound} $scan_bounds {
@@ -77,15 +77,15 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 
 # scan data inside the top
-# The cells' checks on the shift input do not depend on scan_en, so every
-# chain hop would be timed as a functional path. Shift data is never taken
-# while scan_en is low, so its setup is cut; the shift mode times these pins.
-# Their hold stays, so that the hold repairs of this mode keep the hops of
-# the chains apart too. The pins exist from scan insertion on, and the
-# synthesized netlist has none. That every flop and clock gate takes its SCE
-# from scan_en is proved by the items "scan_en reaches the SCE pin of every
-# scan flop" and "... of every clock gate" of scripts/check_floorplan_top.tcl.
-# The search is hierarchical, so that a flat analysis of both levels cuts the
+# The cells' checks on the shift input do not depend on scan_en, and each
+# chain hop would be timed as a functional path. Shift data is not taken
+# while scan_en is low, and its setup is cut here. The shift mode times these
+# pins. Their hold stays, which lets this mode's hold repair keep the chain
+# hops apart too. The pins exist from scan insertion on, and the synthesized
+# netlist has none. That each flop and clock gate takes its SCE from scan_en
+# is proved by the items "scan_en reaches the SCE pin of every scan flop" and
+# "... of every clock gate" of scripts/check_floorplan_top.tcl.
+# The search is hierarchical, and a flat analysis of both levels cuts the
 # partitions' shift data by the same rule. There the proof is the sign-off
 # equivalence of the partition's final netlist with its RTL, which holds
 # scan_en low.
@@ -95,13 +95,13 @@ if {[llength $scan_data]} {
 }
 
 # asynchronous inputs
-# loss of signal is a level sampled by a two-stage synchronizer in sys_clk;
-# the wire to its first stage is bounded to one sys_clk period
+# Loss of signal is a level sampled by a two-stage synchronizer in sys_clk.
+# The wire to its first stage is bounded to one sys_clk period.
 set_input_delay -clock sys_clk 0.0 [get_ports {rx_los0 rx_los1 rx_los2 rx_los3}]
 set_max_delay 7.348 -ignore_clock_latency -from [get_ports {rx_los0 rx_los1 rx_los2 rx_los3}]
 set_false_path -hold -from [get_ports {rx_los0 rx_los1 rx_los2 rx_los3}]
-# the sys_clk and rx_clk resets assert at any time and are released through
-# a synchronizer in their own domain, so only their wires are bounded
+# The sys_clk and rx_clk resets assert at any time and are released through
+# a synchronizer in their domain. Only their wires are bounded.
 set_input_delay -clock sys_clk 0.0 [get_ports sys_rst_n]
 set_max_delay 7.348 -ignore_clock_latency -from [get_ports sys_rst_n]
 set_false_path -hold -from [get_ports sys_rst_n]
@@ -112,25 +112,25 @@ foreach port {0 1 2 3} {
 }
 
 # clock domain crossings
-# port enables and register writes reach sys_clk through synchronizers and a
-# request handshake; the bound keeps each bit within one sys_clk period
+# Port enables and register writes reach sys_clk through synchronizers and a
+# request handshake. The bound keeps each bit within one sys_clk period.
 set_max_delay 7.348 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks sys_clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks sys_clk]
-# acknowledges, read data and status come back to hclk the same way and are
-# held until the handshake completes
+# Acknowledges, read data and status come back to hclk the same way and are
+# held until the handshake completes.
 set_max_delay 7.348 -ignore_clock_latency -from [get_clocks sys_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks sys_clk] -to [get_clocks hclk]
 foreach port {0 1 2 3} {
-    # the gate sequencer's request into each rx_clk and its acknowledge back
+    # The gate sequencer's request into each rx_clk and its acknowledge back
     # are single bits through two-stage synchronizers, bounded to the
-    # shorter period on both sides
+    # shorter period on both sides.
     set_max_delay 7.348 -ignore_clock_latency -from [get_clocks sys_clk] -to [get_clocks rx_clk$port]
     set_false_path -hold -from [get_clocks sys_clk] -to [get_clocks rx_clk$port]
     set_max_delay 7.348 -ignore_clock_latency -from [get_clocks rx_clk$port] -to [get_clocks sys_clk]
     set_false_path -hold -from [get_clocks rx_clk$port] -to [get_clocks sys_clk]
-    # the partition's configuration comes straight from the AHB bank and is
-    # synchronized into rx_clk inside the partition, which bounds its own part
-    # by one rx_clk period; the same bound holds from the bank's register
+    # The partition's configuration comes straight from the AHB bank and is
+    # synchronized into rx_clk inside the partition, which bounds its part by
+    # one rx_clk period. The same bound holds from the bank's register.
     set_max_delay 12.86 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks rx_clk$port]
     set_false_path -hold -from [get_clocks hclk] -to [get_clocks rx_clk$port]
 }

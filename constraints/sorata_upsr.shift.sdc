@@ -16,9 +16,9 @@ set_clock_uncertainty -setup 0.6 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 
 # test controls
-# every flop shifts and every clock gate is open while scan_en is high
+# flops shifting, clock gates open
 set_case_analysis 1 [get_ports scan_en]
-# test_mode bypasses the reset synchronizers, so the reset pins reach the flops
+# reset synchronizers bypassed
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
@@ -65,13 +65,13 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 
 # asynchronous inputs
-# loss of signal is a level sampled by a two-stage synchronizer in sys_clk;
-# the tester holds it, and its wire gets 40% of the shift period
+# Loss of signal is a level sampled by a two-stage synchronizer in sys_clk.
+# The tester holds it, and its wire gets 40% of the shift period.
 set_input_delay -clock sys_clk 0.0 [get_ports {rx_los0 rx_los1 rx_los2 rx_los3}]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rx_los0 rx_los1 rx_los2 rx_los3}]
 set_false_path -hold -from [get_ports {rx_los0 rx_los1 rx_los2 rx_los3}]
-# test_mode takes the resets from the pins to every flop; the tester holds
-# them during shift, and they get 40% of the shift period
+# test_mode takes the resets from the pins to the flops. The tester holds
+# them during shift, and they get 40% of the shift period.
 set_input_delay -clock sys_clk 0.0 [get_ports sys_rst_n]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports sys_rst_n]
 set_false_path -hold -from [get_ports sys_rst_n]
@@ -82,25 +82,25 @@ foreach port {0 1 2 3} {
 }
 
 # clock domain crossings
-# the functional crossings keep their bounds of one sys_clk period, since
-# the clocks stay asynchronous to each other while shifting
+# The functional crossings keep their bounds of one sys_clk period, because
+# the clocks stay asynchronous to each other while shifting.
 set_max_delay 7.348 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks sys_clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks sys_clk]
-# acknowledges, read data and status come back to hclk the same way and are
-# held until the handshake completes
+# Acknowledges, read data and status come back to hclk the same way and are
+# held until the handshake completes.
 set_max_delay 7.348 -ignore_clock_latency -from [get_clocks sys_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks sys_clk] -to [get_clocks hclk]
 foreach port {0 1 2 3} {
-    # the gate sequencer's request into each rx_clk and its acknowledge back
+    # The gate sequencer's request into each rx_clk and its acknowledge back
     # are single bits through two-stage synchronizers, bounded to the
-    # shorter period on both sides
+    # shorter period on both sides.
     set_max_delay 7.348 -ignore_clock_latency -from [get_clocks sys_clk] -to [get_clocks rx_clk$port]
     set_false_path -hold -from [get_clocks sys_clk] -to [get_clocks rx_clk$port]
     set_max_delay 7.348 -ignore_clock_latency -from [get_clocks rx_clk$port] -to [get_clocks sys_clk]
     set_false_path -hold -from [get_clocks rx_clk$port] -to [get_clocks sys_clk]
-    # the partition's configuration comes straight from the AHB bank and is
-    # synchronized into rx_clk inside the partition, which bounds its own part
-    # by one rx_clk period; the same bound holds from the bank's register
+    # The partition's configuration comes straight from the AHB bank and is
+    # synchronized into rx_clk inside the partition, which bounds its part by
+    # one rx_clk period. The same bound holds from the bank's register.
     set_max_delay 12.86 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks rx_clk$port]
     set_false_path -hold -from [get_clocks hclk] -to [get_clocks rx_clk$port]
 }

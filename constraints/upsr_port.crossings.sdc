@@ -2,8 +2,8 @@
 set sync_first_stages [get_pins {*stage1*/D}]
 
 # The Gray write pointers, the path status and the counter answer toggle leave rx_clk registers for
-# the first synchronizer stage in sys_clk. Each is bounded by one sys_clk period, so a pointer
-# reaches sys_clk within the cycle that samples it, and its hold check is cut.
+# the first synchronizer stage in sys_clk. Each is bounded by one sys_clk period, which brings a
+# pointer to sys_clk within the cycle that samples it, and its hold check is cut.
 set_max_delay 7.348 -ignore_clock_latency -from [get_clocks rx_clk] -to $sync_first_stages
 set_false_path -hold -from [get_clocks rx_clk] -to $sync_first_stages
 

@@ -25,8 +25,8 @@ set_timing_derate -late 1.05 -net_delay
 
 # line inputs, launched on the falling edge of rx_clk and timed against the pin
 # Before the tree, rx_clk carries its planned 4.6 ns insertion as an ideal latency, which the timer
-# also adds to the external launch. The input delays are 4.6 ns shorter there, so that the capture
-# edge keeps the margin that the tree will give it.
+# also adds to the external launch. The input delays are 4.6 ns shorter there, which keeps the
+# capture edge's margin as the tree will give it.
 set line_inputs [get_ports {rx_data[*] rx_fs}]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_input_delay -clock rx_clk -clock_fall -max 5.8 $line_inputs
@@ -40,7 +40,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # read side and its reset, register to register with the top
 # Of the 6.398 ns left of a sys_clk cycle after 0.25 ns uncertainty and 0.7 ns skew across the
 # hierarchy, each side gets 3.2 ns. The outside share of 3.9 ns is the top's 3.2 ns plus the skew.
-# For hold the 0.7 ns skew is split evenly, so each side brings 0.35 ns of its own.
+# For hold the 0.7 ns skew is split evenly, 0.35 ns to each side.
 set sys_outside [at_mean_arrival sys_clk]
 set read_inputs [get_ports {sys_rst_n st_rd_en[*] st_rd_addr[*] mon_req mon_path[*]}]
 set read_outputs [get_ports {st_rd_data[*] st_wr_gray[*] ps_lock[*] ps_ais[*] ps_lop[*] ps_sd[*] mon_ack mon_count[*]}]

@@ -8,7 +8,7 @@ create_clock -name rx_clk -period 50.0 [get_ports rx_clk]
 set_clock_uncertainty -setup 0.4 [get_clocks rx_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks rx_clk]
 
-# Shift holds scan_en high, so every scan flop loads from its chain and every clock gate is open.
+# Shift holds scan_en high, which loads each scan flop from its chain and opens each clock gate.
 set_case_analysis 1 [get_ports scan_en]
 # test_mode is high for the whole test, which takes the resets straight from the top's pins.
 set_case_analysis 1 [get_ports test_mode]
@@ -34,7 +34,7 @@ set_input_delay {*}$sys_outside -min -0.35 [get_ports {scan_in[1]}]
 set_output_delay {*}$sys_outside -max 3.9 [get_ports {scan_out[1]}]
 set_output_delay {*}$sys_outside -min -0.35 [get_ports {scan_out[1]}]
 
-# functional pins keep their functional budgets, which the shift period covers easily
+# functional budgets kept, which the shift period covers easily
 set line_inputs [get_ports {rx_data[*] rx_fs}]
 set_input_delay -clock rx_clk -clock_fall -max 5.8 $line_inputs
 set_input_delay -clock rx_clk -clock_fall -min 0.3 $line_inputs

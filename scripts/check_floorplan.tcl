@@ -38,7 +38,7 @@ if {$stage eq "floorplan"} {
 set aspect [expr {double([$core dx]) / [$core dy]}]
 report_check aspect [expr {abs($aspect / $aspect_ratio - 1) <= 0.05}] [format "%.2f:1 against %.1f:1" $aspect $aspect_ratio]
 
-# RAMs: pins facing the middle band, and a keep-out of the halo around each
+# RAM orientation and keep-outs
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set halo [expr {round($macro_halo * $dbu)}]
 set rams 0
@@ -116,7 +116,7 @@ foreach bterm [$block getBTerms] {
 report_check "pin sides" [expr {![llength $misplaced]}] \
     "$pins signal pins; line pins west, sys_clk and sys_rst_n east at mid-height, the rest east; misplaced: [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] {, }] : "none"}]"
 
-# routing layers: tracks on Metal1 to Metal5, no signal wire above, supply pins on TopMetal1
+# routing layers
 set tracks {}
 foreach grid [$block getTrackGrids] {
     lappend tracks [[$grid getTechLayer] getName]
@@ -155,7 +155,7 @@ report_check "routing layers" [expr {[lindex [split $signal_layers -] end] eq "M
     ![llength $untracked] && $supply_layers eq "TopMetal1"}] \
     "signal $signal_layers, tracks on [join $tracks { }], [llength $above] nets above Metal5, supply pins on [join $supply_layers { }]"
 
-# scan chains, each from scan_in[k] to scan_out[k] through one clock domain
+# scan chains
 proc clock_port {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -177,7 +177,8 @@ proc clock_port {iterm} {
     return ""
 }
 
-# the next SCD pin or the scan output that a net reaches, also through the buffers and hold cells that repair put on it
+# next SCD pin or scan output
+# Repair may have put buffers and hold cells on a scan net, and they are passed.
 proc scan_load {net scan_masters scan_out} {
     set nets [list $net]
     while {[llength $nets]} {
@@ -205,7 +206,7 @@ proc scan_load {net scan_masters scan_out} {
     return {none {}}
 }
 
-# clock gates, each opened by scan_en in shift, also through the buffers and inverter pairs of its tree
+# source port of a scan enable
 proc scan_enable_source {net} {
     set inverted 0
     while {$net ne "NULL"} {

@@ -45,7 +45,7 @@ proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# edge of the box that a point lies nearest to
+# box edge nearest a point
 proc nearest_edge {box x y} {
     set gaps [list west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
         south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
@@ -82,7 +82,7 @@ foreach instance $partitions {
     set above [um [$box yMin]]
 }
 
-# state RAM rotated, pins to the west, near mid-height of the top strip
+# state RAM placement
 set ram [lindex [instances_of $ram_cell] 0]
 set ram_box [$ram getBBox]
 expect {[$ram getOrient] eq "R270"} "state RAM turned a quarter, [$ram getOrient]"
@@ -231,13 +231,13 @@ set utilization [expr {100 * $cells / $rows}]
 expect {$utilization < 70} [format "utilization %.1f%% of the rows, under 70%%" $utilization]
 expect {![catch {check_placement}]} "legal placement"
 
-# scan chains: each from its scan_in to its scan_out through flops of one clock
-# buffers, inverters and the hold cells that repair puts on scan paths
+# scan chains
+# Repair puts hold cells on scan paths, which count as repeaters here.
 proc is_repeater {instance} {
     regexp {^sg13g2_(buf_|inv_|dlygate4sd)[0-9]} [[$instance getMaster] getName]
 }
 
-# the scan inputs and ports that a net reaches, seen through repeaters
+# scan loads of a net
 proc scan_loads {net} {
     set loads [lmap bterm [$net getBTerms] { expr {[$bterm getIoType] eq "OUTPUT" ? [list port [$bterm getName]] : [continue]} }]
     foreach iterm [$net getITerms] {
@@ -281,8 +281,8 @@ dict for {chain wanted} $chain_clocks {
     incr in_chains $flops
     expect {$ended && [lsort -unique $clocks] in [list $wanted {}]} "chain $chain reaches scan_out through $flops flops of $wanted"
 }
-# every flop's and gate's SCE reaches scan_en through repeaters alone, an
-# even number of them inverters
+# scan_en at each SCE pin
+# Only repeaters may lie on the way, with an even number of inverters.
 proc from_port {net} {
     global scan_enable_nets
     if {[dict exists $scan_enable_nets $net]} {
@@ -324,7 +324,7 @@ foreach instance [$block getInsts] {
         incr flops_astray $astray
     }
 }
-# The functional constraints cut the scan data pins on the strength of these two items.
+# The functional constraints cut the scan data pins on the strength of these two checks.
 expect {$gates >= 9 && $gates_astray == 0} "scan_en reaches the SCE pin of every clock gate ($gates_astray of $gates astray)"
 expect {$flops > 0 && $flops_astray == 0} "scan_en reaches the SCE pin of every scan flop ($flops_astray of $flops astray)"
 

@@ -10,9 +10,7 @@ set hierarchy_skew 0.7
 set rx_skew 0.5
 
 # arrival of each sink
-# A sink is the clock pin of a rising-edge register or RAM that the clock
-# reaches. Its arrival is the midpoint of the early and late arrival, so the
-# 5% derates cancel.
+# Taking the midpoint of the early and late arrival cancels the 5% derates.
 proc sinks {clock} {
     set found {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
@@ -150,7 +148,7 @@ if {$flat} {
         lappend gates [list [get_full_name $pin] [ns [expr {($early + $late) / 2.0}]]]
     }
 } else {
-    # partition alone, timed from its own clock pins
+    # partition alone, from its clock pins
     foreach clock {sys_clk rx_clk} {
         lassign [spread_of [sinks $clock]] count mean least greatest
         set spread [expr {$greatest - $least}]
@@ -186,7 +184,7 @@ puts $out ""
 puts $out "Clock insertion and skew"
 puts $out "========================"
 puts $out ""
-# the run's name comes from SIGNOFF_RUN, and the commit from the checkout
+# run name and commit
 set run_name [environment SIGNOFF_RUN "an own run"]
 if {[catch {exec git describe --always --dirty} commit]} {
     set commit "an unknown commit"

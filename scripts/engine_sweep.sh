@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
 # usage: SYNTHESIS=... scripts/engine_sweep.sh [COUNT ...]
-# Synthesizes the partition and runs the bench at each engine count, from copies of the RTL whose
-# PI_ENGINES default is set to that count.
 set -u
 cd "$(dirname "$0")/.."
 counts=${*:-2 3 4}

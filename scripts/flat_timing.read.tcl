@@ -13,8 +13,7 @@ set port_netlist [environment PORT_NETLIST $port_run/layout/final.v]
 set top_netlist [environment TOP_NETLIST $top_run/layout/final.v]
 set partitions {u_port0 u_port1 u_port2 u_port3}
 
-# Without a top-level netlist the partition is read alone, with its own
-# constraints.
+# partition alone without a top netlist
 set flat [file exists $top_netlist]
 
 # libraries
@@ -43,10 +42,9 @@ if {$flat} {
 }
 
 # parasitics
-# Flat, both levels come from one SPEF made by scripts/spef_stitch.py, in which
-# each net that crosses a partition pin holds the wire of both sides. Read per
-# level, the two sides are separate nets and the delay calculator sees only
-# the wire on the driver's side.
+# Flat timing reads one SPEF from scripts/spef_stitch.py, in which a net that
+# crosses a partition pin holds the wire of both sides. Read per level, the
+# sides are separate nets and the delay calculator sees only the driver's side.
 set port_spef [environment PORT_SPEF $port_run/parasitics/$spef_name]
 set top_spef [environment TOP_SPEF $top_run/parasitics/$spef_name]
 set flat_spef [environment FLAT_SPEF_DIR build/checks_sta/stitched]/$spef_name
@@ -79,9 +77,8 @@ if {$flat} {
 }
 
 # constraints
-# The SDC measures the mean clock arrival for its port budgets, so the
-# parasitics are read ahead of it. Its set_load is only timed right once the
-# SPEF has been read again after it.
+# The SDC measures the mean clock arrival for its port budgets and needs the
+# parasitics first. Its set_load is timed right only after the SPEF is read again.
 set ::clock_tree_built 1
 if {$flat} {
     read_sdc constraints/sorata_upsr.$mode.sdc

@@ -15,8 +15,7 @@ proc ns {seconds} {
     format %.3f [sta::time_sta_ui $seconds]
 }
 
-# Without the top, the partition is timed alone by its own constraints, and
-# the boundary is not seen.
+# missing top netlist
 if {!$flat} {
     puts "FAIL $label flat timing: no top-level netlist at $top_netlist, so the partition is timed alone"
     set failed 1
@@ -32,8 +31,8 @@ regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
 puts "NOTE $label $unannotated drivers without parasitics (ports and tie cells among them)"
 
 # WNS and TNS by path group
-# The groups are OpenSTA's own: the capturing clock, asynchronous for
-# recovery and removal, path delay for the set_max_delay bounds.
+# Groups follow OpenSTA, by capturing clock, with asynchronous for recovery and
+# removal and path delay for the set_max_delay bounds.
 proc group_of {end} {
     if {[$end is_path_delay]} {
         return "path delay"
@@ -89,8 +88,7 @@ if {!$flat} {
 }
 
 # across the boundary
-# The path's pins run from its end back to the clock source. The start named
-# is the first pin past the clock network, a register output or an input port.
+# The start named is the first pin past the clock network.
 proc endpoint_words {end} {
     set pins [lreverse [[$end path] pins]]
     set start [lindex $pins 0]
@@ -103,7 +101,7 @@ proc endpoint_words {end} {
     return "[get_full_name $start] to [get_full_name [lindex $pins end]]"
 }
 
-# The boundary here is the register-to-register pins of the partitions.
+# partition data pins
 # Clocks, resets, scan and the line inputs are left out.
 proc data_pins {direction} {
     set found {}
@@ -138,8 +136,8 @@ foreach {direction pins} [list "partition to top" $boundary_outputs "top to part
 
 # hold cells on the boundary nets
 # Each boundary pin is followed back to its launching register and forward to
-# its capturing registers. A delay cell or a cell that hold repair added on
-# that way counts once, at its level.
+# its capturing registers. A delay or hold-repair cell on the way counts once,
+# at its level.
 proc hold_cell {instance} {
     set name [get_full_name $instance]
     set master [get_property $instance ref_name]

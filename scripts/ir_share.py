@@ -12,7 +12,7 @@ NETS = ("VDD", "VSS")
 PARTITIONS = ("u_port0", "u_port1", "u_port2", "u_port3")
 
 
-# drop of each net in percent and mV, or the reason that there is none
+# drop per net, or why there is none
 def level_drops(run):
     report = Path(run) / "report.json"
     if not report.exists():
@@ -33,7 +33,7 @@ def level_drops(run):
     return drops, ""
 
 
-# the top's drop at each partition instance, in percent
+# top's drop at each partition
 def drop_at_partitions(run, net, percent, millivolts):
     voltages = Path(run) / "ir" / f"{net}.voltage.csv"
     if not voltages.exists() or percent <= 0:

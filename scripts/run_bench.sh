@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# usage: scripts/run_bench.sh [--four-state] [RUN ...]
-# BENCH_RTL names another list of the top's sources, BENCH_BUILD another build folder.
+# usage: [BENCH_RTL=FILE_LIST] [BENCH_BUILD=FOLDER] scripts/run_bench.sh [--four-state] [RUN ...]
 set -u
 cd "$(dirname "$0")/.."
 

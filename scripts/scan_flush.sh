@@ -37,7 +37,7 @@ for netlist in $netlists; do
   [ -s "$netlist" ] || give_up "$top: netlist $netlist missing"
 done
 
-# chains, scan flops and clock gates as the netlists connect them
+# chains, scan flops and clock gates
 start=$(date +%s)
 SCAN_NETLISTS="$netlists" SCAN_TOP=$top SCAN_DIR=$work $trace scripts/scan_flush.tcl > "$work/trace.log" 2>&1
 trace_status=$?

@@ -5,7 +5,7 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $rams/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
 read_lef $rams/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-# the partition's netlist comes first, so that the top links its instances to it
+# The partition's netlist is read first, because the top links its instances to it.
 foreach netlist $::env(SCAN_NETLISTS) {
     read_verilog $netlist
 }
@@ -29,7 +29,7 @@ proc is_clock_gate {inst} {
     expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}
 }
 
-# single-input cells that pass a signal on: buffers, delay cells and inverters
+# buffers, delay cells and inverters
 proc through_pin {inst} {
     set master [$inst getMaster]
     if {![regexp {^sg13g2_(buf|inv|dlygate|clkbuf|clkinv)} [$master getName]]} {
@@ -56,7 +56,7 @@ proc driver_of {net} {
     return [list none]
 }
 
-# the clock port that reaches a pin through buffers, inverters and clock gates
+# clock port of a pin
 proc clock_source {net} {
     if {[dict exists $::clock_of_net $net]} {
         return [dict get $::clock_of_net $net]
@@ -90,8 +90,7 @@ dict for {clock count} $domain_size {
     puts "scan flops on $clock: $count"
 }
 
-# each chain is traced from its scan_out back to a scan_in, through Q to SCD of each flop and
-# through any buffers, delay cells and inverters that the layout added
+# chains traced back from scan_out
 set chains {}
 foreach bterm [$block getBTerms] {
     if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
@@ -143,8 +142,8 @@ foreach index $chains {
     report_check [expr {$whole && $clock ne "?"}] \
         "chain $index traced: $length flops on [join $clocks { and }] from $end[expr {$inverted ? ", inverted" : ""}]"
 
-    # a chain that does not trace whole is shifted for as many cycles as its clock has flops,
-    # so that the flush still finds its length
+    # A chain that does not trace whole is shifted once for each flop of its clock,
+    # which still lets the flush find its length.
     if {$clock eq "?"} {
         set clock [expr {[llength $clocks] ? [lindex $clocks 0] : "?"}]
     }
@@ -158,13 +157,13 @@ foreach index $chains {
 }
 close $output
 
-# every scan flop on exactly one chain of its own clock
+# each scan flop on one chain of its clock
 dict for {clock count} $domain_size {
     set traced [expr {[dict exists $lengths $clock] ? [tcl::mathop::+ {*}[dict get $lengths $clock]] : 0}]
     report_check [expr {$traced == $count}] "$clock: $traced flops on chains of $count scan flops"
 }
 
-# the Verilog path of an instance below the bench's dut
+# Verilog path below the dut
 proc verilog_path {name} {
     set parts {}
     set part ""
@@ -194,8 +193,7 @@ proc verilog_path {name} {
     return $path
 }
 
-# every clock gate takes scan_en on SCE, and the bench watches each gate's output in shift,
-# so their paths and clocks go to it
+# clock gates watched in shift
 set gates {}
 set closed {}
 foreach inst [$block getInsts] {

@@ -451,8 +451,8 @@ def main():
                         help="print the total capacitance of this boundary net (flat name)")
     options = parser.parse_args()
 
-    # The output appears only when it is whole, so that a failed run leaves no SPEF to be read.
-    # A device or pipe is written directly, because a rename would replace it.
+    # The output is renamed into place when whole, to avoid a partial SPEF that the timer
+    # would read. A device or pipe is written directly, because a rename would replace it.
     start = time.time()
     partial = options.output
     if not os.path.exists(options.output) or os.path.isfile(options.output):

@@ -9,7 +9,7 @@ port_netlist=${PORT_NETLIST:-build/upsr_port/final.v}
 top_netlist=${TOP_NETLIST:-build/sorata_upsr/final.v}
 failed=0
 
-# one design: its name, its work folder, then its sources
+# one design: name, work folder, sources
 run_design() {
   local name=$1
   local work=$2
@@ -47,7 +47,7 @@ run_design() {
   fi
 }
 
-# the top's sources from a copy of the RTL tree, partitions from RTL or from their netlist
+# top from the RTL copy, partitions from RTL or netlist
 sources() {
   local folder=$1
   local partitions=$2

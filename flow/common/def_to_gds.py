@@ -15,7 +15,7 @@ config.lef_files = lefs
 config.read_lef_with_def = False
 config.map_file = technology.eff_path(config.map_file)
 
-# cells and RAMs take their drawn layouts from the kit's GDS
+# drawn layouts from the kit's GDS
 macro_layouts = []
 for path in gds_files:
     library = pya.Layout()
@@ -31,7 +31,7 @@ cell = layout.cell(top)
 if cell is None:
     raise SystemExit("top cell %s missing after reading %s" % (top, def_file))
 
-# every placed cell must have a drawn layout
+# drawn layout of each placed cell
 names = set()
 for library in macro_layouts:
     for index in range(library.cells()):

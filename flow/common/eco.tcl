@@ -1,4 +1,4 @@
-# worst slack, total negative slack and failing ends of one side at one corner, over every path group
+# WNS, TNS and failing ends of one side and corner
 proc side_figures {side corner} {
     set worst ""
     foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
@@ -23,7 +23,7 @@ proc side_figures {side corner} {
     list $worst $total $count
 }
 
-# setup and hold at each corner, and the violations of the electrical limits
+# timing and electrical figures
 proc eco_figures {corners} {
     set figures [dict create]
     foreach corner $corners {
@@ -38,7 +38,7 @@ proc eco_figures {corners} {
     return $figures
 }
 
-# the repairs that the figures call for: design, setup, hold
+# repairs called for
 proc eco_repairs {figures} {
     set repairs {}
     dict for {name values} $figures {
@@ -53,7 +53,7 @@ proc eco_repairs {figures} {
     lsort -unique $repairs
 }
 
-# master and location of every cell but fill, by name
+# cell places by name, fill left out
 proc cell_places {} {
     set places [dict create]
     foreach instance [[ord::get_db_block] getInsts] {
@@ -64,7 +64,7 @@ proc cell_places {} {
     return $places
 }
 
-# the pins of every signal net, by net name
+# signal net pins by name
 proc net_pins {} {
     set pins [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -75,8 +75,7 @@ proc net_pins {} {
     return $pins
 }
 
-# cells added, resized, moved and removed between two records of cell_places, each as its name and
-# masters
+# cell changes between two records
 proc cell_changes {before after} {
     set changes [dict create added {} resized {} moved {} removed {}]
     dict for {name place} $after {
@@ -100,8 +99,8 @@ proc cell_changes {before after} {
     return $changes
 }
 
-# Placed cells that the repair left as they were are locked, so that only new, resized and moved
-# cells are legalized. The caller sets the returned cells back to PLACED.
+# Placed cells that the repair left alone are locked, and only new, resized and moved cells are
+# legalized. The caller sets the returned cells back to PLACED.
 proc lock_unchanged {before} {
     set locked {}
     foreach instance [[ord::get_db_block] getInsts] {
@@ -115,8 +114,7 @@ proc lock_unchanged {before} {
     return $locked
 }
 
-# Nets whose pins changed, and every net of a new, resized or moved cell, lose their wires so
-# that the detailed route lays them again.
+# wires to route again
 proc destroy_changed_wires {before after changes} {
     set block [ord::get_db_block]
     set names {}
@@ -145,7 +143,7 @@ proc destroy_changed_wires {before after changes} {
     return $names
 }
 
-# DRC, antenna and wiring faults of the routed design, each of which stops the stage
+# routed design faults
 proc check_routed {prefix} {
     set antennas [check_antennas -report_file ${prefix}_antenna.rpt]
     drt::check_drc -output_file ${prefix}_drc.rpt
@@ -169,8 +167,8 @@ proc figure_line {name values} {
     format "%8s %9s %6d" - - $values
 }
 
-# Report of the stage: what missed, what changed, and the figures before and after. With no
-# figures after, nothing was changed.
+# stage report
+# With no figures after, nothing was changed.
 proc write_eco_report {file title before after changes rerouted checks} {
     set report [open $file w]
     puts $report $title

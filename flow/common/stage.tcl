@@ -1,5 +1,5 @@
-# Each corner reads the cells' and the RAM's views of its own, as settings names them (slow_libs,
-# fast_libs, typ_libs). A session of one corner reads them without naming it.
+# libraries by corner
+# A session of one corner reads its views without naming the corner.
 proc read_libraries {{corners slow}} {
     if {[llength $corners] > 1} {
         define_corners {*}$corners
@@ -22,8 +22,8 @@ proc load_stage {database {corners slow}} {
     source $::platform/setRC.tcl
 }
 
-# A constraint that matches nothing fails the stage, so that a renamed register cannot silently
-# drop an exception.
+# A constraint that matches nothing fails the stage, because a renamed register would otherwise
+# drop an exception silently.
 proc read_checked_sdc {file} {
     set commands {get_ports get_pins get_cells get_nets get_clocks}
     namespace eval ::sdc_check { set misses {} }

@@ -32,8 +32,8 @@ proc enable_registers {iterm {depth 0}} {
     lsort -unique $found
 }
 
-# a cell fixed in the row that holds y, its right edge at x or at the row's
-# end where the row stops short of a macro's edge
+# fixed cell ending at x in the row at y
+# Where the row stops short of a macro, the cell ends at the row's end.
 proc place_fixed {instance right y} {
     set block [ord::get_db_block]
     foreach row [$block getRows] {
@@ -51,7 +51,7 @@ proc place_fixed {instance right y} {
     error "clock gates: no row at [format {%.2f %.2f} $right $y] for [$instance getName]"
 }
 
-# each gate beside the clock pin it drives, its enable registers in the rows below
+# gates and enable registers
 proc place_gate {gate right y} {
     place_fixed $gate $right $y
     set row_height [um [[$gate getMaster] getHeight]]
@@ -62,7 +62,7 @@ proc place_gate {gate right y} {
     }
 }
 
-# the two stages that a port's input enters, first stage first
+# synchronizer stages of a port input
 proc synchronizer_of {port} {
     set stages {}
     set net [[[ord::get_db_block] findBTerm $port] getNet]
@@ -96,8 +96,7 @@ foreach instance $partitions {
 
         # The gate also clocks the partition's reset synchronizer in the top,
         # whose output enters the partition beside the clock pin. Its stages
-        # stand in the rows above the gate, so that the gate's output net
-        # stays short.
+        # stand in the rows above the gate to keep the gate's output net short.
         set above $y
         foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
             set register [$iterm getInst]

@@ -27,8 +27,8 @@ set die_height 4165.56
 set strip_width 437.28
 
 # column and channels
-# the channels may be up to 40 um; whole rows keep the partitions on the
-# row and track grid, so they are the rows that fit in 40 um
+# A channel is the whole rows that fit in 40 um, which keeps the partitions
+# on the row and track grid.
 set channel [expr {floor(40.0 / $row_height) * $row_height}]
 set west_strip [on_grid 30.0 $site_width]
 set column_height [expr {4 * $port_height + 3 * $channel}]
@@ -43,9 +43,9 @@ if {abs($strip_x + $strip_width - $die_width) > 1e-6} {
 
 # top strip
 # The strip must hold the top's cells at the partitions' starting utilization,
-# flops counted at their scan size, and the RAM with its keep-out. It is never
-# narrower than the RAM and its keep-out, a logic band of two channels on the
-# RAM's pin side and the east lane.
+# flops counted at their scan size, and the RAM with its keep-out. It is at
+# least as wide as the RAM and its keep-out, a logic band of two channels on
+# the RAM's pin side and the east lane.
 # The keep-out of four rows leaves room for the escape of the RAM's 300 pins
 # and for the via stacks of its grid. The east lane, one channel wide, takes
 # the sys_clk entry and the 66 fabric output flops, which need a third of it.
@@ -92,9 +92,9 @@ if {[pin_side $ram A_CLK] ne "west"} {
 }
 
 # rows and keep-outs
-# The rows next to a macro's north and south edges go, so that no Metal1 rail
-# runs along its edge. Beside its east and west edges the rows stop a site
-# short, so that neither a rail nor a cell's pin touches its obstruction.
+# The rows next to a macro's north and south edges are removed to keep Metal1
+# rails off its edge. Beside its east and west edges the rows stop a site
+# short, to keep rails and cell pins off its obstruction.
 cut_rows -halo_width_x $site_width -halo_width_y 0.5
 set keepout [list [expr {$ram_x - $ram_keepout}] [expr {$ram_y - $ram_keepout}] \
     [expr {$ram_x + $ram_width + $ram_keepout}] [expr {$ram_y + $ram_height + $ram_keepout}]]

@@ -9,9 +9,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # TopMetal2 runs east to west over the whole die and carries the block's pins.
-# Its pitch, near 75 um, divides a partition and its channel exactly, so that
-# every partition sees the same straps, and one strap runs along the middle
-# of each channel, clear of the partitions' edges.
+# Its pitch, near 75 um, divides a partition and its channel into whole
+# steps. Each partition then sees the same straps, and one strap runs along
+# the middle of each channel, clear of the partitions' edges.
 # The first TopMetal1 pair lies inside the west strip, whose rows meet the
 # rest of the grid only through the channels, and the pairs repeat over the
 # top strip.

@@ -77,7 +77,7 @@ proc scan_twin {master} {
     return ""
 }
 
-# die edge nearest to the centre of a pin of a placed instance
+# die edge nearest a pin
 proc pin_side {instance pin} {
     set box [[$instance findITerm $pin] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -124,7 +124,7 @@ proc check_macros_legal {} {
     puts "macros: [llength $macros] placed legally"
 }
 
-# every supply pin of every instance is on a supply net
+# supply pins on supply nets
 proc check_supply_pins {} {
     set loose {}
     foreach instance [[ord::get_db_block] getInsts] {
@@ -143,8 +143,9 @@ proc check_supply_pins {} {
     puts "supply: every supply pin is connected"
 }
 
-# read_sdc that fails on a query that finds nothing and keeps the exceptions
-# for a later check that each of them covers a path
+# checked read_sdc
+# A query that finds nothing fails, and the exceptions are kept for a later
+# check that each covers a path.
 proc read_constraints {file} {
     set queries {get_ports get_pins get_cells get_nets get_clocks}
     set exceptions {set_false_path set_max_delay set_min_delay set_multicycle_path}
@@ -237,8 +238,7 @@ proc check_constrained {} {
     puts "constraints: every endpoint and input is constrained"
 }
 
-# worst and total slack of each clock's endpoints, setup and hold, at each
-# corner that is named or at the session's one
+# WNS and TNS per clock and corner
 proc report_clocks {channel {corners {}}} {
     puts $channel "\nclock      corner endpoints  setup WNS  setup TNS   hold WNS   hold TNS   (ns)"
     if {![llength $corners]} {

@@ -15,10 +15,9 @@ detailed_route -output_drc $build/route_drc.rpt -verbose 1
 
 # clock trim and repair on the extracted wires
 # The trunks were balanced on placement estimates, which the routed wires
-# miss by up to 0.3 ns. Each branch is measured again on the extracted wires.
-# A branch that is late loses the last buffers ahead of its head, or a delay
-# cell once it has no buffer left, and one that is early gains cells, until
-# its registers' mean lies within half a buffer of the target. The same
+# miss by up to 0.3 ns. A late branch loses the last buffers ahead of its
+# head, or a delay cell once no buffer is left, and an early one gains cells,
+# until its registers' mean lies within half a buffer of the target. The same
 # rounds repair setup and hold on the extraction as sign-off reads it, where
 # long wires lose up to 0.35 ns against the nominal capacitance.
 source $build/clock_branches.tcl
@@ -70,11 +69,10 @@ proc worst_slack_at {side corner} {
     tcl::mathfunc::min {*}[lmap path $paths { sta::time_sta_ui [$path slack] }]
 }
 
-# A buffer's step differs from branch to branch, so each branch learns its
-# own from a round that changed only its buffers. A branch stays once its
-# error is under 0.6 of a step, so that one whose steps differ up and down
-# does not swing.
-# Sign-off's own extraction read a long reset wire 0.09 ns slower than this
+# A buffer's step differs from branch to branch, and each branch learns it
+# from a round that changed only its buffers. A branch stays once its error
+# is under 0.6 of a step, to avoid swinging where steps differ up and down.
+# Sign-off's extraction read a long reset wire 0.09 ns slower than this
 # one, so setup keeps 0.1 ns in hand.
 set setup_margin 0.1
 set hold_margin 0.05

@@ -7,7 +7,7 @@ proc is_flop {instance} {
     string match sg13g2_sdfrbp* [[$instance getMaster] getName]
 }
 
-# buffers and inverters, which placement may have added on any net
+# repeaters that placement may add
 proc is_repeater {instance} {
     regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$instance getMaster] getName]
 }
@@ -25,7 +25,7 @@ proc net_of {instance pin} {
     [$instance findITerm $pin] getNet
 }
 
-# what drives a net, seen through repeaters: an instance, a port or nothing
+# driver of a net, through repeaters
 proc source_of {net} {
     if {$net eq "NULL"} {
         return ""
@@ -46,7 +46,7 @@ proc source_of {net} {
     return ""
 }
 
-# the flop pins that a net reaches, seen through repeaters
+# flop loads of a net
 proc data_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {

@@ -61,7 +61,7 @@ proc register_loads {net} {
     return $found
 }
 
-# a buffer at a point that drives the given pins; returns its input
+# buffer at a point driving pins
 proc drive {pins cell name point} {
     set instance [insert_buffer -buffer_cell $cell -load_pins $pins -location $point \
         -buffer_name ${name}_ -net_name ${name}_ -load_pins_on_diff_nets]
@@ -69,8 +69,7 @@ proc drive {pins cell name point} {
     pin $instance A
 }
 
-# points at most the repeater spacing apart along a path of corners, both
-# ends left out
+# repeater points along a path
 proc along {corners} {
     set points {}
     lassign [lindex $corners 0] x0 y0
@@ -86,7 +85,7 @@ proc along {corners} {
     lrange $points 0 end-1
 }
 
-# repeaters back along a path from the loads, each driving the one before
+# repeater chain back from the loads
 proc repeat_back {pins name corners} {
     set count 0
     foreach point [along $corners] {

@@ -6,8 +6,8 @@ proc clock_arrival {pin clock corner} {
     return ""
 }
 
-# Arrival of a clock's rising edge at each register and RAM clock pin, midway between early and
-# late, in the form {registers {times} rams {times}}. Clock gates are no sinks and stay out.
+# rising-edge arrival at register and RAM pins
+# Each arrival is the midpoint of early and late. Clock gates are not sinks and stay out.
 proc clock_sinks {clock corner} {
     set registers {}
     set rams {}
@@ -30,7 +30,7 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
-# mean insertion of the registers, the RAMs' mean, and the spread over both
+# register and RAM means, spread
 proc clock_figures {clock corner} {
     set sinks [clock_sinks $clock $corner]
     set registers [dict get $sinks registers]
@@ -42,7 +42,7 @@ proc clock_figures {clock corner} {
         [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $ram_mean $spread
 }
 
-# worst slack, total negative slack and failing ends of a path group
+# WNS, TNS and failing ends of a group
 proc group_figures {group delay corner} {
     set worst [find_timing_paths -path_group [list $group] -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1]
     if {![llength $worst]} {

@@ -10,7 +10,7 @@ read_verilog $netlist
 link_design $design
 read_checked_sdc $sdc_file
 
-# area of the netlist with every flop already in its scan form
+# area with flops at scan size
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

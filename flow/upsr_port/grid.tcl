@@ -12,10 +12,10 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, which are the partition's
-# supply pins for the top to join from TopMetal2. The rails reach TopMetal1 by stacked vias that pass
-# Metal5. Each Metal5 strap runs midway between two rails, since one laid over a rail of the other
-# net blocks every stack of that rail beneath it and pdngen then stops on unrepaired channels.
+# Metal1 rails, Metal5 and TopMetal1 straps
+# The TopMetal1 straps are the supply pins that the top joins from TopMetal2. Each Metal5 strap
+# runs midway between two rails, because one laid over a rail of the other net blocks the stacked
+# vias of that rail to TopMetal1, and pdngen then stops on unrepaired channels.
 set block [ord::get_db_block]
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / [$block getDbUnitsPerMicron]}]
 set strap_pitch [expr {$strap_rows * $row_height}]

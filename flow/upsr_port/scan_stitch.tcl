@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
-# the port whose clock reaches a pin, back through clock buffers and gates
+# clock port of a pin
 proc clock_port {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -32,7 +32,7 @@ proc clock_port {iterm} {
     return ""
 }
 
-# a flop with a live reset whose data does not come from a RAM, through buffers
+# reset flop not loaded from a RAM
 proc known_after_reset {name} {
     set inst [[ord::get_db_block] findInst $name]
     set reset [$inst findITerm RESET_B]
@@ -168,7 +168,7 @@ foreach clock $scan_chain_clocks {
     set units [concat [lreplace $units $index $index] [list [lindex $units $index]]]
     set order [concat {*}$units]
 
-    # scan_in to the first SCD, each Q to the next SCD, the last Q to scan_out
+    # chain connections
     set source [$scan_in getNet]
     if {$source eq "NULL"} {
         set source [odb::dbNet_create $block "scan_in_$chain_index"]
@@ -228,7 +228,7 @@ if {[llength $reset_buffers]} {
     remove_buffers {*}$reset_buffers
 }
 
-# a buffer of its own at every port, as the boundary of a hardened block needs
+# port buffers
 buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
