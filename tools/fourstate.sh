@@ -7,7 +7,7 @@ list=$3
 shift 3
 mkdir -p "$work"
 
-# timing checks and specify paths stay off, so that a netlist runs from X with the kit's cell
-# models, and sources without a timescale take the benches' 1 ns
+# Specify paths and timing checks are off, which lets a netlist run from X with the kit's cell
+# models. Sources without a timescale take the benches' 1 ns.
 exec poppy sim -f "$list" --top "$top" --threads 4 --build-threads 4 -nospecify --timescale 1ns/1ps \
   --cache "$work/cache" "$@"

@@ -6,7 +6,7 @@ set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set rams {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
-# libraries, the cells first for their units, then the RAMs' and any hardened block's slow views
+# libraries, cells first for their units
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach ram $rams {
     read_liberty $kit/sg13g2_sram/lib/${ram}_slow_1p08V_125C.lib
@@ -27,7 +27,7 @@ if {[info exists env(BLOCK_LEFS)]} {
     }
 }
 
-# cells that the flow places itself or that serve no logic
+# cells left to the layout flow
 set_dont_use -quiet {sg13g2_IOPad* sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlygate4sd*}
 
 # A level that names a clock gate has its register enables turned into gates of that cell, which
