@@ -4,7 +4,7 @@ Sorata-UPSR interface
 Sorata-UPSR has four line ports on its west edge, the fabric port and
 ``sys_clk`` on its east edge, an AHB-Lite slave on its north edge and the
 scan ports on its south edge. Inside, each partition ``upsr_port`` meets the
-top level at its own ports. The behaviour behind the ports is stated in the
+top level at its ports. The behaviour behind the ports is stated in the
 Sorata-UPSR specification.
 
 Top-level ports
@@ -68,8 +68,8 @@ Top-level ports
 
 The TSI samples the fabric port 5.1 ns after the ``sys_clk`` pin, which is the
 mean clock arrival at the output registers. The TSI needs 3.7 ns of that
-period, so after 0.25 ns of uncertainty the outputs must settle within 3.4 ns
-of the output registers' clock edge.
+period. After 0.25 ns of uncertainty the outputs must therefore settle within
+3.4 ns of the output registers' clock edge.
 
 .. list-table:: AHB-Lite slave, north edge
    :header-rows: 1
@@ -122,7 +122,7 @@ of the output registers' clock edge.
 Partition ports
 ---------------
 
-Every partition pin except clocks, resets, scan and the line inputs is driven
+Each partition pin except clocks, resets, scan and the line inputs is driven
 and captured by a register on each side of the boundary.
 
 .. list-table:: ``upsr_port``
@@ -337,11 +337,31 @@ A write sets the command in bits 2:0.
    * - 7
      - reserved, ends with ERROR
 
-A read returns bit 0 the selected copy (0 working, 1 protection), bit 1 the
-output path sends AIS-P, bit 2 command pending, bits 6:4 the pending command,
-bits 10:8 the standing request (0 none, 1 wait-to-restore, 2 manual, 3 SD,
-4 SF, 5 forced, 6 lockout), bit 12 SF of working, bit 13 SD of working, bit 14
-SF of protection, bit 15 SD of protection.
+A read returns the path's state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - selected copy (0 working, 1 protection)
+   * - 1
+     - the output path sends AIS-P
+   * - 2
+     - command pending
+   * - 6:4
+     - pending command
+   * - 10:8
+     - standing request (0 none, 1 wait-to-restore, 2 manual, 3 SD, 4 SF, 5 forced, 6 lockout)
+   * - 12
+     - SF of working
+   * - 13
+     - SD of working
+   * - 14
+     - SF of protection
+   * - 15
+     - SD of protection
 
 .. list-table:: Meeting requests on one path
    :header-rows: 1

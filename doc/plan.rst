@@ -39,14 +39,14 @@ Clocks and modes
      - AHB slave and register bank
 
 The five clocks are asynchronous to each other. In mode ``func`` they run at
-the rates above. In mode ``shift`` every clock runs at 20 MHz (50 ns) with
+the rates above. In mode ``shift`` all clocks run at 20 MHz (50 ns) with
 ``scan_en`` and ``test_mode`` high, which opens all clock gates and bypasses
 the reset synchronizers.
 
-A line frame of 9,720 beats at 77.76 MHz and an output frame of 17,010
-cycles at 136.08 MHz both take 125 us. Four of every seven sys_clk cycles
-carry a beat, so the fabric carries the 9,720 beats of a frame with
-17,010 - 9,720 = 7,290 idle cycles.
+A line frame of 9,720 beats at 77.76 MHz and an output frame of 17,010 cycles
+at 136.08 MHz both take 125 us. Four of every seven sys_clk cycles carry a
+beat, which leaves 17,010 - 9,720 = 7,290 idle cycles in a frame of 9,720
+beats.
 
 Levels and units
 ----------------
@@ -132,10 +132,10 @@ smallest partition, as the table below shows (run upsr_port_engines,
      - output frame counter, 4-of-7 valid pattern, beat descriptor
    * - ``upsr_read_sched`` x4 (``u_read_sched0`` to ``u_read_sched3``)
      - sys_clk
-     - one per port: four lane reads per valid beat, read pointers, fill and status of the port's 48 copies
+     - one per port, with four lane reads per valid beat, read pointers, fill and status of the port's 48 copies
    * - ``upsr_ptr_gen`` x2 (``u_ptr_gen_a``, ``u_ptr_gen_b``)
      - sys_clk
-     - one per ring: justification from fill, J1 tracking, H1/H2/H3, NDF and AIS-P, the ring's 32 fabric bits
+     - one per ring, with justification from fill, J1 tracking, H1/H2/H3, NDF and AIS-P, the ring's 32 fabric bits
    * - ``upsr_selector``
      - sys_clk
      - selection, hold-off, wait-to-restore and commands of the 96 output paths, state RAM sequencer and sweep
@@ -149,43 +149,42 @@ smallest partition, as the table below shows (run upsr_port_engines,
 Read side
 ~~~~~~~~~
 
-The read side is split where its state lives. Each port has its own read
-scheduler, which placement puts beside its partition, and each ring has its
-own pointer generator. The frame generator sends its beat descriptor a cycle
-ahead, and every scheduler and generator registers a copy of it, so no
-descriptor net crosses the strip within a cycle. With a single scheduler the
-first placement missed sys_clk setup by 3.906 ns, mostly on descriptor nets
-that reached the address registers of all four ports over 3 mm of the strip
-(run sorata_upsr_place_1). With the split the placed top missed by 0.028 ns
-on one path (run sorata_upsr_place_2), and the routed top meets setup
-(run sorata_upsr_route_2).
+The read side is split where its state lives. Each port has a read scheduler,
+which placement puts beside its partition, and each ring has a pointer
+generator. The frame generator sends its beat descriptor a cycle ahead, and
+each scheduler and generator registers a copy of it. No descriptor net then
+crosses the strip within a cycle. With a single scheduler the first placement
+missed sys_clk setup by 3.906 ns, mostly on descriptor nets that reached the
+address registers of all four ports over 3 mm of the strip (run
+sorata_upsr_place_1). With the split the placed top missed by 0.028 ns on one
+path (run sorata_upsr_place_2), and the routed top meets setup (run
+sorata_upsr_route_2).
 
-The generators stay three cycles behind the reads, so that the store data
-meets their decision stage. The fabric output comes one cycle later against
+The generators stay three cycles behind the reads, which lines the store data
+up with their decision stage. The fabric output comes one cycle later against
 the frame counter than with a single scheduler. The selector does not reach
 every copy. It sends one path index, and each scheduler and generator
-registers the state of that path beside its own registers two cycles later.
-A sequencer visit holds the view from four cycles before its take, and a
+registers the state of that path beside its registers two cycles later. A
+sequencer visit holds the view from four cycles before its take, and a
 register read waits until the view has held its path for two cycles.
 
-Every unit of the top region passes the region reset through a reset
-synchronizer of its own (``upsr_reset_sync``), beside its registers, because
-one reset net across the strip missed recovery by up to 2.313 ns
-(run sorata_upsr_place_2). All units use the same two stages, so the whole
-region leaves reset in one cycle, two sys_clk cycles after the region reset
-from ``upsr_clk_ctrl``.
+Each unit of the top region passes the region reset through a local reset
+synchronizer (``upsr_reset_sync``) beside its registers, because one reset net
+across the strip missed recovery by up to 2.313 ns (run sorata_upsr_place_2).
+All units use the same two stages, and the whole region leaves reset in one
+cycle, two sys_clk cycles after the region reset from ``upsr_clk_ctrl``.
 
 Register clock gates
 ~~~~~~~~~~~~~~~~~~~~
 
-Synthesis turns register enables into ``sg13g2_slgcp_1`` gates at both
-levels, in place of a hold multiplexer in front of each bit. The partition
-has 980 of them, in front of 4,273 of its 7,217 register bits
-(run upsr_port_clock_gating). The top has 87, all in the AHB bank, besides
-its nine root gates (run sorata_upsr_cts_1). Synthesis ties each gate's test
-enable low, and the scan replacement step of each level moves it onto
-``scan_en``, so that shift opens every gate. The floorplan checks fail on a
-gate whose test enable does not reach ``scan_en``.
+Synthesis turns register enables into ``sg13g2_slgcp_1`` gates at both levels,
+in place of a hold multiplexer in front of each bit. The partition has 980 of
+them, in front of 4,273 of its 7,217 register bits (run
+upsr_port_clock_gating). The top has 87, all in the AHB bank, besides its nine
+root gates (run sorata_upsr_cts_1). Synthesis ties each gate's test enable
+low, and the scan replacement step of each level moves it onto ``scan_en``,
+which opens the gates in shift. The floorplan checks fail on a gate whose test
+enable does not reach ``scan_en``.
 
 Sizes
 -----
@@ -259,20 +258,20 @@ The routed layouts of run make_signoff_1 are those of runs
 upsr_port_route_2 and sorata_upsr_route_4, rebuilt to the same
 ``final.def``.
 
-The partition's 17,515 cells are 17% over its
-estimate, at the engine count that gives the fewest cells. The top's 40,669
-cells are 2.9 times its estimate, and its 9,304 registers 2.8 times the
-planned 3,300. The plan kept the per-copy state in the state RAM, but one RAM
-cannot serve the 192 copies that reach H3 together in row 4 (review row R2),
-so the read pointer, the announced pointer and the pending justification of
-every copy are registers. The read side is also split into a read scheduler
-for each port and a pointer generator for each ring, each with its own
-descriptor and pipeline registers. The split gave 41,400 cells at its commit (run
+The partition's 17,515 cells are 17% over its estimate, at the engine count
+that gives the fewest cells. The top's 40,669 cells are 2.9 times its
+estimate, and its 9,304 registers 2.8 times the planned 3,300. The plan kept
+the per-copy state in the state RAM, but one RAM cannot serve the 192 copies
+that reach H3 together in row 4 (review row R2). The read pointer, the
+announced pointer and the pending justification of each copy are therefore
+registers. The read side is also split into a read scheduler for each port and
+a pointer generator for each ring, each with its descriptor and pipeline
+registers. The split gave 41,400 cells at its commit (run
 sorata_upsr_place_2), and the changes that followed brought the count to
 40,669. No function was added or removed to meet the estimate. Both levels
-stay under their size check. The block holds 4 x 17,515 + 40,669 - 4 =
-110,725 synthesized cells, the 17 RAMs among them, against the 74,000 of the
-first estimate.
+stay under their size check. The block holds 4 x 17,515 + 40,669 - 4 = 110,725
+synthesized cells, the 17 RAMs among them, against the 74,000 of the first
+estimate.
 
 Floorplan
 ---------
@@ -289,36 +288,36 @@ strip of 30.24 um between the die's west edge and the column holds the line
 input buffers, the rx trunks and the four rx gates.
 
 The top strip east of the column is 2,067.84 - 30.24 - 1,600.32 = 437.28 um
-wide. It was sized for the top's cells at 52%, with flops at their scan
-size, plus the state RAM and its keep-out. That is wider than the 280.6 um
-that the RAM, a logic band of two channels on its pin side and the east lane
-need, so area set the width. The outline of both levels was frozen with the
-RTL and is now a goal on die area, so the floorplans take these dimensions
-as settings. Each floorplan still works out the area that its cells need at
-52% and stops when that exceeds the frozen outline, which leaves the top
-strip about 0.3 um of width to spare. The state RAM stands near mid-height,
-turned a quarter (R270) so that its pins face west to the partitions, with a
-keep-out of four rows. A lane of 37.8 um along the east edge holds the
-sys_clk stem and the fabric output registers. The channels carry a soft
-blockage against the top's logic. Global placement can still spread cells
-into them, and after the split of the read side 45 flops stood in the
-channels (run sorata_upsr_place_2). The rows stop a site short
-of each macro's east and west edges, so that no rail or pin touches a
-macro's obstruction (run sorata_upsr_route_2).
+wide. It was sized for the top's cells at 52%, with flops at their scan size,
+plus the state RAM and its keep-out. That is wider than the 280.6 um that the
+RAM, a logic band of two channels on its pin side and the east lane need, and
+area therefore set the width. The outline of both levels was frozen with the
+RTL and is now a goal on die area, so the floorplans take these dimensions as
+settings. Each floorplan still works out the area that its cells need at 52%
+and stops when that exceeds the frozen outline, which leaves the top strip
+about 0.3 um of width to spare. The state RAM stands near mid-height, turned a
+quarter (R270) so that its pins face west to the partitions, with a keep-out
+of four rows. A lane of 37.8 um along the east edge holds the sys_clk stem and
+the fabric output registers. The channels carry a soft blockage against the
+top's logic. Global placement can still spread cells into them, and after the
+split of the read side 45 flops stood in the channels (run
+sorata_upsr_place_2). The rows stop a site short of each macro's east and west
+edges, to keep rails and pins off a macro's obstruction (run
+sorata_upsr_route_2).
 
 Partition
 ~~~~~~~~~
 
-The partition's die is 1,600.32 x 1,013.04 um and its core 1,580.2 x
-990.4 um, sized at 52% and about 1.6:1 (run upsr_port_clock_gating). Both
-were fixed at the RTL freeze. The netlist filled 51.8% of the core at the
-floorplan of run upsr_port_place_1. Its four RAMs stand in two rows at the east
-end of the core, lanes 0 and 1 along the north edge in R0 and lanes 2 and 3
-along the south edge flipped (MX), so that the pins of all four face the
-middle band. A keep-out of 40 um surrounds each RAM. The write logic fills
-the middle band, the read registers stand along the RAMs' pin edges and the
-synchronizers along the east edge. The capture and interpreter logic fills
-the west part of the core.
+The partition's die is 1,600.32 x 1,013.04 um and its core 1,580.2 x 990.4 um,
+sized at 52% and about 1.6:1 (run upsr_port_clock_gating). Both were fixed at
+the RTL freeze. The netlist filled 51.8% of the core at the floorplan of run
+upsr_port_place_1. Its four RAMs stand in two rows at the east end of the
+core, lanes 0 and 1 along the north edge in R0 and lanes 2 and 3 along the
+south edge flipped (MX), which turns the pins of all four toward the middle
+band. A keep-out of 40 um surrounds each RAM. The write logic fills the middle
+band, the read registers stand along the RAMs' pin edges and the synchronizers
+along the east edge. The capture and interpreter logic fills the west part of
+the core.
 
 Each partition routes Metal1 to Metal5. Its line pins are on the west edge,
 and all its other signal pins, clocks and resets included, on the east
@@ -343,7 +342,7 @@ band between the RAM rows, and at the first placement they took 594 of its
      - place
    * - west
      - 144, 36 for each partition
-     - beside that partition's own west pins
+     - beside that partition's west pins
    * - east
      - 68
      - ring A's data north of the RAM, ring B's south of it, ``sys_clk``, ``sys_rst_n`` and the flags at mid-height
@@ -376,11 +375,11 @@ partition's reset synchronizer in the rows above it (run sorata_upsr_cts_1).
 The clock stage measures each branch at a probe and puts delay cells
 (``sg13g2_dlygate4sd3_1``, 0.571 ns) and single buffers (``sg13g2_buf_1``,
 0.107 ns) ahead of its head until the probe meets its aim. The route stage
-measures every branch again on the extracted wires, with the slow corner's
-capacitance, and adds or removes cells ahead of the head, because the
-routed wires left the branches up to 0.26 ns short of the placement
-estimates. Three rounds of this trim were needed. The trunks hold 204 cells
-on the routed top (run sorata_upsr_cts_1).
+measures each branch again on the extracted wires, with the slow corner's
+capacitance, and adds or removes cells ahead of the head, because the routed
+wires left the branches up to 0.26 ns short of the placement estimates. Three
+rounds of this trim were needed. The trunks hold 204 cells on the routed top
+(run sorata_upsr_cts_1).
 
 .. list-table:: Arrival at the root gates, slow corner (run make_signoff_1)
    :header-rows: 1
@@ -399,17 +398,16 @@ on the routed top (run sorata_upsr_cts_1).
      - 1.78 to 1.79
 
 The last column is the gate and the tree after it. Of that, the partition's
-own tree takes 0.862 ns on sys_clk and 1.455 ns on rx_clk
-(run upsr_port_route_1), and the top region's tree reached its 8,548 sinks
-through 1,291 buffers at 1.72 to 1.99 ns (run sorata_upsr_cts_1).
-The plan expected about 1.1 ns after each gate. The partition's sys_clk tree
-is shorter than that, and its rx_clk tree and the top region's tree are
-longer. The trunks make up the difference ahead of the gates. The split lies a short branch
-ahead of the top region's gate, so each region has an estimated 2.1 ns of
-clock path of its own after it, as planned, and 5% OCV early and late on
-that costs a hold check across the boundary about 2 x 0.05 x 2.1 = 0.21 ns.
-With the delay after the gates the separate part would be over 4.5 ns and
-cost 0.46 ns.
+tree takes 0.862 ns on sys_clk and 1.455 ns on rx_clk (run upsr_port_route_1),
+and the top region's tree reached its 8,548 sinks through 1,291 buffers at
+1.72 to 1.99 ns (run sorata_upsr_cts_1). The plan expected about 1.1 ns after
+each gate. The partition's sys_clk tree is shorter than that, and its rx_clk
+tree and the top region's tree are longer. The trunks make up the difference
+ahead of the gates. The split lies a short branch ahead of the top region's
+gate, and each region has an estimated 2.1 ns of separate clock path after it,
+as planned. 5% OCV early and late on that path costs a hold check across the
+boundary about 2 x 0.05 x 2.1 = 0.21 ns. With the delay after the gates the
+separate part would be over 4.5 ns and cost 0.46 ns.
 
 rx_clk and hclk
 ~~~~~~~~~~~~~~~
@@ -450,40 +448,40 @@ Acceptance
      - not specified
      - not specified
 
-Insertion is measured as the mean arrival at the slow corner over all
-register and RAM clock pins of a region. Skew is the spread of those arrivals,
-within each region and across all regions of a clock. With each mean within
-0.1 ns of 5.1 ns and a spread of 0.5 ns centred on its mean, the sys_clk
-spread across the hierarchy stays within 2 x 0.1 + 0.5 = 0.7 ns. A region's
-spread need not be centred, so the spread across the hierarchy is accepted
-as a separate figure. The rx_clk target puts the capture edge near the
-middle of the input eye, and the sys_clk target lines the fabric registers up
-with the TSI, which is clocked 5.1 ns after the pin.
+Insertion is measured as the mean arrival at the slow corner over all register
+and RAM clock pins of a region. Skew is the spread of those arrivals, within
+each region and across all regions of a clock. With each mean within 0.1 ns of
+5.1 ns and a spread of 0.5 ns centred on its mean, the sys_clk spread across
+the hierarchy stays within 2 x 0.1 + 0.5 = 0.7 ns. A region's spread need not
+be centred, and the spread across the hierarchy is therefore accepted as a
+separate figure. The rx_clk target puts the capture edge near the middle of
+the input eye, and the sys_clk target lines the fabric registers up with the
+TSI, which is clocked 5.1 ns after the pin.
 
-Run make_signoff_1 measured every region within its target, with both
-levels' layouts and parasitics read together, as the clock table (Clock
-insertion and skew) gives. The top flow's own table takes a partition's registers from the latency of its
-timing view, which reads 0.09 ns (sys_clk) and 0.06 ns (rx_clk) early, and
-the top's trunks are balanced with that offset added
-(run sorata_upsr_clock_flat).
+Run make_signoff_1 measured each region within its target, with both levels'
+layouts and parasitics read together, as the clock table (Clock insertion and
+skew) gives. The top flow's table takes a partition's registers from the
+latency of its timing view, which reads 0.09 ns (sys_clk) and 0.06 ns (rx_clk)
+early, and the top's trunks are balanced with that offset added (run
+sorata_upsr_clock_flat).
 
 Gate enables and always-on registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every register of a clock is built to that clock's insertion target, gated or
-not. The always-on registers (gate enables, reset synchronizers, loss-of-signal
-synchronizers, the register bridge and handshakes) therefore hang on
-ungated branches of the same latency, taken from the trunk beside the gates.
+Each register of a clock is built to that clock's insertion target, gated or
+not. The always-on registers (gate enables, reset synchronizers,
+loss-of-signal synchronizers, the register bridge and handshakes) therefore
+hang on ungated branches of the same latency, taken from the trunk beside the
+gates.
 
-A partition's sys_clk gate sees its clock at 3.594 ns at the earliest
-(run make_signoff_1), while its enable register launches at 5.1 ns. The
-enable has 3.594 + 7.348 - 5.1 - 0.25 = 5.59 ns to the gate's next rising
-edge, less the gate's setup and a little OCV. The top region's gate, at
-3.232 ns, leaves 5.23 ns, and an rx gate at 2.839 ns leaves
-2.839 + 12.86 - 4.6 - 0.4 = 10.70 ns.
+A partition's sys_clk gate sees its clock at 3.594 ns at the earliest (run
+make_signoff_1), while its enable register launches at 5.1 ns. The enable has
+3.594 + 7.348 - 5.1 - 0.25 = 5.59 ns to the gate's next rising edge, less the
+gate's setup and a little OCV. The top region's gate, at 3.232 ns, leaves 5.23
+ns, and an rx gate at 2.839 ns leaves 2.839 + 12.86 - 4.6 - 0.4 = 10.70 ns.
 Each enable register stands beside its gate and drives the ``GATE`` pin
-directly, so the path keeps its margin if the trunk changes. ``scan_en``
-drives the test enable of every gate.
+directly, which keeps the path's margin if the trunk changes. ``scan_en``
+drives the test enable of each gate.
 
 Timing budgets
 --------------
@@ -527,21 +525,21 @@ ports against the mean clock arrival. At the fast corner the shorter tree
 moves rx margin from setup to hold. Setup keeps 2 ns as long as the fast
 insertion stays above about 2.4 ns.
 
-Every partition pin except clocks, resets, scan and the line inputs is
-driven and captured by a register on each side of the boundary. The
-partition's constraints see the outside part as the top's 3.2 ns plus the
-0.7 ns skew, 3.9 ns against the mean arrival. Hold across the boundary loses
-the skew between the two registers and about 0.21 ns of OCV. The skew is
-split evenly for hold, so each side brings 0.35 ns, and delay cells are added
-where the registers' clock-to-output does not cover it. Most of the 656
-hold cells of the partition's first hold repair delay its output ports for
-this reason (run upsr_port_cts_1).
+Each partition pin except clocks, resets, scan and the line inputs is driven
+and captured by a register on each side of the boundary. The partition's
+constraints see the outside part as the top's 3.2 ns plus the 0.7 ns skew, 3.9
+ns against the mean arrival. Hold across the boundary loses the skew between
+the two registers and about 0.21 ns of OCV. The skew is split evenly for hold,
+0.35 ns to each side, and delay cells are added where the registers'
+clock-to-output does not cover it. Most of the 656 hold cells of the
+partition's first hold repair delay its output ports for this reason (run
+upsr_port_cts_1).
 
 The store read allows 0.2 ns beyond the 1.2 ns because the RAM's clock to
 output rises to 5.2 ns and more with a slow clock edge and a 30 fF load. The
 RAM's address and data pins need about 0.8 ns of hold at the slow corner,
-about 0.6 ns more than a register beside them gives, so each gets delay
-cells from hold repair.
+about 0.6 ns more than a register beside them gives, and each gets delay cells
+from hold repair.
 
 The Gray pointer's bound keeps all bits of a pointer within one sampling
 cycle, so a sample is either the old or the new value. The pointer changes on
@@ -575,13 +573,13 @@ one, as sign-off reads them.
      - met
      - 0.270
 
-The top's sign-off reads the partitions as their Liberty views, so the
-paths across the boundary are timed by ``scripts/flat_timing`` with both
-levels' parasitics stitched at the partition pins. The top's worst setup
-path is the scan input of chain 1 into ``u_port0``, bounded to one sys_clk
-period in the functional mode (run sorata_upsr_signoff_4). The earlier
-layouts of runs upsr_port_route_1 and sorata_upsr_route_2 gave these slacks
-by clock in the functional mode.
+The top's sign-off reads the partitions as their Liberty views, and the paths
+across the boundary are timed by ``scripts/flat_timing`` with both levels'
+parasitics stitched at the partition pins. The top's worst setup path is the
+scan input of chain 1 into ``u_port0``, bounded to one sys_clk period in the
+functional mode (run sorata_upsr_signoff_4). The earlier layouts of runs
+upsr_port_route_1 and sorata_upsr_route_2 gave these slacks by clock in the
+functional mode.
 
 .. list-table:: Worst slack of the functional mode by clock (runs upsr_port_route_1 and sorata_upsr_route_2), ns
    :header-rows: 1
@@ -626,9 +624,9 @@ routed database at slow and fast and reads setup, hold, slew, capacitance and
 fanout. A miss is repaired with the margins of the earlier stages, the
 unchanged cells locked while the new and resized ones are legalized, and only
 the nets that changed are routed again. The stage then repeats the final
-checks of DRC, antennas and wiring, and its report ``eco.rpt`` lists every
-cell added, resized or removed with the figures before and after. With
-nothing to fix, the routed database passes on unchanged.
+checks of DRC, antennas and wiring, and its report ``eco.rpt`` lists each cell
+added, resized or removed with the figures before and after. With nothing to
+fix, the routed database passes on unchanged.
 
 Power
 -----
@@ -640,15 +638,14 @@ remain. Idle standard-cell power must be at most 15% of the full-load power
 of the sustained workload, and at least 90% of all flops must stand behind
 root gates.
 
-The block has 4 x 7,217 + 9,304 = 38,172 flops. Outside the root gates are
-the 534 flops of hclk (run sorata_upsr_scan_xcheck), the 199 always-on
-sys_clk registers and ten always-on registers on each rx_clk
-(run sorata_upsr_cts_1), 773 in all, so 1 - 773 / 38,172 = 98.0% stand
-behind root gates. At full load the clock reaches all flops and their trees
-at speed. In idle it reaches the trunks, the ungated branches and the hclk
-tree, which gave an estimated idle ratio of about 1 to 2% of full load.
-``scripts/idle_ratio`` measures it from the idle and workload bench runs on
-the final netlists.
+The block has 4 x 7,217 + 9,304 = 38,172 flops. Outside the root gates are the
+534 flops of hclk (run sorata_upsr_scan_xcheck), the 199 always-on sys_clk
+registers and ten always-on registers on each rx_clk (run sorata_upsr_cts_1),
+773 in all, which leaves 1 - 773 / 38,172 = 98.0% behind root gates. At full
+load the clock reaches all flops and their trees at speed. In idle it reaches
+the trunks, the ungated branches and the hclk tree, which gave an estimated
+idle ratio of about 1 to 2% of full load. ``scripts/idle_ratio`` measures it
+from the idle and workload bench runs on the final netlists.
 
 .. list-table:: Power, typical corner (run make_signoff_1)
    :header-rows: 1
@@ -678,15 +675,15 @@ the top, since the two drops add.
      - Metal1 to TopMetal1
      - Metal1 rails, TopMetal2 straps of 5 um running east to west over the whole die at 75.06 um, vertical TopMetal1 pairs of 2.2 um at a 75.6 um pitch from the west strip across the top strip, the partitions' TopMetal1 pins joined to TopMetal2, and TopMetal1 straps of 2.2 um at a 25.2 um pitch over the state RAM
 
-In the partition a Metal5 strap laid over a rail of the other net blocks
-every via stack from that rail to TopMetal1, and the grid stage then stopped
-on unrepaired channels. Midway between two rails the straps leave the stacks
-free (runs upsr_port_grid_metal5 and upsr_port_grid_metal5_2). At the top the
-TopMetal2 pitch divides a partition and its channel exactly,
-(1,013.04 + 37.8) / 14 = 75.06 um, so every partition sees the same straps
+In the partition a Metal5 strap laid over a rail of the other net blocks the
+via stacks from that rail to TopMetal1, and the grid stage then stopped on
+unrepaired channels. Midway between two rails the straps leave the stacks free
+(runs upsr_port_grid_metal5 and upsr_port_grid_metal5_2). At the top the
+TopMetal2 pitch divides a partition and its channel into 14 equal steps,
+(1,013.04 + 37.8) / 14 = 75.06 um. Each partition then sees the same straps,
 and one strap runs along the middle of each channel. The state RAM's Metal4
 supply pins run east to west once it is turned, in parallel with Metal5 and
-TopMetal2, so its TopMetal1 straps cross them and are stacked down to them.
+TopMetal2. Its TopMetal1 straps cross them and are stacked down to them.
 
 .. list-table:: Static IR drop (run make_signoff_1)
    :header-rows: 1
@@ -708,7 +705,7 @@ TopMetal2, so its TopMetal1 straps cross them and are stacked down to them.
      - 0.081%
      - 3%
 
-Each level's drop is measured by its own sign-off at the workload's power
+Each level's drop is measured by that level's sign-off at the workload's power
 and compared with its share. ``scripts/ir_share`` adds each partition's drop
 to the top's drop at that partition's supply pins.
 
@@ -716,13 +713,13 @@ Scan
 ----
 
 Each chain holds the flops of one clock domain, as the scan table of the
-specification gives, so no chain needs a lockup latch. In shift all clocks
+specification gives, and no chain needs a lockup latch. In shift all clocks
 run at 20 MHz, ``scan_en`` opens the gates and ``test_mode`` bypasses the
-reset synchronizers. No chain ends on a synchronizer's first stage, and
-each partition chain ends on a flop with a live reset and no RAM behind its
-data input, so that ``scan_out`` is known after reset
-(run upsr_port_signoff_1). The top's chains are ordered in bands 50 um high
-and along each band (run sorata_upsr_route_1).
+reset synchronizers. No chain ends on a synchronizer's first stage, and each
+partition chain ends on a flop with a live reset and no RAM behind its data
+input, which makes ``scan_out`` known after reset (run upsr_port_signoff_1).
+The top's chains are ordered in bands 50 um high and along each band (run
+sorata_upsr_route_1).
 
 .. list-table:: Chain lengths (run sorata_upsr_scan_xcheck)
    :header-rows: 1
@@ -771,15 +768,15 @@ fabric port. Its runs are these.
    * - idle
      - every port unprovisioned with all clocks running, the activity for the idle ratio, and the register map with the transfers that end with ERROR
    * - lanes
-     - port 0 alone: every B3 count, read twice, under B3 errors that depend on path and frame, signal degrade of every path over two-frame windows, LOP-P and lock in every copy status, and pointer words of every class on every path
+     - port 0 alone, with each B3 count read twice under B3 errors that depend on path and frame, signal degrade of each path over two-frame windows, LOP-P and lock in each copy status, and pointer words of all classes on all paths
    * - directed
      - the conditions of earlier surviving mutants, driven from the top's ports, with only outputs checked
 
-The run ``directed`` is described in run record bench_directed. All seven
-runs passed in the sign-off of both levels in run make_signoff_1.
-``scripts/xcheck_reset``
-adds a four-state run from power-up on the RTL and the netlists, and
-``scripts/scan_flush`` shifts every chain of the final netlists.
+The run ``directed`` is described in run record bench_directed. All seven runs
+passed in the sign-off of both levels in run make_signoff_1.
+``scripts/xcheck_reset`` adds a four-state run from power-up on the RTL and
+the netlists, and ``scripts/scan_flush`` shifts each chain of the final
+netlists.
 
 Targets
 -------
@@ -821,11 +818,11 @@ another run.
    * - insertion delay
      - sys_clk 5.1 ns, rx_clk 4.6 ns, hclk 2.7 ns, each region's mean within 0.1 ns
      - ``scripts/clock_table``
-     - every region passes (Clock insertion and skew)
+     - all regions pass (Clock insertion and skew)
    * - skew
      - sys_clk 0.7 ns across the hierarchy and 0.5 ns within a region, rx_clk 0.5 ns
      - ``scripts/clock_table``
-     - every region passes (Clock insertion and skew)
+     - all regions pass (Clock insertion and skew)
    * - timing across the boundary
      - setup and hold at slow and fast on all partition-to-top paths
      - ``scripts/flat_timing``
@@ -876,16 +873,16 @@ another run.
      - passed on the RTL and both final netlists
 
 ``scripts/clock_table`` prints each region's mean arrival and spread, the
-spread across the hierarchy, the trunk arrival at the nine root gates and
-the top's mean offset from 5.1 ns beside the fabric slack. The latency and
-skew figures of sign-off count only the top's registers, so they do not
-cover the partitions. ``scripts/flat_timing`` times both netlists together
-with each level's parasitics and counts the hold cells on boundary nets.
+spread across the hierarchy, the trunk arrival at the nine root gates and the
+top's mean offset from 5.1 ns beside the fabric slack. The latency and skew
+figures of sign-off count only the top's registers and do not cover the
+partitions. ``scripts/flat_timing`` times both netlists together with each
+level's parasitics and counts the hold cells on boundary nets.
 ``scripts/ir_share`` adds each partition's drop to the top's drop at that
-partition's supply pins. ``scripts/idle_ratio`` compares the power of the
-idle run with the workload's and counts the flops behind root gates.
+partition's supply pins. ``scripts/idle_ratio`` compares the power of the idle
+run with the workload's and counts the flops behind root gates.
 
-In run make_signoff_1 the whole sign-off of each level ended in SIGNOFF
-PASS, and the project's own checks passed. The partition's RTL changed after
-that run (commit dfdd9e9, the signal-degrade window after a late frame
-start), and no layout holds that change yet.
+In run make_signoff_1 the whole sign-off of each level ended in SIGNOFF PASS,
+and the project's checks passed. The partition's RTL changed after that run
+(commit dfdd9e9, the signal-degrade window after a late frame start), and no
+layout holds that change yet.

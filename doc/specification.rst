@@ -71,14 +71,14 @@ Line side (partition ``upsr_port``)
 Capture
 ~~~~~~~
 
-``rx_fs`` is high on beat 0 of row 0. The capture counters restart at every
-``rx_fs`` and count rows and beats otherwise. A line that sends ``rx_fs``
-elsewhere than every 9,720 beats simply restarts the count.
+``rx_fs`` is high on beat 0 of row 0. The capture counters restart at each
+``rx_fs`` and count rows and beats otherwise. A line that sends ``rx_fs`` at
+another spacing than 9,720 beats restarts the count.
 
-After a reset of the rx_clk side the counters start as if the reset were
-beat 0 of row 0, so bytes taken as H1 and H2 before the first ``rx_fs`` come
-from arbitrary positions. Pointer interpretation, and every result of the
-partition, is specified from the first ``rx_fs`` after its reset.
+After a reset of the rx_clk side the counters start as if the reset were beat
+0 of row 0, and bytes taken as H1 and H2 before the first ``rx_fs`` come from
+arbitrary positions. Pointer interpretation, and each result of the partition,
+is specified from the first ``rx_fs`` after its reset.
 
 Pointer interpretation
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -156,12 +156,12 @@ active one and is not yet confirmed counts towards both the candidate and the
 eight-frame LOP count.
 
 Interpretation ends before the H3 byte of the path reaches the store writer,
-so the event of frame N applies to the stuff opportunities of frame N. The
-active pointer of frame N places J1 in the slot window of frame N.
+and the event of frame N therefore applies to the stuff opportunities of frame
+N. The active pointer of frame N places J1 in the slot window of frame N.
 ``PI_ENGINES`` engines (2 to 4) share the 48 pairs of a port and take them in
 arrival order. The writer runs a fixed 24 beats behind capture, which covers
-the last of the 48 decisions at two engines when each engine takes one pair
-a cycle.
+the last of the 48 decisions at two engines when each engine takes one pair a
+cycle.
 
 Elastic store
 ~~~~~~~~~~~~~
@@ -199,7 +199,7 @@ Path status
 
 ``ps_lock``, ``ps_ais``, ``ps_lop`` and ``ps_sd`` give each path's state in
 sys_clk, through two-stage synchronizers. An unprovisioned path reads as LOP.
-While the partition's rx_clk side is in reset, every path reads as LOP.
+While the partition's rx_clk side is in reset, all paths read as LOP.
 
 Read side (top ``sorata_upsr``)
 -------------------------------
@@ -208,11 +208,11 @@ Output frame
 ~~~~~~~~~~~~
 
 The output frame is 17,010 sys_clk cycles. Cycles are grouped in sevens and
-the first four of each group carry a valid beat, so a frame holds 9,720 valid
-beats. ``fab_sof`` is high with ``fab_valid`` on beat 0 of row 0. Each valid
-beat carries ring A in ``fab_data[31:0]`` and ring B in ``fab_data[63:32]``,
-lanes as on the line. The frame counter runs freely from the release of the
-top region's reset.
+the first four of each group carry a valid beat, which gives a frame 9,720
+valid beats. ``fab_sof`` is high with ``fab_valid`` on beat 0 of row 0. Each
+valid beat carries ring A in ``fab_data[31:0]`` and ring B in
+``fab_data[63:32]``, lanes as on the line. The frame counter runs freely from
+the release of the top region's reset.
 
 Copies and reads
 ~~~~~~~~~~~~~~~~
@@ -228,21 +228,21 @@ pointer, and reading starts at the first valid beat at which the fill has
 reached 8. A copy stops reading, and clears its reading and J1-seen flags,
 when it stops being readable.
 
-On every valid beat of a payload slot both copies of the beat's paths are
-read, each at its own read pointer, which then advances. The H3 beat reads a
-copy only in a decrement frame of that copy, and the slot-0 beat skips a copy
-in its increment frame. A copy that is not reading is not read.
+On each valid beat of a payload slot both copies of the beat's paths are read,
+each at its read pointer, which then advances. The H3 beat reads a copy only
+in a decrement frame of that copy, and the slot-0 beat skips a copy in its
+increment frame. A copy that is not reading is not read.
 
 Pointer generation
 ~~~~~~~~~~~~~~~~~~
 
-Each copy keeps its own output pointer, which is the output slot at which its
-J1 bytes leave the store. When a byte with the J1 marker is read in output
-slot s, the copy's J1-seen flag is set. If the flag was already set and s
-differs from the output pointer, the copy's J1 has moved. In both cases the
-output pointer becomes s.
+Each copy keeps an output pointer, which is the output slot at which its J1
+bytes leave the store. When a byte with the J1 marker is read in output slot
+s, the copy's J1-seen flag is set. If the flag was already set and s differs
+from the output pointer, the copy's J1 has moved. In both cases the output
+pointer becomes s.
 
-At the H1 beat of each path in every output frame, each reading copy decides
+At the H1 beat of each path in each output frame, each reading copy decides
 its justification from its fill at that beat:
 
 .. list-table:: Justification
@@ -261,8 +261,8 @@ its justification from its fill at that beat:
      - none
      -
 
-A copy makes no adjustment in the three frames after its own last adjustment,
-or after a new pointer was announced for it.
+A copy makes no adjustment in the three frames after its last adjustment, or
+after a new pointer was announced for it.
 
 The output path of a ring path sends its selected copy. H1 and H2 carry the
 selected copy's output pointer with NDF 0110, and SS bits 00. In an
@@ -307,8 +307,8 @@ selector is revertive. The working copy is selected unless a request selects
 protection:
 
 - lockout of protection selects working, whatever its state.
-- forced switch to protection selects protection; forced switch to working
-  selects working.
+- forced switch to protection selects protection, and forced switch to
+  working selects working.
 - SF or SD of the selected copy, after hold-off, selects the other copy if
   that copy is strictly better. SF is worse than SD, and SD is worse than
   neither. Otherwise the selection stays and the request stands.
@@ -337,7 +337,7 @@ decide as above. The request that stands after each visit reads in
 A switch decided by the selector takes effect at the H1 of the path in an
 output frame that follows at least three frames without a pointer event on
 that output path. From that H1 the path's bytes come from the new copy at its
-own read pointer, and the H1 carries the NDF.
+read pointer, and the H1 carries the NDF.
 
 State RAM and sequencer
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -349,12 +349,12 @@ generator record word 128+n. The sequencer visits the selector record of path
 n at cycle 64n+32 of the output frame and its generator record at cycle
 64(96+n)+32, by a read and a write-back two cycles later. A visit judges both
 copies of its path by their state at cycle 64n+28, because each port and ring
-registers the path's state beside its own registers before the sequencer
-reads it. The frame counter that times the visits runs ahead of ``fab_sof``
-at the pins by the fixed latency of the output pipeline. The sequencer is the
-only writer. Selector records hold the request state and the hold-off and
-wait-to-restore timer. Generator records hold the counts of increments,
-decrements and NDFs sent on the output path.
+registers the path's state beside its registers before the sequencer reads it.
+The frame counter that times the visits runs ahead of ``fab_sof`` at the pins
+by the fixed latency of the output pipeline. The sequencer is the only writer.
+Selector records hold the request state and the hold-off and wait-to-restore
+timer. Generator records hold the counts of increments, decrements and NDFs
+sent on the output path.
 
 After the top region's reset the sequencer writes every word, a sweep of 256
 cycles, before the first visit. Until the sweep ends AHB accesses to
@@ -378,8 +378,8 @@ Regions
 ~~~~~~~
 
 sys_clk reaches five regions through five root gates, one for each partition
-and one for the top region. Each rx_clkN reaches partition N through its own
-gate. hclk is not gated.
+and one for the top region. Each rx_clkN reaches partition N through a
+separate gate. hclk is not gated.
 
 A port is running when it is provisioned (``CTRL.PORT_EN``) and ``rx_losN``,
 synchronized, is low. The top region is running when any port is provisioned,
@@ -390,8 +390,8 @@ rx_clk regions have been released from reset.
 A region that is not running has its gates closed and its logic in reset. The
 enable sequence opens the gates first, then releases the region's resets once
 each reset synchronizer has seen two edges of its gated clock. The disable
-sequence asserts the resets first and closes the gates two cycles later.
-Gate enables are registered in the gate's own ungated clock.
+sequence asserts the resets first and closes the gates two cycles later. Gate
+enables are registered in the ungated clock of their gate.
 
 While the top region is in reset, ``fab_valid`` and ``fab_sof`` are low and
 ``fab_data`` is zero. While a partition is in reset, its paths read as LOP and
@@ -423,8 +423,8 @@ Resets
 The sys_clk and rx_clk resets assert asynchronously and deassert through a
 two-stage synchronizer in their domain. In ``test_mode`` the pin drives the
 reset directly. ``hresetn`` is used without a synchronizer, since AHB
-deasserts it synchronously to hclk. Every writable register, interrupt
-status bit, pending command and counter is 0 after its reset.
+deasserts it synchronously to hclk. Each writable register, interrupt status
+bit, pending command and counter is 0 after its reset.
 
 No port accepts a transfer while the logic behind it is in reset or its gate
 is closed. An AHB access to such logic ends with ERROR and changes nothing.
@@ -443,15 +443,15 @@ minimum clocks differ by far less.
 Store depth
 ~~~~~~~~~~~
 
-The fill is sampled at each H1. The justification rule brings it back to 7
-to 9 at the next permitted frame, so the sample stays within 6 to 10. Around
-the sample the true fill moves by up to three bytes through the
-transport-overhead gap that differs between the input and output frames, and
-by one byte for an incoming adjustment. The synchronized write pointer lags
-the true one by at most one byte, because a path's bytes arrive 154 ns apart
-and the synchronizer takes under 30 ns. The true fill thus stays within 2 to
-15, which leaves one byte each way for wander that the justification has not
-yet tracked. The store is 16 bytes for that reason.
+The fill is sampled at each H1. The justification rule brings it back to 7 to
+9 at the next permitted frame, and the sample stays within 6 to 10. Around the
+sample the true fill moves by up to three bytes through the transport-overhead
+gap that differs between the input and output frames, and by one byte for an
+incoming adjustment. The synchronized write pointer lags the true one by at
+most one byte, because a path's bytes arrive 154 ns apart and the synchronizer
+takes under 30 ns. The true fill thus stays within 2 to 15, which leaves one
+byte each way for wander that the justification has not yet tracked. The store
+is 16 bytes for that reason.
 
 Fill latency
 ~~~~~~~~~~~~
@@ -459,15 +459,15 @@ Fill latency
 A written byte must reach its fill count within one rx_clk cycle plus six
 sys_clk cycles. The Gray pointer changes on the rx_clk edge that writes the
 byte, and two synchronizer stages in the partition follow. The top's fill
-register then decodes the pointer and subtracts in its own cycle. With one
-cycle of sampling uncertainty the fill is current at most four sys_clk
-edges after the write.
+register then decodes the pointer and subtracts in a single cycle. With one
+cycle of sampling uncertainty the fill is current at most four sys_clk edges
+after the write.
 
 Scan
 ----
 
-Scan shift runs every clock at 20 MHz with ``scan_en`` and ``test_mode`` high
-and every clock gate open. Each chain holds flops of one clock domain.
+Scan shift runs all clocks at 20 MHz with ``scan_en`` and ``test_mode`` high
+and all clock gates open. Each chain holds flops of one clock domain.
 
 .. list-table:: Scan chains
    :header-rows: 1
