@@ -92,7 +92,7 @@ from = ["scan_in"]
 to = ["u_port*.scan_in"]
 reason = "scan data moves only in the shift mode, where each chain keeps to one clock"
 
-# full load: the workload run's frames of plain traffic, every port provisioned, no forced switch, no loss of signal
+# full load: the workload run's frame of plain traffic ahead of its forced switches, every port provisioned, no loss of signal
 [power]
 workload = "test=workload"
 from_ns = "load_from_ns"

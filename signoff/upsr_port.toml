@@ -81,7 +81,7 @@ from = ["u_sync.held_count"]
 to = ["u_sync.mon_count"]
 reason = "the count is held from the acknowledge toggle until the next request, and taken once the toggle has passed its synchronizer"
 
-# full load: the workload run's frames of plain traffic, every port provisioned, no forced switch, no loss of signal
+# full load: the workload run's frame of plain traffic ahead of its forced switches, every port provisioned, no loss of signal
 [power]
 workload = "test=workload"
 from_ns = "load_from_ns"

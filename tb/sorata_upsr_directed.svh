@@ -99,6 +99,7 @@
   task automatic check_sd_window();
     int p;
     int m;
+    int n;
     int quick_beats;
     int short_beats;
     int beats;
@@ -115,6 +116,10 @@
     end
     set_sd(3, degrade_frames, degrade_threshold);
     set_paths(3, {48{1'b1}});
+
+    // sys_rst_n cleared the timers, and ring B must hold on its stopped
+    // working copy through the check of the fabric after the hold
+    set_timers(100, 100);
 
     // the frame under way ends after H3 as well, at least 14 us after the start
     wait_line(3, 0, 1);
@@ -156,6 +161,23 @@
       expect_copy_bit(144 + m, 3, 1'b1, "directed: SD of port 3 after a window of 1032 B3 errors or more");
     end
     $display("directed: degrade window of port 3 read at %0.0f ns", $realtime);
+
+    // The fabric after the hold, checked from the next output frame start.
+    // Ring A has no port, and ring B waits out its hold-off of 100 frames on
+    // its stopped working copy, so every output path sends AIS-P while the
+    // copies of port 3, which locked during the hold, start reading.
+    selector.reset();
+    fabric.restart();
+    pattern_known = 0;
+    monitor_on = 1;
+    wait_sof(2);
+    if (fabric.frames_seen != 1 || fabric.min_beats != FRAME_BEATS)
+      report::fail($sformatf("directed: %0d output frames of at least %0d beats after the clock hold", fabric.frames_seen, fabric.min_beats));
+    for (n = 0; n < OUT_PATHS; n++)
+      expect_sent(n, -1, "directed: after the clock hold");
+    for (m = 0; m < PATHS; m += 5)
+      check_copy_status(144 + m, "directed: port 3 after the clock hold");
+    $display("directed: fabric after the clock hold checked to %0.0f ns", $realtime);
   endtask
 
   task automatic run_directed();
@@ -166,6 +188,7 @@
     int path6_before;
     int path6_errors;
     int check_frame;
+    int frame;
     bit [31:0] data;
     bit [47:0] port2_paths;
 
@@ -191,6 +214,7 @@
 
     // ports 0 and 2 lock in two 4-row frames and run on whole ones, ports 1 and 3 keep 4-row frames
     set_timers(100, 100);
+    set_sd(0, 1, 1);
     set_sd(3, 1, 1);
     set_paths(0, {48{1'b1}});
     set_paths(1, {48{1'b1}});
@@ -251,6 +275,23 @@
     expect_b3(96 + 5, 0, "directed: port 2 path 5 read again");
     expect_b3(96 + 6, 0, "directed: port 2 path 6 ahead of its error");
     $display("directed: %0d output bytes checked by %0.0f ns", fabric.bytes_checked, $realtime);
+
+    // Two frame starts on consecutive beats of port 0 close the windows of
+    // pair group 0 twice in a row. Every SPE carries B3 errors, so the first
+    // close sets SD, and the second must judge the empty window of the one-beat
+    // frame and clear it. The rx reset amid the row 8 B3 checks below waits
+    // for a frame of whole rows after it.
+    frame = line[0].frame;
+    line[0].cut_frame(0, 1);
+    while (line[0].frame < frame + 2 || line[0].row != 1)
+      @(line_row[0]);
+    #(SD_MARGIN);
+    for (m = 0; m < 4; m++) begin
+      if (book.degraded(m, $realtime, 0) || book.degraded(m, $realtime, 1))
+        report::fail($sformatf("directed: the model finds signal degrade on port 0 path %0d after a one-beat frame", m));
+      expect_copy_bit(m, 3, 1'b0, "directed: SD of pair group 0 after a one-beat frame");
+    end
+    wait_line_frame(0, frame + 3);
 
     // The model resets a port that stops, which test mode does not, so the
     // fabric checker ends here.

@@ -280,18 +280,26 @@
       report::fail($sformatf("%s: output path %0d sent %0d NDFs, expected %0d", what, n, fabric.ndf_count[n] - earlier, count));
   endtask
 
-  // register checks against the model
+  // register checks against the model; the SD bit is compared only where
+  // the model's flag is settled, and such reads are counted by value
+  int sd_compared[COPIES][2];
+
   task automatic check_copy_status(input int c, input string what);
     bit [31:0] data;
     int n;
     int expected;
+    bit degraded;
     n = out_path_of(c);
     read_ok(A_COPY_STATUS + 4 * c, data);
     expected = line[c / 48].status_bits(c % 48);
     if (data[2:0] !== expected[2:0])
       report::fail($sformatf("%s: COPY_STATUS%0d lock/AIS/LOP %b, model %b", what, c, data[2:0], expected[2:0]));
-    if (data[3] !== book.degraded(c, $realtime, 0) && book.degraded(c, $realtime, 0) == book.degraded(c, $realtime, 1))
-      report::fail($sformatf("%s: COPY_STATUS%0d SD %b", what, c, data[3]));
+    degraded = book.degraded(c, $realtime, 0);
+    if (degraded == book.degraded(c, $realtime, 1)) begin
+      sd_compared[c][degraded]++;
+      if (data[3] !== degraded)
+        report::fail($sformatf("%s: COPY_STATUS%0d SD %b, model %b", what, c, data[3], degraded));
+    end
     if (book.surely_usable(c, $realtime) && data[5:4] !== 2'b11)
       report::fail($sformatf("%s: COPY_STATUS%0d reading/J1 seen %b for a usable copy", what, c, data[5:4]));
     if (!book.writing[c] && $realtime - book.stop_time[c] > FAIL_MAX && data[4] !== 1'b0)
@@ -370,38 +378,46 @@
     int p;
     int m;
     int n;
-    int frames;
     int adjustments;
     int events_before[OUT_PATHS];
     real load_from;
     real load_to;
     // pointers below 150 put every J1 early in its frame, so that each switch
-    // below is sent in full within the frame that carries it
+    // below is sent in full within the frame that carries it; each copy locks
+    // at its pointer of the lanes run with bits 6 to 0 inverted, so that a
+    // candidate bit stuck at either value stops one of the two locks
     for (p = 0; p < 4; p++)
       for (m = 0; m < PATHS; m++)
-        line[p].ptr[m] = (37 + 97 * m + 211 * p) % 120 + 30;
+        line[p].ptr[m] = lane_pointer(p, m) ^ 10'h07f;
     set_ppm(0, 300.0);
     set_ppm(1, 300.0);
     set_ppm(2, -300.0);
     set_ppm(3, -300.0);
     bring_up(4'hf, 2, 2);
-    if (!$value$plusargs("frames=%d", frames))
-      frames = 1;
 
-    // full load: whole output frames of plain traffic on every path, which
-    // give the activity for power
+    // Every output path is forced to its protection copy in the frame after
+    // the NDF that ended its AIS-P. The switch must wait for three frames
+    // without a pointer event, so no path switches before the fourth frame
+    // after that NDF, and the frames in between carry the full load.
+    for (n = 0; n < OUT_PATHS; n++) begin
+      command_ok(n, CMD_FORCE_P);
+      want(n, 1, "workload: forced switch to protection");
+    end
+
+    // full load: a whole output frame of plain traffic on every path, which
+    // gives the activity for power
     wait_sof(1);
     expect_ring_synced(0, "workload: start of the full load");
     expect_ring_synced(1, "workload: start of the full load");
     for (n = 0; n < OUT_PATHS; n++)
       events_before[n] = fabric.ndf_count[n] + fabric.ais_frames[n];
     load_from = $realtime;
-    wait_sof(frames);
+    wait_sof(1);
     load_to = $realtime;
     expect_ring_synced(0, "workload: end of the full load");
     expect_ring_synced(1, "workload: end of the full load");
     for (n = 0; n < OUT_PATHS; n++)
-      if (fabric.ndf_count[n] + fabric.ais_frames[n] != events_before[n])
+      if (fabric.ndf_count[n] + fabric.ais_frames[n] != events_before[n] || fabric.switch_count[n] != 0)
         report::fail($sformatf("workload: output path %0d sent an NDF or AIS-P during the full load", n));
     $display("load: window from %0.0f ns", load_from);
     $display("load: window to %0.0f ns", load_to);
@@ -422,13 +438,8 @@
     if (fabric.min_beats != FRAME_BEATS)
       report::fail($sformatf("lowest beat count %0d per frame", fabric.min_beats));
 
-    // every output path forced to its protection copy, each switch waiting
-    // for three frames without a justification of its own
-    for (n = 0; n < OUT_PATHS; n++)
-      command_ok(n, CMD_FORCE_P);
-    for (n = 0; n < OUT_PATHS; n++)
-      want(n, 1, "workload: forced switch to protection");
-    await_wants(6);
+    // the forced switches, none of them earlier than the NDF allows
+    await_wants(3);
     expect_ring_synced(0, "workload: on protection");
     expect_ring_synced(1, "workload: on protection");
     for (n = 0; n < OUT_PATHS; n++)
@@ -1435,6 +1446,55 @@
     endcase
   endtask
 
+  // Pointers from 96 to 127, so that after the rx reset no J1 comes before
+  // the 87th byte and the first B3 after lock stays unchecked on every path.
+  function automatic int lane_pointer(int p, int m);
+    return 96 + (29 * m + 17 * p) % 32;
+  endfunction
+
+  // copies of port p outside the invalid groups whose SD flag was not yet
+  // compared with each value
+  function automatic int sd_missing(int p);
+    int count = 0;
+    for (int m = 0; m < PATHS; m++)
+      if (!lane_invalid(p, m) && (sd_compared[48 * p + m][0] == 0 || sd_compared[48 * p + m][1] == 0))
+        count++;
+    return count;
+  endfunction
+
+  // reads of the copies whose settled SD flag has a value not yet compared
+  task automatic fill_sd_reads(input int p, input string what);
+    int c;
+    bit degraded;
+    for (int m = 0; m < PATHS; m++) begin
+      c = 48 * p + m;
+      degraded = book.degraded(c, $realtime, 0);
+      if (!lane_invalid(p, m) && degraded == book.degraded(c, $realtime, 1) && sd_compared[c][degraded] == 0) begin
+        wait_quiet(p);
+        check_copy_status(c, what);
+      end
+    end
+  endtask
+
+  // the current line frame began with the end of a degrade window
+  function automatic bit window_began(int p);
+    return line[p].aligned && line[p].frame > line[p].aligned_frame && line[p].window_frames == 0;
+  endfunction
+
+  // pair group 0 of ports 0 and 3 in row 1 of a line frame, well after the
+  // frame start and its window close
+  task automatic check_group0_sd(input int frame);
+    if (line[0].frame > frame || (line[0].frame == frame && line[0].row > 1)) begin
+      report::fail($sformatf("lanes: pair group 0 not read in line frame %0d after the idle beat", frame));
+      return;
+    end
+    while (line[0].frame < frame || line[0].row != 1)
+      @(line_row[0]);
+    for (int p = 0; p < 4; p += 3)
+      for (int m = 0; m < 4; m++)
+        check_copy_status(48 * p + m, $sformatf("lanes: pair group 0 in line frame %0d after the idle beat", frame));
+  endtask
+
   // every port: B3 errors on every path, signal degrade windows of two
   // frames, every B3 count and copy status, and pointer words on every path
   task automatic run_lanes();
@@ -1443,14 +1503,13 @@
     int k;
     int n;
     int frame;
+    int gap_frame;
     longint last_checked[2];
     real checked_from;
     real ppm[4] = '{120.0, 120.0, -150.0, -150.0};
-    // pointers from 90, so that after the rx reset no J1 comes before the
-    // 87th byte and the first B3 after lock stays unchecked on every path
     for (p = 0; p < 4; p++) begin
       for (m = 0; m < PATHS; m++) begin
-        line[p].ptr[m] = 90 + (29 * m + 17 * p) % 79;
+        line[p].ptr[m] = lane_pointer(p, m);
         line[p].b3_pattern[m] = 1;
       end
       set_sd(p, 2, 15);
@@ -1494,9 +1553,12 @@
     // a round of pointer words in each frame, applied at its row 3, and one
     // idle beat ahead of a frame start, which moves every J1 by one beat; the
     // status of one port is read after each round, away from rows 3 to 5
-    // The idle beat comes ahead of round 2, whose frame start ends a degrade
-    // window. Ahead of the frame start after a window's end, the partition
-    // closes its window a second time, at the beat that it counts as row 0.
+    // The idle beat lengthens a frame that began with the end of a degrade
+    // window, so the writer's row count wraps to row 0 one beat ahead of the
+    // late frame start. That wrap must not close the window of pair group 0
+    // again, which pair group 0 of ports 0 and 3 shows in the two frames
+    // after it.
+    gap_frame = -1;
     for (k = 0; k < 4; k++) begin
       for (p = 0; p < 4; p++)
         for (m = 0; m < PATHS; m++)
@@ -1506,10 +1568,14 @@
         for (n = 47; n < OUT_PATHS; n += 48)
           last_checked[n / 48] = fabric.path_checked[n];
       end
-      if (k == 2) begin
+      if (gap_frame < 0 && k >= 2 && window_began(0) && window_began(3)) begin
         line[0].gap_beats = 1;
         line[3].gap_beats = 1;
+        gap_frame = line[0].frame;
+        $display("lanes: idle beat after line frame %0d of ports 0 and 3, which began a degrade window", gap_frame);
       end
+      if (gap_frame >= 0 && line[0].frame <= gap_frame + 1)
+        check_group0_sd(line[0].frame + 1);
       if (k == 1) begin
         check_port_b3(0, 2, "lanes: B3 since lock");
         for (p = 1; p < 4; p++)
@@ -1522,6 +1588,12 @@
         @(line_row[0]);
       check_port_status(k % 4, $sformatf("lanes: round %0d", k));
     end
+
+    if (gap_frame < 0)
+      report::fail("lanes: no round came in a frame that began a degrade window, so the idle beat was not sent");
+    else if (line[0].frame <= gap_frame + 1)
+      check_group0_sd(gap_frame + 2);
+    fill_sd_reads(0, "lanes: signal degrade");
 
     // the words took effect in the model as planned
     for (p = 0; p < 4; p++)
@@ -1550,9 +1622,15 @@
     for (n = 0; n < OUT_PATHS; n++)
       check_path_count(n, "lanes");
 
-    // port 0 has no invalid group and stops, which saves simulation time;
+    // port 0 has no invalid group and stops, which saves simulation time,
+    // once each of its copies was read with its SD flag both set and clear;
     // the other paths of ports 1 to 3 are read while the invalid groups wait
     // for their eighth invalid pointer
+    for (k = 0; k < 3 && sd_missing(0) != 0; k++) begin
+      if (k > 0)
+        wait_line(0, 1, 1);
+      fill_sd_reads(0, "lanes: signal degrade");
+    end
     set_ctrl(4'b1110);
     for (p = 1; p < 4; p++)
       for (m = 0; m < PATHS; m++)
@@ -1561,11 +1639,25 @@
           check_copy_status(48 * p + m, "lanes: beside the invalid pointers");
         end
 
-    // eight invalid pointers in a row end the lock
+    // eight invalid pointers in a row end the lock; meanwhile the copies of
+    // ports 1 to 3 are read with the SD values not yet compared
     for (p = 1; p < 4; p++)
       for (m = 0; m < PATHS; m++)
-        while (lane_invalid(p, m) && line[p].state[m] != PI_LOP && line[p].frame < 16)
-          #(1000.0);
+        while (lane_invalid(p, m) && line[p].state[m] != PI_LOP && line[p].frame < 16) begin
+          if (sd_missing(1) + sd_missing(2) + sd_missing(3) != 0) begin
+            for (int port = 1; port < 4; port++)
+              fill_sd_reads(port, "lanes: signal degrade");
+            wait_line(1, 1, 1);
+          end else begin
+            #(1000.0);
+          end
+        end
+    for (k = 0; k < 3 && sd_missing(1) + sd_missing(2) + sd_missing(3) != 0; k++) begin
+      if (k > 0)
+        wait_line(1, 1, 1);
+      for (p = 1; p < 4; p++)
+        fill_sd_reads(p, "lanes: signal degrade");
+    end
     for (p = 1; p < 4; p++)
       for (m = 0; m < PATHS; m++)
         if (lane_invalid(p, m)) begin
@@ -1574,6 +1666,17 @@
           wait_quiet(p);
           check_copy_status(48 * p + m, "lanes: after the invalid pointers");
         end
+
+    // every copy outside the invalid groups was read with its SD flag both
+    // set and clear
+    for (p = 0; p < 4; p++) begin
+      string missing = "";
+      for (m = 0; m < PATHS; m++)
+        if (!lane_invalid(p, m) && (sd_compared[48 * p + m][0] == 0 || sd_compared[48 * p + m][1] == 0))
+          missing = {missing, $sformatf(" %0d (%0d clear, %0d set)", m, sd_compared[48 * p + m][0], sd_compared[48 * p + m][1])};
+      if (missing != "")
+        report::fail($sformatf("lanes: port %0d paths not read with SD both set and clear:%s", p, missing));
+    end
   endtask
 
   initial begin : run

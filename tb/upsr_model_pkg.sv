@@ -1132,6 +1132,7 @@ package upsr_model_pkg;
     longint next_read[OUT_PATHS];
     longint last_j1[OUT_PATHS];
     int sync_era[OUT_PATHS];
+    int ndf_frame[OUT_PATHS];
     bit moved[OUT_PATHS];
     int move_slot[OUT_PATHS];
     bit move_in_window[OUT_PATHS];
@@ -1344,6 +1345,7 @@ package upsr_model_pkg;
           set_seen(n, side[n]);
         end else begin
           resync_after_ais[n] = (was == OM_AIS || was == OM_START);
+          ndf_frame[n] = frame;
           mode[n] = OM_RESYNC;
           held_count[n] = 0;
           set_seen(n, SEEN_UNKNOWN);
@@ -1457,8 +1459,9 @@ package upsr_model_pkg;
       if (!resync_after_ais[n] && found_side == last_side[n])
         report::fail($sformatf("%s: NDF with neither a switch nor a J1 move", where(n)));
       if (!resync_after_ais[n] && found_side != last_side[n]) begin
-        if (frame - seen_last_event[n][frame % HISTORY] < 4)
-          report::fail($sformatf("%s: switch %0d frames after the previous pointer event", where(n), frame - seen_last_event[n][frame % HISTORY]));
+        // the J1 of the NDF frame can come after the next frame start
+        if (ndf_frame[n] - seen_last_event[n][ndf_frame[n] % HISTORY] < 4)
+          report::fail($sformatf("%s: switch in frame %0d, %0d frames after the previous pointer event", where(n), ndf_frame[n], ndf_frame[n] - seen_last_event[n][ndf_frame[n] % HISTORY]));
       end
       side[n] = found_side;
       last_side[n] = found_side;
