@@ -106,3 +106,46 @@ $(HANDOFF_BUILD)/sorata_upsr/manifest.rst: $(call handoff_names,sorata_upsr,$(HA
 	python3 $(HANDOFF_FLOW)/manifest.py --level sorata_upsr --commit $$(cat $(HANDOFF_BUILD)/commit.txt) \
 		--output $@ $(HANDOFF_TOP_FILES)
 
+# The top's timing views against flat timing of both levels, with the stitched parasitics of the
+# sign-off runs (PORT_RUN, TOP_RUN). VIEW_SOURCE=own times the top by the partition's view instead.
+VIEW_CHECK_BUILD := build/view_check
+VIEW_SOURCE ?= flat
+VIEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+VIEW_LIBS := $(foreach pair,$(VIEW_CORNERS),$(HANDOFF_BUILD)/sorata_upsr/sorata_upsr_$(lastword $(subst :, ,$(pair))).lib)
+
+.PHONY: view-check view-check-test
+
+view-check: $(VIEW_LIBS)
+	mkdir -p $(VIEW_CHECK_BUILD)
+	status=0; \
+	for pair in $(VIEW_CORNERS); do \
+		corner=$${pair%%:*}; \
+		log=$(VIEW_CHECK_BUILD)/$(VIEW_SOURCE)_$$corner.log; \
+		if [ $(VIEW_SOURCE) = flat ]; then \
+			$(MAKE) --no-print-directory $(FLAT_SPEF_DIR)/$${pair#*:}.spef > $(VIEW_CHECK_BUILD)/stitch_$$corner.log 2>&1 || \
+				{ echo "FAIL $$corner view check: no stitched parasitics from $(TOP_RUN) and $(PORT_RUN)"; status=1; continue; }; \
+		fi; \
+		VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) HANDOFF_DIR=$(HANDOFF_BUILD) \
+			$(TIMER) scripts/view_check.tcl > $$log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL) ' $$log || { echo "FAIL $$corner view check: no result, see $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+# The check must fail on a slow view whose sys_clk insertion and fab_sof clock-to-output were moved
+# 10 ns late, where the other clocks still pass, on a view that is not there and on a sign-off run
+# without its netlist.
+view-check-test: $(HANDOFF_BUILD)/sorata_upsr/sorata_upsr_slow_1p08V_125C.lib
+	mkdir -p $(VIEW_CHECK_BUILD)
+	sed -f tests/cases/view_check_late_arcs.sed $< > $(VIEW_CHECK_BUILD)/late_arcs.lib
+	! cmp -s $< $(VIEW_CHECK_BUILD)/late_arcs.lib
+	! VIEW_CORNER=slow VIEW_SOURCE=$(VIEW_SOURCE) VIEW_LIB=$(VIEW_CHECK_BUILD)/late_arcs.lib \
+		$(TIMER) scripts/view_check.tcl > $(VIEW_CHECK_BUILD)/late_arcs.log 2>&1
+	grep -E '^FAIL slow latency sys_clk max rise .* difference \+(9|10)\.' $(VIEW_CHECK_BUILD)/late_arcs.log
+	grep -E '^FAIL slow clock-to-output max fab_sof \(sys_clk\) .* difference \+(9|10)\.' $(VIEW_CHECK_BUILD)/late_arcs.log
+	grep -E '^PASS slow latency hclk max rise ' $(VIEW_CHECK_BUILD)/late_arcs.log
+	! VIEW_CORNER=slow VIEW_SOURCE=$(VIEW_SOURCE) VIEW_LIB=$(VIEW_CHECK_BUILD)/no_view.lib \
+		$(TIMER) scripts/view_check.tcl > $(VIEW_CHECK_BUILD)/no_view.log 2>&1
+	grep -E '^FAIL slow view .*no_view.lib' $(VIEW_CHECK_BUILD)/no_view.log
+	! VIEW_CORNER=slow VIEW_SOURCE=flat PORT_RUN=$(VIEW_CHECK_BUILD)/no_run \
+		$(TIMER) scripts/view_check.tcl > $(VIEW_CHECK_BUILD)/no_run.log 2>&1
+	grep -E '^FAIL slow flat timing: no partition netlist at $(VIEW_CHECK_BUILD)/no_run/' $(VIEW_CHECK_BUILD)/no_run.log
