@@ -23,6 +23,10 @@ set_propagated_clock [all_clocks]
 # the final stage's extraction, nominal at typical and scaled at slow and fast
 read_spef [expr {$corner eq "typ" ? "$build/sorata_upsr.spef" : "$build/sorata_upsr_$corner.spef"}]
 
+# The constraints' derates are taken out, because the model keeps them in its setup and hold
+# constraints alone, about 0.2 ns on the line inputs at slow, and the view's user applies its own.
+unset_timing_derate
+
 write_timing_model -library_name sorata_upsr_$corner -cell_name sorata_upsr $build/sorata_upsr_$corner.lib
 
 # abstract, written once with the slow view
