@@ -126,7 +126,7 @@ from a report, a review or a failing test.
 | `designs/` | the design descriptions that sign-off reads |
 | `scripts/` | the project's own checks: floorplan and scan, scan flush, four-state reset, clock table, flat timing with the SPEF stitcher that joins both levels' parasitics, IR share, idle ratio, bench runner |
 | `tests/` | CI entry, test cases of the own checks |
-| `doc/` | specification, interface, plan, design review, integration notes, pictures |
+| `doc/` | specification, interface, plan, design review, integration notes, hand-off set, pictures |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Tools
@@ -143,6 +143,8 @@ verdict SIGNOFF PASS signs a level off.
     make port-gds      # partition from RTL to GDS
     make top-gds       # top level from RTL to GDS, with the partition's views
     make top-views     # the top's LEF abstract and Liberty views of the slow and fast corners
+    make handoff       # hand-off set of both levels with its manifest in build/handoff (doc/handoff.rst)
+    make view-check    # the top's Liberty views against flat timing of both levels
     make signoff       # both levels rebuilt and signed off, with the own checks
     make port-engines  # partition synthesized and benched at 2, 3 and 4 pointer engines
     scripts/run_bench.sh            # every bench run in the simulator
