@@ -96,6 +96,8 @@ step scan_flush make "${threads[@]}" port-scan-flush top-scan-flush
 step xcheck_reset make "${threads[@]}" xcheck-rtl xcheck-netlist
 step clock_table make "${threads[@]}" clock-table
 step flat_timing make "${threads[@]}" flat-timing
+step handoff make "${threads[@]}" handoff
+step view_check make "${threads[@]}" view-check
 step ir_share make "${threads[@]}" ir-share
 step idle_ratio make "${threads[@]}" idle-ratio
 
