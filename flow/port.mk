@@ -66,7 +66,7 @@ $(eval $(call port_stage,abstract,$(PORT_BUILD)/upsr_port.lef,$(PORT_BUILD)/fina
 
 # Each timing view is written in a session of its own corner.
 .SECONDARY: $(foreach corner,slow typ fast,$(PORT_BUILD)/views_$(corner).hash)
-$(PORT_BUILD)/views_%.hash: $(PORT_BUILD)/final.odb $(PORT_FLOW)/views.tcl $(PORT_COMMON) FORCE
+$(PORT_BUILD)/views_%.hash: $(PORT_BUILD)/final.odb $(PORT_FLOW)/views.tcl flow/common/parasitics.tcl $(PORT_COMMON) FORCE
 	$(port_stamp)
 
 $(PORT_BUILD)/upsr_port_%.lib: $(PORT_BUILD)/views_%.hash

@@ -6,7 +6,7 @@ TOP_CLOCK_GATE := sg13g2_slgcp_1
 TOP_SDC := constraints/sorata_upsr.func.sdc
 TOP_SHIFT_SDC := constraints/sorata_upsr.shift.sdc
 TOP_SOURCES := $(wildcard rtl/common/*.v) $(wildcard rtl/top/*.v) rtl/port/upsr_port.v
-TOP_COMMON := $(TOP_FLOW)/views.tcl $(TOP_FLOW)/query.tcl $(TOP_SDC)
+TOP_COMMON := $(TOP_FLOW)/views.tcl $(TOP_FLOW)/query.tcl flow/common/parasitics.tcl $(TOP_SDC)
 
 # views of the hardened partition, whose Liberty cell stands in for its RTL in synthesis
 PORT_LEF ?= build/upsr_port/upsr_port.lef

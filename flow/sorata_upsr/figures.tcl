@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. common parasitics.tcl]
+
 # midway between early and late arrival of a clock's rising edge at a pin
 proc clock_arrival {pin clock {corner slow}} {
     with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
@@ -44,19 +46,12 @@ proc view_latency {library pin slew} {
     return $latency
 }
 
-# The view gives each clock pin about 65 fF, less than the wire and root
-# buffer behind it, so the partition's registers arrive later in the flat
-# analysis of both levels' parasitics than the view says. The shortfall was
-# measured there on four partitions (run record sorata_upsr_clock_flat) and is
-# added to the view's latency.
-set ::view_shortfall {sys_clk 0.09 rx_clk 0.06}
-
 # earliest and latest register of a partition's clock at the slow corner: the
 # arrival at its pin and the latencies that its view gives for the slew there
 proc partition_arrivals {instance pin clock} {
     set sta_pin [get_pins [$instance getName]/$pin]
     set slew [get_property $sta_pin slew_max_rise]
-    set arrival [expr {[clock_arrival $sta_pin $clock] + [dict get $::view_shortfall $pin]}]
+    set arrival [clock_arrival $sta_pin $clock]
     lmap latency [view_latency $::env(PORT_LIB) $pin $slew] { expr {$arrival + $latency} }
 }
 
@@ -126,37 +121,15 @@ proc clock_table {channel partitions} {
     }
 }
 
-# A copy of a SPEF with every capacitance scaled by a factor.
-proc scale_spef {from to factor} {
-    set in [open $from]
-    set out [open $to w]
-    set capacitances 0
-    while {[gets $in line] >= 0} {
-        if {[string match {\*D_NET *} $line]} {
-            regexp {^(\S+ \S+ )(\S+)$} $line -> head value
-            set line "$head[expr {$value * $factor}]"
-        } elseif {[string match {\*CAP*} $line]} {
-            set capacitances 1
-        } elseif {[string index $line 0] eq "*"} {
-            set capacitances 0
-        } elseif {$capacitances && [regexp {^(.*\s)(\S+)$} $line -> head value]} {
-            set line "$head[expr {$value * $factor}]"
-        }
-        puts $out $line
-    }
-    close $in
-    close $out
-}
-
-# Sign-off extracts the wires at the slow corner with the nominal capacitance
-# times 1.12 and at the fast one times 0.88. The same copies of this
-# extraction are read here, so that slacks and arrivals compare.
+# Sign-off's capacitance at each corner is read here, so that slacks and
+# arrivals compare. The top's own extraction keeps the database's resistance
+# per cut.
 proc read_extraction {spef} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
     write_spef $spef
-    foreach {corner factor} {slow 1.12 fast 0.88} {
+    foreach corner {slow fast} {
         set copy [file rootname $spef]_$corner.spef
-        scale_spef $spef $copy $factor
+        scale_spef $spef $copy [dict get $::capacitance_factors $corner]
         read_spef -corner $corner $copy
     }
 }

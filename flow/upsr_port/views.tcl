@@ -1,5 +1,6 @@
 source flow/upsr_port/settings.tcl
 source flow/common/stage.tcl
+source flow/common/parasitics.tcl
 set_thread_count $threads
 set corner $::env(VIEW_CORNER)
 
@@ -14,6 +15,13 @@ proc set_driving_cell {args} {}
 read_checked_sdc $sdc_file
 rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+# The view's clock latency and every input pin's capacitance (wire and pins
+# behind it) come from the corner's own extraction.
+use_cut_resistances $tech_lef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/views_$corner.nominal.spef
+scale_spef $build_dir/views_$corner.nominal.spef $build_dir/views_$corner.spef [dict get $::capacitance_factors $corner]
+read_spef $build_dir/views_$corner.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
