@@ -8,7 +8,7 @@ TOP_RUN ?= build/signoff/sorata_upsr
 export PORT_RUN TOP_RUN
 
 .PHONY: checks-sta-always checks-sta checks-sta-test clock-table clock-table-test flat-timing flat-timing-test \
-	spef-stitch-test ir-share ir-share-test idle-ratio idle-ratio-estimate idle-ratio-test
+	spef-stitch-test ir-share ir-share-test idle-ratio idle-ratio-estimate idle-ratio-test view-latency view-latency-test
 
 checks-sta: clock-table flat-timing ir-share idle-ratio
 checks-sta-test: clock-table-test flat-timing-test spef-stitch-test ir-share-test idle-ratio-test
@@ -50,6 +50,25 @@ clock-table-test:
 	! $(CHECKS_NO_TOP) CLOCK_TABLE_OUT=$(CHECKS_BUILD)/good_leaf.rst \
 		$(TIMER) scripts/clock_table.tcl > $(CHECKS_BUILD)/good_leaf.log 2>&1
 	grep -E '^PASS +sys_clk in upsr_port alone' $(CHECKS_BUILD)/good_leaf.log
+
+# the partition's clock latency from its slow view at the top against the flat reading of both levels
+VIEW_LATENCY_LIB ?= $(PORT_LIB)
+
+view-latency: $(FLAT_SPEF_DIR)/slow_1p08V_125C.spef
+	mkdir -p $(CHECKS_BUILD)
+	test -f $(VIEW_LATENCY_LIB) || { echo "FAIL view latency: no view at $(VIEW_LATENCY_LIB)"; exit 1; }
+	LATENCY_READING=flat $(TIMER) scripts/view_latency.tcl > $(CHECKS_BUILD)/view_latency_flat.log 2>&1 || \
+		{ echo "FAIL view latency: flat reading, see $(CHECKS_BUILD)/view_latency_flat.log"; exit 1; }
+	LATENCY_READING=views LATENCY_FLAT=$(CHECKS_BUILD)/view_latency_flat.log PORT_LIB=$(VIEW_LATENCY_LIB) \
+		$(TIMER) scripts/view_latency.tcl > $(CHECKS_BUILD)/view_latency.log 2>&1; status=$$?; \
+		grep -E '^(flat|views|PASS|FAIL|view latency)' $(CHECKS_BUILD)/view_latency_flat.log $(CHECKS_BUILD)/view_latency.log \
+		|| echo "FAIL view latency: no result"; exit $$status
+
+# The comparison must fail when the fast view stands in for the slow one.
+view-latency-test:
+	$(MAKE) view-latency > $(CHECKS_BUILD)/view_latency_good.log 2>&1
+	! $(MAKE) view-latency VIEW_LATENCY_LIB=$(PORT_FAST_LIB) > $(CHECKS_BUILD)/view_latency_fast.log 2>&1
+	grep -E '^FAIL +u_port0 sys_clk +view less flat: first -' $(CHECKS_BUILD)/view_latency.log
 
 # setup and hold of both levels together, in each mode at the slow and fast corners
 flat-timing: $(FLAT_SPEF_DIR)/slow_1p08V_125C.spef $(FLAT_SPEF_DIR)/fast_1p32V_m40C.spef
