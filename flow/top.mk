@@ -16,7 +16,8 @@ PORT_GDS ?= build/upsr_port/upsr_port.gds
 
 export TOP_BUILD TOP_THREADS TOP_SDC TOP_SHIFT_SDC PORT_LEF PORT_LIB PORT_FAST_LIB
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds top-views top-check top-check-final
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds top-views top-check top-check-final \
+	wire-over-partitions
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -115,3 +116,14 @@ top-check: $(TOP_BUILD)/placed.odb
 # the same checks on the routed top, whose scan paths also hold hold cells
 top-check-final: $(TOP_BUILD)/final.odb
 	CHECK_DEF=$(TOP_BUILD)/final.def $(VIEWER) scripts/check_floorplan_top.tcl
+
+# The top's own wire over each partition, by layer. The database is not a prerequisite, so that
+# make never routes the top from here.
+WIRE_DB ?= $(TOP_BUILD)/final.odb
+WIRE_REPORT ?= $(TOP_BUILD)/wire_over_partitions.rpt
+export WIRE_DB
+
+wire-over-partitions:
+	test -f $(WIRE_DB) || { echo "FAIL wire over partitions: no database at $(WIRE_DB)"; exit 1; }
+	$(LAYOUT) scripts/wire_over_partitions.tcl > $(WIRE_REPORT) 2>&1; status=$$?; \
+		cat $(WIRE_REPORT); exit $$status
