@@ -20,6 +20,42 @@ global_placement -timing_driven -density $density
 source [file dirname [info script]]/scan_stitch.tcl
 global_placement -timing_driven -incremental -density $density
 
+# register-level clock gates
+# Global placement can leave a cell over a partition, and the legalizer then
+# puts it in the nearest free rows, often a channel between partitions. One
+# netlist had 18 of the AHB bank's gates there, up to 1,100 um from their
+# registers, and another two threshold registers, 800 to 900 um from their
+# banks. hclk missed its port skew each time. A register more than 200 um from
+# the median of its bank moves to that median, and then each gate to the
+# middle of its registers, before the legalizer runs.
+set root_cells [root_gates]
+set bank_reach [dbu 200]
+foreach gate [instances_of sg13g2_slgcp_1] {
+    if {$gate in $root_cells} continue
+    set registers {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] ne $gate} {
+            lappend registers [$iterm getInst]
+        }
+    }
+    if {![llength $registers]} continue
+    set xs [lsort -integer [lmap register $registers { lindex [$register getLocation] 0 }]]
+    set ys [lsort -integer [lmap register $registers { lindex [$register getLocation] 1 }]]
+    set median_x [lindex $xs [expr {[llength $xs] / 2}]]
+    set median_y [lindex $ys [expr {[llength $ys] / 2}]]
+    foreach register $registers {
+        lassign [$register getLocation] x y
+        if {abs($x - $median_x) + abs($y - $median_y) > $bank_reach} {
+            puts "moved [$register getName] from [um $x] [um $y] to its bank"
+            $register setLocation $median_x $median_y
+        }
+    }
+    set xs [lmap register $registers { lindex [$register getLocation] 0 }]
+    set ys [lmap register $registers { lindex [$register getLocation] 1 }]
+    $gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+
 # a buffer of its own at every port that switches, as sign-off asks of a
 # block, kept by the later repairs
 set_opt_config -keep_port_buffers 1
