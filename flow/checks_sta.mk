@@ -66,6 +66,7 @@ view-latency: $(FLAT_SPEF_DIR)/slow_1p08V_125C.spef
 
 # The comparison must fail when the fast view stands in for the slow one.
 view-latency-test:
+	mkdir -p $(CHECKS_BUILD)
 	$(MAKE) view-latency > $(CHECKS_BUILD)/view_latency_good.log 2>&1
 	! $(MAKE) view-latency VIEW_LATENCY_LIB=$(PORT_FAST_LIB) > $(CHECKS_BUILD)/view_latency_fast.log 2>&1
 	grep -E '^FAIL +u_port0 sys_clk +view less flat: first -' $(CHECKS_BUILD)/view_latency.log
