@@ -48,11 +48,12 @@ The Makefile builds these views from a clean checkout, in
      -
 
 The partition's views are needed for flat timing of the block and for
-rebuilding the top. Its Liberty views give each clock pin about 65 fF, less
-than the wire and root buffer behind it, so in a flat analysis its registers
-arrive about 0.09 ns (sys_clk) and 0.06 ns (rx_clk) later than the views'
-clock latency says. The top's trunks allow for this (run
-sorata_upsr_clock_flat), and any other user of the views must do the same.
+rebuilding the top. They are extracted with the technology LEF's resistance
+per cut and with sign-off's capacitance at each corner, so the load of their
+clock pins (61 fF on sys_clk and 87 fF on rx_clk at the slow corner) and the
+latency behind them are those of sign-off's extraction. The earliest and
+latest register of each clock lie within 0.03 ns of a flat analysis of both
+levels, and slightly later (``make view-latency``, run views_clock_load).
 Flat timing reads both levels' parasitics stitched at the partition pins by
 ``scripts/spef_stitch.py``, since a net read from two SPEF files keeps only
 the wire on its driver's side. The chip places only ``sorata_upsr``. The slow and fast

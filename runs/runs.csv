@@ -24,3 +24,5 @@ upsr_port_signoff_4,upsr_port,sign-off,0.265,0.000,0.046,0,0,657207
 sorata_upsr_signoff_4,sorata_upsr,sign-off,0.163,0.000,0.065,0,0,983269
 make_signoff_1,upsr_port,sign-off,0.265,0.000,0.046,0,0,657207
 make_signoff_1,sorata_upsr,sign-off,0.163,0.000,0.065,0,0,983269
+views_clock_load,sorata_upsr,timing sign-off (first rebuild; hclk port skew failed),0.119,0.000,0.093,,,
+views_clock_load,sorata_upsr,timing sign-off,0.202,0.000,0.097,,,

@@ -86,9 +86,10 @@ Nothing stands in `signoff/pending`. The following remain:
   commit.
 - The resets run no longer takes fill-latency samples. The bound is still
   checked in paths, offset and lanes.
-- The partition's timing views give its clock pins less capacitance than the
-  wire and root buffer behind them, so their clock latency reads 0.09 ns
-  (sys_clk) and 0.06 ns (rx_clk) early. The top's trunks allow for it.
+- The figures above are those of make_signoff_1. The partition's views have
+  since been extracted as sign-off extracts, and the top was rebuilt on them
+  (run views_clock_load), with its timing group alone run again. Both levels
+  need a whole sign-off run on this layout.
 - Signal coupling between wires of the two levels is in neither level's
   extraction.
 - The cells figures of the locked limits (30,000 for the partition, 28,000 for
