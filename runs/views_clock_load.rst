@@ -178,6 +178,38 @@ The top's offset from 5.1 ns leaves the fabric port 2.574 ns of setup and
 0.465 ns of hold slack. The clock table was not run on the other two
 layouts.
 
+``make flat-timing`` on the second rebuild, with both levels' parasitics
+stitched, passes every group in both modes at both corners:
+
+.. list-table:: flat timing, worst slack in ns
+   :header-rows: 1
+
+   * - check
+     - func slow
+     - func fast
+     - shift slow
+     - shift fast
+   * - setup sys_clk / rx_clk0
+     - 0.312 / 2.434
+     - 3.068 / 1.163
+     - 42.964 / 41.322
+     - 46.926 / 46.375
+   * - hold sys_clk / rx_clk0
+     - 0.234 / 0.219
+     - 0.075 / 0.050
+     - 0.234 / 0.219
+     - 0.075 / 0.050
+   * - partition to top, setup / hold
+     - 0.443 / 1.057
+     - 4.683 / 0.337
+     - 43.095 / 1.057
+     - 47.335 / 0.337
+   * - top to partition, setup / hold
+     - 1.818 / 1.276
+     - 5.214 / 0.486
+     - 7.935 / 1.276
+     - 11.162 / 0.486
+
 Wire over the partitions
 ------------------------
 
@@ -229,10 +261,10 @@ crosstalk is not part of the flow's or sign-off's timing.
 Not run
 -------
 
-No whole sign-off run was made on these layouts, and the flat timing
-(``make flat-timing``) and the idle ratio were not run on them. The
-layouts were built with scripts that differ from the committed ones only in
-comments.
+No whole sign-off run was made on these layouts, and the idle ratio and the
+IR drop were not measured on them. The second layout was built with scripts that differed
+from the committed ones only in comments. The committed scripts then rebuilt
+it from the floorplan on, and its final DEF was the same byte for byte.
 
 ``make view-latency-test`` passes on the second rebuild: with the fast view in
 place of the slow one, every row fails (u_port0 sys_clk -0.529 / -0.568 ns).
