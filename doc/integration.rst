@@ -215,15 +215,14 @@ the sink counts and the trunk's arrival at each of the nine root gates. Insertio
 
 .. to be updated from the release run
 
-The partition's Liberty views give its clock pins less load than the
-partition's own wire and root buffer present. In a flat analysis with both
-levels' parasitics, the partition's registers arrive 0.09 ns (sys_clk) and
-0.06 ns (rx_clk) later than the views' clock latency says
-(run sorata_upsr_clock_flat). The top's trunks are balanced with these
-figures added to the views' latency, so the table above, which is measured
-flat, meets its targets. Work under way may make the views carry the real
-load. Until it lands, any other user of the partition's views must allow
-for the same offset.
+The partition's Liberty views are extracted with the technology LEF's
+resistance per cut and with sign-off's capacitance at each corner, so the
+load of their clock pins (61 fF on sys_clk and 87 fF on rx_clk at the slow
+corner) and the latency behind them are those of sign-off's extraction. The
+earliest and latest register of each clock lie within 0.03 ns of a flat
+analysis of both levels, 0.012 to 0.026 ns later (``make view-latency``, run
+record views_clock_load). The top's trunks are balanced to the views as they
+are, with no allowance added.
 
 Resets
 ------
