@@ -2,10 +2,14 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# The function checks and the flow run side by side, on 11 and 4 threads of the 15.
-port_threads=4
-top_threads=7
-flow_threads=4
+# The function checks and the flow run side by side, on 12 and 3 threads of the 15. Each level's
+# bench, coverage and mutants build the bench apart, and at 4 threads the sign-off command held the
+# partition's third build back until one of the first two was done, so each level gets 6.
+port_threads=6
+top_threads=6
+flow_threads=3
+flow_settings=(PORT_THREADS=$flow_threads PORT_LAYOUT_THREADS=$flow_threads TOP_SYNTH_THREADS=$flow_threads
+    TOP_THREADS=$flow_threads EQUIV_THREADS=$flow_threads)
 build=build/ci
 mkdir -p "$build"
 rm -f "$build"/*.result
@@ -43,13 +47,13 @@ top_function() {
 # top reads the partition's abstract and its timing views of every corner, so make then takes the
 # partition through routing.
 flow() {
-    step port_place - make port-place
-    step port_check port_place make port-check port-check-test
-    step port_equiv port_place make port-equiv
+    step port_place - make "${flow_settings[@]}" port-place
+    step port_check port_place make "${flow_settings[@]}" port-check port-check-test
+    step port_equiv port_place make "${flow_settings[@]}" port-equiv
     step port_early port_place signoff run signoff/upsr_port.toml -j $flow_threads --early build/upsr_port/placed.def --out $build/port_early
-    step top_synth - make port-views top-synth
+    step top_synth - make "${flow_settings[@]}" port-views top-synth
     step top_early top_synth signoff run signoff/sorata_upsr.toml -j $flow_threads --early build/sorata_upsr/synth.v --out $build/top_early
-    step top_check top_synth make top-check
+    step top_check top_synth make "${flow_settings[@]}" top-check
 }
 
 start=$SECONDS
