@@ -8,7 +8,7 @@ TOP_RUN ?= build/signoff/sorata_upsr
 export PORT_RUN TOP_RUN
 
 .PHONY: checks-sta-always checks-sta checks-sta-test clock-table clock-table-test flat-timing flat-timing-test \
-	spef-stitch-test ir-share ir-share-test idle-ratio idle-ratio-estimate idle-ratio-test
+	spef-stitch-test ir-share ir-share-test idle-simulation idle-ratio idle-ratio-estimate idle-ratio-test
 
 checks-sta: clock-table flat-timing ir-share idle-ratio
 checks-sta-test: clock-table-test flat-timing-test spef-stitch-test ir-share-test idle-ratio-test
@@ -106,24 +106,56 @@ ir-share-test:
 
 # Idle and workload activity come from the bench on the netlists of both levels. The simulation
 # takes its cells from the typical Liberty, with a model of the clock gate, which that leaves out.
+# It needs only the final layouts, so it can run beside the sign-off runs: its netlists are
+# written from the final DEFs, and the power step, which reads the sign-off runs' parasitics,
+# holds them to those runs' own copies.
 IDLE_BUILD ?= $(CHECKS_BUILD)/idle
 IDLE_PORT_NETLIST ?= $(PORT_RUN)/layout/final.v
 IDLE_TOP_NETLIST ?= $(TOP_RUN)/layout/final.v
+IDLE_SIM_PORT_NETLIST ?= $(IDLE_BUILD)/upsr_port.v
+IDLE_SIM_TOP_NETLIST ?= $(IDLE_BUILD)/sorata_upsr.v
+IDLE_PORT_DEF ?= build/upsr_port/final.def
+IDLE_TOP_DEF ?= build/sorata_upsr/final.def
 IDLE_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IDLE_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+IDLE_LEFS = $(IDLE_PLATFORM)/lef/sg13g2_tech.lef $(IDLE_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(IDLE_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
+	$(IDLE_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+IDLE_EXPORT = openroad -no_splash -no_init -threads 1 -exit
 IDLE_SIMULATION = $(IDLE_BUILD)/obj/simulation
+IDLE_RTL_LOGS = $(IDLE_BUILD)/rtl/verilator/idle.log $(IDLE_BUILD)/rtl/verilator/workload.log
+
+idle-simulation: $(IDLE_BUILD)/idle.saif $(IDLE_BUILD)/workload.saif
 
 $(IDLE_BUILD)/cells.v:
 	mkdir -p $(@D)
 	yosys -q -p "read_liberty -ignore_miss_func $(IDLE_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
 		write_verilog -noattr $@"
 
-# The netlists are not prerequisites, so that make never rebuilds a level from here. A stamp
-# holds a hash of their contents and changes only with them.
-$(IDLE_BUILD)/netlists.hash: checks-sta-always
+# Netlists are written from the final DEFs, each replaced only when its content changes. The DEFs
+# are not prerequisites, so that make never rebuilds a level from here.
+# def, LEF files, netlist
+define idle_netlist
 	mkdir -p $(@D)
-	test -f $(IDLE_PORT_NETLIST) || { echo "FAIL idle ratio: no partition netlist at $(IDLE_PORT_NETLIST)"; exit 1; }
-	test -f $(IDLE_TOP_NETLIST) || { echo "FAIL idle ratio: no top netlist at $(IDLE_TOP_NETLIST)"; exit 1; }
-	{ echo $(IDLE_PORT_NETLIST) $(IDLE_TOP_NETLIST); cat $(IDLE_PORT_NETLIST) $(IDLE_TOP_NETLIST); } | sha256sum > $@.new
+	test -f $(1) || { echo "FAIL idle ratio: no layout at $(1)"; exit 1; }
+	IDLE_DEF=$(1) IDLE_LEFS="$(2)" IDLE_NETLIST=$(3).new $(IDLE_EXPORT) scripts/idle_ratio.netlist.tcl \
+		> $(3).log 2>&1 || { echo "FAIL idle ratio: no netlist from $(1), see $(3).log"; exit 1; }
+	if cmp -s $(3).new $(3); then rm $(3).new; else mv $(3).new $(3); fi
+endef
+
+$(IDLE_BUILD)/upsr_port.v: checks-sta-always scripts/idle_ratio.netlist.tcl
+	$(call idle_netlist,$(IDLE_PORT_DEF),$(IDLE_LEFS),$@)
+
+$(IDLE_BUILD)/sorata_upsr.v: checks-sta-always scripts/idle_ratio.netlist.tcl
+	$(call idle_netlist,$(IDLE_TOP_DEF),$(IDLE_LEFS) $(PORT_LEF),$@)
+
+# A stamp holds a hash of the simulated netlists' contents and changes only with them.
+$(IDLE_BUILD)/netlists.hash: checks-sta-always $(filter $(IDLE_BUILD)/%,$(IDLE_SIM_PORT_NETLIST) $(IDLE_SIM_TOP_NETLIST))
+	mkdir -p $(@D)
+	test -f $(IDLE_SIM_PORT_NETLIST) || { echo "FAIL idle ratio: no partition netlist at $(IDLE_SIM_PORT_NETLIST)"; exit 1; }
+	test -f $(IDLE_SIM_TOP_NETLIST) || { echo "FAIL idle ratio: no top netlist at $(IDLE_SIM_TOP_NETLIST)"; exit 1; }
+	{ echo $(IDLE_SIM_PORT_NETLIST) $(IDLE_SIM_TOP_NETLIST); cat $(IDLE_SIM_PORT_NETLIST) $(IDLE_SIM_TOP_NETLIST); } \
+		| sha256sum > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(IDLE_BUILD)/files.f: $(IDLE_BUILD)/netlists.hash $(IDLE_BUILD)/cells.v
@@ -131,26 +163,39 @@ $(IDLE_BUILD)/files.f: $(IDLE_BUILD)/netlists.hash $(IDLE_BUILD)/cells.v
 		$(IDLE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
 		$(IDLE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 		$(IDLE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-		$(IDLE_PORT_NETLIST) $(IDLE_TOP_NETLIST) +incdir+tb $$(cat tb/files.f) > $@
+		$(IDLE_SIM_PORT_NETLIST) $(IDLE_SIM_TOP_NETLIST) +incdir+tb $$(cat tb/files.f) > $@
 
 $(IDLE_SIMULATION): $(IDLE_BUILD)/files.f scripts/idle_ratio.cpp scripts/idle_ratio.cells.v scripts/idle_ratio.vlt \
-		$(shell cat tb/files.f) tb/sorata_upsr_runs.svh
+		$(shell cat tb/files.f) $(wildcard tb/*.svh)
 	verilator --cc --exe --build --timing --trace-saif --trace-underscore -O3 -j $(CHECKS_THREADS) \
 		--threads $(CHECKS_THREADS) --top-module sorata_upsr_tb --timescale 1ns/1ps \
 		-Wno-fatal -Wno-lint -Wno-style -f $< scripts/idle_ratio.cpp \
 		-Mdir $(IDLE_BUILD)/obj -o simulation > $(IDLE_BUILD)/build.log 2>&1
 
-$(IDLE_BUILD)/%.saif: $(IDLE_SIMULATION) scripts/idle_ratio.sh
-	bash scripts/idle_ratio.sh $(IDLE_SIMULATION) $* $@
+# The idle and workload runs on the RTL give the netlist runs their activity windows.
+$(IDLE_RTL_LOGS) &: $(shell cat rtl/top/files.f) $(shell cat tb/files.f) $(wildcard tb/*.svh) scripts/run_bench.sh
+	mkdir -p $(IDLE_BUILD)
+	BENCH_BUILD=$(IDLE_BUILD)/rtl BENCH_THREADS=$(CHECKS_THREADS) scripts/run_bench.sh idle workload > $(IDLE_BUILD)/rtl.log 2>&1 \
+		|| { rm -f $(IDLE_RTL_LOGS); echo "FAIL idle ratio: the RTL runs failed, see $(IDLE_BUILD)/rtl.log"; exit 1; }
+
+# A run that fails leaves no activity file behind.
+$(IDLE_BUILD)/%.saif: $(IDLE_SIMULATION) $(IDLE_BUILD)/rtl/verilator/%.log scripts/idle_ratio.sh
+	bash scripts/idle_ratio.sh $(IDLE_SIMULATION) $* $@ $(IDLE_BUILD)/rtl/verilator/$*.log || { rm -f $@; exit 1; }
 
 idle-ratio: $(IDLE_BUILD)/idle.saif $(IDLE_BUILD)/workload.saif $(FLAT_SPEF_DIR)/typ_1p20V_25C.spef
-	IDLE_ACTIVITY=$(IDLE_BUILD)/idle.saif WORKLOAD_ACTIVITY=$(IDLE_BUILD)/workload.saif TOP_NETLIST=$(IDLE_TOP_NETLIST) \
+	cmp -s $(IDLE_SIM_PORT_NETLIST) $(IDLE_PORT_NETLIST) \
+		|| { echo "FAIL idle ratio: the simulated partition netlist $(IDLE_SIM_PORT_NETLIST) differs from $(IDLE_PORT_NETLIST)"; exit 1; }
+	cmp -s $(IDLE_SIM_TOP_NETLIST) $(IDLE_TOP_NETLIST) \
+		|| { echo "FAIL idle ratio: the simulated top netlist $(IDLE_SIM_TOP_NETLIST) differs from $(IDLE_TOP_NETLIST)"; exit 1; }
+	IDLE_ACTIVITY=$(IDLE_BUILD)/idle.saif WORKLOAD_ACTIVITY=$(IDLE_BUILD)/workload.saif \
+		PORT_NETLIST=$(IDLE_PORT_NETLIST) TOP_NETLIST=$(IDLE_TOP_NETLIST) \
 		$(TIMER) scripts/idle_ratio.tcl > $(IDLE_BUILD)/idle_ratio.log 2>&1; status=$$?; \
 		grep -E '^(PASS|FAIL|NOTE) ' $(IDLE_BUILD)/idle_ratio.log || echo "FAIL idle ratio: no result"; exit $$status
 
 # Until the top is routed, its synthesized netlist gives an estimate, without its clock trunk.
 idle-ratio-estimate:
-	$(MAKE) idle-ratio IDLE_BUILD=$(CHECKS_BUILD)/estimate IDLE_TOP_NETLIST=build/sorata_upsr/synth.v
+	$(MAKE) idle-ratio IDLE_BUILD=$(CHECKS_BUILD)/estimate IDLE_TOP_NETLIST=build/sorata_upsr/synth.v \
+		IDLE_SIM_TOP_NETLIST=build/sorata_upsr/synth.v
 
 # The ratio must fail when the workload's activity stands in for idle, and the flop count when
 # the four rx root gates are no longer the named ones.

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: scripts/run_bench.sh [--four-state] [RUN ...]
-# BENCH_RTL names another list of the top's sources, BENCH_BUILD another build folder.
+# BENCH_RTL names another list of the top's sources, BENCH_BUILD another build folder, BENCH_THREADS
+# the build's thread count (4).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -28,7 +29,7 @@ LIST
 
 # build once for Verilator, as the sign-off bench check does
 if [ "$simulator" = verilator ]; then
-  verilator --binary --timing -j 4 --top-module sorata_upsr_tb -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing -j ${BENCH_THREADS:-4} --top-module sorata_upsr_tb -Wno-fatal -Wno-lint -Wno-style \
     -f "$build/files.f" -Mdir "$build/obj" -o bench > "$build/build.log" 2>&1
   if [ $? -ne 0 ]; then
     tail -20 "$build/build.log"
