@@ -3,6 +3,7 @@ set ::env(STA_CORNER) slow
 source [file join [file dirname [info script]] flat_timing.read.tcl]
 
 set table_file [environment CLOCK_TABLE_OUT doc/clock_table.rst]
+set run_name [environment SIGNOFF_RUN ""]
 set targets {sys_clk 5.1 rx_clk 4.6 hclk 2.7}
 set mean_window 0.1
 set region_skew 0.5
@@ -196,6 +197,11 @@ if {$flat} {
     puts $out "read from ``$port_run`` and the top's from ``$top_run``."
 } else {
     puts $out "read from ``$port_run``."
+}
+if {$run_name ne ""} {
+    puts $out "The figures come from run ``$run_name``."
+} else {
+    puts $out "The run that gave these figures was not named."
 }
 puts $out ""
 puts $out ".. list-table::"
