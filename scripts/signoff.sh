@@ -2,21 +2,34 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# thread counts of every step
+# Thread counts of every step. The sign-off runs take 13 threads and the idle simulation beside them
+# 2, and the own checks after them run four at a time on 13, so that at most 15 run at any time.
 synthesis_threads=4
 layout_threads=8
 check_threads=4
 signoff_threads=13
-threads=(PORT_THREADS=$synthesis_threads TOP_SYNTH_THREADS=$synthesis_threads
-    PORT_LAYOUT_THREADS=$layout_threads TOP_THREADS=$layout_threads CHECKS_THREADS=$check_threads)
+idle_simulation_threads=2
+settings=(PORT_THREADS=$synthesis_threads TOP_SYNTH_THREADS=$synthesis_threads
+    PORT_LAYOUT_THREADS=$layout_threads TOP_THREADS=$layout_threads)
+threads=("${settings[@]}" CHECKS_THREADS=$check_threads)
+idle_threads=("${settings[@]}" CHECKS_THREADS=$idle_simulation_threads)
+
+# The run is named make_signoff_N after the last record of that name, unless make is given SIGNOFF_RUN.
+# The clock table names it.
+if [[ -z ${SIGNOFF_RUN:-} ]]; then
+    last=$(ls runs 2>/dev/null | sed -n 's/^make_signoff_\([0-9]*\)\.rst$/\1/p' | sort -n | tail -1)
+    SIGNOFF_RUN=make_signoff_$((${last:-0} + 1))
+fi
+export SIGNOFF_RUN
+echo "run $SIGNOFF_RUN"
 
 build=build/signoff
 mkdir -p "$build"
-passed=0
-failed=0
+rm -f "$build"/*.result
 started=$SECONDS
 
 # name, command
+# Steps also run in the background, so each result is kept in a file and counted at the end.
 step() {
     local name=$1
     shift
@@ -24,15 +37,17 @@ step() {
     local start=$SECONDS
     local status=0
     "$@" > "$log" 2>&1 < /dev/null || status=$?
-    if ((status == 0)); then
-        result=PASS
-        passed=$((passed + 1))
-    else
-        result=FAIL
-        failed=$((failed + 1))
-    fi
+    local result=FAIL
+    ((status == 0)) && result=PASS
+    echo "$result" > "$build/$name.result"
     printf '%-4s  %-18s %6d s  %s\n' "$result" "$name" $((SECONDS - start)) "$log"
     return $status
+}
+
+# name, reason
+not_run() {
+    echo FAIL > "$build/$1.result"
+    printf 'FAIL  %-18s %6s    not run, %s\n' "$1" - "$2"
 }
 
 # Both levels to GDS, one stage at a time in the order of the chain, so that each stage's wall time
@@ -75,30 +90,64 @@ layout_failed=0
 for ((i = 0; i < ${#stages[@]}; i += 2)); do
     name=${stages[i]}
     if ((layout_failed)); then
-        printf 'FAIL  %-18s %6s    not run, an earlier stage failed\n' "$name" -
-        failed=$((failed + 1))
+        not_run "$name" "an earlier stage failed"
         continue
     fi
     step "$name" make "${threads[@]}" "${stages[i + 1]}" || layout_failed=1
 done
 
-# the sign-off command, one level at a time, partition first; a level counts only with SIGNOFF PASS,
-# not with the OPEN that its pending rows allow
+# The idle ratio's simulation needs only both final layouts, so it starts now and runs beside the
+# sign-off runs. After a failed stage it is not run, so that make does not start the layout again.
+if ((layout_failed)); then
+    not_run idle_simulation "a layout stage failed"
+else
+    step idle_simulation make "${idle_threads[@]}" idle-simulation &
+fi
+
+# the sign-off command, one level at a time, partition first, with the release bars; a level counts
+# only with SIGNOFF PASS
 level() {
-    signoff run "signoff/$1.toml" -j "$signoff_threads" --record --out "$build/$1"
+    signoff run "signoff/$1.toml" -j "$signoff_threads" --release --record --out "$build/$1"
     tail -n 5 "$build/$1.log" | grep -q '^SIGNOFF PASS'
 }
 step upsr_port level upsr_port
 step sorata_upsr level sorata_upsr
+wait
 
 # the project's own checks on the signed-off layouts
-step scan_flush make "${threads[@]}" port-scan-flush top-scan-flush
-step xcheck_reset make "${threads[@]}" xcheck-rtl xcheck-netlist
-step clock_table make "${threads[@]}" clock-table
-step flat_timing make "${threads[@]}" flat-timing
-step ir_share make "${threads[@]}" ir-share
-step idle_ratio make "${threads[@]}" idle-ratio
+# Both levels' parasitics are stitched first for every corner. The clock table and the flat timing
+# share the slow corner's stamp, which two make calls at once could both rewrite, so they run one
+# after the other, beside the scan and reset checks, the IR share and the idle ratio.
+stitched=build/checks_sta/stitched
+step stitch make -j 3 "${threads[@]}" $stitched/slow_1p08V_125C.spef $stitched/fast_1p32V_m40C.spef \
+    $stitched/typ_1p20V_25C.spef
+stitch_failed=$?
 
+simulation() {
+    step scan_flush make "${threads[@]}" port-scan-flush top-scan-flush
+    step xcheck_reset make "${threads[@]}" xcheck-rtl xcheck-netlist
+}
+timing() {
+    if ((stitch_failed)); then
+        not_run clock_table "the parasitics were not stitched"
+        not_run flat_timing "the parasitics were not stitched"
+        return
+    fi
+    step clock_table make "${threads[@]}" clock-table
+    step flat_timing make "${threads[@]}" flat-timing
+}
+simulation &
+timing &
+step ir_share make "${threads[@]}" ir-share &
+if ((stitch_failed)) || [[ $(cat "$build/idle_simulation.result") != PASS ]]; then
+    not_run idle_ratio "the parasitics or the netlist runs are missing"
+else
+    step idle_ratio make "${threads[@]}" idle-ratio &
+fi
+wait
+
+passed=$(grep -lx PASS "$build"/*.result | wc -l)
+failed=$(grep -Lx PASS "$build"/*.result | wc -l)
 echo "wall time $((SECONDS - started)) s"
 echo "$passed passed, $failed failed"
 ((failed == 0))
