@@ -115,9 +115,10 @@ step sorata_upsr level sorata_upsr
 wait
 
 # the project's own checks on the signed-off layouts
-# Both levels' parasitics are stitched first for every corner. The clock table and the flat timing
-# share the slow corner's stamp, which two make calls at once could both rewrite, so they run one
-# after the other, beside the scan and reset checks, the IR share and the idle ratio.
+# Both levels' parasitics are stitched first for every corner. The clock table, the flat timing and
+# the view latency share the slow corner's stamp, which two make calls at once could both rewrite,
+# so they run one after the other, beside the scan and reset checks, the hand-off set with its view
+# check, the IR share and the idle ratio.
 stitched=build/checks_sta/stitched
 step stitch make -j 3 "${threads[@]}" $stitched/slow_1p08V_125C.spef $stitched/fast_1p32V_m40C.spef \
     $stitched/typ_1p20V_25C.spef
@@ -131,10 +132,12 @@ timing() {
     if ((stitch_failed)); then
         not_run clock_table "the parasitics were not stitched"
         not_run flat_timing "the parasitics were not stitched"
+        not_run view_latency "the parasitics were not stitched"
         return
     fi
     step clock_table make "${threads[@]}" clock-table
     step flat_timing make "${threads[@]}" flat-timing
+    step view_latency make "${threads[@]}" view-latency
 }
 views() {
     step handoff make "${threads[@]}" handoff
