@@ -21,10 +21,11 @@ FLAT_SPEF_DIR = $(CHECKS_BUILD)/stitched
 export FLAT_SPEF_DIR
 .PRECIOUS: $(FLAT_SPEF_DIR)/%.runs
 
+# The stamp's scratch file is named by the shell's process, since several checks may run at once.
 $(FLAT_SPEF_DIR)/%.runs: checks-sta-always
 	mkdir -p $(@D)
-	echo $(TOP_RUN) $(PORT_RUN) > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	echo $(TOP_RUN) $(PORT_RUN) > $@.$$$$; \
+		if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(FLAT_SPEF_DIR)/%.spef: $(FLAT_SPEF_DIR)/%.runs $(TOP_RUN)/parasitics/%.spef $(PORT_RUN)/parasitics/%.spef \
 		scripts/spef_stitch.py
