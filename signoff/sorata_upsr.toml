@@ -97,3 +97,70 @@ reason = "scan data moves only in the shift mode, where each chain keeps to one 
 workload = "test=workload"
 from_ns = "load_from_ns"
 to_ns = "load_to_ns"
+
+# faults of the design's own hazards and of the project's own checks
+
+# Four more sys_clk stages put the fill eight edges (58.8 ns) after the write, past the 56.9 ns of
+# one rx_clk plus six sys_clk cycles. A single extra stage (36.8 ns) stays within the bound.
+[[fault]]
+name = "fill_latency_past_bound"
+patch = "tests/faults/fill_latency_late.patch"
+fails = "bench"
+
+# The enable of u_port0's sys_clk gate comes from u_port3's gate register, 3 mm to the south, and
+# both enable nets are routed again on the signed-off database.
+[[fault]]
+name = "gate_enable_astray"
+build = "make -f tools/tools.mk -f tests/faults/faults.mk gate-enable-astray"
+fails = "electrical"
+needs = ["build/sorata_upsr/final.odb"]
+
+[[fault]]
+name = "xcheck_phase_no_reset"
+patch = "tests/faults/frame_phase_no_reset.patch"
+command = "make xcheck-rtl"
+says = "FAIL rtl: fab_valid unknown after reset"
+release = true
+
+# The top's own run empties build/signoff/sorata_upsr when it starts, so the own checks below read
+# the finished partition run and the top's flow layout (make top-flow-run) in its place.
+[[fault]]
+name = "clock_table_slow_leaf"
+build = "sed -i -f tests/cases/clock_table_slow_leaf.sed build/signoff/upsr_port/layout/final.v"
+command = "make TOP_RUN=build/checks_sta/top_flow top-flow-run clock-table"
+says = "FAIL     sys_clk"
+release = true
+needs = ["build/signoff/upsr_port/layout/final.v", "build/signoff/upsr_port/parasitics/slow_1p08V_125C.spef",
+    "build/sorata_upsr/final.v", "build/sorata_upsr/sorata_upsr_slow.spef"]
+
+[[fault]]
+name = "flat_timing_slow_leaf"
+build = "sed -i -f tests/cases/clock_table_slow_leaf.sed build/signoff/upsr_port/layout/final.v"
+command = "make TOP_RUN=build/checks_sta/top_flow top-flow-run flat-timing"
+says = "FAIL func fast hold sys_clk: WNS -"
+release = true
+needs = ["build/signoff/upsr_port/layout/final.v", "build/signoff/upsr_port/parasitics/slow_1p08V_125C.spef",
+    "build/signoff/upsr_port/parasitics/fast_1p32V_m40C.spef", "build/sorata_upsr/final.v",
+    "build/sorata_upsr/sorata_upsr_slow.spef", "build/sorata_upsr/sorata_upsr_fast.spef"]
+
+# The top's report is written only when its run ends, so its drops come from a copy of the figures
+# of run sorata_upsr_signoff_4 (0.099% on VDD, 0.131% on VSS). The fault swaps in the case whose VDD
+# is over the level's share.
+[[fault]]
+name = "ir_share_over"
+build = "cp tests/cases/ir_share_over/sorata_upsr/report.json tests/faults/ir_share_top/report.json"
+command = "make ir-share TOP_RUN=tests/faults/ir_share_top"
+says = "FAIL sorata_upsr VDD"
+release = true
+
+# The judging step reads the activity already written, so the simulation is not run again: the
+# workload's activity stands in for idle.
+[[fault]]
+name = "idle_ratio_busy_idle"
+build = "cp build/checks_sta/idle/workload.saif build/checks_sta/idle/idle.saif"
+command = "make -o build/checks_sta/idle/idle.saif -o build/checks_sta/idle/workload.saif TOP_RUN=build/checks_sta/top_flow top-flow-run idle-ratio"
+says = "FAIL idle ratio"
+release = true
+needs = ["build/checks_sta/idle/workload.saif", "build/checks_sta/idle/idle.saif",
+    "build/signoff/upsr_port/layout/final.v", "build/signoff/upsr_port/parasitics/typ_1p20V_25C.spef",
+    "build/sorata_upsr/final.v", "build/sorata_upsr/sorata_upsr.spef"]

@@ -86,3 +86,23 @@ reason = "the count is held from the acknowledge toggle until the next request, 
 workload = "test=workload"
 from_ns = "load_from_ns"
 to_ns = "load_to_ns"
+
+# faults of the partition's own hazards and checks
+
+# Sign-off does not judge Gray coding, so the binary bus shows only as a crossing from a register
+# that no entry lists. The crossing check needs no layout, and the synthesized netlist stands in
+# for the routed one.
+[[fault]]
+name = "write_pointer_binary"
+patch = "tests/faults/gray_pointer_binary.patch"
+build = "make port-synth && make -f tools/tools.mk -f tests/faults/faults.mk synth-def"
+fails = "crossings"
+
+# The flush reads the routed netlist, which must not be remade from the database here.
+[[fault]]
+name = "scan_chain_broken"
+build = "sed -i -f tests/cases/upsr_port_scan_break.sed build/upsr_port/final.v"
+command = "make -o build/upsr_port/final.odb port-scan-flush"
+says = "FAIL chain 0 on rx_clk"
+release = true
+needs = ["build/upsr_port/final.v", "build/upsr_port/final.odb"]
