@@ -122,34 +122,32 @@ command = "make xcheck-rtl"
 says = "FAIL rtl: fab_valid unknown after reset"
 release = true
 
-# The top's own run empties build/signoff/sorata_upsr when it starts, so the own checks below read
-# the finished partition run and the top's flow layout (make top-flow-run) in its place.
+# The top's own run empties build/signoff/sorata_upsr when it starts, and a fault's copy of the build
+# was seen to hold none of the sign-off runs' files. The own checks below therefore read each level's
+# flow layout and extraction (make flow-runs), which exist before either run.
 [[fault]]
 name = "clock_table_slow_leaf"
-build = "sed -i -f tests/cases/clock_table_slow_leaf.sed build/signoff/upsr_port/layout/final.v"
-command = "make TOP_RUN=build/checks_sta/top_flow top-flow-run clock-table"
+build = "sed -i -f tests/cases/clock_table_slow_leaf.sed build/upsr_port/final.v"
+command = "make PORT_RUN=build/checks_sta/flow/upsr_port TOP_RUN=build/checks_sta/flow/sorata_upsr flow-runs clock-table"
 says = "FAIL     sys_clk"
 release = true
-needs = ["build/signoff/upsr_port/layout/final.v", "build/signoff/upsr_port/parasitics/slow_1p08V_125C.spef",
-    "build/sorata_upsr/final.v", "build/sorata_upsr/sorata_upsr_slow.spef"]
+needs = ["build/upsr_port/final.v", "build/upsr_port/upsr_port.spef", "build/sorata_upsr/final.v", "build/sorata_upsr/sorata_upsr*.spef"]
 
 [[fault]]
 name = "flat_timing_slow_leaf"
-build = "sed -i -f tests/cases/clock_table_slow_leaf.sed build/signoff/upsr_port/layout/final.v"
-command = "make TOP_RUN=build/checks_sta/top_flow top-flow-run flat-timing"
+build = "sed -i -f tests/cases/clock_table_slow_leaf.sed build/upsr_port/final.v"
+command = "make PORT_RUN=build/checks_sta/flow/upsr_port TOP_RUN=build/checks_sta/flow/sorata_upsr flow-runs flat-timing"
 says = "FAIL func fast hold sys_clk: WNS -"
 release = true
-needs = ["build/signoff/upsr_port/layout/final.v", "build/signoff/upsr_port/parasitics/slow_1p08V_125C.spef",
-    "build/signoff/upsr_port/parasitics/fast_1p32V_m40C.spef", "build/sorata_upsr/final.v",
-    "build/sorata_upsr/sorata_upsr_slow.spef", "build/sorata_upsr/sorata_upsr_fast.spef"]
+needs = ["build/upsr_port/final.v", "build/upsr_port/upsr_port.spef", "build/sorata_upsr/final.v", "build/sorata_upsr/sorata_upsr*.spef"]
 
-# The top's report is written only when its run ends, so its drops come from a copy of the figures
-# of run sorata_upsr_signoff_4 (0.099% on VDD, 0.131% on VSS). The fault swaps in the case whose VDD
+# Each level's report is written only when its run ends, so the drops come from copies of the figures
+# of runs upsr_port_signoff_4 and sorata_upsr_signoff_4. The fault swaps in the case whose top VDD
 # is over the level's share.
 [[fault]]
 name = "ir_share_over"
-build = "cp tests/cases/ir_share_over/sorata_upsr/report.json tests/faults/ir_share_top/report.json"
-command = "make ir-share TOP_RUN=tests/faults/ir_share_top"
+build = "cp tests/cases/ir_share_over/sorata_upsr/report.json tests/faults/ir_share_within/sorata_upsr/report.json"
+command = "make ir-share PORT_RUN=tests/faults/ir_share_within/upsr_port TOP_RUN=tests/faults/ir_share_within/sorata_upsr"
 says = "FAIL sorata_upsr VDD"
 release = true
 
@@ -158,9 +156,8 @@ release = true
 [[fault]]
 name = "idle_ratio_busy_idle"
 build = "cp build/checks_sta/idle/workload.saif build/checks_sta/idle/idle.saif"
-command = "make -o build/checks_sta/idle/idle.saif -o build/checks_sta/idle/workload.saif TOP_RUN=build/checks_sta/top_flow top-flow-run idle-ratio"
+command = "make -o build/checks_sta/idle/idle.saif -o build/checks_sta/idle/workload.saif PORT_RUN=build/checks_sta/flow/upsr_port TOP_RUN=build/checks_sta/flow/sorata_upsr flow-runs idle-ratio"
 says = "FAIL idle ratio"
 release = true
-needs = ["build/checks_sta/idle/workload.saif", "build/checks_sta/idle/idle.saif",
-    "build/signoff/upsr_port/layout/final.v", "build/signoff/upsr_port/parasitics/typ_1p20V_25C.spef",
-    "build/sorata_upsr/final.v", "build/sorata_upsr/sorata_upsr.spef"]
+needs = ["build/checks_sta/idle/workload.saif", "build/checks_sta/idle/idle.saif", "build/upsr_port/final.v",
+    "build/upsr_port/upsr_port.spef", "build/sorata_upsr/final.v", "build/sorata_upsr/sorata_upsr*.spef"]
