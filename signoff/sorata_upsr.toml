@@ -101,14 +101,16 @@ to_ns = "load_to_ns"
 # faults of the design's own hazards and of the project's own checks
 
 # Four more sys_clk stages put the fill eight edges (58.8 ns) after the write, past the 56.9 ns of
-# one rx_clk plus six sys_clk cycles. A single extra stage (36.8 ns) stays within the bound.
+# one rx_clk plus six sys_clk cycles. A single extra stage (36.8 ns) stays within the bound. The bench
+# holds no assertion of the bound itself, so the catch comes from the paths run's switch and visit checks.
 [[fault]]
 name = "fill_latency_past_bound"
 patch = "tests/faults/fill_latency_late.patch"
 fails = "bench"
 
 # The enable of u_port0's sys_clk gate comes from u_port3's gate register, 3 mm to the south, and
-# both enable nets are routed again on the signed-off database.
+# both enable nets are routed again on the signed-off database. The 3 mm net breaks the slew and
+# capacitance limits before it reaches timing.
 [[fault]]
 name = "gate_enable_astray"
 build = "make -f tools/tools.mk -f tests/faults/faults.mk gate-enable-astray"
