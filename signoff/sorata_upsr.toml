@@ -110,7 +110,7 @@ fails = "bench"
 
 # The enable of u_port0's sys_clk gate comes from u_port3's gate register, 3 mm to the south, and
 # both enable nets are routed again on the signed-off database. The 3 mm net breaks the slew and
-# capacitance limits before it reaches timing.
+# capacitance limits at every corner (6.84 ns at the GATE pin and 833 fF at slow).
 [[fault]]
 name = "gate_enable_astray"
 build = "make -f tools/tools.mk -f tests/faults/faults.mk gate-enable-astray"
