@@ -125,8 +125,8 @@ says = "FAIL rtl: fab_valid unknown after reset"
 release = true
 
 # The top's own run empties build/signoff/sorata_upsr when it starts, and a fault's copy of the build
-# was seen to hold none of the sign-off runs' files. The own checks below therefore read each level's
-# flow layout and extraction (make flow-runs), which exist before either run.
+# was seen to leave out the files of the sign-off runs under build/signoff. The own checks below
+# therefore read each level's flow layout and extraction (make flow-runs), which exist before either run.
 [[fault]]
 name = "clock_table_slow_leaf"
 build = "sed -i -f tests/cases/clock_table_slow_leaf.sed build/upsr_port/final.v"
