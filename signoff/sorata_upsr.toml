@@ -97,3 +97,69 @@ reason = "scan data moves only in the shift mode, where each chain keeps to one 
 workload = "test=workload"
 from_ns = "load_from_ns"
 to_ns = "load_to_ns"
+
+# faults of the design's own hazards and of the project's own checks
+
+# Four more sys_clk stages put the fill eight edges (58.8 ns) after the write, past the 56.9 ns of
+# one rx_clk plus six sys_clk cycles. A single extra stage (36.8 ns) stays within the bound. The bench
+# holds no assertion of the bound itself, so the catch comes from the paths run's switch and visit checks.
+[[fault]]
+name = "fill_latency_past_bound"
+patch = "tests/faults/fill_latency_late.patch"
+fails = "bench"
+
+# The enable of u_port0's sys_clk gate comes from u_port3's gate register, 3 mm to the south, and
+# both enable nets are routed again on the signed-off database. The 3 mm net breaks the slew and
+# capacitance limits at every corner (6.84 ns at the GATE pin and 833 fF at slow).
+[[fault]]
+name = "gate_enable_astray"
+build = "make -f tools/tools.mk -f tests/faults/faults.mk gate-enable-astray"
+fails = "electrical"
+needs = ["build/sorata_upsr/final.odb"]
+
+[[fault]]
+name = "xcheck_phase_no_reset"
+patch = "tests/faults/frame_phase_no_reset.patch"
+command = "make xcheck-rtl"
+says = "FAIL rtl: fab_valid unknown after reset"
+release = true
+
+# The top's own run empties build/signoff/sorata_upsr when it starts, and a fault's copy of the build
+# was seen to leave out the files of the sign-off runs under build/signoff. The own checks below
+# therefore read each level's flow layout and extraction (make flow-runs), which exist before either run.
+[[fault]]
+name = "clock_table_slow_leaf"
+build = "sed -i -f tests/cases/clock_table_slow_leaf.sed build/upsr_port/final.v"
+command = "make PORT_RUN=build/checks_sta/flow/upsr_port TOP_RUN=build/checks_sta/flow/sorata_upsr flow-runs clock-table"
+says = "FAIL     sys_clk"
+release = true
+needs = ["build/upsr_port/final.v", "build/upsr_port/upsr_port.spef", "build/sorata_upsr/final.v", "build/sorata_upsr/sorata_upsr*.spef"]
+
+[[fault]]
+name = "flat_timing_slow_leaf"
+build = "sed -i -f tests/cases/clock_table_slow_leaf.sed build/upsr_port/final.v"
+command = "make PORT_RUN=build/checks_sta/flow/upsr_port TOP_RUN=build/checks_sta/flow/sorata_upsr flow-runs flat-timing"
+says = "FAIL func fast hold sys_clk: WNS -"
+release = true
+needs = ["build/upsr_port/final.v", "build/upsr_port/upsr_port.spef", "build/sorata_upsr/final.v", "build/sorata_upsr/sorata_upsr*.spef"]
+
+# Each level's report is written only when its run ends, so the drops come from copies of the figures
+# of runs upsr_port_signoff_4 and sorata_upsr_signoff_4. The fault swaps in the case whose top VDD
+# is over the level's share.
+[[fault]]
+name = "ir_share_over"
+build = "cp tests/cases/ir_share_over/sorata_upsr/report.json tests/faults/ir_share_within/sorata_upsr/report.json"
+command = "make ir-share PORT_RUN=tests/faults/ir_share_within/upsr_port TOP_RUN=tests/faults/ir_share_within/sorata_upsr"
+says = "FAIL sorata_upsr VDD"
+release = true
+
+# The judging step reads the activity already written, so the simulation is not run again: the
+# workload's activity stands in for idle.
+[[fault]]
+name = "idle_ratio_busy_idle"
+build = "cp build/checks_sta/idle/workload.saif build/checks_sta/idle/idle.saif"
+command = "make -o build/checks_sta/idle/idle.saif -o build/checks_sta/idle/workload.saif PORT_RUN=build/checks_sta/flow/upsr_port TOP_RUN=build/checks_sta/flow/sorata_upsr flow-runs idle-ratio"
+says = "FAIL idle ratio"
+release = true
+needs = ["build/checks_sta/idle/workload.saif", "build/checks_sta/idle/idle.saif", "build/upsr_port/final.v",
+    "build/upsr_port/upsr_port.spef", "build/sorata_upsr/final.v", "build/sorata_upsr/sorata_upsr*.spef"]
