@@ -11,8 +11,11 @@ FLOW_RUN_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 flow-runs: $(foreach run,$(PORT_FLOW_RUN) $(TOP_FLOW_RUN),$(run)/layout/final.v \
 	$(foreach corner,$(FLOW_RUN_CORNERS),$(run)/parasitics/$(corner).spef))
 
+# The netlists are those that the idle ratio writes from the final DEFs, which equal a sign-off
+# run's byte for byte, where the flow's own differ in the order of their declarations.
+
 # partition
-$(PORT_FLOW_RUN)/layout/final.v: build/upsr_port/final.v
+$(PORT_FLOW_RUN)/layout/final.v: $(IDLE_BUILD)/upsr_port.v
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -20,16 +23,16 @@ $(PORT_FLOW_RUN)/parasitics/typ_1p20V_25C.spef: build/upsr_port/upsr_port.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(PORT_FLOW_RUN)/parasitics/slow_1p08V_125C.spef: build/upsr_port/upsr_port.spef flow/sorata_upsr/figures.tcl
+$(PORT_FLOW_RUN)/parasitics/slow_1p08V_125C.spef: build/upsr_port/upsr_port.spef flow/common/parasitics.tcl
 	mkdir -p $(@D)
-	echo 'source flow/sorata_upsr/figures.tcl; scale_spef $< $@ 1.12' | tclsh
+	echo 'source flow/common/parasitics.tcl; scale_spef $< $@ [dict get $$::capacitance_factors slow]' | tclsh
 
-$(PORT_FLOW_RUN)/parasitics/fast_1p32V_m40C.spef: build/upsr_port/upsr_port.spef flow/sorata_upsr/figures.tcl
+$(PORT_FLOW_RUN)/parasitics/fast_1p32V_m40C.spef: build/upsr_port/upsr_port.spef flow/common/parasitics.tcl
 	mkdir -p $(@D)
-	echo 'source flow/sorata_upsr/figures.tcl; scale_spef $< $@ 0.88' | tclsh
+	echo 'source flow/common/parasitics.tcl; scale_spef $< $@ [dict get $$::capacitance_factors fast]' | tclsh
 
 # top
-$(TOP_FLOW_RUN)/layout/final.v: build/sorata_upsr/final.v
+$(TOP_FLOW_RUN)/layout/final.v: $(IDLE_BUILD)/sorata_upsr.v
 	mkdir -p $(@D)
 	cp $< $@
 

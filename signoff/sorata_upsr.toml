@@ -133,7 +133,8 @@ build = "sed -i -f tests/cases/clock_table_slow_leaf.sed build/upsr_port/final.v
 command = "make PORT_RUN=build/checks_sta/flow/upsr_port TOP_RUN=build/checks_sta/flow/sorata_upsr flow-runs clock-table"
 says = "FAIL     sys_clk"
 release = true
-needs = ["build/upsr_port/final.v", "build/upsr_port/upsr_port.spef", "build/sorata_upsr/final.v", "build/sorata_upsr/sorata_upsr*.spef"]
+needs = ["build/upsr_port/final.def", "build/upsr_port/upsr_port.lef", "build/upsr_port/upsr_port.spef", "build/sorata_upsr/final.def",
+    "build/sorata_upsr/sorata_upsr*.spef"]
 
 [[fault]]
 name = "flat_timing_slow_leaf"
@@ -141,7 +142,8 @@ build = "sed -i -f tests/cases/clock_table_slow_leaf.sed build/upsr_port/final.v
 command = "make PORT_RUN=build/checks_sta/flow/upsr_port TOP_RUN=build/checks_sta/flow/sorata_upsr flow-runs flat-timing"
 says = "FAIL func fast hold sys_clk: WNS -"
 release = true
-needs = ["build/upsr_port/final.v", "build/upsr_port/upsr_port.spef", "build/sorata_upsr/final.v", "build/sorata_upsr/sorata_upsr*.spef"]
+needs = ["build/upsr_port/final.def", "build/upsr_port/upsr_port.lef", "build/upsr_port/upsr_port.spef", "build/sorata_upsr/final.def",
+    "build/sorata_upsr/sorata_upsr*.spef"]
 
 # Each level's report is written only when its run ends, so the drops come from copies of the figures
 # of runs upsr_port_signoff_4 and sorata_upsr_signoff_4. The fault swaps in the case whose top VDD
@@ -161,5 +163,6 @@ build = "cp build/checks_sta/idle/workload.saif build/checks_sta/idle/idle.saif"
 command = "make -o build/checks_sta/idle/idle.saif -o build/checks_sta/idle/workload.saif PORT_RUN=build/checks_sta/flow/upsr_port TOP_RUN=build/checks_sta/flow/sorata_upsr flow-runs idle-ratio"
 says = "FAIL idle ratio"
 release = true
-needs = ["build/checks_sta/idle/workload.saif", "build/checks_sta/idle/idle.saif", "build/upsr_port/final.v",
-    "build/upsr_port/upsr_port.spef", "build/sorata_upsr/final.v", "build/sorata_upsr/sorata_upsr*.spef"]
+needs = ["build/checks_sta/idle/workload.saif", "build/checks_sta/idle/idle.saif", "build/upsr_port/final.def",
+    "build/upsr_port/upsr_port.lef", "build/upsr_port/upsr_port.spef", "build/sorata_upsr/final.def",
+    "build/sorata_upsr/sorata_upsr*.spef"]
