@@ -24,4 +24,8 @@ write_spef $build_dir/views_$corner.nominal.spef
 scale_spef $build_dir/views_$corner.nominal.spef $build_dir/views_$corner.spef [dict get $::capacitance_factors $corner]
 read_spef $build_dir/views_$corner.spef
 
+# The model would keep the constraints' derates in its setup and hold arcs,
+# and the top derates them again.
+unset_timing_derate
+
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
