@@ -227,7 +227,8 @@ Review of the landed design
 ---------------------------
 
 A reading of the design as landed with both levels signed off found six
-gaps between the delivered state and what the block's users expect.
+gaps between the delivered state and what the block's users expect (V1 to
+V6). A reading of the hand-off found three more (V7 to V9).
 
 .. list-table::
    :header-rows: 1
@@ -275,3 +276,21 @@ gaps between the delivered state and what the block's users expect.
      - ``make signoff`` ran once from a fresh clone with an empty build folder and pinned thread counts.
      - run make_signoff_1
      - closed: SIGNOFF PASS at both levels and every own check passed
+   * - V7
+     - The partition's timing views gave its clock pins less load than the wire and root buffer behind them, so their clock latency read 0.09 ns (sys_clk) and 0.06 ns (rx_clk) early, and the top's trunks added that measured offset.
+     - medium
+     - The views are extracted with the technology LEF's resistance per cut and sign-off's capacitance at each corner, and are written without the constraints' derates. The offset and the allowance are removed.
+     - ``make view-latency`` (within 0.03 ns of flat timing of both levels), run record views_clock_load, and the view latency step of ``make signoff``
+     - closed
+   * - V8
+     - Coupling between the top's wires and the partitions' is in neither level's extraction.
+     - low
+     - None within the tools. The top routes no signal over a partition beyond the pin stubs in a 1 um band along its edge (Metal3 251 um and Metal5 99 um over all four), and its TopMetal2 supply straps cover about 7% of each outline. The integration notes state what this leaves out.
+     - ``make wire-over-partitions``, run record views_clock_load
+     - open: not extracted, so not checked
+   * - V9
+     - The top's timing views were never checked against flat timing of both levels.
+     - medium
+     - ``make view-check`` compares clock latency and every port group of the slow, typical and fast views with flat timing within 2% of the clock period (20 ps at least). It found the views holding the constraints' derates in their setup and hold arcs, and the views are now written without them.
+     - ``make view-check``, run record view_check_1, and the view check step of ``make signoff``
+     - closed
