@@ -14,6 +14,16 @@ settings=(PORT_THREADS=$synthesis_threads TOP_SYNTH_THREADS=$synthesis_threads
 threads=("${settings[@]}" CHECKS_THREADS=$check_threads)
 idle_threads=("${settings[@]}" CHECKS_THREADS=$idle_simulation_threads)
 
+# record: the layouts and the runs that renew runs/signoff.csv, side by side; release: the layouts,
+# the release runs and the own checks
+mode=${1:-release}
+if [[ $mode != record && $mode != release ]]; then
+    echo "usage: scripts/signoff.sh [record|release]" >&2
+    exit 2
+fi
+record_threads=7
+record_checks=design,bench,size,placement,routing,power,ir,timing
+
 # The run is named make_signoff_N after the last record of that name, unless make is given SIGNOFF_RUN.
 # The clock table names it.
 if [[ -z ${SIGNOFF_RUN:-} ]]; then
@@ -100,16 +110,34 @@ done
 # sign-off runs. After a failed stage it is not run, so that make does not start the layout again.
 if ((layout_failed)); then
     not_run idle_simulation "a layout stage failed"
-else
+elif [[ $mode == release ]]; then
     step idle_simulation make "${idle_threads[@]}" idle-simulation &
 fi
 
-# the sign-off command, one level at a time, partition first, with the release bars; a level counts
-# only with SIGNOFF PASS
+# The sign-off command, one level at a time, partition first, with the release bars. A release
+# compares its figures with runs/signoff.csv and cannot write it, so the record is renewed by the
+# record mode beforehand, in runs of the checks that give those figures. A level counts only with
+# SIGNOFF PASS.
 level() {
-    signoff run "signoff/$1.toml" -j "$signoff_threads" --release --record --out "$build/$1"
+    signoff run "signoff/$1.toml" -j "$signoff_threads" --release --out "$build/$1"
     tail -n 5 "$build/$1.log" | grep -q '^SIGNOFF PASS'
 }
+record() {
+    signoff run "signoff/$1.toml" -j "$record_threads" --only "$record_checks" --record --out "$build/record_$1"
+    tail -n 5 "$build/record_$1.log" | grep -q '^SIGNOFF PARTIAL'
+}
+if [[ $mode == record ]]; then
+    wait
+    step record_upsr_port record upsr_port &
+    step record_sorata_upsr record sorata_upsr &
+    wait
+    passed=$(grep -lx PASS "$build"/*.result | wc -l)
+    failed=$(grep -Lx PASS "$build"/*.result | wc -l)
+    echo "wall time $((SECONDS - started)) s"
+    echo "$passed passed, $failed failed"
+    ((failed == 0))
+    exit
+fi
 step upsr_port level upsr_port
 step sorata_upsr level sorata_upsr
 wait
