@@ -138,9 +138,10 @@ if [[ $mode == record ]]; then
     ((failed == 0))
     exit
 fi
+# The top's fault of the idle ratio reads the simulation's activity, so the top waits for it.
 step upsr_port level upsr_port
-step sorata_upsr level sorata_upsr
 wait
+step sorata_upsr level sorata_upsr
 
 # the project's own checks on the signed-off layouts
 # Both levels' parasitics are stitched first for every corner. The clock table, the flat timing and
