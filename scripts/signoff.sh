@@ -14,14 +14,13 @@ settings=(PORT_THREADS=$synthesis_threads TOP_SYNTH_THREADS=$synthesis_threads
 threads=("${settings[@]}" CHECKS_THREADS=$check_threads)
 idle_threads=("${settings[@]}" CHECKS_THREADS=$idle_simulation_threads)
 
-# record: the layouts and the runs that renew runs/signoff.csv, side by side; release: the layouts,
-# the release runs and the own checks
+# record: the layouts and the runs that renew runs/signoff.csv; release: the layouts, the release
+# runs and the own checks
 mode=${1:-release}
 if [[ $mode != record && $mode != release ]]; then
     echo "usage: scripts/signoff.sh [record|release]" >&2
     exit 2
 fi
-record_threads=7
 record_checks=design,bench,size,placement,routing,power,ir,timing
 
 # The run is named make_signoff_N after the last record of that name, unless make is given SIGNOFF_RUN.
@@ -122,15 +121,15 @@ level() {
     signoff run "signoff/$1.toml" -j "$signoff_threads" --release --out "$build/$1"
     tail -n 5 "$build/$1.log" | grep -q '^SIGNOFF PASS'
 }
+# The top's power counts each partition's from the partition's run in its usual folder, so the
+# partition is recorded there first.
 record() {
-    signoff run "signoff/$1.toml" -j "$record_threads" --only "$record_checks" --record --out "$build/record_$1"
+    signoff run "signoff/$1.toml" -j "$signoff_threads" --only "$record_checks" --record --out "$build/$1"
     tail -n 5 "$build/record_$1.log" | grep -q '^SIGNOFF PARTIAL'
 }
 if [[ $mode == record ]]; then
-    wait
-    step record_upsr_port record upsr_port &
-    step record_sorata_upsr record sorata_upsr &
-    wait
+    step record_upsr_port record upsr_port
+    step record_sorata_upsr record sorata_upsr
     passed=$(grep -lx PASS "$build"/*.result | wc -l)
     failed=$(grep -Lx PASS "$build"/*.result | wc -l)
     echo "wall time $((SECONDS - started)) s"
