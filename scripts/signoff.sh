@@ -137,9 +137,16 @@ if [[ $mode == record ]]; then
     ((failed == 0))
     exit
 fi
-# The top's fault of the idle ratio reads the simulation's activity, so the top waits for it.
+# The top counts each partition's power only from a whole run of the partition that passed, so the
+# top's power figure of the record is renewed once the partition's release run is in place. The
+# top's fault of the idle ratio reads the simulation's activity, so the top also waits for it.
+power_record() {
+    signoff run signoff/sorata_upsr.toml -j "$signoff_threads" --only power --record --out "$build/record_power"
+    tail -n 5 "$build/record_power.log" | grep -q '^SIGNOFF PARTIAL'
+}
 step upsr_port level upsr_port
 wait
+step record_power power_record
 step sorata_upsr level sorata_upsr
 
 # the project's own checks on the signed-off layouts
