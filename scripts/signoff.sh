@@ -3,12 +3,13 @@ set -u
 cd "$(dirname "$0")/.."
 
 # Thread counts of every step. The sign-off runs take 13 threads and the idle simulation beside them
-# 2, and the own checks after them run four at a time on 13, so that at most 15 run at any time.
+# 4, since at 2 its netlist build alone outlasted the partition's run. The own checks after them run
+# four at a time on 4 threads each.
 synthesis_threads=4
 layout_threads=8
 check_threads=4
 signoff_threads=13
-idle_simulation_threads=2
+idle_simulation_threads=4
 settings=(PORT_THREADS=$synthesis_threads TOP_SYNTH_THREADS=$synthesis_threads
     PORT_LAYOUT_THREADS=$layout_threads TOP_THREADS=$layout_threads)
 threads=("${settings[@]}" CHECKS_THREADS=$check_threads)
@@ -145,8 +146,8 @@ power_record() {
     tail -n 5 "$build/record_power.log" | grep -q '^SIGNOFF PARTIAL'
 }
 step upsr_port level upsr_port
-wait
 step record_power power_record
+wait
 step sorata_upsr level sorata_upsr
 
 # the project's own checks on the signed-off layouts
