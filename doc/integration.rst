@@ -378,30 +378,31 @@ Hand-off views
 
 ``make handoff`` collects the views of each level from its final routed
 database into ``build/handoff/<level>/``, with a manifest that names each
-file, its SHA-256, the make target that made it and the commit. Nothing of
-it is committed. The corners are slow (1.08 V, 125 C), typical (1.20 V,
-25 C) and fast (1.32 V, -40 C). Each Liberty view is written in a session
-with one corner loaded, and the top's without the constraints' driving
-cells.
+file, its SHA-256, the make target that made it and the commit. The set and
+the way each file is written are described in the Sorata-UPSR hand-off set.
+Nothing of it is committed. The corners are slow (1.08 V, 125 C), typical
+(1.20 V, 25 C) and fast (1.32 V, -40 C). Each Liberty view is written in a
+session with one corner loaded, without the constraints' driving cells and
+derates.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - contents
-     - checked in run make_signoff_1
+     - checked by
    * - database
      - routed ``final.odb`` and ``final.def`` of each level
      - sign-off placement, routing, antennas, grid and IR at each level
    * - GDS
      - the top merged with the four partitions, the cells and the RAMs, and the partition with its four RAMs
-     - sign-off DRC and LVS with the kit's decks, clean at both levels, the top with the extra rules
+     - sign-off DRC and LVS with the kit's decks, the top with the extra rules
    * - LEF abstract
      - ``sorata_upsr.lef`` and ``upsr_port.lef``, pins with their antenna areas
-     - the partition's is the one the top was placed and routed on, with the partition's own GDS in the top's DRC and LVS, and the top's abstract is checked by no run
+     - the partition's is the one the top was placed and routed on, with the partition's own GDS in the top's DRC and LVS; the top's is checked by no run
    * - Liberty
      - slow, typical and fast views of each level
-     - the partition's views are read by the top's sign-off timing and power, and the top's views have no check yet (see below)
+     - the partition's clock latency against flat timing (``make view-latency``), and the top's views against flat timing (``make view-check``)
    * - netlist
      - ``final.v`` of each level, with scan
      - sign-off equivalence with the RTL, the bench on the netlists, LVS, scan flush and four-state reset check
@@ -409,46 +410,32 @@ cells.
      - one per corner for each level, the slow and fast capacitance taken 1.12 and 0.88 times the nominal extraction
      - read by sign-off timing, and joined at the partition pins by ``scripts/spef_stitch.py`` for flat timing
    * - SDC
-     - ``constraints/sorata_upsr.func.sdc`` and ``constraints/sorata_upsr.shift.sdc``, and the partition's own
-     - sign-off ``sdc``, and in CI no unconstrained endpoint or unmatched constraint at placement
+     - ``func`` and ``shift`` of each level, written from the routed database with the port budgets' reference pins resolved
+     - the committed constraints they are written from pass sign-off ``sdc``, ``constrained`` and ``exceptions``; the written copies are read by the view check (top, ``func``)
 
 The chip places only ``sorata_upsr``. The partition's views are handed over
 for flat timing of the block and for rebuilding the top. Flat timing reads
 both levels' parasitics stitched at the partition pins, since a net read
 from two SPEF files keeps only the wire on its driver's side.
 
-.. list-table:: Timing across the partition boundary (run make_signoff_1, top into partition from run checks_sta_final)
-   :header-rows: 1
-
-   * - check
-     - result
-   * - flat timing, both modes, slow and fast
-     - setup and hold met
-   * - worst hold, inside the top
-     - 0.026 ns
-   * - worst hold, partition into the top
-     - 0.270 ns
-   * - worst hold, top into a partition
-     - 0.503 ns
-
 .. to be updated from the release run
-
-The top's Liberty views have not yet been checked against flat timing of
-both levels. A check that compares each view's clock latency and port
-timing with the flat figures, at slow and fast, is being written and has
-not been run. Until it has, the chip's timing of the block's ports rests on
-the views as written and on the port budgets that the top's sign-off
-passed.
 
 Not run or not checked
 ----------------------
 
-- ``make handoff`` was not part of run make_signoff_1. The views of that
-  run were built by the level targets in ``build/upsr_port`` and
-  ``build/sorata_upsr``, and the hand-off set has not yet been built by a
-  release run.
 - Signal coupling between wires of the two levels is in neither level's
-  extraction, so flat timing leaves it out.
+  extraction, so flat timing leaves it out. The top routes no signal over a
+  partition beyond the pin stubs in a 1 um band along its edge (Metal3
+  251 um and Metal5 99 um over all four partitions), and its TopMetal2
+  supply straps cover about 7% of each outline (``make
+  wire-over-partitions``, run record views_clock_load). Coupling there could
+  add delay or noise on the partition's boundary nets and on its wires under
+  the straps, and could change the hold margins at the pins, which are 0.050
+  ns on rx_clk and 0.075 ns on sys_clk at the fast corner.
+- The view check compares the functional mode only. The shift mode has no
+  timing view.
+- The hand-off copies of the partition's constraints are written at the slow
+  corner only.
 - Only the shift mode is constrained for test. There is no capture-mode
   constraint and no test pattern set, and the chains are checked by a
   shift flush.
@@ -458,11 +445,6 @@ Not run or not checked
 Known limitations
 -----------------
 
-- The layouts of run make_signoff_1 (commit fd2a29a) hold a design fault.
-  When ``rx_fs`` arrives one beat late right after a frame start that ended
-  a signal-degrade window, the partition closes the window a second time,
-  and copies can read SD 0 where the specification sets it. The RTL is
-  fixed in commit dfdd9e9, which no layout run holds yet.
 - In ``test_mode``, a ``sys_rst_n`` pulse makes a partition whose counter
   channel had an odd number of reads serve one extra read of path 0, which
   clears that count. In the functional mode the rx_clk sides are reset
@@ -470,6 +452,11 @@ Known limitations
 - The top's Liberty views leave out path exceptions with ``-through`` or
   ``-to``, which the timing model cannot hold, so they are tighter than the
   top's own constraints.
+- The top's views read the AHB side early at the slow corner. ``hrdata``
+  leaves up to 0.379 ns later than the slow view says, and AHB input setup
+  is up to 0.170 ns short of flat timing, both within the view check's
+  0.400 ns tolerance for hclk (run record view_check_1). The cause was not
+  found.
 - The RAMs' BIST ports are not brought out, so the block has no memory
   BIST.
 - ``hburst`` and ``hprot`` are accepted and ignored. Every port must be
