@@ -13,11 +13,13 @@ The behaviour is stated in the Sorata-UPSR specification, every port and
 register in the Sorata-UPSR interface, and the floorplan and budgets are
 derived in the Sorata-UPSR plan.
 
-Both levels were signed off on commit fd2a29a by run make_signoff_1, which
-rebuilt them from a clean checkout to GDS. Every measured figure below comes
-from that run unless its table names another run record in ``runs/``. Each
-figure stands in one table only, so that a later release run can renew it
-there.
+Release 1.0 is run release_1_0 on commit 7dd9ff3, which rebuilt both levels
+from a clean checkout to GDS, and the partition passed its sign-off in that
+run. The figures of the top are filled from it where a table names it. Every
+other measured figure names the run that made it, a run record in
+``runs/``. Run make_signoff_1 signed off the earlier layouts of both levels on
+commit fd2a29a. Each figure stands in one table only, so that a later run can
+renew it there.
 
 Outline
 -------
@@ -45,25 +47,24 @@ Outline
 The abstract obstructs TopMetal2 as well, so the chip routes no signal over
 the block.
 
-.. list-table:: Layout figures (run make_signoff_1)
+.. list-table:: Layout figures (run release_1_0)
    :header-rows: 1
 
    * - figure
      - ``sorata_upsr``
      - ``upsr_port``
    * - cell area, RAMs included, partitions apart
-     - 983,269 um2
-     - 657,207 um2
+     - 986,794 um2
+     - 663,962 um2
    * - synthesized cells, RAMs and partitions apart
-     - 40,664
-     - 17,511
-   * - utilization routed (runs sorata_upsr_route_4 and upsr_port_route_2)
-     - 49.4% of the rows
-     - 56.7% of the core
+     - 40,663
+     - 17,481
+   * - utilization routed
+     - 49.6% of the rows
+     - 57.1% of the core
 
-The routed layouts of run make_signoff_1 are those of runs
-sorata_upsr_route_4 and upsr_port_route_2, rebuilt to the same
-``final.def``, so the figures of those runs hold for them.
+The top's figures come from its synthesis and final layout reports and the
+partition's from its sign-off.
 
 Ports and timing
 ----------------
@@ -213,8 +214,6 @@ unprovisioned port and every port in loss of signal, and opened by
 The clock table (Clock insertion and skew) holds the same measurement with
 the sink counts and the trunk's arrival at each of the nine root gates. Insertion was measured at the slow corner only.
 
-.. to be updated from the release run
-
 The partition's Liberty views are extracted with the technology LEF's
 resistance per cut and with sign-off's capacitance at each corner, so the
 load of their clock pins (61 fF on sys_clk and 87 fF on rx_clk at the slow
@@ -348,19 +347,19 @@ top's TopMetal2 straps, which the chip's grid joins from above.
 The TopMetal2 pitch is (1,013.04 + 37.8) / 14 = 75.06 um, so every partition
 sees the same straps and one strap runs along the middle of each channel.
 
-.. list-table:: Power and static IR drop (run make_signoff_1)
+.. list-table:: Power and static IR drop (block power and the partition's drop from run release_1_0, the other rows from run make_signoff_1)
    :header-rows: 1
 
    * - figure
      - value
    * - block power, typical corner, workload window of plain traffic at full load
-     - 207.7 mW, each partition counted with the 32.82 mW of its own run
+     - 208.9 mW, each partition counted with the 32.78 mW of its own run
    * - standard-cell power at full load and in idle
      - 177.6 mW and 4.968 mW, a ratio of 2.80% against the limit of 15%
    * - flops behind the nine root gates
      - 37,399 of 38,172 (98.0%) against at least 90%
    * - static IR drop of the partition, VDD and VSS
-     - 0.044% and 0.046% against 1.5%
+     - 0.034% and 0.058% against 1.5%
    * - static IR drop of the top, VDD and VSS
      - 0.099% and 0.139% against 1.5%
    * - sum of both levels at a partition, VDD and VSS
@@ -418,8 +417,6 @@ for flat timing of the block and for rebuilding the top. Flat timing reads
 both levels' parasitics stitched at the partition pins, since a net read
 from two SPEF files keeps only the wire on its driver's side.
 
-.. to be updated from the release run
-
 Not run or not checked
 ----------------------
 
@@ -440,6 +437,11 @@ Not run or not checked
   constraint and no test pattern set, and the chains are checked by a
   shift flush.
 - IR drop was checked static only.
+- The power figures leave out glitch power, because the bench's activity
+  comes from a simulation without cell delays.
+- The partition's DRC in run release_1_0 ran the kit's deck without its
+  extra rules, which sign-off leaves out for a release of over 10,000
+  cells, and checked no density. The RAMs are black boxes in DRC and LVS.
 - Insertion delay is tabulated at the slow corner only.
 
 Known limitations

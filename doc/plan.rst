@@ -7,9 +7,12 @@ as ``u_port0`` to ``u_port3``, in a column along the west edge. The top level
 ``sorata_upsr`` holds the selector, the read side, the registers and the clock
 gates, in a strip east of the column and a narrow strip west of it. The
 behaviour is stated in the Sorata-UPSR specification and the ports and
-registers in the Sorata-UPSR interface. Both levels were signed off on
-commit fd2a29a by run make_signoff_1, and a measured figure names the run
-that made it.
+registers in the Sorata-UPSR interface. Release 1.0 is run release_1_0 on
+commit 7dd9ff3, which rebuilt both levels from a clean checkout to GDS, and
+the partition passed its sign-off in that run. The figures of the top are
+filled from it where they name it. Every other measured figure names the run
+that made it. Run make_signoff_1 signed off the earlier layouts of both
+levels on commit fd2a29a.
 
 Clocks and modes
 ----------------
@@ -206,13 +209,13 @@ the sign-off size check holds each synthesized netlist to 1.5 times that.
      - ``sorata_upsr``
      - run
    * - cells after synthesis, RAMs and partitions apart
-     - 17,511
-     - 40,664
-     - make_signoff_1, sign-off ``size``
+     - 17,481
+     - 40,663
+     - release_1_0, the partition's sign-off ``size`` and the top's synthesis report
    * - cells after synthesis, RAMs and partitions included
-     - 17,515
-     - 40,669
-     - make_signoff_1
+     - 17,485
+     - 40,668
+     - release_1_0
    * - estimate
      - 15,000
      - 14,000
@@ -224,15 +227,15 @@ the sign-off size check holds each synthesized netlist to 1.5 times that.
    * - registers
      - 7,217
      - 9,304
-     - upsr_port_engines, make_signoff_1 (flop count of the idle ratio)
+     - release_1_0
    * - register clock gates
      - 980
      - 87, and the nine root gates
-     - upsr_port_clock_gating, sorata_upsr_cts_1
+     - release_1_0
    * - cells routed, without fill
-     - 25,601 and 4 RAMs
-     - 52,688, the 4 partitions and the RAM
-     - upsr_port_route_2, sorata_upsr_route_4
+     - 25,826 and 4 RAMs
+     - 52,826, the 4 partitions and the RAM
+     - release_1_0
    * - die
      - 1,600.32 x 1,013.04 um
      - 2,067.84 x 4,165.56 um
@@ -240,26 +243,22 @@ the sign-off size check holds each synthesized netlist to 1.5 times that.
    * - core
      - 1,580.2 x 990.4 um (1,564,927 um2)
      - the die
-     - make_signoff_1
+     - release_1_0
    * - utilization at the floorplan
      - 52%
      - 52% of the top strip, by its sizing
      - target
    * - utilization after placement
-     - 53.8% (841,475 um2 of cells and RAMs)
-     - not in a run record
-     - upsr_port_clock_gating
+     - 54.2% (848,136 um2 of cells and RAMs)
+     - 47.4% of the rows
+     - release_1_0
    * - utilization routed
-     - 56.7% (cells and RAMs over the core)
-     - 49.4% of the rows
-     - upsr_port_route_2, sorata_upsr_route_4
+     - 57.1% (cells and RAMs over the core)
+     - 49.6% of the rows
+     - release_1_0
 
-The routed layouts of run make_signoff_1 are those of runs
-upsr_port_route_2 and sorata_upsr_route_4, rebuilt to the same
-``final.def``.
-
-The partition's 17,515 cells are 17% over its estimate, at the engine count
-that gives the fewest cells. The top's 40,669 cells are 2.9 times its
+The partition's 17,485 cells are 17% over its estimate, at the engine count
+that gives the fewest cells. The top's 40,668 cells are 2.9 times its
 estimate, and its 9,304 registers 2.8 times the planned 3,300. The plan kept
 the per-copy state in the state RAM, but one RAM cannot serve the 192 copies
 that reach H3 together in row 4 (review row R2). The read pointer, the
@@ -268,8 +267,8 @@ registers. The read side is also split into a read scheduler for each port and
 a pointer generator for each ring, each with its descriptor and pipeline
 registers. The split gave 41,400 cells at its commit (run
 sorata_upsr_place_2), and the changes that followed brought the count to
-40,669. No function was added or removed to meet the estimate. Both levels
-stay under their size check. The block holds 4 x 17,515 + 40,669 - 4 = 110,725
+40,668. No function was added or removed to meet the estimate. Both levels
+stay under their size check. The block holds 4 x 17,485 + 40,668 - 4 = 110,604
 synthesized cells, the 17 RAMs among them, against the 74,000 of the first
 estimate.
 
@@ -398,7 +397,7 @@ rounds of this trim were needed. The trunks hold 204 cells on the routed top
      - 1.78 to 1.79
 
 The last column is the gate and the tree after it. Of that, the partition's
-tree takes 0.862 ns on sys_clk and 1.455 ns on rx_clk (run upsr_port_route_1),
+tree takes 0.866 ns on sys_clk and 1.208 ns on rx_clk (run release_1_0),
 and the top region's tree reached its 8,548 sinks through 1,291 buffers at
 1.72 to 1.99 ns (run sorata_upsr_cts_1). The plan expected about 1.1 ns after
 each gate. The partition's sys_clk tree is shorter than that, and its rx_clk
@@ -554,15 +553,15 @@ Both levels are extracted with the platform's nominal rules, the
 capacitance taken 1.12 times at the slow corner and 0.88 times at the fast
 one, as sign-off reads them.
 
-.. list-table:: Worst slack over both modes and corners, signed-off layouts (run make_signoff_1), ns
+.. list-table:: Worst slack over both modes and corners, the partition from run release_1_0 and the other rows from run make_signoff_1, ns
    :header-rows: 1
 
    * - check
      - setup
      - hold
    * - ``upsr_port``, sign-off
-     - 0.265
-     - 0.046
+     - 0.393
+     - 0.063
    * - ``sorata_upsr``, sign-off, partitions as their Liberty views
      - 0.163
      - 0.065
@@ -577,11 +576,10 @@ The top's sign-off reads the partitions as their Liberty views, and the paths
 across the boundary are timed by ``scripts/flat_timing`` with both levels'
 parasitics stitched at the partition pins. The top's worst setup path is the
 scan input of chain 1 into ``u_port0``, bounded to one sys_clk period in the
-functional mode (run sorata_upsr_signoff_4). The earlier layouts of runs
-upsr_port_route_1 and sorata_upsr_route_2 gave these slacks by clock in the
-functional mode.
+functional mode (run sorata_upsr_signoff_4). The final stage of each level
+in run release_1_0 gave these slacks by clock in the functional mode.
 
-.. list-table:: Worst slack of the functional mode by clock (runs upsr_port_route_1 and sorata_upsr_route_2), ns
+.. list-table:: Worst slack of the functional mode by clock (run release_1_0), ns
    :header-rows: 1
 
    * - level and clock
@@ -590,30 +588,30 @@ functional mode.
      - setup fast
      - hold fast
    * - ``upsr_port``, any clock
-     - 0.774
-     - 0.242
-     - 0.611
-     - 0.065
+     - 0.411
+     - 0.225
+     - 0.534
+     - 0.081
    * - ``sorata_upsr``, sys_clk
-     - 0.205
-     - 0.304
-     - 3.035
-     - 0.102
+     - 0.487
+     - 0.303
+     - 3.048
+     - 0.103
    * - ``sorata_upsr``, rx_clk0 to rx_clk3
-     - 2.606 to 2.684
-     - 0.326 to 0.461
-     - 1.267 to 1.299
-     - 0.137 to 0.166
+     - 2.576 to 2.779
+     - 0.263 to 0.495
+     - 1.216 to 1.309
+     - 0.137 to 0.173
    * - ``sorata_upsr``, hclk
-     - 4.358
+     - 4.746
      - 0.340
-     - 6.223
-     - 0.091
+     - 6.423
+     - 0.105
 
 On those layouts the partition's worst setup at slow was recovery from
 ``sys_rst_n``, and at fast the line input into the capture registers. In the
-shift mode the partition met setup by 5.9 ns, and the top by 2.941 ns with
-0.091 ns of hold at the fast corner.
+shift mode the partition met setup by 5.8 ns, and the top by 4.399 ns with
+0.103 ns of hold at the fast corner.
 
 Post-route ECO
 --------------
@@ -647,13 +645,13 @@ the trunks, the ungated branches and the hclk tree, which gave an estimated
 idle ratio of about 1 to 2% of full load. ``scripts/idle_ratio`` measures it
 from the idle and workload bench runs on the final netlists.
 
-.. list-table:: Power, typical corner (run make_signoff_1)
+.. list-table:: Power, typical corner (block power from run release_1_0, idle figures from run make_signoff_1)
    :header-rows: 1
 
    * - figure
      - value
    * - block power over the workload's window of plain traffic at full load
-     - 207.7 mW, each partition counted with the 32.82 mW of its own run
+     - 208.9 mW, each partition counted with the 32.78 mW of its own run
    * - standard-cell power at full load and in idle
      - 177.6 mW and 4.968 mW, an idle ratio of 2.80%
    * - flops behind the nine root gates
@@ -685,7 +683,7 @@ and one strap runs along the middle of each channel. The state RAM's Metal4
 supply pins run east to west once it is turned, in parallel with Metal5 and
 TopMetal2. Its TopMetal1 straps cross them and are stacked down to them.
 
-.. list-table:: Static IR drop (run make_signoff_1)
+.. list-table:: Static IR drop (partition from run release_1_0, top and sum from run make_signoff_1)
    :header-rows: 1
 
    * - level
@@ -693,8 +691,8 @@ TopMetal2. Its TopMetal1 straps cross them and are stacked down to them.
      - VSS
      - limit
    * - ``upsr_port``, fed over its TopMetal1 pins
-     - 0.044%
-     - 0.046%
+     - 0.034%
+     - 0.058%
      - 1.5%
    * - ``sorata_upsr``, fed along its TopMetal2 straps
      - 0.099%
@@ -773,7 +771,8 @@ fabric port. Its runs are these.
      - the conditions of earlier surviving mutants, driven from the top's ports, with only outputs checked
 
 The run ``directed`` is described in run record bench_directed. All seven runs
-passed in the sign-off of both levels in run make_signoff_1.
+passed in the partition's sign-off of run release_1_0 and in the top's
+sign-off of run make_signoff_1.
 ``scripts/xcheck_reset`` adds a four-state run from power-up on the RTL and
 the netlists, and ``scripts/scan_flush`` shifts each chain of the final
 netlists.
@@ -781,7 +780,8 @@ netlists.
 Targets
 -------
 
-The status column gives the result of run make_signoff_1 unless it names
+The status column gives the result of run release_1_0 for the partition and
+of run make_signoff_1 for the top and the project's checks, unless it names
 another run.
 
 .. list-table::
@@ -884,5 +884,6 @@ run with the workload's and counts the flops behind root gates.
 
 In run make_signoff_1 the whole sign-off of each level ended in SIGNOFF PASS,
 and the project's checks passed. The partition's RTL changed after that run
-(commit dfdd9e9, the signal-degrade window after a late frame start), and no
-layout holds that change yet.
+(commit dfdd9e9, the signal-degrade window after a late frame start). The
+layouts of run release_1_0 hold that change, and the partition's whole
+sign-off in that run ended in SIGNOFF PASS with 31 checks passed.
