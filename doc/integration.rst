@@ -441,7 +441,8 @@ Not run or not checked
   comes from a simulation without cell delays.
 - The partition's DRC in run release_1_0 ran the kit's deck without its
   extra rules, which sign-off leaves out for a release of over 10,000
-  cells, and checked no density. The RAMs are black boxes in DRC and LVS.
+  cells, and checked no density. Its RAMs are black boxes in its DRC and
+  LVS.
 - Insertion delay is tabulated at the slow corner only.
 
 Known limitations
