@@ -177,8 +177,8 @@ $(IDLE_BUILD)/netlists.hash: checks-sta-always $(filter $(IDLE_BUILD)/%,$(IDLE_S
 	test -f $(IDLE_SIM_PORT_NETLIST) || { echo "FAIL idle ratio: no partition netlist at $(IDLE_SIM_PORT_NETLIST)"; exit 1; }
 	test -f $(IDLE_SIM_TOP_NETLIST) || { echo "FAIL idle ratio: no top netlist at $(IDLE_SIM_TOP_NETLIST)"; exit 1; }
 	{ echo $(IDLE_SIM_PORT_NETLIST) $(IDLE_SIM_TOP_NETLIST); cat $(IDLE_SIM_PORT_NETLIST) $(IDLE_SIM_TOP_NETLIST); } \
-		| sha256sum > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+		| sha256sum > $@.$$$$; \
+		if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(IDLE_BUILD)/files.f: $(IDLE_BUILD)/netlists.hash $(IDLE_BUILD)/cells.v
 	printf '%s\n' scripts/idle_ratio.vlt $(IDLE_BUILD)/cells.v scripts/idle_ratio.cells.v \

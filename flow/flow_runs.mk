@@ -19,31 +19,26 @@ $(PORT_FLOW_RUN)/layout/final.v: $(IDLE_BUILD)/upsr_port.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(PORT_FLOW_RUN)/parasitics/typ_1p20V_25C.spef: build/upsr_port/upsr_port.spef
-	mkdir -p $(@D)
-	cp $< $@
+# The extractions are copied without a rule of the flow behind them, so that a copy of the
+# project that lacks a level's databases never rebuilds the level from here.
+# source, copy, capacitance factor or nothing
+define flow_spef
+$(2): checks-sta-always flow/common/parasitics.tcl
+	mkdir -p $$(@D)
+	test -f $(1) || { echo "FAIL flow runs: no extraction at $(1)"; exit 1; }
+	$(if $(3),echo 'source flow/common/parasitics.tcl; scale_spef $(1) '"$$@.$$$$$$$$"' $(3)' | tclsh,cp $(1) $$@.$$$$$$$$); \
+		if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
+endef
 
-$(PORT_FLOW_RUN)/parasitics/slow_1p08V_125C.spef: build/upsr_port/upsr_port.spef flow/common/parasitics.tcl
-	mkdir -p $(@D)
-	echo 'source flow/common/parasitics.tcl; scale_spef $< $@ [dict get $$::capacitance_factors slow]' | tclsh
-
-$(PORT_FLOW_RUN)/parasitics/fast_1p32V_m40C.spef: build/upsr_port/upsr_port.spef flow/common/parasitics.tcl
-	mkdir -p $(@D)
-	echo 'source flow/common/parasitics.tcl; scale_spef $< $@ [dict get $$::capacitance_factors fast]' | tclsh
+$(eval $(call flow_spef,build/upsr_port/upsr_port.spef,$(PORT_FLOW_RUN)/parasitics/typ_1p20V_25C.spef,))
+$(eval $(call flow_spef,build/upsr_port/upsr_port.spef,$(PORT_FLOW_RUN)/parasitics/slow_1p08V_125C.spef,[dict get $$$$::capacitance_factors slow]))
+$(eval $(call flow_spef,build/upsr_port/upsr_port.spef,$(PORT_FLOW_RUN)/parasitics/fast_1p32V_m40C.spef,[dict get $$$$::capacitance_factors fast]))
 
 # top
 $(TOP_FLOW_RUN)/layout/final.v: $(IDLE_BUILD)/sorata_upsr.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_FLOW_RUN)/parasitics/slow_1p08V_125C.spef: build/sorata_upsr/sorata_upsr_slow.spef
-	mkdir -p $(@D)
-	cp $< $@
-
-$(TOP_FLOW_RUN)/parasitics/typ_1p20V_25C.spef: build/sorata_upsr/sorata_upsr.spef
-	mkdir -p $(@D)
-	cp $< $@
-
-$(TOP_FLOW_RUN)/parasitics/fast_1p32V_m40C.spef: build/sorata_upsr/sorata_upsr_fast.spef
-	mkdir -p $(@D)
-	cp $< $@
+$(eval $(call flow_spef,build/sorata_upsr/sorata_upsr_slow.spef,$(TOP_FLOW_RUN)/parasitics/slow_1p08V_125C.spef,))
+$(eval $(call flow_spef,build/sorata_upsr/sorata_upsr.spef,$(TOP_FLOW_RUN)/parasitics/typ_1p20V_25C.spef,))
+$(eval $(call flow_spef,build/sorata_upsr/sorata_upsr_fast.spef,$(TOP_FLOW_RUN)/parasitics/fast_1p32V_m40C.spef,))

@@ -93,8 +93,8 @@ $(foreach index,$(shell seq 1 3 $(words $(HANDOFF_TOP_FILES))),$(eval $(call han
 # The commit is kept in a stamp that changes only with it, and every manifest names it.
 $(HANDOFF_BUILD)/commit.txt: FORCE
 	@mkdir -p $(@D)
-	@git describe --always --dirty > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@git describe --always --dirty > $@.$$$$; \
+		if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(HANDOFF_BUILD)/upsr_port/manifest.rst: $(call handoff_names,upsr_port,$(HANDOFF_PORT_FILES)) \
 		$(HANDOFF_BUILD)/commit.txt $(HANDOFF_FLOW)/manifest.py

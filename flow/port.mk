@@ -29,8 +29,8 @@ port-engines:
 # names and contents and is rewritten only when that hash differs.
 define port_stamp
 	@mkdir -p $(@D)
-	@{ echo $(filter-out FORCE,$^); cat $(filter-out FORCE,$^); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo $(filter-out FORCE,$^); cat $(filter-out FORCE,$^); } | sha256sum > $@.$$$$; \
+		if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 $(PORT_BUILD)/synth.hash: $(PORT_SOURCES) $(PORT_SDC) tools/synth.tcl FORCE

@@ -33,8 +33,8 @@ top-views: $(TOP_BUILD)/sorata_upsr.lef $(foreach corner,slow fast,$(TOP_BUILD)/
 # names and contents and is rewritten only when that hash differs.
 define top_stamp
 	@mkdir -p $(@D)
-	@{ echo $(filter-out FORCE,$^); cat $(filter-out FORCE,$^); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo $(filter-out FORCE,$^); cat $(filter-out FORCE,$^); } | sha256sum > $@.$$$$; \
+		if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 $(TOP_BUILD)/synth.hash: $(TOP_SOURCES) $(TOP_SDC) $(PORT_LIB) $(PORT_LEF) tools/synth.tcl FORCE

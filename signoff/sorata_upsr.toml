@@ -129,7 +129,7 @@ release = true
 # therefore read each level's flow layout and extraction (make flow-runs), which exist before either run.
 [[fault]]
 name = "clock_table_slow_leaf"
-build = "sed -i -f tests/cases/clock_table_slow_leaf.sed build/upsr_port/final.v"
+build = "make PORT_RUN=build/checks_sta/flow/upsr_port TOP_RUN=build/checks_sta/flow/sorata_upsr flow-runs && sed -i -f tests/cases/clock_table_slow_leaf.sed build/checks_sta/flow/upsr_port/layout/final.v"
 command = "make PORT_RUN=build/checks_sta/flow/upsr_port TOP_RUN=build/checks_sta/flow/sorata_upsr flow-runs clock-table"
 says = "FAIL     sys_clk"
 release = true
@@ -138,7 +138,7 @@ needs = ["build/upsr_port/final.def", "build/upsr_port/upsr_port.lef", "build/up
 
 [[fault]]
 name = "flat_timing_slow_leaf"
-build = "sed -i -f tests/cases/clock_table_slow_leaf.sed build/upsr_port/final.v"
+build = "make PORT_RUN=build/checks_sta/flow/upsr_port TOP_RUN=build/checks_sta/flow/sorata_upsr flow-runs && sed -i -f tests/cases/clock_table_slow_leaf.sed build/checks_sta/flow/upsr_port/layout/final.v"
 command = "make PORT_RUN=build/checks_sta/flow/upsr_port TOP_RUN=build/checks_sta/flow/sorata_upsr flow-runs flat-timing"
 says = "FAIL func fast hold sys_clk: WNS -"
 release = true
@@ -156,12 +156,13 @@ says = "FAIL sorata_upsr VDD"
 release = true
 
 # The judging step reads the activity already written, so the simulation is not run again: the
-# workload's activity stands in for idle.
+# workload's activity stands in for idle. make echoes recipes that hold other FAIL texts of the
+# idle ratio, so the catch is the ratio's own line.
 [[fault]]
 name = "idle_ratio_busy_idle"
 build = "cp build/checks_sta/idle/workload.saif build/checks_sta/idle/idle.saif"
 command = "make -o build/checks_sta/idle/idle.saif -o build/checks_sta/idle/workload.saif PORT_RUN=build/checks_sta/flow/upsr_port TOP_RUN=build/checks_sta/flow/sorata_upsr flow-runs idle-ratio"
-says = "FAIL idle ratio"
+says = "FAIL idle ratio: 100.00% of the workload"
 release = true
 needs = ["build/checks_sta/idle/workload.saif", "build/checks_sta/idle/idle.saif", "build/upsr_port/final.def",
     "build/upsr_port/upsr_port.lef", "build/upsr_port/upsr_port.spef", "build/sorata_upsr/final.def",
