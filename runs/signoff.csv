@@ -10,7 +10,7 @@ sorata_upsr,exceptions,45
 sorata_upsr,hold_slack_ns,0.101522
 sorata_upsr,max_delays_ns,40.208
 sorata_upsr,period_ns,7.348
-sorata_upsr,power_mw,77.8144
+sorata_upsr,power_mw,208.926
 sorata_upsr,setup_slack_ns,0.469408
 sorata_upsr,synth_cells,40663
 sorata_upsr,timed_endpoints,48446
