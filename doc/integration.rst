@@ -15,10 +15,11 @@ derived in the Sorata-UPSR plan.
 
 Release 1.0 is run release_1_0 on commit 7dd9ff3, which rebuilt both levels
 from a clean checkout to GDS, and the partition passed its sign-off in that
-run. The figures of the top are filled from it where a table names it. Every
+run. The top's sign-off in that run failed its ``faults`` check only, as the
+Sorata-UPSR plan (Targets) gives, so release 1.0 is not signed off. The
+figures of both levels are filled from it where a table names it. Every
 other measured figure names the run that made it, a run record in
-``runs/``. Run make_signoff_1 signed off the earlier layouts of both levels on
-commit fd2a29a. Each figure stands in one table only, so that a later run can
+``runs/``. Each figure stands in one table only, so that a later run can
 renew it there.
 
 Outline
@@ -133,15 +134,15 @@ one of these two budgets. With the 11 ns and 8 ns AHB delays the block has
 20 - 11 - 0.6 = 8.4 ns for its inputs and 20 - 8 - 0.6 = 11.4 ns for its
 outputs.
 
-.. list-table:: Port timing results (run make_signoff_1)
+.. list-table:: Port timing results (run release_1_0)
    :header-rows: 1
 
    * - check
      - result
    * - fabric port against the top region's mean arrival
-     - setup slack 2.439 ns, hold slack 0.475 ns
+     - setup slack 2.587 ns, hold slack 0.497 ns
    * - every port budget, both modes, slow and fast
-     - met in the top's sign-off timing
+     - met in the top's sign-off timing, worst output setup slack 0.755 ns and output hold slack 0.169 ns
 
 While the top region is in reset or stopped, ``fab_valid`` and ``fab_sof``
 are low and ``fab_data`` is zero. Once it runs, ``fab_valid`` is high on 4
@@ -189,27 +190,27 @@ it meets its target within 0.1 ns. The root gates are closed for every
 unprovisioned port and every port in loss of signal, and opened by
 ``scan_en``.
 
-.. list-table:: Insertion and skew by region, slow corner (run make_signoff_1)
+.. list-table:: Insertion and skew by region, slow corner (run release_1_0)
    :header-rows: 1
 
    * - region
      - mean ns
      - spread ns
    * - sys_clk ``u_port0`` to ``u_port3``
-     - 5.100, 5.092, 5.106, 5.056
-     - 0.089 each
+     - 5.100, 5.082, 5.091, 5.048
+     - 0.071 each
    * - sys_clk top region
-     - 5.110
-     - 0.185
+     - 5.045
+     - 0.183
    * - sys_clk across the hierarchy
-     - 5.104
-     - 0.250
+     - 5.055
+     - 0.183
    * - rx_clk0 to rx_clk3
-     - 4.639, 4.616, 4.623, 4.641
-     - 0.152, 0.136, 0.141, 0.188
+     - 4.543, 4.575, 4.571, 4.553
+     - 0.145 each
    * - hclk
-     - 2.648
-     - 0.461
+     - 2.710
+     - 0.358
 
 The clock table (Clock insertion and skew) holds the same measurement with
 the sink counts and the trunk's arrival at each of the nine root gates. Insertion was measured at the slow corner only.
@@ -217,10 +218,10 @@ the sink counts and the trunk's arrival at each of the nine root gates. Insertio
 The partition's Liberty views are extracted with the technology LEF's
 resistance per cut and with sign-off's capacitance at each corner, so the
 load of their clock pins (61 fF on sys_clk and 87 fF on rx_clk at the slow
-corner) and the latency behind them are those of sign-off's extraction. The
-earliest and latest register of each clock lie within 0.03 ns of a flat
-analysis of both levels, 0.012 to 0.026 ns later (``make view-latency``, run
-record views_clock_load). The top's trunks are balanced to the views as they
+corner, run record views_clock_load) and the latency behind them are those of
+sign-off's extraction. The earliest and latest register of each clock lie
+within 0.03 ns of a flat analysis of both levels, 0.013 to 0.026 ns later
+(``make view-latency``, run release_1_0). The top's trunks are balanced to the views as they
 are, with no allowance added.
 
 Resets
@@ -292,7 +293,7 @@ synchronizers. The shift constraints give the tester 40% of the 50 ns
 period on each side of a chain. In functional operation both pins must be
 low, and ``scan_out`` is then known from reset on.
 
-.. list-table:: Scan chains (run sorata_upsr_scan_xcheck, partition chains again in run checks_sta_final)
+.. list-table:: Scan chains (scan flush run again on the build of run release_1_0)
    :header-rows: 1
 
    * - chains
@@ -306,7 +307,7 @@ low, and ``scan_out`` is then known from reset on.
      - 870 each
    * - 8, 9
      - ``sys_clk``
-     - 4,375 and 4,378
+     - 4,360 and 4,362
    * - 10
      - ``hclk``
      - 534
@@ -315,9 +316,12 @@ low, and ``scan_out`` is then known from reset on.
      - 12 each
 
 The longest chain takes 6,347 x 50 ns = 317 us to load. In run
-make_signoff_1 the scan flush shifted a pattern through every chain of the
-final netlists, and the four-state check found every control output known
-after reset, on the RTL and on both netlists.
+release_1_0 the four-state check found every control output known after
+reset, on the RTL and on both netlists. The scan flush of that run failed on a
+race between two make calls, not on the design. Run again alone on the same
+build after the run, it shifted a pattern through every chain of both final
+netlists and printed SCAN FLUSH PASS for ``upsr_port`` and for
+``sorata_upsr``.
 
 Power
 -----
@@ -347,7 +351,7 @@ top's TopMetal2 straps, which the chip's grid joins from above.
 The TopMetal2 pitch is (1,013.04 + 37.8) / 14 = 75.06 um, so every partition
 sees the same straps and one strap runs along the middle of each channel.
 
-.. list-table:: Power and static IR drop (block power and the partition's drop from run release_1_0, the other rows from run make_signoff_1)
+.. list-table:: Power and static IR drop (run release_1_0)
    :header-rows: 1
 
    * - figure
@@ -355,15 +359,15 @@ sees the same straps and one strap runs along the middle of each channel.
    * - block power, typical corner, workload window of plain traffic at full load
      - 208.9 mW, each partition counted with the 32.78 mW of its own run
    * - standard-cell power at full load and in idle
-     - 177.6 mW and 4.968 mW, a ratio of 2.80% against the limit of 15%
+     - 179.6 mW and 5.008 mW, a ratio of 2.79% against the limit of 15%
    * - flops behind the nine root gates
      - 37,399 of 38,172 (98.0%) against at least 90%
    * - static IR drop of the partition, VDD and VSS
      - 0.034% and 0.058% against 1.5%
    * - static IR drop of the top, VDD and VSS
-     - 0.099% and 0.139% against 1.5%
+     - 0.137% and 0.113% against 1.5%
    * - sum of both levels at a partition, VDD and VSS
-     - 0.244% and 0.081% against 3%
+     - 0.248% and 0.093% against 3%
 
 Idle means every port unprovisioned with all clocks running, so that all
 nine root gates are closed. The power figures are taken from the bench's
@@ -442,7 +446,9 @@ Not run or not checked
 - The partition's DRC in run release_1_0 ran the kit's deck without its
   extra rules, which sign-off leaves out for a release of over 10,000
   cells, and checked no density. Its RAMs are black boxes in its DRC and
-  LVS.
+  LVS. The top's DRC in that run likewise ran without the extra rules and
+  checked no density, and its DRC and LVS take the partition and the state
+  RAM as black boxes.
 - Insertion delay is tabulated at the slow corner only.
 
 Known limitations
@@ -456,9 +462,9 @@ Known limitations
   ``-to``, which the timing model cannot hold, so they are tighter than the
   top's own constraints.
 - The top's views read the AHB side early at the slow corner. ``hrdata``
-  leaves up to 0.379 ns later than the slow view says, and AHB input setup
-  is up to 0.170 ns short of flat timing, both within the view check's
-  0.400 ns tolerance for hclk (run record view_check_1). The cause was not
+  leaves up to 0.179 ns later than the slow view says, and AHB input setup
+  is up to 0.094 ns short of flat timing, both within the view check's
+  0.400 ns tolerance for hclk (run release_1_0). The cause was not
   found.
 - The RAMs' BIST ports are not brought out, so the block has no memory
   BIST.

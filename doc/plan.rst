@@ -9,8 +9,9 @@ gates, in a strip east of the column and a narrow strip west of it. The
 behaviour is stated in the Sorata-UPSR specification and the ports and
 registers in the Sorata-UPSR interface. Release 1.0 is run release_1_0 on
 commit 7dd9ff3, which rebuilt both levels from a clean checkout to GDS, and
-the partition passed its sign-off in that run. The figures of the top are
-filled from it where they name it. Every other measured figure names the run
+the partition passed its sign-off in that run. The top's sign-off in that run
+failed its ``faults`` check only, so release 1.0 is not signed off (see
+Targets). The figures of both levels are filled from it where they name it. Every other measured figure names the run
 that made it. Run make_signoff_1 signed off the earlier layouts of both
 levels on commit fd2a29a.
 
@@ -380,21 +381,21 @@ wires left the branches up to 0.26 ns short of the placement estimates. Three
 rounds of this trim were needed. The trunks hold 204 cells on the routed top
 (run sorata_upsr_cts_1).
 
-.. list-table:: Arrival at the root gates, slow corner (run make_signoff_1)
+.. list-table:: Arrival at the root gates, slow corner (run release_1_0)
    :header-rows: 1
 
    * - gate
      - arrival ns
      - region's mean less the arrival, ns
    * - four partitions, sys_clk
-     - 3.594 to 3.638
-     - 1.46 to 1.47
+     - 3.638 to 3.688
+     - 1.41
    * - top region, sys_clk
-     - 3.232
-     - 1.88
+     - 2.714
+     - 2.33
    * - four partitions, rx_clk
-     - 2.839 to 2.863
-     - 1.78 to 1.79
+     - 2.717 to 2.748
+     - 1.82 to 1.83
 
 The last column is the gate and the tree after it. Of that, the partition's
 tree takes 0.866 ns on sys_clk and 1.208 ns on rx_clk (run release_1_0),
@@ -415,7 +416,7 @@ Each ``rx_clkN`` enters on the west edge beside partition N and has a stem
 and a split in the west strip, with a branch to its gate at the partition's
 ``rx_clk`` pin and one to its always-on registers. ``hclk`` enters on the
 north edge, is not gated, and has one tree from its pin to the AHB bank.
-Its registers spread over 0.461 ns (run make_signoff_1), because the tree
+Its registers spread over 0.358 ns (run release_1_0), because the tree
 builder does not balance the branches behind the bank's 87 gates against
 the rest of the tree.
 ``hclk`` has no skew target.
@@ -457,7 +458,7 @@ separate figure. The rx_clk target puts the capture edge near the middle of
 the input eye, and the sys_clk target lines the fabric registers up with the
 TSI, which is clocked 5.1 ns after the pin.
 
-Run make_signoff_1 measured each region within its target, with both levels'
+Run release_1_0 measured each region within its target, with both levels'
 layouts and parasitics read together, as the clock table (Clock insertion and
 skew) gives. The top flow's table takes a partition's registers from the
 latency of its timing view, which reads 0.09 ns (sys_clk) and 0.06 ns (rx_clk)
@@ -473,11 +474,11 @@ loss-of-signal synchronizers, the register bridge and handshakes) therefore
 hang on ungated branches of the same latency, taken from the trunk beside the
 gates.
 
-A partition's sys_clk gate sees its clock at 3.594 ns at the earliest (run
-make_signoff_1), while its enable register launches at 5.1 ns. The enable has
-3.594 + 7.348 - 5.1 - 0.25 = 5.59 ns to the gate's next rising edge, less the
-gate's setup and a little OCV. The top region's gate, at 3.232 ns, leaves 5.23
-ns, and an rx gate at 2.839 ns leaves 2.839 + 12.86 - 4.6 - 0.4 = 10.70 ns.
+A partition's sys_clk gate sees its clock at 3.638 ns at the earliest (run
+release_1_0), while its enable register launches at 5.1 ns. The enable has
+3.638 + 7.348 - 5.1 - 0.25 = 5.64 ns to the gate's next rising edge, less the
+gate's setup and a little OCV. The top region's gate, at 2.714 ns, leaves 4.71
+ns, and an rx gate at 2.717 ns leaves 2.717 + 12.86 - 4.6 - 0.4 = 10.58 ns.
 Each enable register stands beside its gate and drives the ``GATE`` pin
 directly, which keeps the path's margin if the trunk changes. ``scan_en``
 drives the test enable of each gate.
@@ -553,7 +554,7 @@ Both levels are extracted with the platform's nominal rules, the
 capacitance taken 1.12 times at the slow corner and 0.88 times at the fast
 one, as sign-off reads them.
 
-.. list-table:: Worst slack over both modes and corners, the partition from run release_1_0 and the other rows from run make_signoff_1, ns
+.. list-table:: Worst slack over both modes and corners (run release_1_0), ns
    :header-rows: 1
 
    * - check
@@ -563,20 +564,21 @@ one, as sign-off reads them.
      - 0.393
      - 0.063
    * - ``sorata_upsr``, sign-off, partitions as their Liberty views
-     - 0.163
-     - 0.065
-   * - flat, inside the top
-     - met
-     - 0.026
-   * - flat, partition into the top
-     - met
-     - 0.270
+     - 0.469
+     - 0.102
+   * - flat, both levels
+     - 0.453
+     - 0.050
+   * - flat, paths across the partition boundary
+     - 0.453
+     - 0.384
 
 The top's sign-off reads the partitions as their Liberty views, and the paths
 across the boundary are timed by ``scripts/flat_timing`` with both levels'
-parasitics stitched at the partition pins. The top's worst setup path is the
-scan input of chain 1 into ``u_port0``, bounded to one sys_clk period in the
-functional mode (run sorata_upsr_signoff_4). The final stage of each level
+parasitics stitched at the partition pins. The top's worst setup path runs
+from the partition pin ``ps_sd[37]`` of ``u_port3`` into ``u_read_sched3``, in
+the functional mode at the slow corner. In flat timing the worst hold slack
+lies inside a partition, at a RAM address pin on rx_clk at the fast corner. The final stage of each level
 in run release_1_0 gave these slacks by clock in the functional mode.
 
 .. list-table:: Worst slack of the functional mode by clock (run release_1_0), ns
@@ -645,7 +647,7 @@ the trunks, the ungated branches and the hclk tree, which gave an estimated
 idle ratio of about 1 to 2% of full load. ``scripts/idle_ratio`` measures it
 from the idle and workload bench runs on the final netlists.
 
-.. list-table:: Power, typical corner (block power from run release_1_0, idle figures from run make_signoff_1)
+.. list-table:: Power, typical corner (run release_1_0)
    :header-rows: 1
 
    * - figure
@@ -653,7 +655,7 @@ from the idle and workload bench runs on the final netlists.
    * - block power over the workload's window of plain traffic at full load
      - 208.9 mW, each partition counted with the 32.78 mW of its own run
    * - standard-cell power at full load and in idle
-     - 177.6 mW and 4.968 mW, an idle ratio of 2.80%
+     - 179.6 mW and 5.008 mW, an idle ratio of 2.79%
    * - flops behind the nine root gates
      - 37,399 of 38,172 (98.0%)
 
@@ -683,7 +685,7 @@ and one strap runs along the middle of each channel. The state RAM's Metal4
 supply pins run east to west once it is turned, in parallel with Metal5 and
 TopMetal2. Its TopMetal1 straps cross them and are stacked down to them.
 
-.. list-table:: Static IR drop (partition from run release_1_0, top and sum from run make_signoff_1)
+.. list-table:: Static IR drop (run release_1_0)
    :header-rows: 1
 
    * - level
@@ -695,12 +697,12 @@ TopMetal2. Its TopMetal1 straps cross them and are stacked down to them.
      - 0.058%
      - 1.5%
    * - ``sorata_upsr``, fed along its TopMetal2 straps
-     - 0.099%
-     - 0.139%
+     - 0.137%
+     - 0.113%
      - 1.5%
    * - sum at a partition, the partition's drop and the top's at that partition
-     - 0.244%
-     - 0.081%
+     - 0.248%
+     - 0.093%
      - 3%
 
 Each level's drop is measured by that level's sign-off at the workload's power
@@ -771,8 +773,7 @@ fabric port. Its runs are these.
      - the conditions of earlier surviving mutants, driven from the top's ports, with only outputs checked
 
 The run ``directed`` is described in run record bench_directed. All seven runs
-passed in the partition's sign-off of run release_1_0 and in the top's
-sign-off of run make_signoff_1.
+passed in the sign-off of each level in run release_1_0.
 ``scripts/xcheck_reset`` adds a four-state run from power-up on the RTL and
 the netlists, and ``scripts/scan_flush`` shifts each chain of the final
 netlists.
@@ -780,9 +781,8 @@ netlists.
 Targets
 -------
 
-The status column gives the result of run release_1_0 for the partition and
-of run make_signoff_1 for the top and the project's checks, unless it names
-another run.
+The status column gives the result of run release_1_0 at both levels and of
+the project's checks in that run, unless it names another run.
 
 .. list-table::
    :header-rows: 1
@@ -810,7 +810,7 @@ another run.
    * - fabric output
      - 3.7 ns against the mean arrival
      - sign-off ``sdc``, ``slack`` and ``clocks``, ``scripts/clock_table``
-     - met, setup slack 2.439 ns and hold slack 0.475 ns with the top region's mean 0.010 ns from 5.1 ns
+     - met, setup slack 2.587 ns and hold slack 0.497 ns with the top region's mean 0.055 ns earlier than 5.1 ns
    * - AHB
      - input 11 ns, output 8 ns
      - sign-off ``sdc`` and ``slack``
@@ -862,11 +862,11 @@ another run.
    * - DRC and LVS
      - the kit's decks, no waiver
      - sign-off ``drc`` and ``lvs``
-     - clean at both levels, the top with the extra rules
+     - clean at both levels, without the kit's extra rules and without a density check
    * - scan
      - chains by domain, shift at 20 MHz
      - ``scripts/scan_flush``, ``scripts/check_floorplan``
-     - 15 chains flushed on the final netlists
+     - 15 chains flushed on the final netlists when run again after run release_1_0 on its build (the flush failed in the run, see below)
    * - reset
      - no control output unknown after reset
      - ``scripts/xcheck_reset``
@@ -887,3 +887,16 @@ and the project's checks passed. The partition's RTL changed after that run
 (commit dfdd9e9, the signal-degrade window after a late frame start). The
 layouts of run release_1_0 hold that change, and the partition's whole
 sign-off in that run ended in SIGNOFF PASS with 31 checks passed.
+
+The top's whole sign-off in run release_1_0 ended in SIGNOFF FAIL, with 31
+checks passed and the ``faults`` check failed, because only 3 of its 7 planted
+faults were caught. The faults ``clock_table_slow_leaf`` and
+``flat_timing_slow_leaf`` could not be built, because sign-off's copy of the
+project lacks the partition's final netlist. The command of
+``idle_ratio_busy_idle`` prints its failure without the fault too, and no bench
+item failed under ``fill_latency_past_bound``. Release 1.0 is therefore not
+signed off. Every other figure of that run is valid. The project's checks in
+that run passed, except the scan flush, which failed on a race between two
+make calls and not on the design. The flush was run again alone on the same
+build after the run, and printed SCAN FLUSH PASS for ``upsr_port`` and for
+``sorata_upsr``.
