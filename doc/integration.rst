@@ -221,8 +221,8 @@ load of their clock pins (61 fF on sys_clk and 87 fF on rx_clk at the slow
 corner, run record views_clock_load) and the latency behind them are those of
 sign-off's extraction. The earliest and latest register of each clock lie
 within 0.03 ns of a flat analysis of both levels, 0.013 to 0.026 ns later
-(``make view-latency``, run release_1_0). The top's trunks are balanced to the views as they
-are, with no allowance added.
+(``make view-latency``, run release_1_0). The top's trunks are balanced to
+the views as they are, with no allowance added.
 
 Resets
 ------

@@ -11,9 +11,9 @@ registers in the Sorata-UPSR interface. Release 1.0 is run release_1_0 on
 commit 7dd9ff3, which rebuilt both levels from a clean checkout to GDS, and
 the partition passed its sign-off in that run. The top's sign-off in that run
 failed its ``faults`` check only, so release 1.0 is not signed off (see
-Targets). The figures of both levels are filled from it where they name it. Every other measured figure names the run
-that made it. Run make_signoff_1 signed off the earlier layouts of both
-levels on commit fd2a29a.
+Targets). The figures of both levels are filled from it where they name it.
+Every other measured figure names the run that made it. Run make_signoff_1
+signed off the earlier layouts of both levels on commit fd2a29a.
 
 Clocks and modes
 ----------------
@@ -578,8 +578,9 @@ across the boundary are timed by ``scripts/flat_timing`` with both levels'
 parasitics stitched at the partition pins. The top's worst setup path runs
 from the partition pin ``ps_sd[37]`` of ``u_port3`` into ``u_read_sched3``, in
 the functional mode at the slow corner. In flat timing the worst hold slack
-lies inside a partition, at a RAM address pin on rx_clk at the fast corner. The final stage of each level
-in run release_1_0 gave these slacks by clock in the functional mode.
+lies inside a partition, at a RAM address pin on rx_clk at the fast corner.
+The final stage of each level in run release_1_0 gave these slacks by clock
+in the functional mode.
 
 .. list-table:: Worst slack of the functional mode by clock (run release_1_0), ns
    :header-rows: 1
