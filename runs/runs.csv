@@ -26,3 +26,7 @@ make_signoff_1,upsr_port,sign-off,0.265,0.000,0.046,0,0,657207
 make_signoff_1,sorata_upsr,sign-off,0.163,0.000,0.065,0,0,983269
 views_clock_load,sorata_upsr,timing sign-off (first rebuild; hclk port skew failed),0.119,0.000,0.093,,,
 views_clock_load,sorata_upsr,timing sign-off,0.202,0.000,0.097,,,
+record_1_0,upsr_port,sign-off figures,0.393,0.000,0.063,0,0,663962
+record_1_0,sorata_upsr,sign-off figures,0.469,0.000,0.102,0,0,986794
+release_1_0,upsr_port,sign-off release,0.393,0.000,0.063,0,0,663962
+release_1_0,sorata_upsr,sign-off release (faults failed),0.469,0.000,0.102,0,0,986794

@@ -14,101 +14,133 @@ selector, the read scheduler, the pointer generator, the registers and the
 nine root clock gates. The design holds 17 RAMs: four 256x16 two-port RAMs in
 each partition and one 256x32 state RAM at the top.
 
-![Routed top level](doc/images/sorata_upsr.png)
+<img src="doc/images/sorata_upsr.png" alt="Routed top level" width="240">
 
-## Status
+## Release 1.0
 
-Both levels are **signed off** on commit fd2a29a. `make signoff` ran once
-end to end from a fresh clone of that commit with an empty build folder
-(run make_signoff_1): it rebuilt both levels to GDS, ECO stages included,
-the whole sign-off run of each level ended in SIGNOFF PASS with `--record`,
-and the project's own checks passed. `runs/signoff.csv` holds the recorded
-figures of both levels from that run. The layouts are identical to those
-of the earlier signed-off commit 4ffd5b6, since the RTL, constraints and
-layout scripts did not change. Later commits change only documents and run
-records.
+Release 1.0 is commit 7dd9ff3. Run release_1_0 is `make signoff` from a
+fresh clone of that commit with an empty build folder: it rebuilt both
+levels from RTL to GDS, ECO stages included, ran the sign-off command with
+the release bars (`--release`) on the partition and then on the top, and
+then the project's own checks. The partition ended in SIGNOFF PASS with the
+release bars (31 checks). The top passed 31 of its 32 checks and ended in
+SIGNOFF FAIL on `faults`, so **release 1.0 is not signed off**: of its seven
+planted faults, three were caught, three own-check faults could not be
+planted or judged in the fault copies (fixed in commit 7728a5d, not yet
+rerun in a whole run), and the bench did not catch four more sys_clk stages
+in the fill path (see below). Of the own checks, the scan flush failed on a
+race between two make calls (fixed in commit 7728a5d; it passed when run
+alone on the same build), and the others passed. The run is recorded in
+`runs/release_1_0.rst` with the wall time of every stage. `runs/signoff.csv`
+holds the figures that the release compared with: both levels' from run
+record_1_0 (`make signoff-record`, same layouts), and the top's power
+renewed inside the release run once the partition's run had passed, since
+the command counts a partition's power only from a passed whole run and
+refuses to record in a release. Later commits change documents, run records,
+that renewed figure, and the mends of commit 7728a5d (the fault entries and
+the make stamps named below), which no whole run holds yet.
 
-| target (slow corner, 1.08 V, 125 C, 5% OCV) | measured | source |
+| target | measured in run release_1_0 | source |
 |---|---|---|
-| sys_clk 136.08 MHz (7.348 ns), setup and hold at slow and fast | partition: setup +0.265 ns, hold +0.046 ns; top: setup +0.163 ns, hold +0.065 ns, in both modes | sign-off `slack` of each level, run make_signoff_1 |
-| rx_clk 77.76 MHz, hclk 50 MHz, shift mode at 20 MHz | met in both modes at both corners | sign-off `slack`, top flow report of run sorata_upsr_route_4 |
-| timing across the hierarchy | setup and hold met in both modes at slow and fast, with both levels' parasitics stitched at the partition pins; worst hold 0.026 ns inside the top, 0.270 ns from a partition into the top | `scripts/flat_timing`, run make_signoff_1 |
-| insertion delay 5.1 / 4.6 / 2.7 ns, each region's mean within 0.1 ns | partitions' sys_clk 5.056 to 5.106 ns, top region 5.110 ns, rx_clk 4.616 to 4.641 ns, hclk 2.648 ns | `scripts/clock_table` on both levels' sign-off layouts, doc/clock_table.rst, run make_signoff_1 |
-| sys_clk skew 0.7 ns across the hierarchy, 0.5 ns within a region; rx_clk 0.5 ns | 0.250 ns across, top region 0.185 ns, partitions 0.089 ns; rx_clk 0.136 to 0.188 ns | same |
+| sys_clk 136.08 MHz (7.348 ns), setup and hold at slow and fast, 5% OCV | partition: setup +0.393 ns, hold +0.063 ns; top: setup +0.469 ns, hold +0.102 ns, in both modes | sign-off `slack` of each level |
+| rx_clk 77.76 MHz, hclk 50 MHz, shift mode at 20 MHz | met in both modes at both corners | sign-off `slack` |
+| timing across the hierarchy | setup and hold met in both modes at slow and fast, 80 of 80 groups; worst setup +0.453 ns (partition into the top, sys_clk, slow), worst hold +0.050 ns (rx_clk inside a partition, fast) | `make flat-timing` on both levels' parasitics stitched at the partition pins |
+| insertion delay 5.1 / 4.6 / 2.7 ns, each region's mean within 0.1 ns | partitions' sys_clk 5.048 to 5.100 ns, top region 5.045 ns, rx_clk 4.543 to 4.575 ns, hclk 2.710 ns | `make clock-table`, doc/clock_table.rst |
+| sys_clk skew 0.7 ns across the hierarchy, 0.5 ns within a region; rx_clk 0.5 ns | 0.183 ns across the hierarchy, top region 0.183 ns, partitions 0.071 ns; rx_clk 0.145 ns | same |
 | throughput 9,720 valid beats per 17,010-cycle frame | 9,720 | bench run workload, sign-off `bench` and `goals` |
-| idle standard-cell power at most 15% of full load, 90% of flops behind root gates | 2.80% (4.968 mW idle against 177.6 mW over a frame of plain traffic at full load), 98.0% of flops (37,399 of 38,172) behind the nine root gates | `scripts/idle_ratio` on the bench runs idle and workload, run make_signoff_1 |
-| static IR drop 3% per rail, 1.5% per level | partition 0.044% (VDD) and 0.046% (VSS), top 0.099% and 0.139%, sum at a partition 0.244% and 0.081% | sign-off `ir` of each level, `scripts/ir_share.py`, run make_signoff_1 |
-| power | 207.7 mW at the typical corner over the workload's window of plain traffic at full load, each partition counted with the 32.82 mW of its own run | sign-off `power` of the top, run make_signoff_1 |
-| about 74,000 cells: 15,000 per partition, 14,000 at the top | partition 17,511 synthesized at four engines (the fewest of 2 to 4), top 40,664, about 110,700 in all | synthesis counts, run upsr_port_engines, sign-off `size` passes at both levels |
+| idle standard-cell power at most 15% of full load, 90% of flops behind root gates | 2.79% (5.008 mW idle against 179.6 mW over a frame of plain traffic at full load), 98.0% of flops (37,399 of 38,172) behind the nine root gates | `make idle-ratio` on the bench runs idle and workload on both final netlists |
+| static IR drop 3% per rail, 1.5% per level | partition 0.034% (VDD) and 0.058% (VSS), top 0.137% and 0.113%, sum at a partition 0.248% (VDD) and 0.093% (VSS) | sign-off `ir` of each level, `make ir-share` |
+| power | 208.9 mW at the typical corner over the workload's window of plain traffic at full load, each partition counted with the 32.78 mW of its own run | sign-off `power` of the top |
+| about 74,000 cells: 15,000 per partition, 14,000 at the top | partition 17,481 synthesized at four engines (the fewest of 2 to 4, run upsr_port_engines), top 40,663, about 110,600 in all | sign-off `size` at both levels |
 | 17 SRAMs | 16 RM_IHPSG13_2P_256x16 and 1 RM_IHPSG13_2P_256x32 | sign-off `macros` |
-| DRC and LVS with the kit's decks | clean at both levels, the top with the extra rules | sign-off `drc`, `lvs` |
-| mutants 85% of 30 and 70% of 20 | partition 96.7% and 100%; top 90% and 95% | sign-off `mutants`, run make_signoff_1 |
-| coverage 90% of lines and branches | partition 99.3% and 97.0%; top 97.0% and 96.5% | sign-off `coverage`, run make_signoff_1 |
+| DRC and LVS with the kit's decks | clean at both levels; a release of over 10,000 cells runs without the kit's extra rules and without density | sign-off `drc`, `lvs` |
+| mutants 85% of 30 and 70% of 20 | partition 96.7% and 100%; top 100% and 100% | sign-off `mutants` |
+| coverage 90% of lines and branches | partition 99.3% and 97.1%; top 97.0% and 96.6% | sign-off `coverage` |
+| faults of the design's hazards and own checks | partition 2 of 2 caught (Gray bus sent as binary, broken scan chain); top 3 of 7 (root gate enable astray, IR share, four-state reset), the rest as stated above | sign-off `faults` with `--release` |
+| hand-off views | built for both levels with their manifests; the top's slow, typical and fast views within 2% of the clock period (20 ps at least) of flat timing, 213 of 213 items; the partition's views' clock latency 0.013 to 0.026 ns later than flat timing (limit 0.03 ns) | `make handoff`, `make view-latency`, `make view-check` |
 
-Own checks on the final netlists of both levels: the scan flush of all 15
-chains, the four-state reset check on the RTL and both netlists, the clock
-table, flat timing in both modes at slow and fast, the IR share and the idle
-ratio pass.
+Own checks of run release_1_0 on the final netlists of both levels:
+
+| check | result |
+|---|---|
+| scan flush of all 15 chains | failed in the run on a race between two make calls; passed when run alone on the same build afterwards |
+| four-state reset check, RTL and both netlists | passed |
+| clock table | passed, every region |
+| flat timing, both modes, slow and fast | passed, 80 of 80 groups |
+| partition views' clock latency against flat timing | passed, 8 of 8 |
+| hand-off set and the top's views against flat timing | built; 213 of 213 items within tolerance |
+| IR share | passed |
+| idle ratio | passed, 2.79% |
 
 ## Open items and known weaknesses
 
-Nothing stands in `signoff/pending`. The following remain:
+`signoff/pending` lists the one item of the release run that no later
+commit mends. The following remain:
 
-- The seven bench runs take 56 to 57 s together as the sign-off command
-  timed them in run make_signoff_1, over the 40 s that keeps gate-level and
-  mutant runs short. The runs were shortened (workload 7.2 s to about
-  5.5 s, resets 12.5 to about 7 s on a quiet machine) while they gained the
-  checks below, and the new run directed adds about 6 s. The command notes
-  the time and passes.
-- CI took 22 minutes at commit 0669b64 with the function checks and the
-  flow side by side, against the 20 aimed at; it was not measured on the
-  signed-off commit.
-- Four mutants of the top's draw survive (0, 6, 13 and 102, run
-  make_signoff_1). The bench of commit 4ffd5b6 caught all four, so the
-  shortened workload and lanes runs lost them, and they need better tests.
-  The partition's one survivor changes no output (run record
-  bench_directed).
-- The check of the SD window's top bit holds `sys_clk` and `hclk` still
-  for about 2 ms to stay short. The fabric after that hold is not checked.
+- The bench checks no fill latency against its bound of one rx_clk plus six
+  sys_clk cycles (56.9 ns). Four more sys_clk stages in the fill path (58.8
+  ns, fault fill_latency_past_bound) pass every bench run, so the top's
+  `faults` check fails in run release_1_0. An earlier bench caught the same
+  fault only by its side effects on a switch check and a visit-sampling
+  check. The bench needs a direct measurement of the write-to-fill delay
+  against the bound.
+- Three of the top's own-check faults (clock table, flat timing, idle ratio)
+  could not be planted or judged in run release_1_0: two edited a netlist
+  that the flow runs no longer read and that the fault copy lacked, and the
+  third matched a FAIL text that make echoes from its recipes. Commit
+  7728a5d mends all three. Run fault_check_1 caught each of them with the
+  faults check alone on the same layouts; no whole run holds them yet.
+- The scan flush failed in run release_1_0 because its make call and the
+  hand-off's raced on the partition's synthesis stamp. Commit 7728a5d names
+  every stamp's scratch file by its shell. The flush passed when run alone
+  on the same build.
+- The seven bench runs take 63 s (partition) and 69 s (top) together as the
+  sign-off command timed them in run release_1_0, against the 40 s aimed
+  at, on a machine that also ran the idle simulation. Unrolling the
+  pointer generator's and read scheduler's 48- and 96-path loops for the
+  simulator cut run lanes from 22.0 to 14.2 s, and the bench's added
+  checks took most of that back. Most of the remaining time is the
+  simulator's scheduling of the bench's timed processes.
+- CI (`.ci/run` in a fresh clone of commit 7728a5d, empty HOME) passed 9
+  of 9 steps in 1,165 s, under the 20 minutes aimed at, while the machine
+  also ran the fault check and the release run's own checks. The lock check
+  read nothing there, since that clone had no lock folder beside it.
+- A release of over 10,000 cells runs DRC without the kit's extra rules and
+  without density. Run make_signoff_1 ran the top with the extra rules on
+  the earlier layouts; the release layouts have no such run.
+- The top's Liberty views differ most from flat timing on the AHB read data
+  and the fabric outputs: `hrdata` leaves up to 0.180 ns later than the
+  views say at every corner (tolerance 0.400 ns), and the fabric outputs'
+  earliest change comes up to 0.102 ns earlier than the slow view says
+  (tolerance 0.147 ns), which the chip's hold check at the receiver must
+  allow for (`make view-check`, run release_1_0).
 - In `test_mode`, a `sys_rst_n` pulse makes a partition whose counter
   channel had an odd number of reads serve one extra read of path 0, which
   clears that count. In the functional mode the sequencers reset the rx_clk
   sides after `sys_rst_n`, so the counts are cleared anyway.
-- A design fault found by the bench is open: when `rx_fs` arrives one beat
-  late right after a frame start that ended a signal-degrade window,
-  `port_rx_capture` closes the window a second time, and copies can read SD
-  0 where the specification sets it. The lanes run places its idle beat
-  where this does not occur, so no bench run fails on it yet.
-- The bench's visit-sampling planning is written inline, which makes the
-  simulator's generated model about 89 MB of C++ (about 13 MB before), so
-  each sign-off build of the bench takes minutes longer. CI, which builds
-  it six times, is likely to exceed its 20 minutes on the signed-off
-  commit.
-- The resets run no longer takes fill-latency samples. The bound is still
-  checked in paths, offset and lanes.
-- The figures above are those of make_signoff_1. The partition's views have
-  since been extracted as sign-off extracts, and the top was rebuilt on them
-  (run views_clock_load), with its timing group alone run again. Both levels
-  need a whole sign-off run on this layout.
 - Signal coupling between wires of the two levels is in neither level's
-  extraction.
-- The cells figures of the locked limits (30,000 for the partition, 28,000 for
-  the top) are twice the specification's estimates; both levels are over the
-  estimates and under those bars.
+  extraction (see the integration notes for what the top routes over the
+  partitions).
+- The cells figures of the locked limits (30,000 for the partition, 28,000
+  for the top) are twice the specification's estimates; both levels are
+  over the estimates and under those bars.
 
 ## Layout
 
 | level | die (um) | core utilization | cells (routed, no fill) | run |
 |---|---|---|---|---|
-| `upsr_port` | 1,600.3 x 1,013.0 | 56.7% | 25,601 plus 4 RAMs | upsr_port_route_2 |
-| `sorata_upsr` | 2,067.8 x 4,165.6 | 49.4% of the rows | 52,688 plus 4 partitions and the state RAM | sorata_upsr_route_4 |
+| `upsr_port` | 1,600.3 x 1,013.0 | 57.1% | 25,826 plus 4 RAMs | release_1_0 (flow report) |
+| `sorata_upsr` | 2,067.8 x 4,165.6 | 49.5% of the rows | 53,360 plus 4 partitions and the state RAM | release_1_0 (flow report) |
 
 ![Routed partition](doc/images/upsr_port.png)
 
-The RTL was frozen at commit ece5534. Since then it changed twice, each time
-on a failing bench check: in commit d6efa84 for the payload slot count after
-a short line frame (run offset), and in commit 8e5e196 for the sampling
-point of the selector's visit (run paths, review T1). The engine count was
+The RTL was frozen at commit ece5534. Since then it changed three times,
+each time on a failing bench check: in commit d6efa84 for the payload slot
+count after a short line frame (run offset), in commit 8e5e196 for the
+sampling point of the selector's visit (run paths, review T1), and in commit
+dfdd9e9 for the SD window, which a late frame start right after a window's
+end closed a second time (run lanes). Commit 9bd689d added a simulator
+metacomment to five loops, which changes no logic. The engine count was
 measured at 2, 3 and 4 (run upsr_port_engines). Four engines give the
 fewest cells, because fewer engines need a deeper pair queue, so PI_ENGINES
 stays 4 and the RTL did not change for it. A later change needs a reason
@@ -125,8 +157,8 @@ from a report, a review or a failing test.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools: make include, synthesis script, equivalence job, simulator wrapper and their versions |
 | `signoff/` | the sign-off configuration of each level, the locked limits and the pending list |
 | `designs/` | the design descriptions that sign-off reads |
-| `scripts/` | the project's own checks: floorplan and scan, scan flush, four-state reset, clock table, flat timing with the SPEF stitcher that joins both levels' parasitics, IR share, idle ratio, bench runner |
-| `tests/` | CI entry, test cases of the own checks |
+| `scripts/` | the project's own checks: floorplan and scan, scan flush, four-state reset, clock table, flat timing with the SPEF stitcher that joins both levels' parasitics, view latency, view check, wire over partitions, IR share, idle ratio, bench runner, sign-off script |
+| `tests/` | CI entry, test cases of the own checks, faults that the sign-off configurations plant |
 | `doc/` | specification, interface, plan, design review, integration notes, hand-off set, pictures |
 | `runs/` | the run table and a record of each run that decided something |
 
@@ -146,7 +178,10 @@ verdict SIGNOFF PASS signs a level off.
     make top-views     # the top's LEF abstract and Liberty views of the slow and fast corners
     make handoff       # hand-off set of both levels with its manifest in build/handoff (doc/handoff.rst)
     make view-check    # the top's Liberty views against flat timing of both levels
-    make signoff       # both levels rebuilt and signed off, with the own checks
+    make signoff-record  # both levels rebuilt and runs/signoff.csv renewed, to commit before a release
+    make signoff       # both levels rebuilt and signed off with the release bars, then the own checks
+    make view-latency  # the partition's view latency against flat timing of both levels
+    make wire-over-partitions  # the top's wire over each partition by layer
     make port-engines  # partition synthesized and benched at 2, 3 and 4 pointer engines
     scripts/run_bench.sh            # every bench run in the simulator
 
