@@ -463,6 +463,15 @@ register then decodes the pointer and subtracts in a single cycle. With one
 cycle of sampling uncertainty the fill is current at most four sys_clk edges
 after the write.
 
+Seen from the ports, the pointer of a byte moves 27 rx_clk cycles after the
+rising edge that captures its beat. The justification sent in an H1 beat is
+decided from the fill of the sys_clk edge three cycles before the edge that
+launches that beat on the fabric port. A byte missing from that fill is
+counted one cycle later at the earliest, and a synchronizer stage that
+resolves late can add one more cycle, which simulation does not show. A byte
+must therefore be counted in every sample taken more than 42.2 ns (the bound
+less two sys_clk cycles) after its write.
+
 Scan
 ----
 
