@@ -388,3 +388,87 @@
     check_sd_window();
     $display("directed: done at %0.0f ns", $realtime);
   endtask
+
+  // stretch one high phase of rx_clk p, which delays every later byte of the port
+  task automatic delay_line_clock(input int p, input real delay);
+    real half;
+    @(negedge rx_clk[p]);
+    half = rx_half[p];
+    rx_half[p] = half + delay;
+    @(posedge rx_clk[p]);
+    rx_half[p] = half;
+  endtask
+
+  // Fill latency at its bound. A byte that is missing from the fill at the
+  // H1 sample, this long after its write, is counted one cycle later at the
+  // earliest, and silicon can add a synchronizer cycle to that.
+  task automatic check_fill_latency();
+    real edge_age;
+    real drift;
+    real age;
+    real delay;
+    longint x;
+    int frame;
+    int tries;
+    int n;
+    int c;
+    int p;
+    int target;
+    real into;
+    real sample_point;
+    edge_age = FILL_BOUND - 2.0 * sys_period + 0.8;
+
+    // every H2 of row 3 has been seen 0.34 of a frame after its start
+    sample_point = 0.34 * FRAME_NS;
+
+    // An output path that sent no justification at its last H1 and may adjust
+    // at the next is picked. Its copy's byte r+6 of that H1 is then delayed,
+    // so that at the next H1 it is edge_age old, bytes r to r+5 older and
+    // byte r+7 not yet written. A fill that counts the byte is 7, and one that
+    // misses it is 6 and increments.
+    target = -1;
+    for (tries = 0; tries < 4 && target < 0; tries++) begin
+      if (tries > 0)
+        @(output_frame);
+      into = $realtime - fabric.sof_time[fabric.frame % HISTORY];
+      if (into < sample_point)
+        #(sample_point - into);
+      frame = fabric.frame;
+      for (n = 0; n < OUT_PATHS && target < 0; n++) begin
+        if (fabric.mode[n] != fabric.OM_SYNC || fabric.seen_kind[n][frame % HISTORY] != EV_NONE || frame - fabric.last_event[n] < 3)
+          continue;
+        c = copy_of(n, fabric.side[n]);
+        p = c / PATHS;
+        drift = 7 * FRAME_BEATS / 4 * sys_period - 2 * FRAME_BEATS * rx_half[p];
+        x = fabric.sample_read[n] + 6;
+        if (x >= book.count[c])
+          continue;
+        delay = fabric.byte_age(c, x, fabric.seen_time[n][frame % HISTORY]) + drift - edge_age;
+        if (delay > 1.0 && delay < 3000.0)
+          target = n;
+      end
+    end
+    if (target < 0) begin
+      report::fail("fill latency: no synchronized output path free to adjust");
+      return;
+    end
+    n = target;
+    delay_line_clock(p, delay);
+
+    // the next H1 of the path
+    @(output_frame);
+    #(sample_point);
+    if (fabric.frame != frame + 1 || fabric.mode[n] != fabric.OM_SYNC || copy_of(n, fabric.side[n]) != c) begin
+      report::fail($sformatf("fill latency: output path %0d lost its copy %0d before the placed H1", n, c));
+      return;
+    end
+    x = fabric.sample_read[n] + 6;
+    age = fabric.byte_age(c, x, fabric.seen_time[n][fabric.frame % HISTORY]);
+    if (age < edge_age - 0.2 || age > edge_age + 0.2 || fabric.byte_age(c, x + 1, fabric.seen_time[n][fabric.frame % HISTORY]) > 0.0)
+      report::fail($sformatf("fill latency: byte %0d of copy %0d placed %0.2f ns after its write at the H1 of output path %0d, %0.2f ns wanted", x, c, age, n, edge_age));
+    case (fabric.seen_kind[n][fabric.frame % HISTORY])
+      EV_NONE: $display("fill latency: output path %0d counted byte %0d of copy %0d %0.2f ns after its write, within %0.1f ns", n, x, c, age, FILL_BOUND);
+      EV_INC: report::fail($sformatf("fill latency: output path %0d incremented with byte %0d of copy %0d written %0.2f ns before the H1 sample, so its fill counts the byte past %0.1f ns", n, x, c, age, FILL_BOUND));
+      default: report::fail($sformatf("fill latency: output path %0d sent event %0d at a fill of 6 or 7", n, fabric.seen_kind[n][fabric.frame % HISTORY]));
+    endcase
+  endtask

@@ -100,6 +100,12 @@
     set_ppm(1, -300.0);
     set_ppm(2, 120.0);
     set_ppm(3, -60.0);
+
+    // The behavioral read side counts a byte 500 ns after its launch and
+    // decides at the H1 beat itself, so the bound is judged on that timing.
+    fabric.sample_lead = 21.0 * sys_period;
+    for (p = 0; p < 4; p++)
+      fabric.write_lag[p] = 500.0;
     for (p = 0; p < 4; p++) begin
       line[p].set_provisioned(all_paths, $realtime);
       line[p].set_running(1, $realtime);
@@ -1263,6 +1269,7 @@
       check_b3(m, "offset: after a short frame");
       check_b3(96 + m, "offset: after a short frame");
     end
+    check_fill_latency();
   endtask
 
   // every port unprovisioned with the clocks running, and the register map

@@ -140,6 +140,15 @@ module sorata_upsr_tb;
       path_en[p] = '0;
     end
 
+    // The pointer of a byte moves 27 rx_clk cycles after the rising edge that
+    // captures its beat, and an H1 at the pins is decided from the fill of
+    // the sys_clk edge three cycles before the one that launches it. The
+    // checker sees H2, 21 cycles after H1, on a falling edge.
+    fabric.sample_lead = 24.5 * sys_period;
+    fabric.sys_cycle = sys_period;
+    for (p = 0; p < 4; p++)
+      fabric.write_lag[p] = 27.5 * 2.0 * rx_half[p];
+
     // Ports whose lines run at one frequency offset share their clock's phase,
     // which saves the simulator a share of its time steps. Each port's phase
     // against sys_clk still sweeps every value while the offset runs, and no
@@ -220,6 +229,7 @@ module sorata_upsr_tb;
   function automatic void set_ppm(int p, real ppm);
     rx_ppm[p] = ppm;
     rx_half[p] = sys_period * 0.875 / (1.0 + ppm * 1.0e-6);
+    fabric.write_lag[p] = 27.5 * 2.0 * rx_half[p];
   endfunction
 
   // fabric monitor: valid pattern, idle output and the checker
@@ -508,6 +518,8 @@ module sorata_upsr_tb;
     $display("checked %0d output bytes in %0d output frames, run ends at %0.0f ns", fabric.bytes_checked, fabric.frames_seen, $realtime);
     if (fabric.latency_samples > 0)
       $display("fill latency from %0d justification samples: %0.0f to %0.0f ns", fabric.latency_samples, fabric.latency_lo, fabric.latency_hi);
+    if (fabric.bound_samples > 0)
+      $display("fill latency bound: %0d samples, oldest byte missing %0.1f ns, youngest counted %0.1f ns after the write", fabric.bound_samples, fabric.missing_age, fabric.counted_age);
     if (report::errors == 0) begin
       $display("BENCH PASS");
     end else begin

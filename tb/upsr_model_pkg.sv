@@ -24,6 +24,7 @@ package upsr_model_pkg;
   localparam real READABLE_MIN = 50.0;
   localparam real READABLE_MAX = 3000.0;
   localparam real FAIL_MAX = 3000.0;
+  localparam real FILL_BOUND = 56.9;
   localparam real SD_MARGIN = 3000.0;
 
   typedef enum int {EV_NONE, EV_INC, EV_DEC, EV_NDF, EV_NEWPTR, EV_WORD} event_kind;
@@ -1155,6 +1156,16 @@ package upsr_model_pkg;
     int latency_samples;
     bit latency_failed;
 
+    // fill latency against its bound, from the write edge to the fill register
+    real write_lag[4];
+    real sample_lead;
+    real sys_cycle;
+    real missing_age;
+    real counted_age;
+    int bound_samples;
+    bit bound_failed;
+    longint sample_read[OUT_PATHS];
+
     // counts of events sent
     int inc_count[OUT_PATHS];
     int dec_count[OUT_PATHS];
@@ -1193,6 +1204,14 @@ package upsr_model_pkg;
       latency_hi = 1.0e18;
       latency_samples = 0;
       latency_failed = 0;
+      for (int p = 0; p < 4; p++)
+        write_lag[p] = 0.0;
+      sample_lead = 0.0;
+      sys_cycle = 0.0;
+      missing_age = -1.0e18;
+      counted_age = 1.0e18;
+      bound_samples = 0;
+      bound_failed = 0;
     endfunction
 
     function real stamp_at(int c, longint x);
@@ -1220,6 +1239,7 @@ package upsr_model_pkg;
       end else begin
         return;
       end
+      check_fill_bound(n, c, kind == EV_DEC ? r + 9 : r + 6, kind == EV_INC ? r + 6 : r + 9, kind, t);
       if (lower > latency_lo)
         latency_lo = lower;
       if (upper < latency_hi)
@@ -1228,6 +1248,42 @@ package upsr_model_pkg;
       if (latency_lo > latency_hi + 40.0 && !latency_failed) begin
         latency_failed = 1;
         report::fail($sformatf("%s: %s leaves no fill latency that fits every justification so far (%0.0f to %0.0f ns)", where(n), kind == EV_INC ? "increment" : kind == EV_DEC ? "decrement" : "no justification", latency_lo, latency_hi));
+      end
+    endfunction
+
+    // Age of a byte at the H1 sample, from the rx_clk edge that wrote it to
+    // the sys_clk edge whose fill the generator takes. A byte missing from a
+    // sample reaches the fill one cycle later at the earliest. The simulator
+    // resolves every synchronizer stage in the cycle it samples, and silicon
+    // can take one cycle more, so that cycle is added before the comparison.
+    function real byte_age(int c, longint x, real t);
+      return t - sample_lead - stamp_at(c, x) - write_lag[c / PATHS];
+    endfunction
+
+    function void check_fill_bound(int n, int c, longint counted, longint missing, event_kind kind, real t);
+      real age;
+      real worst;
+      if (sample_lead <= 0.0 || sys_cycle <= 0.0) begin
+        if (!bound_failed)
+          report::fail("fill latency bound: no sample timing given to the checker");
+        bound_failed = 1;
+        return;
+      end
+      bound_samples++;
+      if (kind != EV_INC && counted < book.count[c]) begin
+        age = byte_age(c, counted, t);
+        if (age < counted_age)
+          counted_age = age;
+      end
+      if (kind != EV_DEC) begin
+        age = byte_age(c, missing, t);
+        if (age > missing_age)
+          missing_age = age;
+        worst = age + 2.0 * sys_cycle;
+        if (worst > FILL_BOUND && !bound_failed) begin
+          bound_failed = 1;
+          report::fail($sformatf("%s: fill latency past %0.1f ns, byte %0d of copy %0d is missing from the fill %0.1f ns after its write, so it counts %0.1f ns after it at the earliest", where(n), FILL_BOUND, missing, c, age, worst));
+        end
       end
     endfunction
 
@@ -1374,6 +1430,7 @@ package upsr_model_pkg;
 
       // synchronized path
       set_seen(n, side[n]);
+      sample_read[n] = next_read[n];
       if (value == pointer[n][9:0]) begin
         win_j1[n] = pointer[n];
         check_justification(n, EV_NONE, frame - last_event[n], t);
