@@ -101,8 +101,9 @@ to_ns = "load_to_ns"
 # faults of the design's own hazards and of the project's own checks
 
 # Four more sys_clk stages put the fill eight edges (58.8 ns) after the write, past the 56.9 ns of
-# one rx_clk plus six sys_clk cycles. A single extra stage (36.8 ns) stays within the bound. The bench
-# holds no assertion of the bound itself, so the catch comes from the paths run's switch and visit checks.
+# one rx_clk plus six sys_clk cycles, while three (51.5 ns) stay within the bound. The offset run
+# places one byte 43.0 ns old at an H1 sample, and the late copy misses it and increments, which the
+# checker reports as "fill latency past 56.9 ns".
 [[fault]]
 name = "fill_latency_past_bound"
 patch = "tests/faults/fill_latency_late.patch"
