@@ -4,16 +4,14 @@
   int cut_at_col[4] = '{0, 0, 0, 0};
 
   // armed between launch edges, so that a cut one beat ahead is never missed
-  task automatic keep_cutting(input int p);
-    forever begin
-      @(posedge rx_clk[p]);
+  for (genvar p = 0; p < 4; p++) begin : cutting
+    always @(posedge rx_clk[p])
       if (cut_left[p] != 0 && !line[p].cut_due) begin
         line[p].cut_frame(cut_at_row[p], cut_at_col[p]);
         if (cut_left[p] > 0)
           cut_left[p]--;
       end
-    end
-  endtask
+  end
 
   // a frame start on every beat from a few beats on, which keeps the store
   // writer at path group 0
@@ -56,7 +54,7 @@
   // the negedge of port p's line clock that launches beat col of row, in the given frame or later
   task automatic wait_beat(input int p, input int frame, input int row, input int col);
     while (line[p].frame < frame || line[p].row != row)
-      @(line_row[p]);
+      next_row(p);
     repeat (col + 1)
       @(negedge rx_clk[p]);
   endtask
@@ -148,7 +146,7 @@
 
     // the window closes as frame 135 starts, and the flags are read in its row 1
     forever begin
-      @(line_row[3]);
+      next_row(3);
       if (line[3].quick_frames == 0 && line[3].row == 1)
         line[3].cut_frame(1, TOH_BEATS + 12);
       if (line[3].aligned && line[3].frame >= line[3].aligned_frame + degrade_frames && line[3].row == 1)
@@ -221,12 +219,6 @@
     set_paths(2, port2_paths);
     set_paths(3, {48{1'b1}});
     cut_left = '{2, -1, 2, -1};
-    fork
-      keep_cutting(0);
-      keep_cutting(1);
-      keep_cutting(2);
-      keep_cutting(3);
-    join_none
 
     // Every region is first reset with its clock running, and port 1 stops
     // again. In test mode the pins alone reset the regions, so a stopped
@@ -255,7 +247,7 @@
     // reading copy finds its fill out of 7 to 9 at one of its first two H1
     // bytes after lock, and adjusts.
     while (line[3].state[drift_paths[0]] != PI_NORM)
-      @(line_row[3]);
+      next_row(3);
     @(output_frame);
     #(0.4 * FRAME_NS);
     for (k = 0; k < 12; k++) begin
@@ -284,7 +276,7 @@
     frame = line[0].frame;
     line[0].cut_frame(0, 1);
     while (line[0].frame < frame + 2 || line[0].row != 1)
-      @(line_row[0]);
+      next_row(0);
     #(SD_MARGIN);
     for (m = 0; m < 4; m++) begin
       if (book.degraded(m, $realtime, 0) || book.degraded(m, $realtime, 1))

@@ -224,7 +224,7 @@
 
   task automatic wait_line_frame(input int p, input int frame);
     while (line[p].frame < frame)
-      @(line_row[p]);
+      next_row(p);
   endtask
 
   // expectations that must hold within a number of output frames
@@ -872,7 +872,7 @@
 
     // R1 commands in the output frame that trails line frame 8's H1
     while (line[1].frame < 8 || (line[1].frame == 8 && line[1].row < 4))
-      @(line_row[1]);
+      next_row(1);
     wait_frame_point(0.02);
     for (int path = 30; path < 36; path++)
       command_ok(path, CMD_MANUAL_P);
@@ -1247,7 +1247,7 @@
     // comes one byte early: each of them announces the move at the next H1 and
     // sends its J1 at the new pointer before the following frame start
     while (line[0].cut_due || line[2].cut_due)
-      @(line_row[0]);
+      next_row(0);
     wait_frame_point(0.4);
     wait_sof(1);
     for (n = 0; n < OUT_PATHS; n++) begin
@@ -1377,7 +1377,7 @@
     for (p = 0; p < 4; p++)
       for (m = 0; m < PATHS; m++)
         while (line[p].pend_kind[m] != EV_NONE)
-          @(line_row[p]);
+          next_row(p);
   endtask
 
   function automatic bit justifies(int value, int pointer);
@@ -1489,7 +1489,7 @@
       return;
     end
     while (line[0].frame < frame || line[0].row != 1)
-      @(line_row[0]);
+      next_row(0);
     for (int p = 0; p < 4; p += 3)
       for (int m = 0; m < 4; m++)
         check_copy_status(48 * p + m, $sformatf("lanes: pair group 0 in line frame %0d after the idle beat", frame));
@@ -1585,7 +1585,7 @@
       wait_posted();
       frame = line[0].frame;
       while (line[0].frame == frame && line[0].row < 6)
-        @(line_row[0]);
+        next_row(0);
       check_port_status(k % 4, $sformatf("lanes: round %0d", k));
     end
 

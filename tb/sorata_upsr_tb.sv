@@ -109,6 +109,8 @@ module sorata_upsr_tb;
   mock_read_side mock;
   bit use_mock;
   event line_row[4];
+  event line_row_any;
+  int row_count[4] = '{0, 0, 0, 0};
   event output_frame;
 
   // what the bench has set, as the model sees it
@@ -212,8 +214,11 @@ module sorata_upsr_tb;
       word = line[p].beat($realtime);
       rx_fs[p] <= word[32];
       rx_data[p] <= word[31:0];
-      if (line[p].col == 0)
+      if (line[p].col == 0) begin
+        row_count[p]++;
         -> line_row[p];
+        -> line_row_any;
+      end
     end
   end
 
@@ -429,6 +434,17 @@ module sorata_upsr_tb;
   endtask
 
   // waiting
+
+  // Every wait for a line row goes through one event. A wait on line_row[p]
+  // inside a task gives the simulator a trigger of its own at each call, and
+  // every trigger is evaluated at every time step.
+  task automatic next_row(input int p);
+    int seen;
+    seen = row_count[p];
+    while (row_count[p] == seen)
+      @(line_row_any);
+  endtask
+
   task automatic wait_sof(input int frames);
     int k;
     for (k = 0; k < frames; k++)
@@ -440,7 +456,7 @@ module sorata_upsr_tb;
     int target;
     target = line[p].frame + frames;
     while (line[p].frame < target || line[p].row != row)
-      @(line_row[p]);
+      next_row(p);
   endtask
 
   task automatic wait_status(input bit [31:0] mask, input bit [31:0] value, input string what);
