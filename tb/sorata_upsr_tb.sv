@@ -153,6 +153,14 @@ module sorata_upsr_tb;
       rx_start[1] = rx_start[0];
     if (test_name == "workload" || test_name == "lanes" || test_name == "paths")
       rx_start[3] = rx_start[2];
+
+    // The resets run never provisions ports 2 and 3, and the directed run
+    // stops port 1 for most of its length. Those lines serve only register
+    // reads and the lock state after a restart, so they share a phase.
+    if (test_name == "resets")
+      rx_start[3] = rx_start[2];
+    if (test_name == "directed")
+      rx_start[1] = rx_start[0];
     port_en = '0;
     top_on = 0;
     top_change = 0.0;
