@@ -109,6 +109,8 @@ module sorata_upsr_tb;
   mock_read_side mock;
   bit use_mock;
   event line_row[4];
+  event line_row_any;
+  int row_count[4] = '{0, 0, 0, 0};
   event output_frame;
 
   // what the bench has set, as the model sees it
@@ -160,6 +162,14 @@ module sorata_upsr_tb;
       rx_start[1] = rx_start[0];
     if (test_name == "workload" || test_name == "lanes" || test_name == "paths")
       rx_start[3] = rx_start[2];
+
+    // The resets run never provisions ports 2 and 3, and the directed run
+    // stops port 1 for most of its length. Those lines serve only register
+    // reads and the lock state after a restart, so they share a phase.
+    if (test_name == "resets")
+      rx_start[3] = rx_start[2];
+    if (test_name == "directed")
+      rx_start[1] = rx_start[0];
     port_en = '0;
     top_on = 0;
     top_change = 0.0;
@@ -221,8 +231,11 @@ module sorata_upsr_tb;
       word = line[p].beat($realtime);
       rx_fs[p] <= word[32];
       rx_data[p] <= word[31:0];
-      if (line[p].col == 0)
+      if (line[p].col == 0) begin
+        row_count[p]++;
         -> line_row[p];
+        -> line_row_any;
+      end
     end
   end
 
@@ -439,6 +452,17 @@ module sorata_upsr_tb;
   endtask
 
   // waiting
+
+  // Every wait for a line row goes through one event. A wait on line_row[p]
+  // inside a task gives the simulator a trigger of its own at each call, and
+  // every trigger is evaluated at every time step.
+  task automatic next_row(input int p);
+    int seen;
+    seen = row_count[p];
+    while (row_count[p] == seen)
+      @(line_row_any);
+  endtask
+
   task automatic wait_sof(input int frames);
     int k;
     for (k = 0; k < frames; k++)
@@ -450,7 +474,7 @@ module sorata_upsr_tb;
     int target;
     target = line[p].frame + frames;
     while (line[p].frame < target || line[p].row != row)
-      @(line_row[p]);
+      next_row(p);
   endtask
 
   task automatic wait_status(input bit [31:0] mask, input bit [31:0] value, input string what);
