@@ -144,12 +144,14 @@
     wait_sof(1);
     if (report::errors == errors)
       report::fail("checker: a slipped byte was not found");
+    $display("checker: slipped byte on output path %0d raised %0d errors", mock.fault_path, report::errors - errors);
     errors = report::errors;
     mock.fault = 2;
     mock.fault_path = 20;
     wait_sof(2);
     if (report::errors == errors)
       report::fail("checker: a wrong pointer was not found");
+    $display("checker: wrong pointer on output path %0d raised %0d errors", mock.fault_path, report::errors - errors);
     report::errors = clean;
     report::quiet = 0;
     mock.fault = 0;

@@ -2039,9 +2039,11 @@ package upsr_model_pkg;
         end
       end
       want = usable(copy_of(n, 0)) ? 0 : (usable(copy_of(n, 1)) ? 1 : 0);
-      if (path_quiet[n] > 0)
+      // A switch waits while the hold counts down, as an adjustment of a copy
+      // does, so three whole frames without a pointer event pass before it.
+      if (path_quiet[n] > 0) begin
         path_quiet[n]--;
-      if (want != selected[n] && path_quiet[n] == 0) begin
+      end else if (want != selected[n]) begin
         selected[n] = want;
         ndf = 1;
       end
