@@ -138,8 +138,11 @@ The sign-off bench check gave, with 4 threads::
     upsr_port    7b7a0ec  load about 8    note: the runs took 50 s in all
     sorata_upsr  7b7a0ec  load 2.9 to 3.6 note: the runs took 43 s in all
     sorata_upsr  647550f  load 3.6 to 5.0 note: the runs took 57 s in all
+    sorata_upsr  7b7a0ec  load 2.6 to 3.6 note: the runs took 60 s in all
+    sorata_upsr  647550f  load 2.6 to 4.7 note: the runs took 64 s in all
 
-The last two ran one after the other. Their runs took, in seconds:
+Each pair ran one after the other. The runs of the pair that gave 43 and
+57 s took, in seconds:
 
 .. list-table::
    :header-rows: 1
@@ -169,10 +172,11 @@ The last two ran one after the other. Their runs took, in seconds:
      - 8.3
      - 5.7
 
-The pair at a load of about 8 came out even, while every pair measured
-outside the command came out 20 to 30% lower after. The machine's other
-jobs moved the figures by up to 30% between repeats of the same bench, so
-a single sign-off figure says little.
+Of the three sign-off pairs one came out even, one 25% lower and one 6%
+lower after, while every pair measured outside the command came out 20 to
+30% lower. The machine's other jobs moved the figures by up to 40% between
+repeats of the same bench (43 and 60 s for this one), so a single sign-off
+figure says little.
 
 Coverage and mutants
 --------------------
@@ -185,7 +189,9 @@ Coverage and mutants of the top were run on this bench with 4 threads::
           all 100 % (30 of 30 caught), control 100 % (20 of 20 caught)
 
 Both equal the top's figures of run release_1_0 (97.0% and 96.6%, mutants
-100% and 100%). Mutant 20 (``upsr_selector.v:296``, ``view_visit`` stuck at
+100% and 100%). The partition's coverage, with its own configuration, is
+99.303% of lines (285 of 287) and 97.122% of branches (135 of 139), as in
+run release_1_0 (99.3% and 97.1%). Mutant 20 (``upsr_selector.v:296``, ``view_visit`` stuck at
 1) counts as caught because the directed run hung under it.
 
 What was not reached or not checked
@@ -200,5 +206,5 @@ every edge of their clock. Simulator metacomments there could help, but
 each would need identical synthesis netlists to show that it changes no
 logic, and none was tried.
 
-The partition's coverage and mutants and the gate-level simulation were
-not run on this bench.
+The partition's mutants and the gate-level simulation were not run on this
+bench.
