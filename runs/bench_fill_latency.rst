@@ -139,6 +139,7 @@ either depth would shift every age it computes, the placed byte's included,
 without a failure. The three-stage variant's ages (36.5 ns missing, 37.5 ns
 counted around its threshold of 36.7 ns) show the two offsets right to
 within a nanosecond. The gate-level runs were not repeated. The ``model``
-run, which is not one of the seven, fails before and after this change with
+run, which is not one of the seven, failed before and after this change with
 "output path 6 frame 9: switch in frame 8, 3 frames after the previous
-pointer event". The bound check within it passes.
+pointer event", and the bound check within it passed. Its behavioral read
+side switched one frame early, which commit 0231a37 mended.
