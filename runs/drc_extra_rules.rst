@@ -41,4 +41,5 @@ apart from the write times in their headers, so this run holds for the
 layouts of release_1_0_r2 as well. The script was seen to fail on the
 partition's GDS against the top's and on a cut file.
 
-Density was checked in neither run, since the layouts carry no metal fill.
+Density was checked in neither run, as the command's note says, and metal
+density stays unchecked at both levels.
