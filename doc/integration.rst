@@ -443,12 +443,12 @@ Not run or not checked
 - IR drop was checked static only.
 - The power figures leave out glitch power, because the bench's activity
   comes from a simulation without cell delays.
-- The partition's DRC in run release_1_0 ran the kit's deck without its
-  extra rules, which sign-off leaves out for a release of over 10,000
-  cells, and checked no density. Its RAMs are black boxes in its DRC and
-  LVS. The top's DRC in that run likewise ran without the extra rules and
-  checked no density, and its DRC and LVS take the partition and the state
-  RAM as black boxes.
+- Sign-off leaves the kit's extra DRC rules out of a release of over
+  10,000 cells, so the release runs checked 590 rules at each level. Run
+  drc_extra_rules checked the same layouts with all 862 rules and found no
+  violation at either level. No run checked metal density. The partition's
+  RAMs are black boxes in its DRC and LVS, and the top's DRC and LVS take
+  the partition and the state RAM as black boxes.
 - Insertion delay is tabulated at the slow corner only.
 
 Known limitations
