@@ -228,7 +228,8 @@ Review of the landed design
 
 A reading of the design as landed with both levels signed off found six
 gaps between the delivered state and what the block's users expect (V1 to
-V6). A reading of the hand-off found three more (V7 to V9).
+V6). A reading of the hand-off found three more (V7 to V9), and the first
+release run showed one more (V10).
 
 .. list-table::
    :header-rows: 1
@@ -250,37 +251,37 @@ V6). A reading of the hand-off found three more (V7 to V9).
      - Seven top mutants and four partition mutants survived, five of them described as out of reach of a short test.
      - medium
      - The bench run directed drives each fault's condition from the ports: a clock gate's test pin, a region that closes late, registers loaded while their reset is held, a window of zero, a lone path in one lane and a fast line. One survivor is shown to change no output.
-     - bench runs directed and lanes, sign-off ``mutants`` of run release_1_0
+     - bench runs directed and lanes, sign-off ``mutants`` of run release_1_0_r2
      - closed: the top's draw is caught whole (30 of 30 and 20 of 20), and the partition's only survivor, mutant 12, changes no output (run record bench_directed)
    * - V3
      - The visit-sampling check of row T1 reached 64n+24 to 64n+33 only, held its write times for one frame and took no command at the visit.
      - medium
      - The check covers 64n+24 to 64n+34, holds its write times in every frame of its run, and takes a manual switch and a clear at the visit.
      - bench run paths, which fails the working copy at every cycle from 64n+24 to 64n+34 and takes a manual switch and a clear at the visit
-     - passes in run release_1_0
+     - passes in run release_1_0_r2
    * - V4
      - The idle ratio took its full load from the workload's last frame, which holds forced switches and loss of signal, so the ratio was overstated.
      - low
      - The workload run reports a window of plain traffic at full load, every port provisioned, and the idle ratio and sign-off power read that window.
-     - ``scripts/idle_ratio.sh`` and sign-off ``power`` in run release_1_0 (2.79%)
+     - ``scripts/idle_ratio.sh`` and sign-off ``power`` in run release_1_0_r2 (2.79%)
      - closed
    * - V5
      - No stage could repair a late violation on the routed database, so a last miss would have meant a new route.
      - medium
      - Each level has an ECO stage between the detailed route and the final stage that repairs setup, hold and electrical misses with incremental routing and reports what it changed.
-     - ``flow/upsr_port/eco.tcl``, ``flow/sorata_upsr/eco.tcl``, their ``eco.rpt`` in run release_1_0
+     - ``flow/upsr_port/eco.tcl``, ``flow/sorata_upsr/eco.tcl``, their ``eco.rpt`` in run release_1_0_r2
      - closed
    * - V6
      - ``make signoff`` had never run end to end, so the signed-off state rested on steps run one by one.
      - high
      - ``make signoff`` ran once from a fresh clone with an empty build folder and pinned thread counts.
-     - runs make_signoff_1 and release_1_0
-     - closed: make_signoff_1 gave SIGNOFF PASS at both levels and passing own checks; release_1_0, also from a fresh clone, is open on the top's faults check
+     - runs make_signoff_1, release_1_0 and release_1_0_r2
+     - closed: release_1_0_r2, from a fresh clone of release 1.0, gave SIGNOFF PASS at both levels with the release bars and passing own checks; release_1_0 before it was open on the top's faults check
    * - V7
      - The partition's timing views gave its clock pins less load than the wire and root buffer behind them, so their clock latency read 0.09 ns (sys_clk) and 0.06 ns (rx_clk) early, and the top's trunks added that measured offset.
      - medium
      - The views are extracted with the technology LEF's resistance per cut and sign-off's capacitance at each corner, and are written without the constraints' derates. The offset and the allowance are removed.
-     - ``make view-latency`` (within 0.03 ns of flat timing of both levels), run record views_clock_load and run release_1_0
+     - ``make view-latency`` (within 0.03 ns of flat timing of both levels), run record views_clock_load and run release_1_0_r2
      - closed
    * - V8
      - Coupling between the top's wires and the partitions' is in neither level's extraction.
@@ -292,5 +293,11 @@ V6). A reading of the hand-off found three more (V7 to V9).
      - The top's timing views were never checked against flat timing of both levels.
      - medium
      - ``make view-check`` compares clock latency and every port group of the slow, typical and fast views with flat timing within 2% of the clock period (20 ps at least). It found the views holding the constraints' derates in their setup and hold arcs, and the views are now written without them.
-     - ``make view-check``, run record view_check_1, and run release_1_0 (213 of 213 items at slow, typical and fast)
+     - ``make view-check``, run record view_check_1, and run release_1_0_r2 (213 of 213 items at slow, typical and fast)
      - closed
+   * - V10
+     - The bench compared the fill latency with no bound, so four more sys_clk stages in the fill path (58.8 ns against 56.9 ns) passed every run of release_1_0.
+     - medium
+     - The checker holds every justification sample to the bound, with one sys_clk cycle allowed for a synchronizer that resolves late, and the offset run places one byte 43.0 ns old at an H1 sample.
+     - bench run offset, fault ``fill_latency_past_bound``, run record bench_fill_latency
+     - closed: the fault is caught in run release_1_0_r2, and three extra stages (51.4 ns) pass

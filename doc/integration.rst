@@ -13,14 +13,12 @@ The behaviour is stated in the Sorata-UPSR specification, every port and
 register in the Sorata-UPSR interface, and the floorplan and budgets are
 derived in the Sorata-UPSR plan.
 
-Release 1.0 is run release_1_0 on commit 7dd9ff3, which rebuilt both levels
-from a clean checkout to GDS, and the partition passed its sign-off in that
-run. The top's sign-off in that run failed its ``faults`` check only, as the
-Sorata-UPSR plan (Targets) gives, so release 1.0 is not signed off. The
-figures of both levels are filled from it where a table names it. Every
-other measured figure names the run that made it, a run record in
-``runs/``. Each figure stands in one table only, so that a later run can
-renew it there.
+Release 1.0 is commit 43357aa. Run release_1_0_r2 rebuilt both levels from
+a clean checkout of it to GDS and signed both off with the release bars, and
+every own check passed in that run. The figures of both levels are filled
+from it where a table names it. Every other measured figure names the run
+that made it, a run record in ``runs/``. Each figure stands in one table
+only, so that a later run can renew it there.
 
 Outline
 -------
@@ -48,7 +46,7 @@ Outline
 The abstract obstructs TopMetal2 as well, so the chip routes no signal over
 the block.
 
-.. list-table:: Layout figures (run release_1_0)
+.. list-table:: Layout figures (run release_1_0_r2)
    :header-rows: 1
 
    * - figure
@@ -134,7 +132,7 @@ one of these two budgets. With the 11 ns and 8 ns AHB delays the block has
 20 - 11 - 0.6 = 8.4 ns for its inputs and 20 - 8 - 0.6 = 11.4 ns for its
 outputs.
 
-.. list-table:: Port timing results (run release_1_0)
+.. list-table:: Port timing results (run release_1_0_r2)
    :header-rows: 1
 
    * - check
@@ -190,7 +188,7 @@ it meets its target within 0.1 ns. The root gates are closed for every
 unprovisioned port and every port in loss of signal, and opened by
 ``scan_en``.
 
-.. list-table:: Insertion and skew by region, slow corner (run release_1_0)
+.. list-table:: Insertion and skew by region, slow corner (run release_1_0_r2)
    :header-rows: 1
 
    * - region
@@ -221,7 +219,7 @@ load of their clock pins (61 fF on sys_clk and 87 fF on rx_clk at the slow
 corner, run record views_clock_load) and the latency behind them are those of
 sign-off's extraction. The earliest and latest register of each clock lie
 within 0.03 ns of a flat analysis of both levels, 0.013 to 0.026 ns later
-(``make view-latency``, run release_1_0). The top's trunks are balanced to
+(``make view-latency``, run release_1_0_r2). The top's trunks are balanced to
 the views as they are, with no allowance added.
 
 Resets
@@ -293,7 +291,7 @@ synchronizers. The shift constraints give the tester 40% of the 50 ns
 period on each side of a chain. In functional operation both pins must be
 low, and ``scan_out`` is then known from reset on.
 
-.. list-table:: Scan chains (scan flush run again on the build of run release_1_0)
+.. list-table:: Scan chains (scan flush of run release_1_0_r2)
    :header-rows: 1
 
    * - chains
@@ -316,12 +314,10 @@ low, and ``scan_out`` is then known from reset on.
      - 12 each
 
 The longest chain takes 6,347 x 50 ns = 317 us to load. In run
-release_1_0 the four-state check found every control output known after
-reset, on the RTL and on both netlists. The scan flush of that run failed on a
-race between two make calls, not on the design. Run again alone on the same
-build after the run, it shifted a pattern through every chain of both final
-netlists and printed SCAN FLUSH PASS for ``upsr_port`` and for
-``sorata_upsr``.
+release_1_0_r2 the four-state check found every control output known after
+reset, on the RTL and on both netlists, and the scan flush shifted a pattern
+through every chain of both final netlists and printed SCAN FLUSH PASS for
+``upsr_port`` and for ``sorata_upsr``.
 
 Power
 -----
@@ -351,7 +347,7 @@ top's TopMetal2 straps, which the chip's grid joins from above.
 The TopMetal2 pitch is (1,013.04 + 37.8) / 14 = 75.06 um, so every partition
 sees the same straps and one strap runs along the middle of each channel.
 
-.. list-table:: Power and static IR drop (run release_1_0)
+.. list-table:: Power and static IR drop (run release_1_0_r2)
    :header-rows: 1
 
    * - figure
@@ -464,7 +460,7 @@ Known limitations
 - The top's views read the AHB side early at the slow corner. ``hrdata``
   leaves up to 0.179 ns later than the slow view says, and AHB input setup
   is up to 0.094 ns short of flat timing, both within the view check's
-  0.400 ns tolerance for hclk (run release_1_0). The cause was not
+  0.400 ns tolerance for hclk (run release_1_0_r2). The cause was not
   found.
 - The RAMs' BIST ports are not brought out, so the block has no memory
   BIST.

@@ -7,11 +7,10 @@ as ``u_port0`` to ``u_port3``, in a column along the west edge. The top level
 ``sorata_upsr`` holds the selector, the read side, the registers and the clock
 gates, in a strip east of the column and a narrow strip west of it. The
 behaviour is stated in the Sorata-UPSR specification and the ports and
-registers in the Sorata-UPSR interface. Release 1.0 is run release_1_0 on
-commit 7dd9ff3, which rebuilt both levels from a clean checkout to GDS, and
-the partition passed its sign-off in that run. The top's sign-off in that run
-failed its ``faults`` check only, so release 1.0 is not signed off (see
-Targets). The figures of both levels are filled from it where they name it.
+registers in the Sorata-UPSR interface. Release 1.0 is commit 43357aa. Run
+release_1_0_r2 rebuilt both levels from a clean checkout of it to GDS and
+signed both off with the release bars (see Targets). The figures of both
+levels are filled from it where they name it.
 Every other measured figure names the run that made it. Run make_signoff_1
 signed off the earlier layouts of both levels on commit fd2a29a.
 
@@ -212,11 +211,11 @@ the sign-off size check holds each synthesized netlist to 1.5 times that.
    * - cells after synthesis, RAMs and partitions apart
      - 17,481
      - 40,663
-     - release_1_0, the partition's sign-off ``size`` and the top's synthesis report
+     - release_1_0_r2, the partition's sign-off ``size`` and the top's synthesis report
    * - cells after synthesis, RAMs and partitions included
      - 17,485
      - 40,668
-     - release_1_0
+     - release_1_0_r2
    * - estimate
      - 15,000
      - 14,000
@@ -228,15 +227,15 @@ the sign-off size check holds each synthesized netlist to 1.5 times that.
    * - registers
      - 7,217
      - 9,304
-     - release_1_0
+     - release_1_0_r2
    * - register clock gates
      - 980
      - 87, and the nine root gates
-     - release_1_0
+     - release_1_0_r2
    * - cells routed, without fill
      - 25,826 and 4 RAMs
      - 52,826, the 4 partitions and the RAM
-     - release_1_0
+     - release_1_0_r2
    * - die
      - 1,600.32 x 1,013.04 um
      - 2,067.84 x 4,165.56 um
@@ -244,7 +243,7 @@ the sign-off size check holds each synthesized netlist to 1.5 times that.
    * - core
      - 1,580.2 x 990.4 um (1,564,927 um2)
      - the die
-     - release_1_0
+     - release_1_0_r2
    * - utilization at the floorplan
      - 52%
      - 52% of the top strip, by its sizing
@@ -252,11 +251,11 @@ the sign-off size check holds each synthesized netlist to 1.5 times that.
    * - utilization after placement
      - 54.2% (848,136 um2 of cells and RAMs)
      - 47.4% of the rows
-     - release_1_0
+     - release_1_0_r2
    * - utilization routed
      - 57.1% (cells and RAMs over the core)
      - 49.6% of the rows
-     - release_1_0
+     - release_1_0_r2
 
 The partition's 17,485 cells are 17% over its estimate, at the engine count
 that gives the fewest cells. The top's 40,668 cells are 2.9 times its
@@ -381,7 +380,7 @@ wires left the branches up to 0.26 ns short of the placement estimates. Three
 rounds of this trim were needed. The trunks hold 204 cells on the routed top
 (run sorata_upsr_cts_1).
 
-.. list-table:: Arrival at the root gates, slow corner (run release_1_0)
+.. list-table:: Arrival at the root gates, slow corner (run release_1_0_r2)
    :header-rows: 1
 
    * - gate
@@ -398,7 +397,7 @@ rounds of this trim were needed. The trunks hold 204 cells on the routed top
      - 1.82 to 1.83
 
 The last column is the gate and the tree after it. Of that, the partition's
-tree takes 0.866 ns on sys_clk and 1.208 ns on rx_clk (run release_1_0),
+tree takes 0.866 ns on sys_clk and 1.208 ns on rx_clk (run release_1_0_r2),
 and the top region's tree reached its 8,548 sinks through 1,291 buffers at
 1.72 to 1.99 ns (run sorata_upsr_cts_1). The plan expected about 1.1 ns after
 each gate. The partition's sys_clk tree is shorter than that, and its rx_clk
@@ -416,7 +415,7 @@ Each ``rx_clkN`` enters on the west edge beside partition N and has a stem
 and a split in the west strip, with a branch to its gate at the partition's
 ``rx_clk`` pin and one to its always-on registers. ``hclk`` enters on the
 north edge, is not gated, and has one tree from its pin to the AHB bank.
-Its registers spread over 0.358 ns (run release_1_0), because the tree
+Its registers spread over 0.358 ns (run release_1_0_r2), because the tree
 builder does not balance the branches behind the bank's 87 gates against
 the rest of the tree.
 ``hclk`` has no skew target.
@@ -458,7 +457,7 @@ separate figure. The rx_clk target puts the capture edge near the middle of
 the input eye, and the sys_clk target lines the fabric registers up with the
 TSI, which is clocked 5.1 ns after the pin.
 
-Run release_1_0 measured each region within its target, with both levels'
+Run release_1_0_r2 measured each region within its target, with both levels'
 layouts and parasitics read together, as the clock table (Clock insertion and
 skew) gives. The top flow's table takes a partition's registers from the
 latency of its timing view, which reads 0.09 ns (sys_clk) and 0.06 ns (rx_clk)
@@ -475,7 +474,7 @@ hang on ungated branches of the same latency, taken from the trunk beside the
 gates.
 
 A partition's sys_clk gate sees its clock at 3.638 ns at the earliest (run
-release_1_0), while its enable register launches at 5.1 ns. The enable has
+release_1_0_r2), while its enable register launches at 5.1 ns. The enable has
 3.638 + 7.348 - 5.1 - 0.25 = 5.64 ns to the gate's next rising edge, less the
 gate's setup and a little OCV. The top region's gate, at 2.714 ns, leaves 4.71
 ns, and an rx gate at 2.717 ns leaves 2.717 + 12.86 - 4.6 - 0.4 = 10.58 ns.
@@ -554,7 +553,7 @@ Both levels are extracted with the platform's nominal rules, the
 capacitance taken 1.12 times at the slow corner and 0.88 times at the fast
 one, as sign-off reads them.
 
-.. list-table:: Worst slack over both modes and corners (run release_1_0), ns
+.. list-table:: Worst slack over both modes and corners (run release_1_0_r2), ns
    :header-rows: 1
 
    * - check
@@ -579,10 +578,10 @@ parasitics stitched at the partition pins. The top's worst setup path runs
 from the partition pin ``ps_sd[37]`` of ``u_port3`` into ``u_read_sched3``, in
 the functional mode at the slow corner. In flat timing the worst hold slack
 lies inside a partition, at a RAM address pin on rx_clk at the fast corner.
-The final stage of each level in run release_1_0 gave these slacks by clock
+The final stage of each level in run release_1_0_r2 gave these slacks by clock
 in the functional mode.
 
-.. list-table:: Worst slack of the functional mode by clock (run release_1_0), ns
+.. list-table:: Worst slack of the functional mode by clock (run release_1_0_r2), ns
    :header-rows: 1
 
    * - level and clock
@@ -648,7 +647,7 @@ the trunks, the ungated branches and the hclk tree, which gave an estimated
 idle ratio of about 1 to 2% of full load. ``scripts/idle_ratio`` measures it
 from the idle and workload bench runs on the final netlists.
 
-.. list-table:: Power, typical corner (run release_1_0)
+.. list-table:: Power, typical corner (run release_1_0_r2)
    :header-rows: 1
 
    * - figure
@@ -686,7 +685,7 @@ and one strap runs along the middle of each channel. The state RAM's Metal4
 supply pins run east to west once it is turned, in parallel with Metal5 and
 TopMetal2. Its TopMetal1 straps cross them and are stacked down to them.
 
-.. list-table:: Static IR drop (run release_1_0)
+.. list-table:: Static IR drop (run release_1_0_r2)
    :header-rows: 1
 
    * - level
@@ -774,7 +773,7 @@ fabric port. Its runs are these.
      - the conditions of earlier surviving mutants, driven from the top's ports, with only outputs checked
 
 The run ``directed`` is described in run record bench_directed. All seven runs
-passed in the sign-off of each level in run release_1_0.
+passed in the sign-off of each level in run release_1_0_r2.
 ``scripts/xcheck_reset`` adds a four-state run from power-up on the RTL and
 the netlists, and ``scripts/scan_flush`` shifts each chain of the final
 netlists.
@@ -782,7 +781,7 @@ netlists.
 Targets
 -------
 
-The status column gives the result of run release_1_0 at both levels and of
+The status column gives the result of run release_1_0_r2 at both levels and of
 the project's checks in that run, unless it names another run.
 
 .. list-table::
@@ -863,11 +862,11 @@ the project's checks in that run, unless it names another run.
    * - DRC and LVS
      - the kit's decks, no waiver
      - sign-off ``drc`` and ``lvs``
-     - clean at both levels, without the kit's extra rules and without a density check
+     - clean at both levels, with 590 rules in the release run and all 862 on the same layouts in run drc_extra_rules, no density check
    * - scan
      - chains by domain, shift at 20 MHz
      - ``scripts/scan_flush``, ``scripts/check_floorplan``
-     - 15 chains flushed on the final netlists when run again after run release_1_0 on its build (the flush failed in the run, see below)
+     - 15 chains flushed on the final netlists
    * - reset
      - no control output unknown after reset
      - ``scripts/xcheck_reset``
@@ -883,21 +882,10 @@ level's parasitics and counts the hold cells on boundary nets.
 partition's supply pins. ``scripts/idle_ratio`` compares the power of the idle
 run with the workload's and counts the flops behind root gates.
 
-In run make_signoff_1 the whole sign-off of each level ended in SIGNOFF PASS,
-and the project's checks passed. The partition's RTL changed after that run
-(commit dfdd9e9, the signal-degrade window after a late frame start). The
-layouts of run release_1_0 hold that change, and the partition's whole
-sign-off in that run ended in SIGNOFF PASS with 31 checks passed.
-
-The top's whole sign-off in run release_1_0 ended in SIGNOFF FAIL, with 31
-checks passed and the ``faults`` check failed, because only 3 of its 7 planted
-faults were caught. The faults ``clock_table_slow_leaf`` and
-``flat_timing_slow_leaf`` could not be built, because sign-off's copy of the
-project lacks the partition's final netlist. The command of
-``idle_ratio_busy_idle`` prints its failure without the fault too, and no bench
-item failed under ``fill_latency_past_bound``. Release 1.0 is therefore not
-signed off. Every other figure of that run is valid. The project's checks in
-that run passed, except the scan flush, which failed on a race between two
-make calls and not on the design. The flush was run again alone on the same
-build after the run, and printed SCAN FLUSH PASS for ``upsr_port`` and for
-``sorata_upsr``.
+In run release_1_0_r2 the whole sign-off of each level ended in SIGNOFF PASS
+with the release bars, 31 checks at the partition and 32 at the top, and
+every planted fault was caught. The project's checks in that run passed. An
+earlier run on commit 7dd9ff3, run release_1_0, failed the top's ``faults``
+check, because the bench measured no fill latency against its bound and
+three own-check faults could not be planted in sign-off's copy of the
+project. Both runs built the same layouts.

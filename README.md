@@ -18,29 +18,29 @@ each partition and one 256x32 state RAM at the top.
 
 ## Release 1.0
 
-Release 1.0 is commit 7dd9ff3. Run release_1_0 is `make signoff` from a
-fresh clone of that commit with an empty build folder: it rebuilt both
-levels from RTL to GDS, ECO stages included, ran the sign-off command with
-the release bars (`--release`) on the partition and then on the top, and
-then the project's own checks. The partition ended in SIGNOFF PASS with the
-release bars (31 checks). The top passed 31 of its 32 checks and ended in
-SIGNOFF FAIL on `faults`, so **release 1.0 is not signed off**: of its seven
-planted faults, three were caught, three own-check faults could not be
-planted or judged in the fault copies (fixed in commit 7728a5d, not yet
-rerun in a whole run), and the bench did not catch four more sys_clk stages
-in the fill path (see below). Of the own checks, the scan flush failed on a
-race between two make calls (fixed in commit 7728a5d; it passed when run
-alone on the same build), and the others passed. The run is recorded in
-`runs/release_1_0.rst` with the wall time of every stage. `runs/signoff.csv`
-holds the figures that the release compared with: both levels' from run
-record_1_0 (`make signoff-record`, same layouts), and the top's power
-renewed inside the release run once the partition's run had passed, since
-the command counts a partition's power only from a passed whole run and
-refuses to record in a release. Later commits change documents, run records,
-that renewed figure, and the mends of commit 7728a5d (the fault entries and
-the make stamps named below), which no whole run holds yet.
+Release 1.0 is commit 43357aa, and it is signed off. Run release_1_0_r2 is
+`make signoff` from a fresh clone of that commit with an empty build folder:
+it rebuilt both levels from RTL to GDS, ECO stages included, ran the
+sign-off command with the release bars (`--release`) on the partition and
+then on the top, and then the project's own checks. Both levels ended in
+SIGNOFF PASS, the partition with 31 checks and the top with 32, every planted
+fault was caught, and every own check passed. The run is recorded in
+`runs/release_1_0_r2.rst` with the wall time of every stage.
 
-| target | measured in run release_1_0 | source |
+An earlier run of `make signoff` for release 1.0, run release_1_0 on commit
+7dd9ff3, signed the partition off and failed the top's `faults` check,
+because the bench measured no fill latency against its bound and three
+own-check faults could not be planted in the fault copies. Commit 43357aa
+holds the mends. Its layouts are those of release_1_0 (same DEFs), and every
+figure of both sign-off reports equals that run's except the bench's run
+time. `runs/signoff.csv` holds the figures that the release compared with,
+both levels' from run record_1_0 (`make signoff-record`, same layouts) and
+the top's power as the release run's record_power step renewed it, since
+the command counts a partition's power only from a passed whole run and
+refuses to record in a release. Later commits change documents, run records
+and the check `scripts/gds_same.py`.
+
+| target | measured in run release_1_0_r2 | source |
 |---|---|---|
 | sys_clk 136.08 MHz (7.348 ns), setup and hold at slow and fast, 5% OCV | partition: setup +0.393 ns, hold +0.063 ns; top: setup +0.469 ns, hold +0.102 ns, in both modes | sign-off `slack` of each level |
 | rx_clk 77.76 MHz, hclk 50 MHz, shift mode at 20 MHz | met in both modes at both corners | sign-off `slack` |
@@ -53,17 +53,17 @@ the make stamps named below), which no whole run holds yet.
 | power | 208.9 mW at the typical corner over the workload's window of plain traffic at full load, each partition counted with the 32.78 mW of its own run | sign-off `power` of the top |
 | about 74,000 cells: 15,000 per partition, 14,000 at the top | partition 17,481 synthesized at four engines (the fewest of 2 to 4, run upsr_port_engines), top 40,663, about 110,600 in all | sign-off `size` at both levels |
 | 17 SRAMs | 16 RM_IHPSG13_2P_256x16 and 1 RM_IHPSG13_2P_256x32 | sign-off `macros` |
-| DRC and LVS with the kit's decks | clean at both levels; a release of over 10,000 cells runs without the kit's extra rules and without density | sign-off `drc`, `lvs` |
+| DRC and LVS with the kit's decks | clean at both levels with 590 rules, since a release of over 10,000 cells runs without the kit's extra rules; all 862 rules clean on the same layouts in run drc_extra_rules; density not checked | sign-off `drc`, `lvs` |
 | mutants 85% of 30 and 70% of 20 | partition 96.7% and 100%; top 100% and 100% | sign-off `mutants` |
 | coverage 90% of lines and branches | partition 99.3% and 97.1%; top 97.0% and 96.6% | sign-off `coverage` |
-| faults of the design's hazards and own checks | partition 2 of 2 caught (Gray bus sent as binary, broken scan chain); top 3 of 7 (root gate enable astray, IR share, four-state reset), the rest as stated above | sign-off `faults` with `--release` |
+| faults of the design's hazards and own checks | partition 2 of 2 caught (Gray bus sent as binary, broken scan chain); top 7 of 7 (root gate enable astray, four more sys_clk stages in the fill path, IR share, four-state reset, clock table, flat timing, idle ratio) | sign-off `faults` with `--release` |
 | hand-off views | built for both levels with their manifests; the top's slow, typical and fast views within 2% of the clock period (20 ps at least) of flat timing, 213 of 213 items; the partition's views' clock latency 0.013 to 0.026 ns later than flat timing (limit 0.03 ns) | `make handoff`, `make view-latency`, `make view-check` |
 
-Own checks of run release_1_0 on the final netlists of both levels:
+Own checks of run release_1_0_r2 on the final netlists of both levels:
 
 | check | result |
 |---|---|
-| scan flush of all 15 chains | failed in the run on a race between two make calls; passed when run alone on the same build afterwards |
+| scan flush of all 15 chains | passed |
 | four-state reset check, RTL and both netlists | passed |
 | clock table | passed, every region |
 | flat timing, both modes, slow and fast | passed, 80 of 80 groups |
@@ -74,46 +74,33 @@ Own checks of run release_1_0 on the final netlists of both levels:
 
 ## Open items and known weaknesses
 
-`signoff/pending` lists the one item of the release run that no later
-commit mends. The following remain:
+`signoff/pending` is empty. The following remain:
 
-- The bench checks no fill latency against its bound of one rx_clk plus six
-  sys_clk cycles (56.9 ns). Four more sys_clk stages in the fill path (58.8
-  ns, fault fill_latency_past_bound) pass every bench run, so the top's
-  `faults` check fails in run release_1_0. An earlier bench caught the same
-  fault only by its side effects on a switch check and a visit-sampling
-  check. The bench needs a direct measurement of the write-to-fill delay
-  against the bound.
-- Three of the top's own-check faults (clock table, flat timing, idle ratio)
-  could not be planted or judged in run release_1_0: two edited a netlist
-  that the flow runs no longer read and that the fault copy lacked, and the
-  third matched a FAIL text that make echoes from its recipes. Commit
-  7728a5d mends all three. Run fault_check_1 caught each of them with the
-  faults check alone on the same layouts; no whole run holds them yet.
-- The scan flush failed in run release_1_0 because its make call and the
-  hand-off's raced on the partition's synthesis stamp. Commit 7728a5d names
-  every stamp's scratch file by its shell. The flush passed when run alone
-  on the same build.
-- The seven bench runs take 63 s (partition) and 69 s (top) together as the
-  sign-off command timed them in run release_1_0, against the 40 s aimed
-  at, on a machine that also ran the idle simulation. Unrolling the
-  pointer generator's and read scheduler's 48- and 96-path loops for the
-  simulator cut run lanes from 22.0 to 14.2 s, and the bench's added
-  checks took most of that back. Most of the remaining time is the
-  simulator's scheduling of the bench's timed processes.
-- CI (`.ci/run` in a fresh clone of commit 7728a5d, empty HOME) passed 9
-  of 9 steps in 1,165 s, under the 20 minutes aimed at, while the machine
-  also ran the fault check and the release run's own checks. The lock check
-  read nothing there, since that clone had no lock folder beside it.
-- A release of over 10,000 cells runs DRC without the kit's extra rules and
-  without density. Run make_signoff_1 ran the top with the extra rules on
-  the earlier layouts; the release layouts have no such run.
+- The seven bench runs take 54 s (partition) and 57 s (top) together as the
+  sign-off command timed them in run release_1_0_r2, against the 40 s aimed
+  at (63 s and 69 s in run release_1_0). The bench now wakes the simulator
+  on 8 trigger schedulers instead of 50 (run record bench_speed). Most of
+  the remaining time is the RTL's own evaluation at every clock edge, above
+  all the partitions' per-path synchronizers and counters, and the number
+  of edges, which the clock frequencies and offsets of the checks fix.
+- CI_RESULT
+- The bench's fill-latency check computes byte ages from two pipeline
+  offsets that the specification gives from the RTL (27 rx_clk cycles from
+  capture to the write pointer, three sys_clk cycles from fill to launch).
+  The bench cannot see either at the ports, so a change of either depth
+  would shift every age without a failure (run record bench_fill_latency).
+- Mutant 20 of the top (`upsr_selector.v:296`, `view_visit` stuck at 1)
+  counts as caught because the directed run hangs under it, not because a
+  check fails.
+- Metal density was checked in no run. A release of over 10,000 cells runs
+  DRC without the kit's extra rules; run drc_extra_rules ran them on the
+  release layouts.
 - The top's Liberty views differ most from flat timing on the AHB read data
   and the fabric outputs: `hrdata` leaves up to 0.180 ns later than the
   views say at every corner (tolerance 0.400 ns), and the fabric outputs'
   earliest change comes up to 0.102 ns earlier than the slow view says
   (tolerance 0.147 ns), which the chip's hold check at the receiver must
-  allow for (`make view-check`, run release_1_0).
+  allow for (`make view-check`, run release_1_0_r2).
 - In `test_mode`, a `sys_rst_n` pulse makes a partition whose counter
   channel had an odd number of reads serve one extra read of path 0, which
   clears that count. In the functional mode the sequencers reset the rx_clk
@@ -129,8 +116,8 @@ commit mends. The following remain:
 
 | level | die (um) | core utilization | cells (routed, no fill) | run |
 |---|---|---|---|---|
-| `upsr_port` | 1,600.3 x 1,013.0 | 57.1% | 25,826 plus 4 RAMs | release_1_0 (flow report) |
-| `sorata_upsr` | 2,067.8 x 4,165.6 | 49.5% of the rows | 53,360 plus 4 partitions and the state RAM | release_1_0 (flow report) |
+| `upsr_port` | 1,600.3 x 1,013.0 | 57.1% | 25,826 plus 4 RAMs | release_1_0_r2 (flow report) |
+| `sorata_upsr` | 2,067.8 x 4,165.6 | 49.5% of the rows | 53,360 plus 4 partitions and the state RAM | release_1_0_r2 (flow report) |
 
 ![Routed partition](doc/images/upsr_port.png)
 
@@ -157,7 +144,7 @@ from a report, a review or a failing test.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools: make include, synthesis script, equivalence job, simulator wrapper and their versions |
 | `signoff/` | the sign-off configuration of each level, the locked limits and the pending list |
 | `designs/` | the design descriptions that sign-off reads |
-| `scripts/` | the project's own checks: floorplan and scan, scan flush, four-state reset, clock table, flat timing with the SPEF stitcher that joins both levels' parasitics, view latency, view check, wire over partitions, IR share, idle ratio, bench runner, sign-off script |
+| `scripts/` | the project's own checks: floorplan and scan, scan flush, four-state reset, clock table, flat timing with the SPEF stitcher that joins both levels' parasitics, view latency, view check, wire over partitions, IR share, idle ratio, GDS comparison, bench runner, sign-off script |
 | `tests/` | CI entry, test cases of the own checks, faults that the sign-off configurations plant |
 | `doc/` | specification, interface, plan, design review, integration notes, hand-off set, pictures |
 | `runs/` | the run table and a record of each run that decided something |
@@ -183,6 +170,6 @@ verdict SIGNOFF PASS signs a level off.
     make view-latency  # the partition's view latency against flat timing of both levels
     make wire-over-partitions  # the top's wire over each partition by layer
     make port-engines  # partition synthesized and benched at 2, 3 and 4 pointer engines
-    scripts/run_bench.sh            # every bench run in the simulator
+    scripts/run_bench.sh [RUN ...]  # bench runs in the simulator, by default six of the seven and the checker's own run (model)
 
 `build/` holds every output and is not committed.
