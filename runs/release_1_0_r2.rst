@@ -32,8 +32,8 @@ Wall time by stage::
     idle_simulation 3641 s  beside the two steps above
     sorata_upsr    2986 s  SIGNOFF PASS sorata_upsr: 32 passed
     stitch 50 s, ir_share 2, handoff 43, scan_flush 47, xcheck_reset 44,
-    clock_table 224, idle_ratio 288, VIEWCHECK, FLATTIMING, VIEWLATENCY
-    WALLTIME
+    clock_table 224, idle_ratio 288, view_check 823, flat_timing 874, view_latency 274
+    wall time 8465 s, 45 passed, 0 failed
 
 Results
 -------
@@ -123,15 +123,19 @@ Own checks
    * - clock table (doc/clock_table.rst)
      - passed: partitions' sys_clk 5.048 to 5.100 ns, top region 5.045 ns, spread 0.183 ns across the hierarchy; rx_clk 4.543 to 4.575 ns; hclk 2.710 ns
    * - flat timing, both modes, slow and fast
-     - FLATRESULT
+     - passed, 80 of 80 groups; worst setup +0.453 ns, worst hold +0.050 ns
    * - partition views' clock latency against flat timing
-     - VIEWLATRESULT
+     - passed, 0.013 to 0.026 ns later than flat (limit 0.03 ns)
    * - hand-off set, and the top's views against flat timing
-     - VIEWCHECKRESULT
+     - built for both levels; 213 of 213 items within tolerance at slow, typical and fast; largest differences ``hrdata`` latest clock-to-output -0.180 ns (tolerance 0.400) and the fabric outputs' earliest +0.102 ns (tolerance 0.147)
    * - IR share
      - passed: sum at a partition 0.248% (VDD) and 0.093% (VSS)
    * - idle ratio
      - passed: 2.79% (5.008 mW against 179.6 mW), 98.0% of flops behind the nine root gates
+
+The clock table's header names commit ``43357aa-dirty``. The script opened
+its own output, a tracked file, before it read the commit, so the clone was
+dirty by that file alone. Commit 126f9be reads the commit first.
 
 What was not run
 ----------------
