@@ -37,8 +37,9 @@ time. `runs/signoff.csv` holds the figures that the release compared with,
 both levels' from run record_1_0 (`make signoff-record`, same layouts) and
 the top's power as the release run's record_power step renewed it, since
 the command counts a partition's power only from a passed whole run and
-refuses to record in a release. Later commits change documents, run records
-and the check `scripts/gds_same.py`.
+refuses to record in a release. Later commits change documents and run
+records, add `scripts/gds_same.py`, and make the clock table read the commit
+before it opens its output.
 
 | target | measured in run release_1_0_r2 | source |
 |---|---|---|
@@ -83,7 +84,10 @@ Own checks of run release_1_0_r2 on the final netlists of both levels:
   the remaining time is the RTL's own evaluation at every clock edge, above
   all the partitions' per-path synchronizers and counters, and the number
   of edges, which the clock frequencies and offsets of the checks fix.
-- CI_RESULT
+- CI (`.ci/run` in a fresh clone of commit ed333b7, empty HOME) passed 9
+  of 9 steps in 1,109 s, under the 20 minutes aimed at, on a machine
+  without other jobs. Its lock check read nothing, since that clone had no
+  lock folder beside it.
 - The bench's fill-latency check computes byte ages from two pipeline
   offsets that the specification gives from the RTL (27 rx_clk cycles from
   capture to the write pointer, three sys_clk cycles from fill to launch).
