@@ -121,7 +121,7 @@ Own checks of run release_1_0_r2 on the final netlists of both levels:
 | level | die (um) | core utilization | cells (routed, no fill) | run |
 |---|---|---|---|---|
 | `upsr_port` | 1,600.3 x 1,013.0 | 57.1% | 25,826 plus 4 RAMs | release_1_0_r2 (flow report) |
-| `sorata_upsr` | 2,067.8 x 4,165.6 | 49.5% of the rows | 53,360 plus 4 partitions and the state RAM | release_1_0_r2 (flow report) |
+| `sorata_upsr` | 2,067.8 x 4,165.6 | 49.6% of the rows | 52,826 plus 4 partitions and the state RAM | release_1_0_r2 (flow report) |
 
 ![Routed partition](doc/images/upsr_port.png)
 
