@@ -51,7 +51,17 @@ Results
      - SIGNOFF PASS, 32 checks passed (frozen and rebuilt not applicable)
      - 2,986 s
 
-Every planted fault was caught. The partition's two (the Gray write pointer
+The last lines of the two runs::
+
+    PASS  faults       2 of 2 items passed, 65 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS upsr_port: 31 passed; not applicable: frozen, rebuilt, levels
+
+    PASS  faults       7 of 7 items passed, 1469 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sorata_upsr: 32 passed; not applicable: frozen, rebuilt
+
+The lock check compared the locked limits in both runs. Every planted fault was caught. The partition's two (the Gray write pointer
 sent as binary, caught by ``crossings``, and a broken scan chain, caught by
 the flush) and the top's seven::
 
