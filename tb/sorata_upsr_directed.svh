@@ -424,7 +424,7 @@
         @(output_frame);
       into = $realtime - fabric.sof_time[fabric.frame % HISTORY];
       if (into < sample_point)
-        #(sample_point - into);
+        wait_ns(sample_point - into);
       frame = fabric.frame;
       for (n = 0; n < OUT_PATHS && target < 0; n++) begin
         if (fabric.mode[n] != fabric.OM_SYNC || fabric.seen_kind[n][frame % HISTORY] != EV_NONE || frame - fabric.last_event[n] < 3)
@@ -449,7 +449,7 @@
 
     // the next H1 of the path
     @(output_frame);
-    #(sample_point);
+    wait_ns(sample_point);
     if (fabric.frame != frame + 1 || fabric.mode[n] != fabric.OM_SYNC || copy_of(n, fabric.side[n]) != c) begin
       report::fail($sformatf("fill latency: output path %0d lost its copy %0d before the placed H1", n, c));
       return;

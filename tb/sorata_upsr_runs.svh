@@ -162,7 +162,7 @@
   // a point in the next output frame
   task automatic wait_frame_point(input real fraction);
     @(output_frame);
-    #(fraction * FRAME_NS);
+    wait_ns(fraction * FRAME_NS);
   endtask
 
   task automatic expect_ring_synced(input int ring, input string what);
@@ -344,7 +344,7 @@
   task automatic wait_counts_settled();
     real into = $realtime - fabric.sof_time[fabric.frame % HISTORY];
     if (into > 0.3 * FRAME_NS && into < 0.75 * FRAME_NS)
-      #(0.75 * FRAME_NS - into);
+      wait_ns(0.75 * FRAME_NS - into);
   endtask
 
   task automatic check_path_count(input int n, input string what);
@@ -369,7 +369,7 @@
     visit = fabric.sof_time[fabric.frame % HISTORY] + (64 * n + 32 + offset) * sys_period - latency;
     while (visit < $realtime + 50.0)
       visit += FRAME_NS;
-    #(visit - $realtime);
+    wait_ns(visit - $realtime);
     command_ok(n, code);
   endtask
 
@@ -778,9 +778,9 @@
       report::fail($sformatf("visit sampling: a write due at %0.3f ns comes too late", data_end));
       return;
     end
-    #(fall - 5.0 - $realtime);
+    wait_ns(fall - 5.0 - $realtime);
     hclk_stretch = data_end - 50.0 - fall;
-    #(fall + 20.0 + hclk_stretch - 5.0 - $realtime);
+    wait_ns(fall + 20.0 + hclk_stretch - 5.0 - $realtime);
     write_ok(addr, value);
   endtask
 
@@ -841,7 +841,7 @@
 
     // hold-off 0 from here on, after ring A's visits of this frame
     if ($realtime < cycle_start(f, 64 * 48))
-      #(cycle_start(f, 64 * 48) - $realtime);
+      wait_ns(cycle_start(f, 64 * 48) - $realtime);
     set_timers(0, 1);
 
     // one write per case, in the order of the failures
@@ -887,7 +887,7 @@
 
     // the pointers of the next frame
     if ($realtime < cycle_start(f + 1, 0) + 0.4 * FRAME_NS)
-      #(cycle_start(f + 1, 0) + 0.4 * FRAME_NS - $realtime);
+      wait_ns(cycle_start(f + 1, 0) + 0.4 * FRAME_NS - $realtime);
     for (c = 0; c < sampling_plan::CASES; c++) begin
       members[0] = plan.target[c];
       count = 1;
@@ -970,11 +970,11 @@
     bit [31:0] data;
     rx_rst_n[p] = 1'b0;
     update_ports($realtime);
-    #(ns / 2.0);
+    wait_ns(ns / 2.0);
     read_reg(A_B3_COUNT + 4 * 48 * p, data, error);
     if (!error)
       report::fail($sformatf("resets: B3_COUNT of port %0d read while its rx side is in reset", p));
-    #(ns / 2.0);
+    wait_ns(ns / 2.0);
     @(negedge hclk);
     rx_rst_n[p] = 1'b1;
     update_ports($realtime);
@@ -1043,7 +1043,7 @@
     // one see it first and the hold-off of two frames ends in the third
     if ($realtime > fabric.sof_time[fabric.frame % HISTORY] + 0.9 * FRAME_NS)
       @(output_frame);
-    #(fabric.sof_time[fabric.frame % HISTORY] + 0.9 * FRAME_NS - $realtime);
+    wait_ns(fabric.sof_time[fabric.frame % HISTORY] + 0.9 * FRAME_NS - $realtime);
     los_frame = fabric.frame + 1;
     set_los(0, 1);
     for (n = 0; n < 48; n += 5)
@@ -1247,7 +1247,7 @@
     // counters after the generator visits of the adjustment frame
     f = fabric.frame;
     if ($realtime < fabric.sof_time[f % HISTORY] + 0.8 * FRAME_NS)
-      #(fabric.sof_time[f % HISTORY] + 0.8 * FRAME_NS - $realtime);
+      wait_ns(fabric.sof_time[f % HISTORY] + 0.8 * FRAME_NS - $realtime);
     for (n = 0; n < OUT_PATHS; n += 19)
       check_path_count(n, "offset");
 
