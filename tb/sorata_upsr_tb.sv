@@ -176,56 +176,9 @@ module sorata_upsr_tb;
     monitor_on = 0;
   end
 
-  // Waits of computed length are built from fixed delays, one for each set
-  // bit of the length in ps. A delay expression that depends on the DUT's
-  // outputs, even through the bench's own variables, or a zero delay in a
-  // process that reads them, makes the simulator evaluate the whole design
-  // in its active region with a shadow copy of every register. The largest
-  // delay comes last, so that the process wakes ahead of the clock edges due
-  // at the same time, as after a single delay. A wait of zero returns at once.
-  task automatic wait_ps(input longint ps);
-    if (ps < 0 || ps >= 64'd8589934592)
-      report::fail($sformatf("bench wait of %0d ps", ps));
-    if (ps <= 0)
-      return;
-    if (ps[0]) #0.001;
-    if (ps[1]) #0.002;
-    if (ps[2]) #0.004;
-    if (ps[3]) #0.008;
-    if (ps[4]) #0.016;
-    if (ps[5]) #0.032;
-    if (ps[6]) #0.064;
-    if (ps[7]) #0.128;
-    if (ps[8]) #0.256;
-    if (ps[9]) #0.512;
-    if (ps[10]) #1.024;
-    if (ps[11]) #2.048;
-    if (ps[12]) #4.096;
-    if (ps[13]) #8.192;
-    if (ps[14]) #16.384;
-    if (ps[15]) #32.768;
-    if (ps[16]) #65.536;
-    if (ps[17]) #131.072;
-    if (ps[18]) #262.144;
-    if (ps[19]) #524.288;
-    if (ps[20]) #1048.576;
-    if (ps[21]) #2097.152;
-    if (ps[22]) #4194.304;
-    if (ps[23]) #8388.608;
-    if (ps[24]) #16777.216;
-    if (ps[25]) #33554.432;
-    if (ps[26]) #67108.864;
-    if (ps[27]) #134217.728;
-    if (ps[28]) #268435.456;
-    if (ps[29]) #536870.912;
-    if (ps[30]) #1073741.824;
-    if (ps[31]) #2147483.648;
-    if (ps[32]) #4294967.296;
-  endtask
-
   // rounded to the ps as a delay expression is
   task automatic wait_ns(input real ns);
-    wait_ps(longint'(ns * 1000.0));
+    bench_time::wait_ps(longint'(ns * 1000.0));
   endtask
 
   // half periods of the line clocks at the offsets of the runs, as single delays
@@ -241,7 +194,7 @@ module sorata_upsr_tb;
       64'd6430: #6.430;
       64'd6431: #6.431;
       64'd6432: #6.432;
-      default: wait_ps(ps);
+      default: bench_time::wait_ps(ps);
     endcase
   endtask
 
@@ -255,7 +208,7 @@ module sorata_upsr_tb;
       if (half == 3674)
         #3.674;
       else
-        wait_ps(half);
+        bench_time::wait_ps(half);
       sys_clk = ~sys_clk;
     end
   end
