@@ -359,47 +359,80 @@ module sorata_upsr_tb;
     end
   endfunction
 
-  // AHB-Lite master: single transfers, address phase driven on the falling edge
-  task automatic ahb_transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata, input bit [2:0] size, output bit [31:0] rdata, output bit error);
+  // AHB-Lite master: single transfers, address phase driven on the falling
+  // edge. One process makes every transfer, so that the simulator compiles
+  // the transfer once rather than at each of the runs' register accesses.
+  // The caller waits for the first falling edge itself, which keeps its
+  // order against a clock edge due at the same time.
+  bit bus_busy;
+  bit bus_write;
+  bit [11:0] bus_addr;
+  bit [31:0] bus_wdata;
+  bit [2:0] bus_size;
+  bit [31:0] bus_rdata;
+  bit bus_error;
+  event bus_start;
+  event bus_done;
+
+  initial begin : bus_master
     int waits;
-    @(negedge hclk);
-    waits = 0;
-    while (hreadyout !== 1'b1 && waits < 2000) begin
-      @(negedge hclk);
-      waits++;
-    end
-    if (waits == 2000)
-      report::fail("AHB slave never ready");
-    hsel = 1'b1;
-    haddr = addr;
-    htrans = 2'b10;
-    hwrite = write;
-    hsize = size;
-    @(negedge hclk);
-    hsel = 1'b0;
-    htrans = 2'b00;
-    hwrite = 1'b0;
-    hwdata = wdata;
-    waits = 0;
-    while (hreadyout !== 1'b1) begin
-      if (hresp === 1'b1 && waits == 0) begin
+    forever begin
+      @(bus_start);
+      waits = 0;
+      while (hreadyout !== 1'b1 && waits < 2000) begin
         @(negedge hclk);
         waits++;
-        if (hresp !== 1'b1 || hreadyout !== 1'b1)
-          report::fail($sformatf("ERROR response at %h is not two cycles", addr));
-        break;
       end
+      if (waits == 2000)
+        report::fail("AHB slave never ready");
+      hsel = 1'b1;
+      haddr = bus_addr;
+      htrans = 2'b10;
+      hwrite = bus_write;
+      hsize = bus_size;
       @(negedge hclk);
-      waits++;
-      if (waits > 2000) begin
-        report::fail($sformatf("AHB transfer at %h never ends", addr));
-        break;
+      hsel = 1'b0;
+      htrans = 2'b00;
+      hwrite = 1'b0;
+      hwdata = bus_wdata;
+      waits = 0;
+      while (hreadyout !== 1'b1) begin
+        if (hresp === 1'b1 && waits == 0) begin
+          @(negedge hclk);
+          waits++;
+          if (hresp !== 1'b1 || hreadyout !== 1'b1)
+            report::fail($sformatf("ERROR response at %h is not two cycles", bus_addr));
+          break;
+        end
+        @(negedge hclk);
+        waits++;
+        if (waits > 2000) begin
+          report::fail($sformatf("AHB transfer at %h never ends", bus_addr));
+          break;
+        end
       end
+      bus_error = (hresp === 1'b1);
+      bus_rdata = hrdata;
+      if (hresp === 1'b0 && waits == 0 && hreadyout === 1'b1 && $isunknown(hrdata) && !bus_write)
+        report::fail($sformatf("unknown read data at %h", bus_addr));
+      bus_busy = 0;
+      -> bus_done;
     end
-    error = (hresp === 1'b1);
-    rdata = hrdata;
-    if (hresp === 1'b0 && waits == 0 && hreadyout === 1'b1 && $isunknown(hrdata) && !write)
-      report::fail($sformatf("unknown read data at %h", addr));
+  end
+
+  task automatic ahb_transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata, input bit [2:0] size, output bit [31:0] rdata, output bit error);
+    if (bus_busy)
+      report::fail($sformatf("AHB transfer at %h while another is under way", addr));
+    bus_busy = 1;
+    bus_write = write;
+    bus_addr = addr;
+    bus_wdata = wdata;
+    bus_size = size;
+    @(negedge hclk);
+    -> bus_start;
+    @(bus_done);
+    rdata = bus_rdata;
+    error = bus_error;
   endtask
 
   task automatic write_reg(input bit [11:0] addr, input bit [31:0] data, output bit error);
