@@ -228,8 +228,9 @@ Review of the landed design
 
 A reading of the design as landed with both levels signed off found six
 gaps between the delivered state and what the block's users expect (V1 to
-V6). A reading of the hand-off found three more (V7 to V9), and the first
-release run showed one more (V10).
+V6). A reading of the hand-off found three more (V7 to V9), the first
+release run showed one more (V10), and a profile of the bench one more
+(V11).
 
 .. list-table::
    :header-rows: 1
@@ -275,8 +276,8 @@ release run showed one more (V10).
      - ``make signoff`` had never run end to end, so the signed-off state rested on steps run one by one.
      - high
      - ``make signoff`` ran once from a fresh clone with an empty build folder and pinned thread counts.
-     - runs make_signoff_1, release_1_0 and release_1_0_r2
-     - closed: release_1_0_r2, from a fresh clone of release 1.0, gave SIGNOFF PASS at both levels with the release bars and passing own checks; release_1_0 before it was open on the top's faults check
+     - runs make_signoff_1, release_1_0, release_1_0_r2 and release_1_1
+     - closed: release_1_0_r2, from a fresh clone of release 1.0, and release_1_1, from a fresh clone of release 1.1, gave SIGNOFF PASS at both levels with the release bars and passing own checks; release_1_0 before them was open on the top's faults check
    * - V7
      - The partition's timing views gave its clock pins less load than the wire and root buffer behind them, so their clock latency read 0.09 ns (sys_clk) and 0.06 ns (rx_clk) early, and the top's trunks added that measured offset.
      - medium
@@ -301,3 +302,9 @@ release run showed one more (V10).
      - The checker holds every justification sample to the bound, with one sys_clk cycle allowed for a synchronizer that resolves late, and the offset run places one byte 43.0 ns old at an H1 sample.
      - bench run offset, fault ``fill_latency_past_bound``, run record bench_fill_latency
      - closed: the fault is caught in run release_1_0_r2, and three extra stages (51.4 ns) pass
+   * - V11
+     - The seven bench runs took 54 and 57 s against the 40 s aim, because computed delays in the bench put almost every register of the design in the simulator's active region with a shadow copy, and CI took 1,109 s.
+     - low
+     - Computed waits are built from fixed delays and every AHB transfer is made by one bus process, so the design is evaluated in the NBA region and the bench builds in half the time. Every run prints the same lines as before.
+     - run record bench_sched, CI on commit 9171128 (726 s, bench figures 37.8 and 40.1 s under CI's load)
+     - closed: run release_1_1 timed the runs at 33.4 s (partition) and 36.0 s (top); under CI's full load the top's figure reached 40.1 s

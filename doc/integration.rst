@@ -13,12 +13,16 @@ The behaviour is stated in the Sorata-UPSR specification, every port and
 register in the Sorata-UPSR interface, and the floorplan and budgets are
 derived in the Sorata-UPSR plan.
 
-Release 1.0 is commit 43357aa. Run release_1_0_r2 rebuilt both levels from
-a clean checkout of it to GDS and signed both off with the release bars, and
-every own check passed in that run. The figures of both levels are filled
-from it where a table names it. Every other measured figure names the run
-that made it, a run record in ``runs/``. Each figure stands in one table
-only, so that a later run can renew it there.
+Release 1.0 is commit 43357aa. Run release_1_0_r2 rebuilt both levels from a
+clean checkout of it to GDS and signed both off with the release bars, and
+every own check passed in that run. Release 1.1 is commit 9171128, the same
+design and layouts with a faster bench. Run release_1_1 rebuilt and signed
+it off in the same way and gave the same figures, the bench's run time
+aside, so the tables keep naming run release_1_0_r2. The figures of both
+levels are filled from run release_1_0_r2 where a table names it. Every
+other measured figure names the run that made it, a run record in ``runs/``.
+Each figure stands in one table only, so that a later run can renew it
+there.
 
 Outline
 -------

@@ -9,10 +9,14 @@ gates, in a strip east of the column and a narrow strip west of it. The
 behaviour is stated in the Sorata-UPSR specification and the ports and
 registers in the Sorata-UPSR interface. Release 1.0 is commit 43357aa. Run
 release_1_0_r2 rebuilt both levels from a clean checkout of it to GDS and
-signed both off with the release bars (see Targets). The figures of both
-levels are filled from it where they name it.
-Every other measured figure names the run that made it. Run make_signoff_1
-signed off the earlier layouts of both levels on commit fd2a29a.
+signed both off with the release bars (see Targets). Release 1.1 is commit
+9171128, the same design and layouts with a faster bench. Run release_1_1
+rebuilt and signed it off in the same way and gave the same figures, the
+bench's run time aside, so the tables keep naming run release_1_0_r2. The
+figures of both levels are filled from run release_1_0_r2 where they name
+it. Every other measured figure names the run that made it. Run
+make_signoff_1 signed off the earlier layouts of both levels on commit
+fd2a29a.
 
 Clocks and modes
 ----------------

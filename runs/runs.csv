@@ -32,3 +32,5 @@ release_1_0,upsr_port,sign-off release,0.393,0.000,0.063,0,0,663962
 release_1_0,sorata_upsr,sign-off release (faults failed),0.469,0.000,0.102,0,0,986794
 release_1_0_r2,upsr_port,sign-off release,0.393,0.000,0.063,0,0,663962
 release_1_0_r2,sorata_upsr,sign-off release,0.469,0.000,0.102,0,0,986794
+release_1_1,upsr_port,sign-off release,0.393,0.000,0.063,0,0,663962
+release_1_1,sorata_upsr,sign-off release,0.469,0.000,0.102,0,0,986794

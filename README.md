@@ -16,30 +16,39 @@ each partition and one 256x32 state RAM at the top.
 
 <img src="doc/images/sorata_upsr.png" alt="Routed top level" width="240">
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 43357aa, and it is signed off. Run release_1_0_r2 is
-`make signoff` from a fresh clone of that commit with an empty build folder:
-it rebuilt both levels from RTL to GDS, ECO stages included, ran the
-sign-off command with the release bars (`--release`) on the partition and
-then on the top, and then the project's own checks. Both levels ended in
-SIGNOFF PASS, the partition with 31 checks and the top with 32, every planted
-fault was caught, and every own check passed. The run is recorded in
-`runs/release_1_0_r2.rst` with the wall time of every stage.
+Release 1.1 is commit 9171128, and it is signed off. It holds the design,
+constraints, flow and layouts of release 1.0 (commit 43357aa) with a faster
+bench. Run release_1_1 is `make signoff` from a fresh clone of that commit
+with an empty build folder: it rebuilt both levels from RTL to GDS, ECO
+stages included, ran the sign-off command with the release bars
+(`--release`) on the partition and then on the top, and then the project's
+own checks. Both levels ended in SIGNOFF PASS, the partition with 31 checks
+and the top with 32, every planted fault was caught, and all 45 steps passed
+in 7,052 s. The run is recorded in `runs/release_1_1.rst` with the wall time
+of every stage.
+
+The routed DEFs and GDS files of run release_1_1 have the same SHA-256 as
+those of run release_1_0_r2, which signed off release 1.0 from a fresh clone
+of 43357aa, and every sign-off figure and own-check result of the two runs
+is the same except the bench's run time. The tables below therefore keep
+naming run release_1_0_r2. The bench now evaluates the design in the
+simulator's NBA region and builds in half the time, and every bench run
+prints the same lines as before (run record bench_sched): the seven runs
+took 33.4 s (partition) and 36.0 s (top) together in run release_1_1,
+against 54 s and 57 s in run release_1_0_r2.
 
 An earlier run of `make signoff` for release 1.0, run release_1_0 on commit
 7dd9ff3, signed the partition off and failed the top's `faults` check,
 because the bench measured no fill latency against its bound and three
 own-check faults could not be planted in the fault copies. Commit 43357aa
-holds the mends. Its layouts are those of release_1_0 (same DEFs), and every
-figure of both sign-off reports equals that run's except the bench's run
-time. `runs/signoff.csv` holds the figures that the release compared with,
-both levels' from run record_1_0 (`make signoff-record`, same layouts) and
-the top's power as the release run's record_power step renewed it, since
-the command counts a partition's power only from a passed whole run and
-refuses to record in a release. Later commits change documents and run
-records, add `scripts/gds_same.py`, and make the clock table read the commit
-before it opens its output.
+holds the mends. `runs/signoff.csv` holds the figures that the releases
+compared with, both levels' from run record_1_0 (`make signoff-record`, same
+layouts) and the top's power as the release runs' record_power step renewed
+it, since the command counts a partition's power only from a passed whole
+run and refuses to record in a release. Commits after 9171128 change
+documents and run records only.
 
 | target | measured in run release_1_0_r2 | source |
 |---|---|---|
@@ -77,17 +86,15 @@ Own checks of run release_1_0_r2 on the final netlists of both levels:
 
 `signoff/pending` is empty. The following remain:
 
-- The seven bench runs take 54 s (partition) and 57 s (top) together as the
-  sign-off command timed them in run release_1_0_r2, against the 40 s aimed
-  at (63 s and 69 s in run release_1_0). The bench now wakes the simulator
-  on 8 trigger schedulers instead of 50 (run record bench_speed). Most of
-  the remaining time is the RTL's own evaluation at every clock edge, above
-  all the partitions' per-path synchronizers and counters, and the number
-  of edges, which the clock frequencies and offsets of the checks fix.
-- CI (`.ci/run` in a fresh clone of commit ed333b7, empty HOME) passed 9
-  of 9 steps in 1,109 s, under the 20 minutes aimed at, on a machine
-  without other jobs. Its lock check read nothing, since that clone had no
-  lock folder beside it.
+- The seven bench runs took 33.4 s (partition) and 36.0 s (top) together
+  in run release_1_1, under the 40 s aimed at, and CI (`.ci/run` in a
+  fresh clone of commit 9171128, empty HOME) passed 9 of 9 steps in 726 s
+  (1,109 s for commit ed333b7). Under CI's load on all 15 cores the top's
+  figure reached 40.1 s, so the margin is thin on a busy machine; the rest
+  is the design's own evaluation at each clock edge (run record
+  bench_sched). A later bench edit that computes a delay again would slow
+  the bench by about a third without any failure. The CI clone had no lock
+  folder beside it, so its lock check read nothing.
 - The bench's fill-latency check computes byte ages from two pipeline
   offsets that the specification gives from the RTL (27 rx_clk cycles from
   capture to the write pointer, three sys_clk cycles from fill to launch).
