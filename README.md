@@ -32,12 +32,12 @@ of every stage.
 The routed DEFs and GDS files of run release_1_1 have the same SHA-256 as
 those of run release_1_0_r2, which signed off release 1.0 from a fresh clone
 of 43357aa, and every sign-off figure and own-check result of the two runs
-is the same except the bench's run time. The tables below therefore keep
-naming run release_1_0_r2. The bench now evaluates the design in the
-simulator's NBA region and builds in half the time, and every bench run
-prints the same lines as before (run record bench_sched): the seven runs
-took 33.4 s (partition) and 36.0 s (top) together in run release_1_1,
-against 54 s and 57 s in run release_1_0_r2.
+is the same except the bench's run time. The tables below give the figures
+of run release_1_1, which equal those of run release_1_0_r2. The bench now
+evaluates the design in the simulator's NBA region and builds in half the
+time, and every bench run prints the same lines as before (run record
+bench_sched): the seven runs took 33.4 s (partition) and 36.0 s (top)
+together in run release_1_1, against 54 s and 57 s in run release_1_0_r2.
 
 An earlier run of `make signoff` for release 1.0, run release_1_0 on commit
 7dd9ff3, signed the partition off and failed the top's `faults` check,
@@ -50,7 +50,7 @@ it, since the command counts a partition's power only from a passed whole
 run and refuses to record in a release. Commits after 9171128 change
 documents and run records only.
 
-| target | measured in run release_1_0_r2 | source |
+| target | measured in run release_1_1 | source |
 |---|---|---|
 | sys_clk 136.08 MHz (7.348 ns), setup and hold at slow and fast, 5% OCV | partition: setup +0.393 ns, hold +0.063 ns; top: setup +0.469 ns, hold +0.102 ns, in both modes | sign-off `slack` of each level |
 | rx_clk 77.76 MHz, hclk 50 MHz, shift mode at 20 MHz | met in both modes at both corners | sign-off `slack` |
@@ -69,7 +69,7 @@ documents and run records only.
 | faults of the design's hazards and own checks | partition 2 of 2 caught (Gray bus sent as binary, broken scan chain); top 7 of 7 (root gate enable astray, four more sys_clk stages in the fill path, IR share, four-state reset, clock table, flat timing, idle ratio) | sign-off `faults` with `--release` |
 | hand-off views | built for both levels with their manifests; the top's slow, typical and fast views within 2% of the clock period (20 ps at least) of flat timing, 213 of 213 items; the partition's views' clock latency 0.013 to 0.026 ns later than flat timing (limit 0.03 ns) | `make handoff`, `make view-latency`, `make view-check` |
 
-Own checks of run release_1_0_r2 on the final netlists of both levels:
+Own checks of run release_1_1 on the final netlists of both levels:
 
 | check | result |
 |---|---|
@@ -111,7 +111,7 @@ Own checks of run release_1_0_r2 on the final netlists of both levels:
   views say at every corner (tolerance 0.400 ns), and the fabric outputs'
   earliest change comes up to 0.102 ns earlier than the slow view says
   (tolerance 0.147 ns), which the chip's hold check at the receiver must
-  allow for (`make view-check`, run release_1_0_r2).
+  allow for (`make view-check`, run release_1_1).
 - In `test_mode`, a `sys_rst_n` pulse makes a partition whose counter
   channel had an odd number of reads serve one extra read of path 0, which
   clears that count. In the functional mode the sequencers reset the rx_clk
@@ -127,8 +127,8 @@ Own checks of run release_1_0_r2 on the final netlists of both levels:
 
 | level | die (um) | core utilization | cells (routed, no fill) | run |
 |---|---|---|---|---|
-| `upsr_port` | 1,600.3 x 1,013.0 | 57.1% | 25,826 plus 4 RAMs | release_1_0_r2 (flow report) |
-| `sorata_upsr` | 2,067.8 x 4,165.6 | 49.6% of the rows | 52,826 plus 4 partitions and the state RAM | release_1_0_r2 (flow report) |
+| `upsr_port` | 1,600.3 x 1,013.0 | 57.1% | 25,826 plus 4 RAMs | release_1_1 (flow report) |
+| `sorata_upsr` | 2,067.8 x 4,165.6 | 49.6% of the rows | 52,826 plus 4 partitions and the state RAM | release_1_1 (flow report) |
 
 ![Routed partition](doc/images/upsr_port.png)
 
