@@ -307,4 +307,4 @@ release run showed one more (V10), and a profile of the bench one more
      - low
      - Computed waits are built from fixed delays and every AHB transfer is made by one bus process, so the design is evaluated in the NBA region and the bench builds in half the time. Every run prints the same lines as before.
      - run record bench_sched, CI on commit 9171128 (726 s, bench figures 37.8 and 40.1 s under CI's load)
-     - closed: run release_1_1 timed the runs at 33.4 s (partition) and 36.0 s (top); under CI's full load the top's figure reached 40.1 s
+     - closed: run release_1_1 timed the runs at 33.4 s (partition) and 36.0 s (top); under CI's full load the figure reached 40.1 s and, in a slower CI run, 44 s, so the aim holds only without other jobs on the machine

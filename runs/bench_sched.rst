@@ -113,8 +113,11 @@ survivor 12 (partition), 100% and 100% (top).
 What was not reached or not checked
 -----------------------------------
 
-Under CI's load on all 15 cores the top's figure reached 40.1 s, at the
-aim rather than below it. What remains is the design's own evaluation at each clock
+Under CI's load on all 15 cores the top's figure reached 40.1 s on
+9171128, and a second CI run on commit 49b9967 (documents only since
+9171128) gave 44 s at both levels in 921 s, with every step about 30%
+slower than in the first. The aim is met without other jobs on the machine
+and not under CI's own load. What remains is the design's own evaluation at each clock
 edge (about two thirds of the time), the simulator's trigger evaluation
 (8%) and the model (6%). A later bench edit that computes a delay again
 would bring the active-region placement back without any failure; the

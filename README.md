@@ -87,14 +87,17 @@ Own checks of run release_1_1 on the final netlists of both levels:
 `signoff/pending` is empty. The following remain:
 
 - The seven bench runs took 33.4 s (partition) and 36.0 s (top) together
-  in run release_1_1, under the 40 s aimed at, and CI (`.ci/run` in a
-  fresh clone of commit 9171128, empty HOME) passed 9 of 9 steps in 726 s
-  (1,109 s for commit ed333b7). Under CI's load on all 15 cores the top's
-  figure reached 40.1 s, so the margin is thin on a busy machine; the rest
-  is the design's own evaluation at each clock edge (run record
+  in run release_1_1, under the 40 s aimed at. CI (`.ci/run` in a fresh
+  clone, empty HOME) passed 9 of 9 steps in 726 s on commit 9171128 and in
+  921 s on commit 49b9967 (1,109 s for commit ed333b7). Under CI's load on
+  all 15 cores the bench figure was 37.8 s and 40.1 s (partition, top) in
+  the first and 44 s at both levels in the second, whose every step ran
+  about 30% slower than the first on the same code, so the aim is met on a
+  machine without other jobs and not under CI's own load. The rest of the
+  time is the design's own evaluation at each clock edge (run record
   bench_sched). A later bench edit that computes a delay again would slow
-  the bench by about a third without any failure. The CI clone had no lock
-  folder beside it, so its lock check read nothing.
+  the bench by about a third without any failure. The CI clones had no
+  lock folder beside them, so their lock check read nothing.
 - The bench's fill-latency check computes byte ages from two pipeline
   offsets that the specification gives from the RTL (27 rx_clk cycles from
   capture to the write pointer, three sys_clk cycles from fill to launch).
