@@ -54,7 +54,18 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
-read_sdc -read_dir /opt/signoff $sdc_file
+# The slew target of the constraints is for placed wires, which synthesis
+# does not have, so it reads them without it.
+set source_sdc [open $sdc_file]
+set synthesis_sdc [open $out_dir/synthesis.sdc w]
+foreach line [split [read $source_sdc] \n] {
+    if {![string match set_max_transition* [string trim $line]]} {
+        puts $synthesis_sdc $line
+    }
+}
+close $source_sdc
+close $synthesis_sdc
+read_sdc -read_dir /opt/signoff $out_dir/synthesis.sdc
 
 # instantiated clock gates stay, also one whose enable is constant
 set gates [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*" *]
