@@ -58,7 +58,7 @@ endef
 $(eval $(call top_stage,floorplan,$(TOP_BUILD)/floorplan.odb,$(TOP_BUILD)/synth.v $(PORT_LEF) $(PORT_LIB) \
 	$(addprefix $(TOP_FLOW)/,scan_replace.tcl clock_gates.tcl pins.tcl grid.tcl)))
 $(eval $(call top_stage,place,$(TOP_BUILD)/placed.odb,$(TOP_BUILD)/floorplan.odb \
-	$(addprefix $(TOP_FLOW)/,scan_stitch.tcl report.tcl)))
+	$(addprefix $(TOP_FLOW)/,scan_stitch.tcl west_strip.tcl report.tcl) flow/common/spares.tcl))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/cts.odb,$(TOP_BUILD)/placed.odb $(PORT_FAST_LIB) \
 	$(addprefix $(TOP_FLOW)/,trunk.tcl figures.tcl)))
 $(eval $(call top_stage,grt,$(TOP_BUILD)/grt.odb,$(TOP_BUILD)/cts.odb $(TOP_FLOW)/figures.tcl))

@@ -100,13 +100,15 @@ set keepout [list [expr {$ram_x - $ram_keepout}] [expr {$ram_y - $ram_keepout}] 
     [expr {$ram_x + $ram_width + $ram_keepout}] [expr {$ram_y + $ram_height + $ram_keepout}]]
 odb::dbBlockage_create $block {*}[lmap value $keepout { dbu $value }]
 
-# The channels stay free of the top's logic, which would otherwise spill into
-# them far from its partners; repair may still put buffers there.
+# The channels are closed to the top's cells, and the west strip to global
+# placement. Placement had spread read-side registers and their buffers into
+# both, up to 1,600 um from the partition pins that they serve.
 for {set port 1} {$port < 4} {incr port} {
     set top [expr {$die_height - $port * ($port_height + $channel) + $channel}]
     set channel_box [list $west_strip [expr {$top - $channel}] $strip_x $top]
-    [odb::dbBlockage_create $block {*}[lmap value $channel_box { dbu $value }]] setSoft
+    odb::dbBlockage_create $block {*}[lmap value $channel_box { dbu $value }]
 }
+odb::dbBlockage_create $block 0 0 [dbu $west_strip] [dbu $die_height]
 
 source [file dirname [info script]]/scan_replace.tcl
 source [file dirname [info script]]/clock_gates.tcl

@@ -14,7 +14,11 @@ set block [ord::get_db_block]
 # local density may reach 65% as placement buffers and sizes. At 70% a few
 # spots beside the partitions' gates overflowed the global routes.
 set density 0.65
+set spare_pitch 180.0
 global_placement -timing_driven -density $density
+
+# each port's rx gate sequencer beside its gate in the west strip
+source [file dirname [info script]]/west_strip.tcl
 
 # chains by location, then the placement again with the chain wires
 source [file dirname [info script]]/scan_stitch.tcl
@@ -54,6 +58,27 @@ foreach gate [instances_of sg13g2_slgcp_1] {
     set ys [lmap register $registers { lindex [$register getLocation] 1 }]
     $gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
         [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+
+# spares over the top strip, clear of the RAM's keep-out
+source flow/common/spares.tcl
+set strip_west [um [[[lindex [partition_instances] 0] getBBox] xMax]]
+set die [$block getDieArea]
+set keepouts {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] >= [dbu $strip_west]} {
+        lappend keepouts [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+}
+place_spares [list [list $strip_west 0 [um [$die xMax]] [um [$die yMax]]]] $keepouts $spare_pitch
+
+# The west strip opens for the line input buffers and the repeaters of its
+# own nets, now that global placement is done.
+foreach blockage [$block getBlockages] {
+    if {[[$blockage getBBox] xMax] <= [dbu 31.0] && [[$blockage getBBox] xMin] == 0} {
+        odb::dbBlockage_destroy $blockage
+    }
 }
 
 # a buffer of its own at every port that switches, as sign-off asks of a

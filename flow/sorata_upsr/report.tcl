@@ -54,5 +54,8 @@ close $report
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/placed_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build/placed_hold.rpt
-check_setup -verbose > $build/placed_check.rpt
+with_output_to_variable gaps { check_setup -verbose }
+set report [open $build/placed_check.rpt w]
+puts -nonewline $report [without_spare_clocks $gaps]
+close $report
 report_design_area

@@ -11,7 +11,9 @@ set dbu [$block getDbUnitsPerMicron]
 set faults {}
 
 # constraints: every endpoint and port timed
+source flow/common/spares.tcl
 with_output_to_variable gaps { check_setup -verbose }
+set gaps [without_spare_clocks $gaps]
 if {[string trim $gaps] ne ""} {
     puts $gaps
     lappend faults "check_setup reports gaps in the constraints"

@@ -228,6 +228,19 @@ if {[llength $reset_buffers]} {
     remove_buffers {*}$reset_buffers
 }
 
+# spares over the logic, clear of the RAMs and their halo
+source flow/common/spares.tcl
+set core [$block getCoreArea]
+set ram_keepouts {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend ram_keepouts [list [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo}] [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo}] \
+        [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo}] [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo}]]
+}
+place_spares [list [list [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]] \
+    $ram_keepouts $spare_pitch
+
 # port buffers
 buffer_ports -inputs -outputs
 

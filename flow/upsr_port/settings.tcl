@@ -49,6 +49,7 @@ set clock_gate_cells {sg13g2_slgcp_1}
 # placement
 set place_density 0.60
 set reset_ports {sys_rst_n rx_rst_n}
+set spare_pitch 180.0
 set dont_use_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
 
 # power grid (widths and pitches in um)
