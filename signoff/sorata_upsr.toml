@@ -118,6 +118,16 @@ build = "make -f tools/tools.mk -f tests/faults/faults.mk gate-enable-astray"
 fails = "electrical"
 needs = ["build/sorata_upsr/final.odb"]
 
+# Three buffers stand between the top region's gate and its enable register, one cell more than the
+# enable may pass. The floorplan stage traces each root gate's enable back to its register and must
+# stop there, naming the second buffer, where the trace gives up.
+[[fault]]
+name = "gate_enable_three_buffers"
+build = "make -f tools/tools.mk -f tests/faults/faults.mk build/gate_enable_depth/synth.v && sed -i -f tests/cases/gate_enable_three_buffers.sed build/gate_enable_depth/synth.v"
+command = "make -f tools/tools.mk -f tests/faults/faults.mk gate-enable-depth"
+says = "is enabled through more than two cells"
+needs = ["build/sorata_upsr/synth.v", "build/upsr_port/upsr_port_slow.lib"]
+
 [[fault]]
 name = "xcheck_phase_no_reset"
 patch = "tests/faults/frame_phase_no_reset.patch"
