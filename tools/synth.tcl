@@ -55,17 +55,20 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
 # The slew target of the constraints is for placed wires, which synthesis
-# does not have, so it reads them without it.
+# does not have, so it reads them without it. A copy is read only then,
+# since a file that sources others by its own folder must stay where it is.
 set source_sdc [open $sdc_file]
-set synthesis_sdc [open $out_dir/synthesis.sdc w]
-foreach line [split [read $source_sdc] \n] {
-    if {![string match set_max_transition* [string trim $line]]} {
-        puts $synthesis_sdc $line
-    }
-}
+set lines [split [read $source_sdc] \n]
 close $source_sdc
-close $synthesis_sdc
-read_sdc -read_dir /opt/signoff $out_dir/synthesis.sdc
+set kept [lsearch -all -inline -not -glob [lmap line $lines { string trim $line }] set_max_transition*]
+if {[llength $kept] == [llength $lines]} {
+    read_sdc -read_dir /opt/signoff $sdc_file
+} else {
+    set synthesis_sdc [open $out_dir/synthesis.sdc w]
+    puts $synthesis_sdc [join $kept \n]
+    close $synthesis_sdc
+    read_sdc -read_dir /opt/signoff $out_dir/synthesis.sdc
+}
 
 # instantiated clock gates stay, also one whose enable is constant
 set gates [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*" *]
