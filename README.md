@@ -183,6 +183,7 @@ verdict SIGNOFF PASS signs a level off.
     make signoff       # both levels rebuilt and signed off with the release bars, then the own checks
     make view-latency  # the partition's view latency against flat timing of both levels
     make wire-over-partitions  # the top's wire over each partition by layer
+    make layout-figures  # the routed top's worst paths, repeaters, wire by layer and longest nets (FIGURES_BUILD, FIGURES_REPORT)
     make port-engines  # partition synthesized and benched at 2, 3 and 4 pointer engines
     scripts/run_bench.sh [RUN ...]  # bench runs in the simulator, by default six of the seven and the checker's own run (model)
 
