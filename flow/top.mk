@@ -21,11 +21,11 @@ export TOP_BUILD TOP_THREADS TOP_SDC TOP_SHIFT_SDC PORT_LEF PORT_LIB PORT_FAST_L
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
-top-place: $(TOP_BUILD)/placed.png $(TOP_BUILD)/placed_shift.rpt
+top-place: $(TOP_BUILD)/placed.png $(TOP_BUILD)/placed_shift.rpt $(TOP_BUILD)/floorplan_placed.rpt
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
-top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final_shift.rpt doc/images/sorata_upsr.png
+top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final_shift.rpt $(TOP_BUILD)/floorplan_final.rpt doc/images/sorata_upsr.png
 top-gds: $(TOP_BUILD)/final.gds
 top-views: $(TOP_BUILD)/sorata_upsr.lef $(foreach corner,slow fast,$(TOP_BUILD)/sorata_upsr_$(corner).lib)
 
@@ -58,7 +58,7 @@ endef
 $(eval $(call top_stage,floorplan,$(TOP_BUILD)/floorplan.odb,$(TOP_BUILD)/synth.v $(PORT_LEF) $(PORT_LIB) \
 	$(addprefix $(TOP_FLOW)/,scan_replace.tcl clock_gates.tcl pins.tcl grid.tcl)))
 $(eval $(call top_stage,place,$(TOP_BUILD)/placed.odb,$(TOP_BUILD)/floorplan.odb \
-	$(addprefix $(TOP_FLOW)/,scan_stitch.tcl west_strip.tcl report.tcl) flow/common/spares.tcl))
+	$(addprefix $(TOP_FLOW)/,scan_stitch.tcl west_strip.tcl sequencer.tcl report.tcl) flow/common/spares.tcl))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/cts.odb,$(TOP_BUILD)/placed.odb $(PORT_FAST_LIB) \
 	$(addprefix $(TOP_FLOW)/,trunk.tcl figures.tcl)))
 $(eval $(call top_stage,grt,$(TOP_BUILD)/grt.odb,$(TOP_BUILD)/cts.odb $(TOP_FLOW)/figures.tcl))
@@ -110,12 +110,26 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.hash
 		-rd def_file=$(TOP_BUILD)/final.def -rd top=sorata_upsr -rd out_file=$@ \
 		-r flow/common/def_to_gds.py > $(TOP_BUILD)/gds.log 2>&1
 
-top-check: $(TOP_BUILD)/placed.odb
-	CHECK_DEF=$(TOP_BUILD)/placed.def $(VIEWER) scripts/check_floorplan_top.tcl
+# floorplan check of the placed top, which the tree waits for, and of the routed one, whose scan
+# paths also hold hold cells
+define floorplan_check
+$(TOP_BUILD)/floorplan_$(1).hash: $(2) scripts/check_floorplan_top.tcl $(TOP_FLOW)/sequencer.tcl FORCE
+	$$(top_stamp)
 
-# the same checks on the routed top, whose scan paths also hold hold cells
-top-check-final: $(TOP_BUILD)/final.odb
-	CHECK_DEF=$(TOP_BUILD)/final.def $(VIEWER) scripts/check_floorplan_top.tcl
+$(TOP_BUILD)/floorplan_$(1).rpt: $(TOP_BUILD)/floorplan_$(1).hash
+	CHECK_DEF=$(3) $$(VIEWER) scripts/check_floorplan_top.tcl > $$@.log 2>&1 \
+		|| { grep -v '^ok' $$@.log | tail -n 20; exit 1; }
+	mv $$@.log $$@
+endef
+$(eval $(call floorplan_check,placed,$(TOP_BUILD)/placed.odb,$(TOP_BUILD)/placed.def))
+$(eval $(call floorplan_check,final,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/final.def))
+$(TOP_BUILD)/cts.hash: | $(TOP_BUILD)/floorplan_placed.rpt
+
+top-check: $(TOP_BUILD)/floorplan_placed.rpt
+	grep -v '^ok' $<
+
+top-check-final: $(TOP_BUILD)/floorplan_final.rpt
+	grep -v '^ok' $<
 
 # The top's own wire over each partition, by layer. The database is not a prerequisite, so that
 # make never routes the top from here.

@@ -10,6 +10,16 @@ read_lef $::env(PORT_LEF)
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/${ram_cell}_slow_1p08V_125C.lib
 read_liberty $::env(PORT_LIB)
+# Registers, latches and clock gates are told by their setup checks, as the
+# layout database marks them. A DEF alone leaves every cell combinational.
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        set cell [sta::find_liberty_cell [$master getName]]
+        if {$cell ne "NULL" && $cell ne "" && "setup" in [lmap arcs [$cell timing_arc_sets] { $arcs role }]} {
+            $master setSequential 1
+        }
+    }
+}
 set def_file $build/placed.def
 if {[info exists ::env(CHECK_DEF)]} {
     set def_file $::env(CHECK_DEF)
@@ -328,9 +338,69 @@ foreach instance [$block getInsts] {
 expect {$gates >= 9 && $gates_astray == 0} "scan_en reaches the SCE pin of every clock gate ($gates_astray of $gates astray)"
 expect {$flops > 0 && $flops_astray == 0} "scan_en reaches the SCE pin of every scan flop ($flops_astray of $flops astray)"
 
+# spare flops stay out of the chains
 set scan_flops [llength [lmap instance [$block getInsts] { expr {[string match sg13g2_sdfrbp* [[$instance getMaster] getName]] ? $instance : [continue]} }]]
-set plain_flops [llength [lmap instance [$block getInsts] { expr {[regexp {^sg13g2_dfrbpq?_} [[$instance getMaster] getName]] ? $instance : [continue]} }]]
+set plain_flops [llength [lmap instance [$block getInsts] {
+    expr {[regexp {^sg13g2_dfrbpq?_} [[$instance getMaster] getName]] && ![string match spare_* [$instance getName]] ? $instance : [continue]}
+}]]
 expect {$in_chains == $scan_flops && $plain_flops == 0} "every flop in a chain ($in_chains of $scan_flops, $plain_flops not replaced)"
+
+# top cells in the west strip and the channels
+# The plan gives the strip the line input buffers, the rx trunks and each
+# rx gate with its sequencer, and the channels no cell of the top's logic.
+# Repeaters, diodes and physical cells may stand in both. An inverter that
+# synthesis placed in the logic counts as logic.
+source [file dirname [info script]]/../flow/sorata_upsr/sequencer.tcl
+
+proc cell_kind {instance} {
+    set master [$instance getMaster]
+    if {[string match spare_* [$instance getName]]} {
+        return spare
+    }
+    switch -glob -- [$master getName] {
+        sg13g2_*lgcp_* { return gate }
+        sg13g2_buf_* - sg13g2_dlygate* { return repeater }
+        sg13g2_inv_* { return [expr {[regexp {^_[0-9]+_$} [$instance getName]] ? "logic" : "repeater"}] }
+        sg13g2_antennanp { return diode }
+        sg13g2_tiehi - sg13g2_tielo { return tie }
+        sg13g2_fill_* - sg13g2_decap_* { return physical }
+    }
+    expr {[$master isSequential] ? "register" : "logic"}
+}
+
+set planned [dict create]
+foreach instance $partitions {
+    regexp {([0-3])$} [$instance getName] -> port
+    foreach cell [sequencer_cells $port] {
+        dict set planned $cell sequencer
+    }
+    dict set planned [driver_of [$instance findITerm rx_clk]] gate
+}
+
+set zones [list "west strip" [list [$die xMin] [$die yMin] [lindex $column_x 0] [$die yMax]]]
+foreach upper [lrange $partitions 0 end-1] lower [lrange $partitions 1 end] {
+    lappend zones "channel below [$upper getName]" \
+        [list [[$upper getBBox] xMin] [[$lower getBBox] yMax] [[$upper getBBox] xMax] [[$upper getBBox] yMin]]
+}
+set kinds {register gate logic tie spare repeater diode physical}
+foreach {zone box} $zones {
+    set counts [dict create {*}[concat {*}[lmap kind $kinds { list $kind 0 }]]]
+    set unplanned {}
+    lassign $box x_min y_min x_max y_max
+    foreach instance [$block getInsts] {
+        if {[[$instance getMaster] isBlock]} continue
+        lassign [centre [$instance getBBox]] x y
+        if {$x < $x_min || $x > $x_max || $y < $y_min || $y > $y_max} continue
+        set kind [cell_kind $instance]
+        dict incr counts $kind
+        if {$kind in {repeater diode physical}} continue
+        if {$zone eq "west strip" && [dict exists $planned $instance]} continue
+        lappend unplanned [format "%s %s at (%.1f, %.1f)" $kind [$instance getName] [um $x] [um $y]]
+    }
+    puts "zone  $zone: [join [lmap kind $kinds { format "%s %d" $kind [dict get $counts $kind] }] {, }]"
+    set shown [join [lrange $unplanned 0 2] {; }]
+    expect {![llength $unplanned]} "$zone holds no register or logic cell beyond the plan's ([llength $unplanned] others[expr {[llength $unplanned] ? ", such as $shown" : ""}])"
+}
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

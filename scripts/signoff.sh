@@ -86,11 +86,13 @@ stages=(
     top_synth build/sorata_upsr/synth.v
     top_floorplan build/sorata_upsr/floorplan.odb
     top_place build/sorata_upsr/placed.odb
+    top_place_check build/sorata_upsr/floorplan_placed.rpt
     top_cts build/sorata_upsr/cts.odb
     top_grt build/sorata_upsr/grt.odb
     top_route build/sorata_upsr/route.odb
     top_eco build/sorata_upsr/eco.odb
     top_final build/sorata_upsr/final.odb
+    top_final_check build/sorata_upsr/floorplan_final.rpt
     top_final_shift build/sorata_upsr/final_shift.rpt
     top_views_slow build/sorata_upsr/sorata_upsr_slow.lib
     top_views_fast build/sorata_upsr/sorata_upsr_fast.lib
