@@ -81,6 +81,34 @@ foreach blockage [$block getBlockages] {
     }
 }
 
+# reset trees
+# Timing-driven placement strings the buffers of the reset nets into chains.
+# One behind u_read_sched0's synchronizer ran through 40 buffers and set the
+# top's worst recovery path. Every buffer between a reset pin and its
+# driving gate goes, and repair_design builds each net again as a tree by
+# fanout.
+set reset_buffers [dict create]
+foreach instance [$block getInsts] {
+    set pin [$instance findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set net [$pin getNet]
+    while {$net ne "NULL"} {
+        set buffer ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq "" || [dict exists $reset_buffers $buffer]} break
+        dict set reset_buffers $buffer 1
+        set net [[$buffer findITerm A] getNet]
+    }
+}
+puts "reset trees: [dict size $reset_buffers] buffers removed"
+if {[dict size $reset_buffers]} {
+    remove_buffers {*}[lmap buffer [dict keys $reset_buffers] { $buffer getName }]
+}
+
 # a buffer of its own at every port that switches, as sign-off asks of a
 # block, kept by the later repairs
 set_opt_config -keep_port_buffers 1
