@@ -2,7 +2,7 @@ CHECKS_SIM_BUILD := build/checks_sim
 NETLIST_TRACE ?= openroad -no_init -exit
 export FOURSTATE NETLIST_TRACE
 
-.PHONY: port-scan-flush top-scan-flush xcheck-rtl xcheck-netlist scan-flush-test xcheck-test
+.PHONY: port-scan-flush top-scan-flush xcheck-rtl xcheck-netlist scan-flush-test xcheck-test bench-index
 
 port-scan-flush: build/upsr_port/final.odb
 	scripts/scan_flush.sh port
@@ -16,6 +16,9 @@ xcheck-rtl:
 
 xcheck-netlist: build/upsr_port/final.odb
 	scripts/xcheck_reset.sh netlist
+
+bench-index:
+	scripts/bench_index.sh
 
 # the flush must fail on a partition netlist in which one flop of the rx_clk chain takes a
 # constant on SCD, and the failure must come from the simulation itself
