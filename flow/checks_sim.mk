@@ -2,7 +2,7 @@ CHECKS_SIM_BUILD := build/checks_sim
 NETLIST_TRACE ?= openroad -no_init -exit
 export FOURSTATE NETLIST_TRACE
 
-.PHONY: port-scan-flush top-scan-flush xcheck-rtl xcheck-netlist scan-flush-test xcheck-test bench-index
+.PHONY: port-scan-flush top-scan-flush xcheck-rtl xcheck-netlist scan-flush-test xcheck-test bench-index bench-index-test
 
 port-scan-flush: build/upsr_port/final.odb
 	scripts/scan_flush.sh port
@@ -48,3 +48,20 @@ xcheck-test:
 	$(call xcheck_case,frame_phase_no_reset,rtl/top/upsr_frame_gen.v,fab_valid unknown after reset)
 	$(call xcheck_case,state_ram_no_sweep,rtl/top/upsr_selector.v,RAM pins: .*u_state_ram.*reads unknown data)
 	$(call xcheck_case,store_read_before_fill,rtl/top/upsr_read_sched.v,store reads after first lock known.*unknown)
+
+# The index checks must fail on a copy of the RTL in which every port's view index passes the last
+# path. Over half the checked edges must fire, because the view windows past the last record fire
+# at 80 cycles of a frame even without the fault.
+INDEX_TEST := $(CHECKS_SIM_BUILD)/bench_index_test
+
+bench-index-test:
+	rm -rf $(INDEX_TEST)
+	mkdir -p $(INDEX_TEST)
+	cp -r rtl $(INDEX_TEST)/rtl
+	sed -f tests/cases/view_index_past_end.sed rtl/top/upsr_read_sched.v > $(INDEX_TEST)/rtl/top/upsr_read_sched.v
+	! cmp -s rtl/top/upsr_read_sched.v $(INDEX_TEST)/rtl/top/upsr_read_sched.v
+	sed 's|^rtl/|$(INDEX_TEST)/rtl/|' rtl/top/files.f > $(INDEX_TEST)/files.f
+	! BENCH_RTL=$(INDEX_TEST)/files.f INDEX_WORK=$(INDEX_TEST)/work scripts/bench_index.sh workload \
+		> $(INDEX_TEST)/run.log 2>&1
+	grep -E '^workload +copy_lock\[view_index\] +FAIL ' $(INDEX_TEST)/run.log \
+		| awk '{ print; edges = $$8; fired = $$10 } END { exit !(NR == 1 && fired > edges / 2) }'
