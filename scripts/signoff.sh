@@ -163,6 +163,7 @@ stitch_failed=$?
 simulation() {
     step scan_flush make "${threads[@]}" port-scan-flush top-scan-flush
     step xcheck_reset make "${threads[@]}" xcheck-rtl xcheck-netlist
+    step bench_index make "${threads[@]}" bench-index
 }
 timing() {
     if ((stitch_failed)); then
