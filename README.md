@@ -84,7 +84,8 @@ Own checks of run release_1_1 on the final netlists of both levels:
 
 ## Open items and known weaknesses
 
-`signoff/pending` is empty. The following remain:
+`signoff/pending` lists the eight reads of the selector's view that
+`make bench-index` finds past their arrays. The following also remain:
 
 - The seven bench runs took 33.4 s (partition) and 36.0 s (top) together
   in run release_1_1, under the 40 s aimed at. CI (`.ci/run` in a fresh
@@ -185,6 +186,7 @@ verdict SIGNOFF PASS signs a level off.
     make wire-over-partitions  # the top's wire over each partition by layer
     make layout-figures  # the routed top's worst paths, repeaters, wire by layer and longest nets (FIGURES_BUILD, FIGURES_REPORT)
     make port-engines  # partition synthesized and benched at 2, 3 and 4 pointer engines
+    make bench-index   # bench runs with checks that each read of the selector's view stays inside its array
     scripts/run_bench.sh [RUN ...]  # bench runs in the simulator, by default six of the seven and the checker's own run (model)
 
 `build/` holds every output and is not committed.
