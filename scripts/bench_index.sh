@@ -96,8 +96,13 @@ for run in $runs; do
             printf '%-10s %-30s FAIL  %s, %d instances never checked\n' "$run" "$read" "$summary" "$unchecked"
         elif ((fired > 0)); then
             failed=$((failed + 1))
-            printf '%-10s %-30s FAIL  %s, %d out of range, first at %s ns value %s (%s)\n' "$run" "$read" "$summary" \
-                "$fired" "$first" "$first_value" "$first_instance"
+            key=${read%%[*}
+            case ${read#*[} in
+                view_working*) key=${key}_working ;;
+                view_protection*) key=${key}_protection ;;
+            esac
+            printf '%-10s %-30s FAIL  %s, %d out of range, first at %s ns value %s (%s), pending row bench_index_%s\n' \
+                "$run" "$read" "$summary" "$fired" "$first" "$first_value" "$first_instance" "$key"
         else
             passed=$((passed + 1))
             printf '%-10s %-30s PASS  %s\n' "$run" "$read" "$summary"

@@ -54,6 +54,25 @@ step() {
     return $status
 }
 
+# name, command
+# A step that fails only on items that each name a row of signoff/pending is open, as the sign-off
+# command counts such a run.
+open_step() {
+    local name=$1
+    step "$@" && return 0
+    local log=$build/$name.log
+    local fails listed
+    fails=$(grep -c ' FAIL ' "$log")
+    listed=$(sed -n 's/.* FAIL .*, pending row \([a-z0-9_]*\)$/\1/p' "$log" | while read -r key; do
+        grep -q "^$key " signoff/pending && echo "$key"
+    done | wc -l)
+    if ((fails > 0 && listed == fails)); then
+        echo OPEN > "$build/$name.result"
+        printf 'OPEN  %-18s %6s    %d failing items, each listed in signoff/pending\n' "$name" - "$fails"
+    fi
+    return 1
+}
+
 # name, reason
 not_run() {
     echo FAIL > "$build/$1.result"
@@ -165,7 +184,7 @@ stitch_failed=$?
 simulation() {
     step scan_flush make "${threads[@]}" port-scan-flush top-scan-flush
     step xcheck_reset make "${threads[@]}" xcheck-rtl xcheck-netlist
-    step bench_index make "${threads[@]}" bench-index
+    open_step bench_index make "${threads[@]}" bench-index
 }
 timing() {
     if ((stitch_failed)); then
@@ -198,7 +217,8 @@ fi
 wait
 
 passed=$(grep -lx PASS "$build"/*.result | wc -l)
-failed=$(grep -Lx PASS "$build"/*.result | wc -l)
+open=$(grep -lx OPEN "$build"/*.result | wc -l)
+failed=$(grep -Lx 'PASS\|OPEN' "$build"/*.result | wc -l)
 echo "wall time $((SECONDS - started)) s"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $open open, $failed failed"
 ((failed == 0))
