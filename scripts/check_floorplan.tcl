@@ -290,6 +290,17 @@ if {$stage eq "placed"} {
     report_check "scan flops" [expr {$chained == $flops && $flops > 0}] "$chained of $flops scan flops on the chains"
 }
 
+# spares, each cluster whole and unconnected
+if {$stage eq "placed"} {
+    source [file dirname [info script]]/../flow/common/spares.tcl
+    set spares [count_spares]
+    set clusters [expr {[dict exists $spares sg13g2_tiehi] ? [dict get $spares sg13g2_tiehi] : 0}]
+    set spare_count [tcl::mathop::+ 0 {*}[dict values $spares]]
+    set astray [spare_pins_astray]
+    report_check "spares" [expr {$clusters > 0 && $spare_count == $clusters * ([llength $spare_cluster] / 2 + 4) && $astray == 0}] \
+        "$clusters clusters of $spare_count cells, $astray pins joined to the logic"
+}
+
 if {$failures} {
     puts "$failures checks failed"
     exit 1

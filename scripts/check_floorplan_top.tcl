@@ -402,5 +402,14 @@ foreach {zone box} $zones {
     expect {![llength $unplanned]} "$zone holds no register or logic cell beyond the plan's ([llength $unplanned] others[expr {[llength $unplanned] ? ", such as $shown" : ""}])"
 }
 
+# spares, each cluster whole and unconnected
+source [file dirname [info script]]/../flow/common/spares.tcl
+set spares [count_spares]
+set clusters [expr {[dict exists $spares sg13g2_tiehi] ? [dict get $spares sg13g2_tiehi] : 0}]
+set spare_count [tcl::mathop::+ 0 {*}[dict values $spares]]
+set astray [spare_pins_astray]
+expect {$clusters > 0 && $spare_count == $clusters * ([llength $spare_cluster] / 2 + 4) && $astray == 0} \
+    "$clusters spare clusters of $spare_count cells, $astray pins joined to the logic"
+
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

@@ -112,6 +112,44 @@ proc count_spares {} {
     return $counts
 }
 
+# spare pins that a step has joined to the logic: an input off its
+# cluster's tie cells, a gate's or flop's output with a load, or a tie cell
+# with a load that is no spare
+proc spare_pins_astray {} {
+    set astray 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        set tie [string match sg13g2_tie* [[$inst getMaster] getName]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            if {[$iterm isInputSignal]} {
+                set driver ""
+                if {$net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal]} {
+                            set driver [$other getInst]
+                        }
+                    }
+                }
+                if {$driver eq "" || ![string match spare_*_tielo* [$driver getName]]} {
+                    incr astray
+                }
+            } elseif {$net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    if {$other ne $iterm && (!$tie || ![string match spare_* [[$other getInst] getName]])} {
+                        incr astray
+                    }
+                }
+                if {[llength [$net getBTerms]]} {
+                    incr astray
+                }
+            }
+        }
+    }
+    return $astray
+}
+
 # check_setup's list of unclocked pins without the spare flops, whose clock
 # pins are tied until a fix uses them
 proc without_spare_clocks {text} {
