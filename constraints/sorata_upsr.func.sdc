@@ -31,11 +31,13 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# slew of long wires
+# slew of long data wires
 # Liberty allows 2.5 ns, at which a load cell is 0.5 ns slower than with a
 # sharp edge. At 0.64 ns, the slow corner's table point nearest a tenth of
-# the sys_clk period, it is 0.17 ns slower (sg13g2_nand2_1, 39 fF).
-set_max_transition 0.64 [current_design]
+# the sys_clk period, it is 0.17 ns slower (sg13g2_nand2_1, 39 fF). The
+# target holds on the clocks' data paths, so test_mode and scan_en, constant
+# in this mode, keep Liberty's limit.
+set_max_transition -data_path 0.64 [all_clocks]
 
 # port delays count from the mean clock arrival once the tree is built
 source /opt/signoff/sdc.tcl
