@@ -62,9 +62,11 @@ clock_table $report $partitions
 close $report
 
 # repair on the global routes, then the routes of what moved
+# Slews are repaired to 10% under the target, because sign-off's extraction
+# read one routed wire 0.031 ns over 0.64 ns that these routes put under it.
 set hold_margin 0.1
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
