@@ -230,7 +230,8 @@ A reading of the design as landed with both levels signed off found six
 gaps between the delivered state and what the block's users expect (V1 to
 V6). A reading of the hand-off found three more (V7 to V9), the first
 release run showed one more (V10), and a profile of the bench one more
-(V11).
+(V11). A reading of the release 1.1 layouts and of the synthesis log found
+four more (V12 to V15).
 
 .. list-table::
    :header-rows: 1
@@ -308,3 +309,27 @@ release run showed one more (V10), and a profile of the bench one more
      - Computed waits are built from fixed delays and every AHB transfer is made by one bus process, so the design is evaluated in the NBA region and the bench builds in half the time. Every run prints the same lines as before.
      - run record bench_sched, CI on commit 9171128 (726 s, bench figures 37.8 and 40.1 s under CI's load)
      - closed: run release_1_1 timed the runs at 33.4 s (partition) and 36.0 s (top); under CI's full load the figure reached 40.1 s and, in a slower CI run, 44 s, so the aim holds only without other jobs on the machine
+   * - V12
+     - Neither level held spare cells, so any later fix needed new placement and no metal-only ECO was possible.
+     - medium
+     - Both levels carry clusters of 19 spare cells on a 180 um grid (30 in the partition, 41 at the top), inputs tied low, outputs open, flops held in reset with their clock tied. The plan and the integration notes give the counts, places and the metal-only procedure.
+     - floorplan checks of both levels (every cluster whole, no spare pin joined), run records upsr_port_spares and sorata_upsr_place_3
+     - closed
+   * - V13
+     - The flow's rule that a root gate's enable comes from its own register through at most two cells had never been seen to fail.
+     - low
+     - A netlist with three buffers in one enable (``tests/cases/gate_enable_three_buffers.sed``) stops the floorplan stage with "is enabled through more than two cells", and that is a fault of the top's sign-off configuration.
+     - fault ``gate_enable_three_buffers`` of ``signoff/sorata_upsr.toml``
+     - closed
+   * - V14
+     - 24 sys_clk registers of the read side and the selector stood in the west strip, and 33 more with 368 buffers in the channels. The top's worst path ran 3.9 ns through four ``sg13g2_buf_1`` repeaters.
+     - medium
+     - The channels carry a hard blockage, the west strip one during global placement, and each rx gate sequencer is placed in the strip by script. A 0.64 ns slew target on the data paths sizes the repeaters to the wire. The floorplan check counts the top's cells in the strip and the channels by kind and fails on a register or logic cell that the plan does not name there. It fails on the release 1.1 layout with 52 cells in the strip and 34 in the channels.
+     - floorplan check on the placed and routed top, run records sorata_upsr_place_3 and sorata_upsr_signoff_5
+     - closed: none in the strip beyond the plan and none in the channels
+   * - V15
+     - Synthesis warns that eight reads of the selector's view can pass the end of their arrays, where the netlist gives any value.
+     - medium
+     - Bench checks bound into the read schedulers and pointer generators (``make bench-index``) show eight of the nine reads past their ends in every run that clocks the top, while the selector's visit slot is 192 to 207 and no visit is due. No use of the values was found. The RTL is frozen in this release, so the reads stand in ``signoff/pending`` for the next RTL change.
+     - ``make bench-index``, ``make bench-index-test``, run record bench_index_1
+     - open: for the next RTL change

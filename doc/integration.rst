@@ -323,6 +323,57 @@ reset, on the RTL and on both netlists, and the scan flush shifted a pattern
 through every chain of both final netlists and printed SCAN FLUSH PASS for
 ``upsr_port`` and for ``sorata_upsr``.
 
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells for a metal-only fix, 19 cells to a
+cluster on a grid of about 180 um over the logic. They are named
+``spare_<cluster>_<cell>``.
+
+.. list-table:: Spare cells
+   :header-rows: 1
+
+   * - cell
+     - in each cluster
+     - ``upsr_port`` (30 clusters, each copy)
+     - ``sorata_upsr`` (41 clusters, top strip)
+   * - ``sg13g2_dfrbpq_1``
+     - 2
+     - 60
+     - 82
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``
+     - 2 each
+     - 60 each
+     - 82 each
+   * - ``sg13g2_a22oi_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_4``
+     - 1 each
+     - 30 each
+     - 41 each
+   * - ``sg13g2_tiehi``
+     - 1
+     - 30
+     - 41
+   * - ``sg13g2_tielo``
+     - 4
+     - 120
+     - 164
+
+The partition's clusters stand clear of its RAMs and their halo, and the
+top's over the top strip, clear of the state RAM's keep-out, with none in the
+west strip or the channels. Every input is tied low by its cluster's own
+``sg13g2_tielo`` cells and every output is open, so the spares draw only
+leakage. A spare flop has CLK, D and RESET_B tied low, is held in reset and
+belongs to no clock tree and no scan chain.
+
+A metal-only fix keeps every cell in place. It disconnects the inputs it
+needs from their tie cell, joins them and the spare's output to the logic,
+and for a flop moves CLK to the output net of the nearest leaf buffer of the
+wanted clock region and RESET_B to that region's reset. Only the nets that
+changed are routed again. A fix that uses a flop therefore also adds a sink
+to one leaf of a clock tree, whose skew must be checked again. A fix inside a
+partition changes all four copies, since they share one layout.
+
 Power
 -----
 
@@ -471,5 +522,13 @@ Known limitations
 - ``hburst`` and ``hprot`` are accepted and ignored. Every port must be
   connected, and ``sorata_upsr`` has no parameters. The partitions keep
   ``PI_ENGINES`` at its default of 4, the value that was hardened.
+- Eight reads of the selector's view (``copy_lock``, ``copy_ais``,
+  ``copy_lop``, ``copy_sd`` and ``copy_reading`` in each read scheduler,
+  ``j1_seen`` at the protection copy, ``path_ais`` and ``path_event`` in
+  each pointer generator) pass the end of their arrays for 80 cycles of
+  every frame, while the selector's visit slot is 192 to 207 and no visit is
+  due. The netlist then gives any value. No use of those values was found in
+  the bench or in a reading of the RTL, but none is proven, and the next RTL
+  change is to hold the index in range (run record bench_index_1).
 - The stores and the pointer generator cover a frequency difference of up
   to 300 ppm between a line and sys_clk / 1.75.

@@ -180,6 +180,10 @@ synchronizer (``upsr_reset_sync``) beside its registers, because one reset net
 across the strip missed recovery by up to 2.313 ns (run sorata_upsr_place_2).
 All units use the same two stages, and the whole region leaves reset in one
 cycle, two sys_clk cycles after the region reset from ``upsr_clk_ctrl``.
+Timing-driven placement still strings the buffers of each of those nets into
+chains, so the top's place stage removes every buffer between a reset pin
+and its driving gate before repair, which builds each net again by fanout
+(run sorata_upsr_place_3, 40 buffers on the worst recovery path before).
 
 Register clock gates
 ~~~~~~~~~~~~~~~~~~~~
@@ -301,12 +305,75 @@ and stops when that exceeds the frozen outline, which leaves the top strip
 about 0.3 um of width to spare. The state RAM stands near mid-height, turned a
 quarter (R270) so that its pins face west to the partitions, with a keep-out
 of four rows. A lane of 37.8 um along the east edge holds the sys_clk stem and
-the fabric output registers. The channels carry a soft blockage against the
-top's logic. Global placement can still spread cells into them, and after the
-split of the read side 45 flops stood in the channels (run
-sorata_upsr_place_2). The rows stop a site short of each macro's east and west
-edges, to keep rails and pins off a macro's obstruction (run
+the fabric output registers. The rows stop a site short of each macro's east
+and west edges, to keep rails and pins off a macro's obstruction (run
 sorata_upsr_route_2).
+
+The top's cells keep to the top strip, apart from what the west strip is for.
+A hard blockage closes each channel to the top's cells for the whole flow,
+and a second one closes the west strip during global placement. Wires that
+cross between the west strip and the top strip run through the channels or
+over the partitions without repeaters on the way. The west strip holds the
+following, each placed by script or by the rule given.
+
+.. list-table:: Cells of the west strip
+   :header-rows: 1
+
+   * - cells
+     - placed by
+   * - each port's rx_clk gate, its enable register and the two stages of the
+       partition's rx reset synchronizer
+     - the floorplan, beside the partition's ``rx_clk`` pin
+   * - the rest of each port's rx gate sequencer (``u_clk_ctrl.rx_region[N]``):
+       its registers, and the logic traced from them and from the partition's
+       ``rx_rst_n`` pin whose loads are all its cells or partition pins and
+       whose inputs come from its cells, ports or tie cells, with buffers read
+       as wire (``flow/sorata_upsr/sequencer.tcl``)
+     - the place stage, packed into the rows nearest the gate and fixed
+   * - the line input buffers
+     - ``buffer_ports`` at the pins, once global placement is done and the
+       strip's blockage is removed
+   * - the rx_clk stems, splits and branch cells
+     - the clock stage
+   * - repeaters, hold cells and antenna diodes
+     - the repairs, on the strip's own nets only, since every other cell
+       stands in the top strip by then
+
+The floorplan check (``scripts/check_floorplan_top.tcl``) counts the cells of
+each kind in the west strip and in each channel, on the placed top before the
+clock stage and on the routed top, and fails on a register or logic cell that
+the table does not name. An inverter that synthesis put in the logic counts
+as logic, and the repairs' buffers and inverters as repeaters. In release 1.1
+the routed strip held 52 cells beyond the table, 32 of them registers of the
+read side, the selector and the status synchronizers, and the channels held
+28 registers, 6 logic cells and 359 repeaters, which global placement had
+spread past a soft blockage. The layout of release 1.2 has none (run
+sorata_upsr_place_3).
+
+.. list-table:: Top cells in the west strip and the channels, routed (run sorata_upsr_place_3)
+   :header-rows: 1
+
+   * - zone
+     - registers
+     - gates
+     - logic
+     - repeaters
+     - diodes
+     - fill
+   * - west strip
+     - 48
+     - 4
+     - 125
+     - 604
+     - 140
+     - 8,973
+   * - each channel
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
 
 Partition
 ~~~~~~~~~
@@ -355,6 +422,65 @@ band between the RAM rows, and at the first placement they took 594 of its
    * - south
      - 32 (scan)
      - over the top strip, clear of the TopMetal1 supply stacks
+
+Long wires
+~~~~~~~~~~
+
+The top's constraints set a slew target of 0.64 ns on the data paths of
+every clock. Liberty allows 2.5 ns, at which a load cell is 0.5 ns slower
+than with a sharp edge (``sg13g2_nand2_1`` at 39 fF, slow corner). At
+0.64 ns, the table point nearest a tenth of the sys_clk period, the same cell
+is 0.17 ns slower, 2.3% of the period. The target binds only the layout,
+whose repairs then buffer long wires with cells sized to the wire, and the
+global-route repair aims 10% under it, because sign-off's extraction read
+one routed wire 0.031 ns over the target that the flow had put under it (run
+sorata_upsr_signoff_5).
+Synthesis reads the constraints without it, since its netlist has no wires.
+``test_mode`` and ``scan_en`` are constant in the functional mode and keep
+Liberty's limit. In release 1.1 the top's worst path ran 3.9 ns through four
+``sg13g2_buf_1`` repeaters with slews of 0.75 to 1.19 ns.
+
+The longest signal wires of the routed top are listed below (run
+layout_1_2). No repeater stands in a channel, so a wire that crosses one
+runs from a repeater in the top strip to its load in the west strip, or the
+other way. The nets of ``test_mode`` and of one tie-high cell, both static
+in operation, run through chains of 14 and 10 repeaters over 12.3 mm and
+10.2 mm. The longest of the others, up to 1.73 mm, are the handshakes
+between each rx gate sequencer and its sys_clk side and the ``rx_los``
+inputs, each driven by an ``sg13g2_inv_16`` or ``sg13g2_buf_16``. In release 1.1 the longest net, of ``test_mode``, was 3,037 um and
+the longest of the top's logic 2,093 um.
+
+.. list-table:: Longest signal nets of the routed top (run layout_1_2)
+   :header-rows: 1
+
+   * - net, from
+     - length, um
+     - driver
+     - repeaters on its chain
+   * - ``test_mode`` (two nets of its chain)
+     - 3,510 and 3,259
+     - ``sg13g2_buf_16``
+     - 14 over 12,309 um
+   * - tie-high cell to 25 loads
+     - 1,951
+     - ``sg13g2_inv_8``
+     - 10 over 10,154 um
+   * - ``u_clk_ctrl.rx_region[1].step``
+     - 1,730
+     - ``sg13g2_inv_16``
+     - 7 over 4,452 um
+   * - ``scan_en``
+     - 1,710
+     - ``sg13g2_inv_8``
+     - 1,822 over its whole tree
+   * - ``u_clk_ctrl.sys_region[2].state[2]``
+     - 1,667
+     - ``sg13g2_inv_16``
+     - 7 over 2,798 um
+   * - ``rx_los0`` to ``rx_los2``
+     - 1,634 to 1,646
+     - ``sg13g2_inv_16``
+     - 4 each, 2.7 to 2.9 mm
 
 Clock structure
 ---------------
@@ -631,6 +757,76 @@ the nets that changed are routed again. The stage then repeats the final
 checks of DRC, antennas and wiring, and its report ``eco.rpt`` lists each cell
 added, resized or removed with the figures before and after. With nothing to
 fix, the routed database passes on unchanged.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for a later metal-only fix. A
+cluster stands at each point of a grid of about 180 um over the level's
+logic, so that any cell has a cluster within about 130 um, and a repaired wire
+adds no more than a short net. The mix follows the kinds that the
+synthesized netlists use most, with two flops in each cluster. The script is
+``flow/common/spares.tcl``. The partition places its clusters after the
+scan chains are stitched, clear of the RAMs and their 40 um halo. The top
+places them after its second global placement, over the top strip and clear
+of the state RAM's keep-out, and none in the west strip or the channels.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+   * - ``sg13g2_dfrbpq_1``
+     - 2
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``
+     - 2 each
+   * - ``sg13g2_a22oi_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_4``
+     - 1 each
+   * - ``sg13g2_tiehi``, output open
+     - 1
+   * - ``sg13g2_tielo``, each tying at most eight inputs
+     - 4
+
+.. list-table:: Spares by level
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - cells
+     - area, um2
+     - share of the level's cell area
+   * - ``upsr_port``
+     - 30
+     - 570
+     - 7,620
+     - 1.1%
+   * - ``sorata_upsr``
+     - 41
+     - 779
+     - 10,414
+     - 1.0%
+
+Every input of a spare is tied low and every output is open. The spare gates
+and ties are dont_touch. The spare flops are not, because the tree builder
+stops on a dont_touch flop. A spare flop's CLK, D and RESET_B pins are tied
+low, so the flop holds its reset, its output is known in four-state
+simulation, and it is not a sink of any tree. A flop on its region's tree
+would have cost clock power in idle and a sink in every leaf that the tree
+balances. The price of the tied clock is that a fix that uses a flop also
+changes a clock tree: the CLK pin moves to the output net of the nearest leaf
+buffer of the wanted region, which adds one pin to that leaf. The spares are
+named ``spare_<cluster>_<cell>``. They are in no scan chain, and the floorplan
+checks leave them out of the chain counts. The place stages print the count of
+spares, and the floorplan checks of both levels fail on the placed and the
+routed database unless every cluster is whole and no spare pin has joined the
+logic.
+
+A metal-only fix keeps every cell in place. It reconnects the chosen spares
+on the routed database (``global_route -start_incremental``, the new
+connections, ``odb::dbWire_destroy`` on each net that changed,
+``global_route -end_incremental``, ``detailed_route``), disconnects each used
+input from its tie cell first, and leaves the base layers unchanged. Sign-off
+needs no entry for the spares.
 
 Power
 -----

@@ -34,3 +34,9 @@ release_1_0_r2,upsr_port,sign-off release,0.393,0.000,0.063,0,0,663962
 release_1_0_r2,sorata_upsr,sign-off release,0.469,0.000,0.102,0,0,986794
 release_1_1,upsr_port,sign-off release,0.393,0.000,0.063,0,0,663962
 release_1_1,sorata_upsr,sign-off release,0.469,0.000,0.102,0,0,986794
+sorata_upsr_place_3,sorata_upsr,global placement,1.200,0.000,-0.450,,,973547
+sorata_upsr_place_3,sorata_upsr,detailed route,0.516,0.000,0.110,1,0,1026000
+sorata_upsr_signoff_5,sorata_upsr,sign-off (electrical failed),0.479,0.000,0.096,,,
+sorata_upsr_signoff_5,sorata_upsr,sign-off (partial),0.443,0.000,0.099,1,0,1026000
+upsr_port_spares,upsr_port,sign-off (partial),0.274,0.000,0.060,,0,671633
+bench_index_1,sorata_upsr,bench index checks (8 reads past their ends),,,,,,
