@@ -182,6 +182,20 @@ proc drive_port {name net} {
     $bterm connect $net
 }
 
+# A chain ends on a reset synchronizer, the one nearest its end, since a
+# chain that ended on u_selector.record[24] showed the state RAM's unknown
+# contents at scan_out for 2 us after reset.
+proc end_known {units} {
+    for {set index [expr {[llength $units] - 1}]} {$index >= 0} {incr index -1} {
+        set unit [lindex $units $index]
+        if {[string match *reset.second_stage* [[lindex $unit end] getName]]} {
+            return [concat [lreplace $units $index $index] [list $unit]]
+        }
+    }
+    puts "scan: no reset synchronizer to end the chain at [[lindex $units end end] getName]"
+    return $units
+}
+
 # chains
 set chain $first_chain
 set stitched 0
@@ -193,7 +207,7 @@ dict for {clock count} $chain_clocks {
     set order [serpentine [synchronizer_units $flops $clock] $band]
     set size [expr {([llength $order] + $count - 1) / $count}]
     for {set part 0} {$part < $count} {incr part} {
-        set units [lrange $order [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+        set units [end_known [lrange $order [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]]
         set members [concat {*}$units]
         set net [port_net scan_in\[$chain\]]
         foreach flop $members {
