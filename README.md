@@ -16,6 +16,37 @@ each partition and one 256x32 state RAM at the top.
 
 <img src="doc/images/sorata_upsr.png" alt="Routed top level" width="240">
 
+## Layout 1.2, not yet signed off
+
+Layout revision 1.2 keeps the RTL of release 1.1 and lays both levels out
+again. The top's channels are closed to its cells, the west strip holds only
+the rx gate sequencers placed by script beside the line buffers and the rx
+trunks, a 0.64 ns slew target sizes the repeaters of the data wires, the
+reset nets are rebuilt as trees, and both levels carry spare cell clusters
+for a metal-only fix (30 in the partition, 41 at the top). The top's
+floorplan check counts its cells in the west strip and the channels by kind,
+on the placed and the routed top, and fails on the release 1.1 layout.
+
+Run release_1_2, `make signoff` from a fresh clone of commit 097577e, gave
+SIGNOFF PASS at both levels (partition 31 checks, top 32, every fault caught)
+in 3,952 s, but one own check failed: the four-state check found
+`scan_out[8]` unknown for 2 us after reset, because the top's chain 8 ended
+on a register that the state RAM loads. Commit a58b299 ends every top chain
+on a reset synchronizer, and the four-state check passes on the rebuilt
+top, but no release run was made of that layout, so release 1.2 is not
+signed off and release 1.1 stays the signed-off one. The own check of the
+view reads past their arrays is open, listed in `signoff/pending`. The run
+is recorded in `runs/release_1_2.rst` with a table of release 1.1 against
+1.2.
+
+| figure of run release_1_2 | partition | top |
+|---|---|---|
+| setup / hold slack, sign-off, 5% OCV | +0.274 / +0.060 ns | +0.443 / +0.099 ns |
+| power, typical corner, full load | 32.88 mW | 208.3 mW |
+| cells beyond the plan in the west strip / channels | - | 0 / 0 (release 1.1: 52 / 34) |
+| spare cells | 570 in 30 clusters | 779 in 41 clusters |
+| idle ratio, flops behind root gates | - | 2.54%, 97.2% |
+
 ## Release 1.1
 
 Release 1.1 is commit 9171128, and it is signed off. It holds the design,
@@ -86,6 +117,18 @@ Own checks of run release_1_1 on the final netlists of both levels:
 
 `signoff/pending` lists the eight reads of the selector's view that
 `make bench-index` finds past their arrays. The following also remain:
+
+- Layout 1.2 at commit a58b299 has had no sign-off run. Its floorplan and
+  four-state checks pass, and the flow's worst recovery path has +0.169 ns
+  at the slow corner. CI was not run on the 1.2 commits.
+- Repeaters stand in no channel, so wires that cross a channel run
+  unrepeated, up to 1.73 mm. The `test_mode` net and one tie-high net run
+  through chains of 14 and 10 repeaters over about 10 mm each.
+- The top's west strip is closed only during global placement, so the
+  repairs may add repeaters there on its own nets. The enable-depth rule of
+  the root gates is checked only at the floorplan stage, on the synthesized
+  netlist. The bench index checks run on the RTL only.
+- The kit's extra DRC rules were not run on the layouts of 1.2.
 
 - The seven bench runs took 33.4 s (partition) and 36.0 s (top) together
   in run release_1_1, under the 40 s aimed at. CI (`.ci/run` in a fresh
