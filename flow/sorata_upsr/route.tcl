@@ -71,7 +71,16 @@ proc worst_slack_at {side corner} {
 
 # A buffer's step differs from branch to branch, and each branch learns it
 # from a round that changed only its buffers. A branch stays once its error
-# is under 0.6 of a step, to avoid swinging where steps differ up and down.
+# is under 0.6 of a step and under 0.05 ns, half of a region's 0.1 ns
+# tolerance: the other half covers the partition views, which read the
+# clock 0.011 to 0.028 ns later than flat timing (make view-latency), and
+# the difference between this extraction and sign-off's. A learned step
+# of 0.116 ns had let rx_clk1's partition branch stay 0.061 ns early, and
+# the clock table then read the region 0.102 ns early on this extraction.
+# A branch whose error changed sign and grew by a change of one cell swings
+# between two states: that cell's change is undone and the branch stays.
+set trim_window 0.05
+set settled {}
 # Sign-off's extraction read a long reset wire 0.09 ns slower than this
 # one, so setup keeps 0.1 ns in hand.
 set setup_margin 0.1
@@ -90,18 +99,24 @@ for {set round 1} {$round <= 5} {incr round} {
             lassign $branch head sinks
             set prefix ${clock}_$name
             set error [expr {[branch_mean $clock [lmap sink $sinks { sta::find_pin $sink }]] - [dict get $targets $clock]}]
+            if {[dict exists $settled $prefix]} continue
+            set undo {}
             if {[dict exists $last_changes $prefix]} {
                 lassign [dict get $last_changes $prefix] before buffer_change delay_change
                 if {$buffer_change != 0 && $delay_change == 0 && ($error - $before) / $buffer_change > 0.03} {
                     dict set branch_steps $prefix [expr {($error - $before) / $buffer_change}]
                 }
                 dict unset last_changes $prefix
+                if {abs($buffer_change) + abs($delay_change) == 1 && $error * $before < 0
+                    && abs($error) > abs($before) && abs($error) > $trim_window} {
+                    set undo [list $buffer_change $delay_change]
+                }
             }
             set buffer_step [dict get $pad_steps $step_buffer]
             if {[dict exists $branch_steps $prefix]} {
                 set buffer_step [dict get $branch_steps $prefix]
             }
-            if {abs($error) <= 0.6 * $buffer_step} continue
+            if {![llength $undo] && abs($error) <= min(0.6 * $buffer_step, $trim_window)} continue
 
             set delays [pads_of $prefix $delay_cell]
             set buffers [pads_of $prefix $step_buffer]
@@ -109,7 +124,23 @@ for {set round 1} {$round <= 5} {incr round} {
             set removed {}
             set buffer_change 0
             set delay_change 0
-            if {$error < 0} {
+            if {[llength $undo]} {
+                # the last change reversed: cells taken out come back, cells added go
+                lassign $undo last_buffers last_delays
+                dict set settled $prefix 1
+                if {$last_buffers < 0} {
+                    lappend added {*}[lrepeat [expr {-$last_buffers}] $step_buffer]
+                } elseif {$last_buffers > 0} {
+                    lappend removed {*}[lrange $buffers end-[expr {$last_buffers - 1}] end]
+                }
+                if {$last_delays < 0} {
+                    set added [linsert $added 0 $delay_cell]
+                } elseif {$last_delays > 0} {
+                    lappend removed {*}[lrange $delays end-[expr {$last_delays - 1}] end]
+                }
+                set buffer_change [expr {-$last_buffers}]
+                set delay_change [expr {-$last_delays}]
+            } elseif {$error < 0} {
                 set need [expr {-$error}]
                 while {$need >= $delay_step + 0.1} {
                     lappend added $delay_cell
