@@ -40,3 +40,8 @@ sorata_upsr_signoff_5,sorata_upsr,sign-off (electrical failed),0.479,0.000,0.096
 sorata_upsr_signoff_5,sorata_upsr,sign-off (partial),0.443,0.000,0.099,1,0,1026000
 upsr_port_spares,upsr_port,sign-off (partial),0.274,0.000,0.060,,0,671633
 bench_index_1,sorata_upsr,bench index checks (8 reads past their ends),,,,,,
+release_1_2,upsr_port,sign-off release,0.274,0.000,0.060,0,0,671633
+release_1_2,sorata_upsr,sign-off release (four-state check failed),0.443,0.000,0.099,0,0,1025950
+make_signoff_3,sorata_upsr,sign-off record,0.196,0.000,0.097,,,1025970
+release_1_2_r2,upsr_port,sign-off release,0.274,0.000,0.060,0,0,671633
+release_1_2_r2,sorata_upsr,sign-off release (faults failed: clock table clean run),0.196,0.000,0.097,0,0,1025970
