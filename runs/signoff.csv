@@ -10,7 +10,7 @@ sorata_upsr,exceptions,45
 sorata_upsr,hold_slack_ns,0.097414
 sorata_upsr,max_delays_ns,40.208
 sorata_upsr,period_ns,7.348
-sorata_upsr,power_mw,76.5177
+sorata_upsr,power_mw,208.046
 sorata_upsr,setup_slack_ns,0.195784
 sorata_upsr,synth_cells,40606
 sorata_upsr,timed_endpoints,48446
