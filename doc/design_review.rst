@@ -313,19 +313,19 @@ four more (V12 to V15).
      - Neither level held spare cells, so any later fix needed new placement and no metal-only ECO was possible.
      - medium
      - Both levels carry clusters of 19 spare cells on a 180 um grid (30 in the partition, 41 at the top), inputs tied low, outputs open, flops held in reset with their clock tied. The plan and the integration notes give the counts, places and the metal-only procedure.
-     - floorplan checks of both levels (every cluster whole, no spare pin joined), run records upsr_port_spares and sorata_upsr_place_3
+     - floorplan checks of both levels (every cluster whole, no spare pin joined), run records upsr_port_spares and sorata_upsr_place_3; release run release_1_2_r3
      - closed
    * - V13
      - The flow's rule that a root gate's enable comes from its own register through at most two cells had never been seen to fail.
      - low
      - A netlist with three buffers in one enable (``tests/cases/gate_enable_three_buffers.sed``) stops the floorplan stage with "is enabled through more than two cells", and that is a fault of the top's sign-off configuration.
-     - fault ``gate_enable_three_buffers`` of ``signoff/sorata_upsr.toml``
+     - fault ``gate_enable_three_buffers`` of ``signoff/sorata_upsr.toml``, caught in run release_1_2_r3
      - closed
    * - V14
      - 24 sys_clk registers of the read side and the selector stood in the west strip, and 33 more with 368 buffers in the channels. The top's worst path ran 3.9 ns through four ``sg13g2_buf_1`` repeaters.
      - medium
      - The channels carry a hard blockage, the west strip one during global placement, and each rx gate sequencer is placed in the strip by script. A 0.64 ns slew target on the data paths sizes the repeaters to the wire. The floorplan check counts the top's cells in the strip and the channels by kind and fails on a register or logic cell that the plan does not name there. It fails on the release 1.1 layout with 52 cells in the strip and 34 in the channels.
-     - floorplan check on the placed and routed top, run records sorata_upsr_place_3 and sorata_upsr_signoff_5
+     - floorplan check on the placed and routed top, run records sorata_upsr_place_3 and sorata_upsr_signoff_5; release run release_1_2_r3 (46 of 46)
      - closed: none in the strip beyond the plan and none in the channels
    * - V15
      - Synthesis warns that eight reads of the selector's view can pass the end of their arrays, where the netlist gives any value.

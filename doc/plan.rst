@@ -510,6 +510,21 @@ wires left the branches up to 0.26 ns short of the placement estimates. Three
 rounds of this trim were needed. The trunks hold 204 cells on the routed top
 (run sorata_upsr_cts_1).
 
+A branch stays once its mean lies within 0.05 ns of the target and within
+0.6 of its buffer step, the step learned from its last change. The 0.05 ns
+is half of a region's tolerance: the other half covers the partition views,
+which read the clock 0.011 to 0.028 ns later than flat timing
+(``make view-latency``), and the difference between the route stage's
+extraction and sign-off's. A change of one cell that swings a branch's
+error past zero and makes it larger is undone, and the branch stays. Before
+this rule a learned step of 0.117 ns let rx_clk1's partition branch stay
+0.061 ns early, and the clock table on the flow's extraction read the
+region at 4.498 ns (run release_1_2_r2). A buffer step of up to 0.12 ns
+still leaves a branch up to half a step from its aim, since the trim has no
+finer cell: in release 1.2 sys_clk's u_port1 branch stands 0.054 ns early
+through the view, and the clock table reads that region at 5.050 ns on
+sign-off's extraction and 5.015 ns on the flow's (run release_1_2_r3).
+
 .. list-table:: Arrival at the root gates, slow corner (run release_1_0_r2)
    :header-rows: 1
 

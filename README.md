@@ -16,40 +16,53 @@ each partition and one 256x32 state RAM at the top.
 
 <img src="doc/images/sorata_upsr.png" alt="Routed top level" width="240">
 
-## Layout 1.2, not yet signed off
+## Release 1.2
 
-Layout revision 1.2 keeps the RTL of release 1.1 and lays both levels out
-again. The top's channels are closed to its cells, the west strip holds only
-the rx gate sequencers placed by script beside the line buffers and the rx
-trunks, a 0.64 ns slew target sizes the repeaters of the data wires, the
-reset nets are rebuilt as trees, and both levels carry spare cell clusters
-for a metal-only fix (30 in the partition, 41 at the top). The top's
-floorplan check counts its cells in the west strip and the channels by kind,
-on the placed and the routed top, and fails on the release 1.1 layout.
+Release 1.2 is commit 3b4ff09, and it is signed off. It keeps the RTL of
+release 1.1 and lays both levels out again. The top's channels are closed
+to its cells, the west strip holds only the rx gate sequencers placed by
+script beside the line buffers and the rx trunks, a 0.64 ns slew target
+sizes the repeaters of the data wires, the reset nets are rebuilt as trees,
+the top's scan chains end on reset synchronizers, the clock trim holds each
+branch within 0.05 ns, and both levels carry spare cell clusters for a
+metal-only fix (30 in the partition, 41 at the top). The top's floorplan
+check counts its cells in the west strip and the channels by kind, on the
+placed and the routed top, and fails on the release 1.1 layout.
 
-Run release_1_2, `make signoff` from a fresh clone of commit 097577e, gave
-SIGNOFF PASS at both levels (partition 31 checks, top 32, every fault caught)
-in 3,952 s, but one own check failed: the four-state check found
-`scan_out[8]` unknown for 2 us after reset, because the top's chain 8 ended
-on a register that the state RAM loads. Commit a58b299 ends every top chain
-on a reset synchronizer, and the four-state check passes on the rebuilt
-top, but no release run was made of that layout, so release 1.2 is not
-signed off and release 1.1 stays the signed-off one. The own check of the
-view reads past their arrays is open, listed in `signoff/pending`. The run
-is recorded in `runs/release_1_2.rst` with a table of release 1.1 against
-1.2.
+Run release_1_2_r3 is `make signoff` from a fresh clone of 3b4ff09 with an
+empty build folder. It rebuilt both levels from RTL to GDS and gave SIGNOFF
+PASS at both levels (partition 31 checks, top 32, every planted fault
+caught, 2 and 8) in 4,173 s; 47 own-check steps passed and one is open: the
+bench's index checks find the eight reads of the selector's view past their
+arrays that `signoff/pending` lists, for the next RTL change. The run is
+recorded in `runs/release_1_2_r3.rst` with the wall time of every stage and
+a table of release 1.1 against 1.2. Two earlier runs of 1.2 failed: run
+release_1_2 on the four-state check (`scan_out[8]` unknown after reset) and
+run release_1_2_r2 on the top's faults check (the clock table's clean run
+read rx_clk1 0.102 ns early); `runs/release_1_2.rst` and
+`runs/release_1_2_r2.rst` give their causes and fixes.
 
-| figure of run release_1_2 | partition | top |
+| figure of run release_1_2_r3 | partition | top |
 |---|---|---|
-| setup / hold slack, sign-off, 5% OCV | +0.274 / +0.060 ns | +0.443 / +0.099 ns |
-| power, typical corner, full load | 32.88 mW | 208.3 mW |
+| setup / hold slack, sign-off, 5% OCV | +0.274 / +0.060 ns | +0.196 / +0.097 ns |
+| power, typical corner, full load | 32.88 mW | 208.05 mW |
 | cells beyond the plan in the west strip / channels | - | 0 / 0 (release 1.1: 52 / 34) |
 | spare cells | 570 in 30 clusters | 779 in 41 clusters |
-| idle ratio, flops behind root gates | - | 2.54%, 97.2% |
+| clock table, slow corner | sys_clk 5.050 to 5.123 ns | sys_clk 5.120 ns, rx_clk 4.529 to 4.631 ns, hclk 2.706 ns |
+| flat timing of both levels, both modes, slow and fast | 80 items passed: worst setup +0.722 ns (sys_clk), worst hold +0.056 ns (rx_clk in a partition) | |
+| idle ratio, flops behind root gates | - | 2.43%, 97.2% |
+| mutants (30 and 20 drawn) | 96.7% and 100% | 100% and 100% |
+| coverage, lines and branches | 99.3% and 97.1% | 97.0% and 96.6% |
+
+The top's worst setup path is the wire from the `scan_in[1]` pin into
+`u_port0`, which the functional mode bounds to one sys_clk period from the
+clock's mean arrival. `runs/signoff.csv` holds the figures of record run
+make_signoff_4 on the same layouts, with the top's power as the release
+run's `record_power` step renewed it.
 
 ## Release 1.1
 
-Release 1.1 is commit 9171128, and it is signed off. It holds the design,
+Release 1.1 is commit 9171128, and it was signed off before release 1.2. It holds the design,
 constraints, flow and layouts of release 1.0 (commit 43357aa) with a faster
 bench. Run release_1_1 is `make signoff` from a fresh clone of that commit
 with an empty build folder: it rebuilt both levels from RTL to GDS, ECO
@@ -118,9 +131,6 @@ Own checks of run release_1_1 on the final netlists of both levels:
 `signoff/pending` lists the eight reads of the selector's view that
 `make bench-index` finds past their arrays. The following also remain:
 
-- Layout 1.2 at commit a58b299 has had no sign-off run. Its floorplan and
-  four-state checks pass, and the flow's worst recovery path has +0.169 ns
-  at the slow corner. CI was not run on the 1.2 commits.
 - Repeaters stand in no channel, so wires that cross a channel run
   unrepeated, up to 1.73 mm. The `test_mode` net and one tie-high net run
   through chains of 14 and 10 repeaters over about 10 mm each.
@@ -128,7 +138,13 @@ Own checks of run release_1_1 on the final netlists of both levels:
   repairs may add repeaters there on its own nets. The enable-depth rule of
   the root gates is checked only at the floorplan stage, on the synthesized
   netlist. The bench index checks run on the RTL only.
-- The kit's extra DRC rules were not run on the layouts of 1.2.
+- The clock trim's buffer step (up to 0.12 ns) is coarse against its
+  0.05 ns window, and it has no finer cell: sys_clk's u_port1 region reads
+  5.050 ns on sign-off's extraction and 5.015 ns on the flow's, 0.015 ns
+  inside the 5.0 ns bound.
+- The top's setup slack fell from +0.443 to +0.196 ns with the layout of
+  commit a58b299 (scan chains ending on reset synchronizers); the worst path
+  is the `scan_in[1]` wire into `u_port0`, and why it moved was not traced.
 
 - The seven bench runs took 33.4 s (partition) and 36.0 s (top) together
   in run release_1_1, under the 40 s aimed at. CI (`.ci/run` in a fresh
@@ -174,8 +190,8 @@ Own checks of run release_1_1 on the final netlists of both levels:
 
 | level | die (um) | core utilization | cells (routed, no fill) | run |
 |---|---|---|---|---|
-| `upsr_port` | 1,600.3 x 1,013.0 | 57.1% | 25,826 plus 4 RAMs | release_1_1 (flow report) |
-| `sorata_upsr` | 2,067.8 x 4,165.6 | 49.6% of the rows | 52,826 plus 4 partitions and the state RAM | release_1_1 (flow report) |
+| `upsr_port` | 1,600.3 x 1,013.0 | 57.6% | 26,189 plus 4 RAMs, 570 spares among them | release_1_2_r3 (flow report) |
+| `sorata_upsr` | 2,067.8 x 4,165.6 | 51.5% of the rows | 55,591 plus 4 partitions and the state RAM, 779 spares among them | release_1_2_r3 (flow report) |
 
 ![Routed partition](doc/images/upsr_port.png)
 
