@@ -523,7 +523,9 @@ region at 4.498 ns (run release_1_2_r2). A buffer step of up to 0.12 ns
 still leaves a branch up to half a step from its aim, since the trim has no
 finer cell: in release 1.2 sys_clk's u_port1 branch stands 0.054 ns early
 through the view, and the clock table reads that region at 5.050 ns on
-sign-off's extraction and 5.015 ns on the flow's (run release_1_2_r3).
+sign-off's extraction (run release_1_2_r3) and 5.015 ns on the flow's
+(``make flow-runs clock-table`` on the development build of the same
+layout).
 
 .. list-table:: Arrival at the root gates, slow corner (run release_1_0_r2)
    :header-rows: 1

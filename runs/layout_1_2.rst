@@ -109,3 +109,48 @@ The longest nets of layout 1.2 and their repeaters are listed in the plan
 under "Long wires". Nothing was checked here that the sign-off command or
 the floorplan check judges. The spares count in the buffer and inverter
 figures.
+
+Release 1.2
+-----------
+
+``make layout-figures`` on the routed top of release 1.2 (the layouts of
+run release_1_2_r3, top ``final.def`` ``949478a1…``, rebuilt from commit
+2dadfab), with its slow and fast parasitics and the partition's views of the same build:
+
+.. list-table:: Worst path of each mode, corner and check, release 1.2
+   :header-rows: 1
+
+   * - mode, corner, check
+     - group, slack, largest data slew
+     - path
+   * - func, slow, setup
+     - path delay, +0.165 ns, 0.119 ns
+     - ``scan_in[1]`` into ``u_port0``, one ``sg13g2_buf_8`` and eight ``sg13g2_inv_8``
+   * - func, slow, hold
+     - rx_clk1, +0.279 ns, 0.124 ns
+     - ``u_clk_ctrl.rx_region[1].step`` to its reset synchronizer's first stage
+   * - func, fast, setup
+     - rx_clk3, +1.232 ns, 0.035 ns
+     - ``rx_data3[3]`` into ``u_port3``
+   * - func, fast, hold
+     - hclk, +0.101 ns, 0.038 ns
+     - ``u_ahb_regs.lock_tgl_last[1]`` to ``u_ahb_regs.addr_q[8]``
+   * - shift, slow, setup
+     - path delay, +5.052 ns, 0.242 ns
+     - ``u_clk_ctrl.rx_region[3].state[2]`` to its status synchronizer
+   * - shift, slow, hold
+     - rx_clk1, +0.280 ns, 0.124 ns
+     - as in the functional mode
+   * - shift, fast, setup
+     - path delay, +6.404 ns, 0.153 ns
+     - as at the slow corner
+   * - shift, fast, hold
+     - hclk, +0.101 ns, 0.038 ns
+     - as in the functional mode
+
+The ``scan_in[1]`` path had +0.514 ns on the layout of 078da77. Its input
+delay is the latency of the sys_clk register nearest the clock's mean
+(5.451 ns late), its nine repeaters take 1.02 ns and the partition's view
+asks 0.711 ns of setup. The longest nets are the ``test_mode`` chain (15
+nets, 11,911 um, 14 repeaters) and a tie-high chain (10 nets, 9,675 um, 9
+repeaters); the routed wire, supply nets excluded, is 3,912,685 um.

@@ -133,7 +133,8 @@ Own checks of run release_1_1 on the final netlists of both levels:
 
 - Repeaters stand in no channel, so wires that cross a channel run
   unrepeated, up to 1.73 mm. The `test_mode` net and one tie-high net run
-  through chains of 14 and 10 repeaters over about 10 mm each.
+  through chains of 14 and 9 repeaters over 11.9 mm and 9.7 mm (release
+  1.2, `runs/layout_1_2.rst`).
 - The top's west strip is closed only during global placement, so the
   repairs may add repeaters there on its own nets. The enable-depth rule of
   the root gates is checked only at the floorplan stage, on the synthesized
