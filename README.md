@@ -157,8 +157,12 @@ Own checks of run release_1_1 on the final netlists of both levels:
   machine without other jobs and not under CI's own load. The rest of the
   time is the design's own evaluation at each clock edge (run record
   bench_sched). A later bench edit that computes a delay again would slow
-  the bench by about a third without any failure. The CI clones had no
-  lock folder beside them, so their lock check read nothing.
+  the bench by about a third without any failure. Those CI clones had no
+  lock folder beside them, so their lock check read nothing. On commit
+  999bf74 of release 1.2, `.ci/run` in a fresh clone beside the locked
+  files, with an empty HOME, passed 9 of 9 steps in 537 s, and the lock
+  check of its sign-off runs compared 2 of 2 items; a DRC run beside it
+  used four of the 15 cores.
 - The bench's fill-latency check computes byte ages from two pipeline
   offsets that the specification gives from the RTL (27 rx_clk cycles from
   capture to the write pointer, three sys_clk cycles from fill to launch).
