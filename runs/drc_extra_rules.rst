@@ -43,3 +43,28 @@ partition's GDS against the top's and on a cut file.
 
 Density was checked in neither run, as the command's note says, and metal
 density stays unchecked at both levels.
+
+Release 1.2
+-----------
+
+The same check ran on the layouts of release 1.2 (the development build of
+commit 2dadfab, whose final DEFs equal those of run release_1_2_r3), beside
+other jobs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rules
+     - result
+     - wall time
+   * - ``upsr_port``
+     - 862
+     - ``PASS  drc  3 of 3 items passed``
+     - 2,290 s on 2 threads
+   * - ``sorata_upsr``
+     - 862
+     - ``PASS  drc  3 of 3 items passed``
+     - 6,343 s on 4 threads
+
+Density was again not checked.

@@ -53,6 +53,7 @@ read rx_clk1 0.102 ns early); `runs/release_1_2.rst` and
 | idle ratio, flops behind root gates | - | 2.43%, 97.2% |
 | mutants (30 and 20 drawn) | 96.7% and 100% | 100% and 100% |
 | coverage, lines and branches | 99.3% and 97.1% | 97.0% and 96.6% |
+| DRC with all 862 of the kit's rules, outside a release (run drc_extra_rules) | clean | clean |
 
 The top's worst setup path is the wire from the `scan_in[1]` pin into
 `u_port0`, which the functional mode bounds to one sys_clk period from the
@@ -172,8 +173,8 @@ Own checks of run release_1_1 on the final netlists of both levels:
   counts as caught because the directed run hangs under it, not because a
   check fails.
 - Metal density was checked in no run. A release of over 10,000 cells runs
-  DRC without the kit's extra rules; run drc_extra_rules ran them on the
-  release layouts.
+  DRC without the kit's extra rules; run drc_extra_rules ran all 862 rules
+  clean on the layouts of releases 1.0 and 1.2 outside a release.
 - The top's Liberty views differ most from flat timing on the AHB read data
   and the fabric outputs: `hrdata` leaves up to 0.180 ns later than the
   views say at every corner (tolerance 0.400 ns), and the fabric outputs'
