@@ -261,8 +261,13 @@ its justification from its fill at that beat:
      - none
      -
 
-A copy makes no adjustment in the three frames after its last adjustment, or
-after a new pointer was announced for it.
+Only the selected copy's adjustments are sent, and an output path keeps
+three frames without a pointer event between two of its own events. The
+selected copy therefore adjusts only at an H1 that follows three frames
+without a pointer event on its output path, or in the NDF frame that
+announces its own J1 move. A copy that is not sent, because another copy is
+selected or its output path sends AIS-P, adjusts at any H1 at which its fill
+asks for it.
 
 The output path of a ring path sends its selected copy. H1 and H2 carry the
 selected copy's output pointer with NDF 0110, and SS bits 00. In an
@@ -280,8 +285,19 @@ next H1 after:
 - the end of AIS-P on the output path,
 - a J1 move of the selected copy.
 
-No adjustment is sent on that path in the NDF frame and the three frames
-after it.
+In the NDF frame after a J1 move the selected copy can also adjust. The
+slot-0 byte is then not read (increment) or the H3 byte is read
+(decrement), as in an adjustment frame, and the NDF carries the output
+pointer after the adjustment, one above or one below the slot of the moved
+J1, with no bit inverted. An increment from pointer 782 and a decrement from
+pointer 0 are not made in an NDF frame, since the J1 would then leave the
+frame's slot window. The NDF after a switch or after the end of AIS-P carries
+no adjustment. No adjustment is sent on the path in the three frames after
+an NDF.
+
+The NDF of a J1 move is sent at the next H1 even where the path sent an
+adjustment less than four frames before, because the far end's move does not
+wait for the output's spacing.
 
 Usable copy and AIS-P
 ~~~~~~~~~~~~~~~~~~~~~
@@ -437,8 +453,17 @@ Frequency offset
 
 The store and the generator are sized for a frequency difference of up to
 300 ppm between a line and sys_clk / 1.75, which is one adjustment every
-4.26 frames and within the generator's rate of one in four. Stratum and SONET
-minimum clocks differ by far less.
+4.26 frames. The 300 ppm is the payload's offset in all, the line's and the
+far end's own adjustments together. Stratum and SONET minimum clocks differ
+by far less.
+
+A selected copy can adjust once in every four frames: at the fourth frame
+after its output path's last pointer event, or in the NDF of its own J1 move.
+J1 moves of the far end four frames apart therefore leave it the full rate.
+A copy that is not sent can adjust in every frame. A switch holds the copy it
+takes for the NDF frame and the three frames after it, and the copy it leaves
+adjusts freely from the switch frame on, so switches four frames apart leave
+each copy at least four adjustments in eight frames.
 
 Store depth
 ~~~~~~~~~~~
