@@ -48,7 +48,7 @@ reason = "loss of signal is an asynchronous level from the line interface"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.cfg_tgl_q", "u_ahb_regs.port_en_q", "u_ahb_regs.req_tgl_q", "u_clk_ctrl.rx_region[*].state", "u_clk_ctrl.status_sync[*].u_los.stage2", "u_clk_ctrl.sys_region[*].running", "u_clk_ctrl.sys_region[*].state", "u_read_sched*.evt_lock_tgl", "u_reg_bridge.ack_q", "u_selector.evt_switch_tgl", "u_selector.sweep_done"]
-reason = "port enables and status bits are levels, each on its own synchronizer; the register handshake, the configuration copy and the event reports move by toggles; the gate sequencers exchange request and acknowledge levels"
+reason = "port enables and status bits are levels, each on its own synchronizer; the register handshake, the configuration copy and the event reports move by toggles; an event toggle moves at most once in eight sys_clk cycles (lock changes, held pending in between) or once a 64-cycle visit (switches), both longer than two hclk periods, so hclk samples every level; the gate sequencers exchange request and acknowledge levels"
 
 [[crossing]]
 scheme = "reset"
