@@ -105,7 +105,8 @@
    "+test=offset",
    "+test=idle",
    "+test=lanes",
-   "+test=directed"
+   "+test=directed",
+   "+test=adjust"
   ],
   "timescale": "1ns/1ps"
  },

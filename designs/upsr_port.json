@@ -65,7 +65,8 @@
    "+test=offset",
    "+test=idle",
    "+test=lanes",
-   "+test=directed"
+   "+test=directed",
+   "+test=adjust"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_port0"

@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-runs=${*:-workload paths resets offset idle lanes directed model}
+runs=${*:-workload paths resets offset idle lanes directed adjust model}
 work=${INDEX_WORK:-build/bench_index}
 mkdir -p "$work"
 rm -f "$work"/verilator/*.log "$work/bench.txt"

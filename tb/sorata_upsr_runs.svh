@@ -136,6 +136,23 @@
     if (fabric.dec_count[0] == 0 || fabric.inc_count[48] + fabric.inc_count[0] + fabric.dec_count[1] == 0)
       report::fail("checker: no justification seen at the frequency offsets");
 
+    // A far-end J1 move, two far-end decrements and another move in four
+    // line frames. The second NDF comes three frames after the first, and
+    // the copy, whose fill the decrements raised, justifies inside it.
+    wait_line(0, 1, 1);
+    for (int k = 0; k < 4; k++) begin
+      for (int m = 8; m < 16; m++)
+        line[0].post(m, (k == 0 || k == 3) ? EV_NDF : EV_DEC, line[0].ptr[m] + 2);
+      wait_line(0, 1, 1);
+    end
+    wait_sof(2);
+    errors = 0;
+    for (int n = 8; n < 16; n++)
+      errors += fabric.fold_dec_count[n];
+    $display("checker: %0d decrements inside the NDFs of 8 J1 moves", errors);
+    if (errors == 0)
+      report::fail("checker: no justification seen inside the NDF of a J1 move");
+
     // faults the checker must report
     clean = report::errors;
     errors = report::errors;
@@ -152,6 +169,14 @@
     if (report::errors == errors)
       report::fail("checker: a wrong pointer was not found");
     $display("checker: wrong pointer on output path %0d raised %0d errors", mock.fault_path, report::errors - errors);
+    errors = report::errors;
+    mock.fault = 3;
+    mock.fault_path = 9;
+    line[0].post(9, EV_NDF, line[0].ptr[9] + 2);
+    wait_sof(3);
+    if (report::errors == errors)
+      report::fail("checker: an NDF pointer one above the moved J1 without its stuff byte was not found");
+    $display("checker: NDF pointer one above the moved J1 on output path %0d raised %0d errors", mock.fault_path, report::errors - errors);
     report::errors = clean;
     report::quiet = 0;
     mock.fault = 0;
@@ -434,7 +459,7 @@
     adjustments = 0;
     for (n = 0; n < OUT_PATHS; n++) begin
       adjustments += fabric.inc_count[n] + fabric.dec_count[n];
-      if ((n < 48 && fabric.inc_count[n] != 0) || (n >= 48 && fabric.dec_count[n] != 0))
+      if ((n < 48 && fabric.inc_count[n] + fabric.fold_inc_count[n] != 0) || (n >= 48 && fabric.dec_count[n] + fabric.fold_dec_count[n] != 0))
         report::fail($sformatf("workload: output path %0d adjusted against the offset", n));
     end
     $display("workload: %0d justifications sent", adjustments);
@@ -1228,7 +1253,7 @@
     if (most != OUT_PATHS)
       report::fail($sformatf("offset: at most %0d of 96 output paths adjusted in one frame", most));
     for (n = 0; n < OUT_PATHS; n++)
-      if (fabric.inc_count[n] != 0)
+      if (fabric.inc_count[n] + fabric.fold_inc_count[n] != 0)
         report::fail($sformatf("offset: output path %0d incremented at +300 ppm", n));
     expect_ring_synced(0, "offset");
     expect_ring_synced(1, "offset");
@@ -1703,6 +1728,7 @@
       "idle": run_idle();
       "lanes": run_lanes();
       "directed": run_directed();
+      "adjust": run_adjust();
       default: report::fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -599,9 +599,31 @@ module sorata_upsr_tb;
   endtask
 
   task automatic finish_run();
+    int folded;
+    int samples;
+    int lowest;
+    int highest;
     if (fabric.bytes_checked == 0 && test_name != "idle")
       report::fail("no output byte was checked");
     $display("checked %0d output bytes in %0d output frames, run ends at %0.0f ns", fabric.bytes_checked, fabric.frames_seen, $realtime);
+    folded = 0;
+    for (int n = 0; n < OUT_PATHS; n++)
+      folded += fabric.fold_inc_count[n] + fabric.fold_dec_count[n];
+    if (folded > 0)
+      $display("justifications inside the NDF of a J1 move: %0d", folded);
+    samples = 0;
+    lowest = 0;
+    highest = 0;
+    for (int n = 0; n < OUT_PATHS; n++)
+      if (fabric.fill_samples[n] > 0) begin
+        if (samples == 0 || fabric.fill_est_min[n] < fabric.fill_est_min[lowest])
+          lowest = n;
+        if (samples == 0 || fabric.fill_est_max[n] > fabric.fill_est_max[highest])
+          highest = n;
+        samples += fabric.fill_samples[n];
+      end
+    if (samples > 0)
+      $display("fill of the copy sent at H1: %0d samples from %0d (output path %0d, %0d to %0d bytes) to %0d (output path %0d, %0d to %0d bytes)", samples, fabric.fill_est_min[lowest], lowest, fabric.fill_sure_min[lowest], fabric.fill_maybe_min[lowest], fabric.fill_est_max[highest], highest, fabric.fill_sure_max[highest], fabric.fill_maybe_max[highest]);
     if (fabric.latency_samples > 0)
       $display("fill latency from %0d justification samples: %0.0f to %0.0f ns", fabric.latency_samples, fabric.latency_lo, fabric.latency_hi);
     if (fabric.bound_samples > 0)
@@ -618,7 +640,7 @@ module sorata_upsr_tb;
     real limit;
     #1;
     if (!$value$plusargs("watchdog_ns=%f", limit))
-      limit = (test_name == "model") ? 8.0e6 : 4.0e6;
+      limit = (test_name == "model") ? 8.0e6 : (test_name == "adjust") ? 5.0e6 : 4.0e6;
     wait_ns(limit);
     report::fail($sformatf("watchdog after %0.0f ns in run %s", limit, test_name));
     finish_run();
@@ -626,5 +648,6 @@ module sorata_upsr_tb;
 
   `include "sorata_upsr_directed.svh"
   `include "sorata_upsr_runs.svh"
+  `include "sorata_upsr_adjust.svh"
 
 endmodule

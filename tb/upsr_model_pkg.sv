@@ -1217,9 +1217,28 @@ package upsr_model_pkg;
     bit bound_failed;
     longint sample_read[OUT_PATHS];
 
+    // Fill of the copy sent at each H1 as the model sees it. A byte whose
+    // pointer had not moved at the sample edge cannot be in the fill, and one
+    // older than the latency bound must be. The estimate counts the bytes
+    // older than the middle between the oldest byte found missing and the
+    // youngest found counted, once the justifications have given both.
+    int fill_samples[OUT_PATHS];
+    int fill_est_min[OUT_PATHS];
+    int fill_est_max[OUT_PATHS];
+    int fill_sure_min[OUT_PATHS];
+    int fill_sure_max[OUT_PATHS];
+    int fill_maybe_min[OUT_PATHS];
+    int fill_maybe_max[OUT_PATHS];
+    int fill_floor[OUT_PATHS];
+    int fill_ceiling[OUT_PATHS];
+    int fill_failed[OUT_PATHS];
+    int fill_fail_frame[OUT_PATHS];
+
     // counts of events sent
     int inc_count[OUT_PATHS];
     int dec_count[OUT_PATHS];
+    int fold_inc_count[OUT_PATHS];
+    int fold_dec_count[OUT_PATHS];
     int ndf_count[OUT_PATHS];
     int ais_frames[OUT_PATHS];
     int switch_count[OUT_PATHS];
@@ -1274,23 +1293,36 @@ package upsr_model_pkg;
     // The fill a copy samples at H1 counts the bytes that reached the line a
     // fixed time K earlier, less the bytes already sent. Every justification,
     // and every frame without one where one was allowed, bounds K; together
-    // they must leave some K, give or take the sampling jitter.
-    function void check_justification(int n, event_kind kind, int quiet_frames, real t);
+    // they must leave some K, give or take the sampling jitter. A frame
+    // without a justification bounds K from each side on which one was
+    // allowed: an increment not made means byte r+6 was counted, a decrement
+    // not made that byte r+9 was not.
+    function void check_justification(int n, event_kind kind, bit inc_allowed, bit dec_allowed, real t);
       int c = copy_of(n, side[n]);
       longint r = next_read[n];
       real lower = -1.0e18;
       real upper = 1.0e18;
+      longint counted = -1;
+      longint missing = -1;
       if (kind == EV_INC) begin
         lower = t - stamp_at(c, r + 6);
+        missing = r + 6;
       end else if (kind == EV_DEC) begin
         upper = t - stamp_at(c, r + 9);
-      end else if (quiet_frames >= 4) begin
-        upper = t - stamp_at(c, r + 6);
-        lower = t - stamp_at(c, r + 9);
+        counted = r + 9;
+      end else if (inc_allowed || dec_allowed) begin
+        if (inc_allowed) begin
+          upper = t - stamp_at(c, r + 6);
+          counted = r + 6;
+        end
+        if (dec_allowed) begin
+          lower = t - stamp_at(c, r + 9);
+          missing = r + 9;
+        end
       end else begin
         return;
       end
-      check_fill_bound(n, c, kind == EV_DEC ? r + 9 : r + 6, kind == EV_INC ? r + 6 : r + 9, kind, t);
+      check_fill_bound(n, c, counted, missing, t);
       if (lower > latency_lo)
         latency_lo = lower;
       if (upper < latency_hi)
@@ -1299,6 +1331,53 @@ package upsr_model_pkg;
       if (latency_lo > latency_hi + 40.0 && !latency_failed) begin
         latency_failed = 1;
         report::fail($sformatf("%s: %s leaves no fill latency that fits every justification so far (%0.0f to %0.0f ns)", where(n), kind == EV_INC ? "increment" : kind == EV_DEC ? "decrement" : "no justification", latency_lo, latency_hi));
+      end
+    endfunction
+
+    function void note_fill(int n, int c, longint r, real t);
+      int sure = 0;
+      int maybe = 0;
+      int estimate = 0;
+      real age;
+      real split;
+      longint x;
+      if (sample_lead <= 0.0 || r < 0)
+        return;
+      split = (FILL_BOUND - 2.0 * sys_cycle) / 2.0;
+      if (missing_age > 0.0 && counted_age < FILL_BOUND - 2.0 * sys_cycle && missing_age < counted_age)
+        split = (missing_age + counted_age) / 2.0;
+      for (x = r; x < book.count[c] && x < r + 24; x++) begin
+        age = byte_age(c, x, t);
+        if (age < 0.0)
+          break;
+        maybe++;
+        if (age >= split)
+          estimate++;
+        if (age >= FILL_BOUND - 2.0 * sys_cycle)
+          sure++;
+      end
+      if (fill_samples[n] == 0) begin
+        fill_est_min[n] = estimate;
+        fill_est_max[n] = estimate;
+        fill_sure_min[n] = sure;
+        fill_sure_max[n] = sure;
+        fill_maybe_min[n] = maybe;
+        fill_maybe_max[n] = maybe;
+      end
+      fill_samples[n]++;
+      if (estimate < fill_est_min[n]) fill_est_min[n] = estimate;
+      if (estimate > fill_est_max[n]) fill_est_max[n] = estimate;
+      if (sure < fill_sure_min[n]) fill_sure_min[n] = sure;
+      if (sure > fill_sure_max[n]) fill_sure_max[n] = sure;
+      if (maybe < fill_maybe_min[n]) fill_maybe_min[n] = maybe;
+      if (maybe > fill_maybe_max[n]) fill_maybe_max[n] = maybe;
+      if (n == trace_path)
+        $display("trace %0.0f ns: output path %0d frame %0d copy %0d fill sample %0d (%0d to %0d)", $realtime, n, frame, c, estimate, sure, maybe);
+      if ((sure > fill_ceiling[n] || maybe < fill_floor[n]) && fill_failed[n] < 2) begin
+        fill_failed[n]++;
+        if (fill_fail_frame[n] < 0)
+          fill_fail_frame[n] = frame;
+        report::fail($sformatf("%s: copy %0d samples a fill of %0d (%0d to %0d bytes) at H1, outside %0d to %0d", where(n), c, estimate, sure, maybe, fill_floor[n], fill_ceiling[n]));
       end
     endfunction
 
@@ -1311,7 +1390,7 @@ package upsr_model_pkg;
       return t - sample_lead - stamp_at(c, x) - write_lag[c / PATHS];
     endfunction
 
-    function void check_fill_bound(int n, int c, longint counted, longint missing, event_kind kind, real t);
+    function void check_fill_bound(int n, int c, longint counted, longint missing, real t);
       real age;
       real worst;
       if (sample_lead <= 0.0 || sys_cycle <= 0.0) begin
@@ -1321,12 +1400,12 @@ package upsr_model_pkg;
         return;
       end
       bound_samples++;
-      if (kind != EV_INC && counted < book.count[c]) begin
+      if (counted >= 0 && counted < book.count[c]) begin
         age = byte_age(c, counted, t);
         if (age < counted_age)
           counted_age = age;
       end
-      if (kind != EV_DEC) begin
+      if (missing >= 0) begin
         age = byte_age(c, missing, t);
         if (age > missing_age)
           missing_age = age;
@@ -1359,6 +1438,13 @@ package upsr_model_pkg;
         held_count[n] = 0;
         inc_count[n] = 0;
         dec_count[n] = 0;
+        fold_inc_count[n] = 0;
+        fold_dec_count[n] = 0;
+        fill_samples[n] = 0;
+        fill_floor[n] = -1;
+        fill_ceiling[n] = 99;
+        fill_failed[n] = 0;
+        fill_fail_frame[n] = -1;
         ndf_count[n] = 0;
         ais_frames[n] = 0;
         switch_count[n] = 0;
@@ -1444,9 +1530,24 @@ package upsr_model_pkg;
         pointer[n] = int'(value);
         win_j1[n] = int'(value);
         if (was == OM_SYNC && moved[n]) begin
-          // J1 move of the selected copy: the NDF carries the slot where it was read
-          if (int'(value) != move_slot[n])
+          // J1 move of the selected copy: the NDF carries the slot where it
+          // was read, or one above or below it where the copy justifies in
+          // the NDF frame, which then skips the slot-0 byte or sends H3
+          sample_read[n] = next_read[n];
+          note_fill(n, copy_of(n, side[n]), next_read[n], t);
+          if (int'(value) == move_slot[n]) begin
+            check_justification(n, EV_NONE, move_slot[n] != 782, move_slot[n] != 0, t);
+          end else if (move_slot[n] != 782 && int'(value) == move_slot[n] + 1) begin
+            check_justification(n, EV_INC, 1, 1, t);
+            win_kind[n] = EV_INC;
+            fold_inc_count[n]++;
+          end else if (move_slot[n] != 0 && int'(value) == move_slot[n] - 1) begin
+            check_justification(n, EV_DEC, 1, 1, t);
+            win_kind[n] = EV_DEC;
+            fold_dec_count[n]++;
+          end else begin
             report::fail($sformatf("%s: NDF pointer %0d after a J1 move to slot %0d", where(n), value, move_slot[n]));
+          end
           moved[n] = 0;
           move_count[n]++;
           set_seen(n, side[n]);
@@ -1482,13 +1583,14 @@ package upsr_model_pkg;
       // synchronized path
       set_seen(n, side[n]);
       sample_read[n] = next_read[n];
+      note_fill(n, copy_of(n, side[n]), next_read[n], t);
       if (value == pointer[n][9:0]) begin
         win_j1[n] = pointer[n];
-        check_justification(n, EV_NONE, frame - last_event[n], t);
+        check_justification(n, EV_NONE, frame - last_event[n] >= 4, frame - last_event[n] >= 4, t);
       end else if (value == (pointer[n][9:0] ^ I_BITS)) begin
         if (frame - last_event[n] < 4)
           report::fail($sformatf("%s: increment %0d frames after the previous pointer event", where(n), frame - last_event[n]));
-        check_justification(n, EV_INC, frame - last_event[n], t);
+        check_justification(n, EV_INC, 1, 1, t);
         win_kind[n] = EV_INC;
         seen_kind[n][frame % HISTORY] = EV_INC;
         inc_count[n]++;
@@ -1498,7 +1600,7 @@ package upsr_model_pkg;
       end else if (value == (pointer[n][9:0] ^ D_BITS)) begin
         if (frame - last_event[n] < 4)
           report::fail($sformatf("%s: decrement %0d frames after the previous pointer event", where(n), frame - last_event[n]));
-        check_justification(n, EV_DEC, frame - last_event[n], t);
+        check_justification(n, EV_DEC, 1, 1, t);
         win_kind[n] = EV_DEC;
         seen_kind[n][frame % HISTORY] = EV_DEC;
         dec_count[n]++;
@@ -1573,6 +1675,7 @@ package upsr_model_pkg;
       end
       side[n] = found_side;
       last_side[n] = found_side;
+      note_fill(n, c, found_at - length + 1, seen_time[n][ndf_frame[n] % HISTORY]);
       next_read[n] = found_at + 1;
       last_j1[n] = found_at;
       sync_era[n] = book.epoch[c];
@@ -1996,7 +2099,6 @@ package upsr_model_pkg;
     longint read_at[COPIES];
     longint visible[COPIES];
     int out_ptr[COPIES];
-    int quiet[COPIES];
     event_kind adjust[COPIES];
     bit moved[COPIES];
     int selected[OUT_PATHS];
@@ -2019,7 +2121,6 @@ package upsr_model_pkg;
         j1_seen[c] = 0;
         was_writing[c] = 0;
         visible[c] = 0;
-        quiet[c] = 0;
         adjust[c] = EV_NONE;
         moved[c] = 0;
       end
@@ -2064,75 +2165,87 @@ package upsr_model_pkg;
       return value;
     endfunction
 
-    // H1 of output path n: justification of both copies, selection, pointer word
+    // H1 of output path n: selection, justification of both copies, pointer word
     function bit [7:0] pointer_h1(int n);
       int s;
       int c;
       int fill;
       int want;
-      bit ndf = 0;
+      bit quiet_path;
+      bit switched = 0;
+      bit sent_usable;
+      bit announce;
+      bit fold;
+      bit sent;
       bit [9:0] word;
       bit [3:0] flag = 4'b0110;
+
+      // A switch waits for three whole frames without a pointer event.
+      want = usable(copy_of(n, 0)) ? 0 : (usable(copy_of(n, 1)) ? 1 : 0);
+      quiet_path = (path_quiet[n] == 0);
+      if (path_quiet[n] > 0)
+        path_quiet[n]--;
+      if (quiet_path && want != selected[n]) begin
+        selected[n] = want;
+        switched = 1;
+      end
+      c = copy_of(n, selected[n]);
+      sent_usable = usable(c);
+      announce = sent_usable && (switched || ais[n] || moved[c]);
+      fold = announce && moved[c] && !switched && !ais[n];
+
+      // A copy that is not sent justifies at any H1. The one sent justifies
+      // after three quiet frames, or inside the NDF of its own J1 move.
       for (s = 0; s < 2; s++) begin
         c = copy_of(n, s);
         adjust[c] = EV_NONE;
         if (!reading[c])
           continue;
+        sent = (s == selected[n]) && sent_usable;
+        if (sent && !(fold || (quiet_path && !announce)))
+          continue;
         fill = int'(visible[c] - read_at[c]);
-        if (quiet[c] > 0) begin
-          quiet[c]--;
-        end else if (fill <= 6) begin
+        if (fill <= 6 && !(sent && fold && out_ptr[c] == 782))
           adjust[c] = EV_INC;
-          quiet[c] = 3;
-        end else if (fill >= 10) begin
+        else if (fill >= 10 && !(sent && fold && out_ptr[c] == 0))
           adjust[c] = EV_DEC;
-          quiet[c] = 3;
-        end
       end
-      want = usable(copy_of(n, 0)) ? 0 : (usable(copy_of(n, 1)) ? 1 : 0);
-      // A switch waits while the hold counts down, as an adjustment of a copy
-      // does, so three whole frames without a pointer event pass before it.
-      if (path_quiet[n] > 0) begin
-        path_quiet[n]--;
-      end else if (want != selected[n]) begin
-        selected[n] = want;
-        ndf = 1;
-      end
+
       c = copy_of(n, selected[n]);
-      if (!usable(c)) begin
+      if (!sent_usable) begin
         ais[n] = 1;
         h2_out[n] = 8'hff;
+        for (s = 0; s < 2; s++)
+          step_pointer(copy_of(n, s));
         return 8'hff;
       end
-      if (ais[n] || moved[c])
-        ndf = 1;
       ais[n] = 0;
       moved[c] = 0;
       word = out_ptr[c][9:0];
-      if (ndf) begin
+      if (announce) begin
         flag = 4'b1001;
-        adjust[c] = EV_NONE;
-        quiet[c] = 3;
         path_quiet[n] = 3;
       end else if (adjust[c] != EV_NONE) begin
         path_quiet[n] = 3;
+        word = out_ptr[c][9:0] ^ ((adjust[c] == EV_INC) ? I_BITS : D_BITS);
       end
-      for (s = 0; s < 2; s++) begin
-        c = copy_of(n, s);
-        if (adjust[c] == EV_INC) begin
-          if (s == selected[n])
-            word = out_ptr[c][9:0] ^ I_BITS;
-          out_ptr[c] = (out_ptr[c] == 782) ? 0 : out_ptr[c] + 1;
-        end else if (adjust[c] == EV_DEC) begin
-          if (s == selected[n])
-            word = out_ptr[c][9:0] ^ D_BITS;
-          out_ptr[c] = (out_ptr[c] == 0) ? 782 : out_ptr[c] - 1;
-        end
-      end
+      for (s = 0; s < 2; s++)
+        step_pointer(copy_of(n, s));
+      if (announce)
+        word = out_ptr[c][9:0];
       if (fault == 2 && n == fault_path)
+        word = word + 1;
+      if (fault == 3 && n == fault_path && fold)
         word = word + 1;
       h2_out[n] = word[7:0];
       return {flag, 2'b00, word[9:8]};
+    endfunction
+
+    function void step_pointer(int c);
+      if (adjust[c] == EV_INC)
+        out_ptr[c] = (out_ptr[c] == 782) ? 0 : out_ptr[c] + 1;
+      else if (adjust[c] == EV_DEC)
+        out_ptr[c] = (out_ptr[c] == 0) ? 782 : out_ptr[c] - 1;
     endfunction
 
     // byte of output path n at a payload slot or at H3 (-1)
