@@ -522,13 +522,5 @@ Known limitations
 - ``hburst`` and ``hprot`` are accepted and ignored. Every port must be
   connected, and ``sorata_upsr`` has no parameters. The partitions keep
   ``PI_ENGINES`` at its default of 4, the value that was hardened.
-- Eight reads of the selector's view (``copy_lock``, ``copy_ais``,
-  ``copy_lop``, ``copy_sd`` and ``copy_reading`` in each read scheduler,
-  ``j1_seen`` at the protection copy, ``path_ais`` and ``path_event`` in
-  each pointer generator) pass the end of their arrays for 80 cycles of
-  every frame, while the selector's visit slot is 192 to 207 and no visit is
-  due. The netlist then gives any value. No use of those values was found in
-  the bench or in a reading of the RTL, but none is proven, and the next RTL
-  change is to hold the index in range (run record bench_index_1).
 - The stores and the pointer generator cover a frequency difference of up
   to 300 ppm between a line and sys_clk / 1.75.

@@ -258,7 +258,7 @@ Register map
      - ``IRQ_STATUS``
      - W1C
      - hclk
-     - bits 3:0 ``rx_losN`` changed, bits 7:4 a path of port N changed its lock, bit 8 a selector switched
+     - bits 3:0 ``rx_losN`` changed, bits 7:4 a path of port N changed its lock, bit 8 a selector decided a switch, see below
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -310,6 +310,40 @@ Register map
      - rx
      - copy c: bits 15:0 B3 error count, cleared by the read
 
+``IRQ_STATUS``
+~~~~~~~~~~~~~~
+
+Each event sets its bit within the bound below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - set by
+     - within
+   * - 3:0
+     - a change of ``rx_losN`` at the pin
+     - 6 hclk cycles of the pin
+   * - 7:4
+     - a change of lock of any path of port N (``COPY_STATUS`` bit 0)
+     - 7 hclk cycles of the change in ``COPY_STATUS``
+   * - 8
+     - a switch, at the visit that decides it (``PATH_CMD`` bit 0), not at the H1 at which it takes effect
+     - 4 hclk cycles of the change in ``PATH_CMD``
+
+Bits 7:4 and 8 pass from the top region as toggles. The lock toggle of a
+port moves at most once in eight sys_clk cycles, so that hclk samples every
+move, and a lock change waits up to seven cycles for it. Changes that meet in
+that time share one move. Each bound counts two hclk synchronizer stages, one
+hclk cycle of sampling uncertainty and the status register, and in addition
+two sys_clk stages with one cycle of uncertainty for ``rx_losN`` and the wait
+for lock changes.
+
+The synchronizers of bits 3:0 reset to 0 with ``sys_rst_n``, so after
+``sys_rst_n`` the bit of each port whose ``rx_losN`` is high is set.
+``hresetn`` alone clears the register and sets no bit. The toggles return to
+0 when the top region stops, which can set bits 7:4 and 8.
+
 ``PATH_CMD``
 ~~~~~~~~~~~~
 
@@ -321,7 +355,7 @@ A write sets the command in bits 2:0.
    * - code
      - command
    * - 0
-     - none (the write is accepted and changes nothing)
+     - none, accepted with OKAY and changes nothing, also while a command is pending
    * - 1
      - clear lockout, forced and manual switch
    * - 2
@@ -337,7 +371,7 @@ A write sets the command in bits 2:0.
    * - 7
      - reserved, ends with ERROR
 
-A read returns the path's state.
+A read returns the path's state. Bits 1 and 15:12 give the present state.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +379,7 @@ A read returns the path's state.
    * - bits
      - field
    * - 0
-     - selected copy (0 working, 1 protection)
+     - selected copy (0 working, 1 protection) as decided at the last visit, which the fabric follows from the H1 at which the switch takes effect
    * - 1
      - the output path sends AIS-P
    * - 2
@@ -353,7 +387,7 @@ A read returns the path's state.
    * - 6:4
      - pending command
    * - 10:8
-     - standing request (0 none, 1 wait-to-restore, 2 manual, 3 SD, 4 SF, 5 forced, 6 lockout)
+     - request that stands after the last visit (0 none, 1 wait-to-restore, 2 manual, 3 SD, 4 SF, 5 forced, 6 lockout)
    * - 12
      - SF of working
    * - 13
@@ -363,19 +397,31 @@ A read returns the path's state.
    * - 15
      - SD of protection
 
+SF and SD in bits 10:8 stand for a failure of the copy that was selected when
+the visit began, or of working while protection was selected. A failure of
+protection while working is selected raises no request, and bits 10:8 then
+read 0 unless a lockout or forced switch stands.
+
 .. list-table:: Meeting requests on one path
    :header-rows: 1
 
    * - case
      - outcome
-   * - command write while an earlier command is pending
+   * - command write (codes 1 to 6) while an earlier command is pending
      - ERROR, the earlier command stays
    * - command write in the cycle the sequencer takes the earlier one
      - OKAY, the new command is pending for the next visit
    * - command and timer expiry at one visit
      - the command is applied first, then the timer under the new request
    * - AHB read of a record during the sequencer's read-modify-write
-     - the read returns the record as written back by that visit, since the sequencer is the only writer
+     - the read returns the path either as it stood before the visit or as the visit wrote it back, with every field from the record, the command register and the selection of the same moment
+
+``COPY_STATUS``
+~~~~~~~~~~~~~~~
+
+A read takes bits 4, 5, 11:8 and 25:16 from the copy's state as the pointer
+generator holds it at one of the path's beats, and bits 3:0 from the present
+state.
 
 Other meetings
 ~~~~~~~~~~~~~~
@@ -398,3 +444,6 @@ Other meetings
    * - switch and justification
      - in one frame of one output path
      - the switch frame carries the NDF and no adjustment
+   * - J1 move and justification
+     - in one frame of one output path
+     - the NDF frame carries the adjustment and the adjusted pointer with no bit inverted, and ``PATH_COUNT`` counts the frame as an NDF only

@@ -151,9 +151,9 @@ or unconfirmed pointers, and a count of consecutive AIS pointers.
      - state LOP
 
 An INC or DEC in the frame after any event is still taken, since the block
-does not police the far end's spacing. A NORM pointer that differs from the
-active one and is not yet confirmed counts towards both the candidate and the
-eight-frame LOP count.
+does not police the far end's spacing. In state NORM a NORM pointer that
+differs from the active one and is not yet confirmed counts towards both the
+candidate and the eight-frame LOP count.
 
 Interpretation ends before the H3 byte of the path reaches the store writer,
 and the event of frame N therefore applies to the stuff opportunities of frame
@@ -198,8 +198,19 @@ Path status
 ~~~~~~~~~~~
 
 ``ps_lock``, ``ps_ais``, ``ps_lop`` and ``ps_sd`` give each path's state in
-sys_clk, through two-stage synchronizers. An unprovisioned path reads as LOP.
-While the partition's rx_clk side is in reset, all paths read as LOP.
+sys_clk, through two-stage synchronizers. An unprovisioned path is still
+interpreted and its B3 errors are counted, but its store is not written, it
+reads as LOP and its SD flag is clear. While the partition's rx_clk side is in
+reset, all paths read as LOP.
+
+A path's lock, AIS and LOP state reaches ``COPY_STATUS`` within five rx_clk
+and four sys_clk cycles (93.7 ns) of the rx_clk edge that captures the H2 beat
+deciding it. This holds for the four engines of the hardened partition, whose
+results are written four cycles after that capture. After a ``PATH_EN`` write
+the path's state in ``COPY_STATUS`` follows within four rx_clk and four
+sys_clk cycles (80.8 ns) of the end of the write. Both bounds count the two
+synchronizer stages of each crossing, one cycle of sampling uncertainty and
+the registers on either side.
 
 Read side (top ``sorata_upsr``)
 -------------------------------
@@ -211,8 +222,9 @@ The output frame is 17,010 sys_clk cycles. Cycles are grouped in sevens and
 the first four of each group carry a valid beat, which gives a frame 9,720
 valid beats. ``fab_sof`` is high with ``fab_valid`` on beat 0 of row 0. Each
 valid beat carries ring A in ``fab_data[31:0]`` and ring B in
-``fab_data[63:32]``, lanes as on the line. The frame counter runs freely from
-the release of the top region's reset.
+``fab_data[63:32]``, lanes as on the line. The frame counter starts at cycle
+0, beat 0 of row 0, when the top region leaves reset, so the first valid beat
+carries ``fab_sof``.
 
 Copies and reads
 ~~~~~~~~~~~~~~~~
@@ -222,11 +234,12 @@ all. A copy has a four-bit read pointer, a fill count, an output pointer and a
 reading flag. The fill is the synchronized write pointer less the read
 pointer, modulo 16.
 
-A copy becomes readable when its path is locked and provisioned, and its port
-is enabled. At that moment its read pointer is set to the synchronized write
-pointer, and reading starts at the first valid beat at which the fill has
-reached 8. A copy stops reading, and clears its reading and J1-seen flags,
-when it stops being readable.
+A copy becomes readable when its path is locked and provisioned and its port
+is running. Until then its read pointer follows the synchronized write
+pointer. Reading starts at the first valid beat at which the registered fill
+is 8 or more, and the copy's first read is at its next payload beat. A copy
+stops reading, and clears its reading and J1-seen flags, when it stops being
+readable.
 
 On each valid beat of a payload slot both copies of the beat's paths are read,
 each at its read pointer, which then advances. The H3 beat reads a copy only
@@ -260,6 +273,9 @@ its justification from its fill at that beat:
    * - 7 to 9
      - none
      -
+
+In an adjustment frame the copy's output pointer steps by one after the
+path's H2 beat, so ``COPY_STATUS`` shows the new value from the H3 beat on.
 
 Only the selected copy's adjustments are sent, and an output path keeps
 three frames without a pointer event between two of its own events. The
@@ -304,10 +320,19 @@ Usable copy and AIS-P
 
 A copy is usable when it is reading and has seen a J1 since reading started.
 A copy that is readable but not yet usable is in signal fail for the
-selector. From the path's next beat after the selected copy stops being
-usable, the output path is sent as AIS-P: H1, H2, H3 and every payload byte
-of the path are all ones. AIS-P ends only at an H1, the H1 of the first
-frame in which the selected copy is usable, and that H1 carries the NDF.
+selector. The output path is sent as AIS-P from its first beat that leaves
+the fabric port three or more sys_clk cycles after the selected copy stops
+being usable. In AIS-P the path's H1, H2, H3 and payload bytes are all ones.
+AIS-P ends only at an H1, the H1 of the first frame in which the selected
+copy is usable, and that H1 carries the NDF.
+
+When the selected copy stops because its port stops (``rx_losN``,
+``CTRL.PORT_EN`` or ``rx_rst_nN``), AIS-P starts at the latest with the path's
+second beat at the fabric port after the event. The copy stops reading within
+the bound given under Regions, and a path's beats are 21 cycles apart, so at
+most one beat of the path falls between. The path's byte in that beat is
+free. The design sends the byte it would have sent without the stop, or zero
+where the port's reset cut a store read.
 
 Selector
 ~~~~~~~~
@@ -331,24 +356,32 @@ protection:
 - manual switch to protection selects protection if neither copy is in SF or
   SD, and manual switch to working selects working likewise.
 - when working recovers while protection is selected because of a working
-  failure, wait-to-restore starts. If working stays clear of SF and SD for
-  ``WTR`` frames, working is selected again. A new failure of working stops
-  the timer. Wait-to-restore follows only such a protection.
+  failure, wait-to-restore starts. Working is selected again at the visit
+  ``WTR`` frames after the first visit that sees working clear, and at that
+  visit when ``WTR`` is 0. A new failure of working ends the wait, which
+  starts again when working clears. Wait-to-restore follows only such a
+  protection.
 
-Hold-off starts when a failure appears on the selected copy. The switch
-happens when the failure is still present after ``HOLDOFF`` frames. A value of
-0 switches at the next visit.
+Hold-off starts at the first visit that sees a failure of the selected copy.
+The switch is due at the visit ``HOLDOFF`` frames later if every visit in
+between has seen a failure of that copy, and at that first visit when
+``HOLDOFF`` is 0. Both timers count the visits since they started and are
+compared at every visit with the value then in force. A greater value written
+while a timer runs therefore adds the difference, and a value at or below the
+count already reached ends the wait at the next visit.
 
 A forced or manual switch and a lockout stand until a clear command.
 A manual switch is dropped when an SF or SD appears on either copy. A new
 command is taken at the visit as follows. A lockout always replaces the
 standing command. A forced switch replaces it unless a lockout stands. A
 manual switch is taken only when neither copy is in SF or SD and no lockout
-or forced switch stands, and is dropped otherwise. A clear ends the
-standing command. If neither copy is then in SF or SD, working is selected
-at that visit, with no wait-to-restore, and otherwise the SF and SD requests
-decide as above. The request that stands after each visit reads in
-``PATH_CMD`` bits 10:8 with the codes of the interface.
+or forced switch stands, and is dropped otherwise. A clear ends a standing
+lockout, forced or manual switch. If neither copy is then in SF or SD,
+working is selected at that visit with no wait-to-restore, and otherwise the
+SF and SD requests decide as above. A clear when no lockout, forced or
+manual switch stands changes nothing, and a running wait-to-restore goes on.
+The request that stands after each visit reads in ``PATH_CMD`` bits 10:8
+with the codes of the interface.
 
 A switch decided by the selector takes effect at the H1 of the path in an
 output frame that follows at least three frames without a pointer event on
@@ -366,14 +399,17 @@ n at cycle 64n+32 of the output frame and its generator record at cycle
 64(96+n)+32, by a read and a write-back two cycles later. A visit judges both
 copies of its path by their state at cycle 64n+28, because each port and ring
 registers the path's state beside its registers before the sequencer reads it.
-The frame counter that times the visits runs ahead of ``fab_sof`` at the pins
-by the fixed latency of the output pipeline. The sequencer is the only writer.
+The frame counter that times the visits runs eight sys_clk cycles ahead of the
+fabric port, so ``fab_sof`` is high in the cycle in which the counter reads 8.
+The sequencer is the only writer.
 Selector records hold the request state and the hold-off and wait-to-restore
 timer. Generator records hold the counts of increments, decrements and NDFs
 sent on the output path.
 
-After the top region's reset the sequencer writes every word, a sweep of 256
-cycles, before the first visit. Until the sweep ends AHB accesses to
+After the top region's reset the sequencer writes zero to every word, a
+sweep of 256 cycles that starts with the frame counter. The visits of paths 0
+to 3 in the first frame after the reset are therefore skipped, and the first
+visit is that of path 4 at cycle 288. Until the sweep ends AHB accesses to
 sys_clk state end with ERROR.
 
 Commands
@@ -381,11 +417,11 @@ Commands
 
 A command written over AHB goes to the path's command register, which holds
 one command and a pending bit. The sequencer takes the command at its visit
-and clears the pending bit. A command write to a path whose pending bit is
-set ends with ERROR and changes nothing. A command write in the sys_clk cycle
-in which the sequencer takes the previous command is accepted and becomes
-pending for the next visit. A command and a timer expiry at one visit are
-taken in priority order, the command first.
+and clears the pending bit. A write of a command (codes 1 to 6) to a path
+whose pending bit is set ends with ERROR and changes nothing. A command write
+in the sys_clk cycle in which the sequencer takes the previous command is
+accepted and becomes pending for the next visit. A command and a timer expiry
+at one visit are taken in priority order, the command first.
 
 Clocks, gates and resets
 ------------------------
@@ -408,6 +444,28 @@ enable sequence opens the gates first, then releases the region's resets once
 each reset synchronizer has seen two edges of its gated clock. The disable
 sequence asserts the resets first and closes the gates two cycles later. Gate
 enables are registered in the ungated clock of their gate.
+
+A port starts and stops within the bounds below, counted from the pin or from
+the end of the ``CTRL`` write. They count the synchronizer stages and one
+cycle of sampling uncertainty at each crossing. ``STATUS`` bits 7:4 follow the
+port's state within three hclk cycles.
+
+.. list-table:: Port start and stop
+   :header-rows: 1
+
+   * - event
+     - bound
+   * - ``rx_losN`` rises, the port's ``CTRL.PORT_EN`` bit is cleared or ``rx_rst_nN`` is asserted
+     - the port stops running within 4 sys_clk cycles (29.4 ns), and its copies stop reading within 5 (36.7 ns)
+   * - the port's ``CTRL.PORT_EN`` bit is set or ``rx_losN`` falls
+     - the port runs within 8 sys_clk and 8 rx_clk cycles (161.7 ns)
+   * - ``rx_rst_nN`` is released
+     - the port runs within 10 rx_clk and 4 sys_clk cycles (158.0 ns)
+
+A stop by ``rx_losN`` or ``CTRL.PORT_EN`` ends once the port's rx_clk gate has
+closed and the sys_clk side has seen it, within 7 sys_clk and 6 rx_clk cycles
+(128.6 ns) of its event. A start that comes earlier waits for that, and its
+bound counts from the end of the stop.
 
 While the top region is in reset, ``fab_valid`` and ``fab_sof`` are low and
 ``fab_data`` is zero. While a partition is in reset, its paths read as LOP and
