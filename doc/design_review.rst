@@ -30,7 +30,7 @@ First review
    * - R1
      - A switch lands in the frame of the new copy's own decrement or two frames after it. The output sends a decrement two frames after an NDF, or an NDF one byte off the J1 that follows, and downstream places the SPE one byte wrong for up to three frames.
      - high
-     - A switch waits for an H1 with no pointer event on that output path in the three frames before. The new copy makes no adjustment in the switch frame and the three after it, and the NDF carries its pointer.
+     - A switch waits for an H1 with no pointer event on that output path in the three frames before. The new copy adjusts in the switch frame only inside the NDF, which carries its pointer after the adjustment, and sends no adjustment in the three frames after it.
      - bench run paths: input increments on port 1 and manual switches landing at F-1 to F+4 of them. Each path sends one NDF and its bytes match the model.
      - passes
    * - R2
@@ -164,7 +164,7 @@ A second review of the plan and the specification found five more faults.
    * - S2
      - The upstream NDF moves the J1 of the selected, still locked copy from 522 to 100. The copy's bytes now carry J1 at a new slot, but no new output pointer is sent, so downstream reads the SPE from the old phase.
      - high
-     - A J1 read away from the output pointer sets the new pointer and sends NDF at the next H1, with no adjustment for three frames. An unselected copy takes the new pointer silently.
+     - A J1 read away from the output pointer sets the new pointer and sends NDF at the next H1, which can carry the copy's adjustment, with no adjustment sent in the three frames after it. An unselected copy takes the new pointer silently.
      - bench run paths: new pointers on the line by NDF and by three equal pointers, each sent as one NDF
      - passes
    * - S3

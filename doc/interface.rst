@@ -441,9 +441,6 @@ Other meetings
    * - ``IRQ_STATUS``
      - W1C write and a new event in the same cycle
      - the event wins and the bit stays set
-   * - switch and justification
-     - in one frame of one output path
-     - the switch frame carries the NDF and no adjustment
-   * - J1 move and justification
+   * - switch, end of AIS-P or J1 move, and justification
      - in one frame of one output path
      - the NDF frame carries the adjustment and the adjusted pointer with no bit inverted, and ``PATH_COUNT`` counts the frame as an NDF only

@@ -277,13 +277,14 @@ its justification from its fill at that beat:
 In an adjustment frame the copy's output pointer steps by one after the
 path's H2 beat, so ``COPY_STATUS`` shows the new value from the H3 beat on.
 
-Only the selected copy's adjustments are sent, and an output path keeps
-three frames without a pointer event between two of its own events. The
-selected copy therefore adjusts only at an H1 that follows three frames
-without a pointer event on its output path, or in the NDF frame that
-announces its own J1 move. A copy that is not sent, because another copy is
-selected or its output path sends AIS-P, adjusts at any H1 at which its fill
-asks for it.
+A pointer event of an output path is an increment, a decrement or an NDF
+that the path sends. Frames of AIS-P are not pointer events. Only the
+selected copy's adjustments are sent. The selected copy adjusts at an H1 that
+follows three frames without a pointer event on its output path, and the
+adjustment is then sent as an increment or decrement. It also adjusts in every
+NDF frame of its output path, which carries the adjustment (see New data
+flag). A copy that is not sent, because another copy is selected or its
+output path sends AIS-P, adjusts at any H1 at which its fill asks for it.
 
 The output path of a ring path sends its selected copy. H1 and H2 carry the
 selected copy's output pointer with NDF 0110, and SS bits 00. In an
@@ -301,19 +302,40 @@ next H1 after:
 - the end of AIS-P on the output path,
 - a J1 move of the selected copy.
 
-In the NDF frame after a J1 move the selected copy can also adjust. The
-slot-0 byte is then not read (increment) or the H3 byte is read
-(decrement), as in an adjustment frame, and the NDF carries the output
-pointer after the adjustment, one above or one below the slot of the moved
-J1, with no bit inverted. An increment from pointer 782 and a decrement from
-pointer 0 are not made in an NDF frame, since the J1 would then leave the
-frame's slot window. The NDF after a switch or after the end of AIS-P carries
-no adjustment. No adjustment is sent on the path in the three frames after
-an NDF.
+The NDF goes at that H1 whatever the path sent before, so it can follow the
+path's last pointer event by fewer than four frames, for example where the far
+end moves J1 soon after the output's own adjustment. Increments and
+decrements, and switches (see Selector), wait for three frames without a
+pointer event.
 
-The NDF of a J1 move is sent at the next H1 even where the path sent an
-adjustment less than four frames before, because the far end's move does not
-wait for the output's spacing.
+The selected copy can adjust in any NDF frame. The slot-0 byte is then not
+read (increment) or the H3 byte is read (decrement), as in an adjustment
+frame, and the NDF carries the output pointer after the adjustment with no
+bit inverted. After a J1 move that pointer is one above or one below the slot
+of the moved J1. An increment from pointer 782 and a decrement from pointer 0
+are not made in an NDF frame, since the J1 would then leave the frame's slot
+window. No adjustment is sent on the path in the three frames after an NDF.
+``PATH_COUNT`` counts an NDF frame as an NDF only.
+
+A receiver that follows the output's H1 and H2 bytes gets every SPE byte for
+byte, except around an NDF:
+
+.. list-table:: SPEs around an NDF in the H1 of frame N
+   :header-rows: 1
+
+   * - cause
+     - SPEs not received
+   * - J1 move, the new J1 read in the slot window of frame N-1
+     - the SPE that starts at the moved J1, since it travels under the old pointer
+   * - switch
+     - the old copy's SPE begun in the window of frame N-1, whose tail comes from the new copy
+   * - end of AIS-P
+     - none
+
+From the J1 that the NDF announces on, every SPE is received. An adjustment
+that the NDF carries lies before that J1 and costs no further SPE. The two
+copies' SPEs differ by the ring's differential delay, so a switch can skip or
+repeat SPEs, while no byte inside an SPE slips.
 
 Usable copy and AIS-P
 ~~~~~~~~~~~~~~~~~~~~~
@@ -385,8 +407,9 @@ with the codes of the interface.
 
 A switch decided by the selector takes effect at the H1 of the path in an
 output frame that follows at least three frames without a pointer event on
-that output path. From that H1 the path's bytes come from the new copy at its
-read pointer, and the H1 carries the NDF.
+that output path. A far end that moves J1 more often than every fourth frame
+therefore holds a switch off. From that H1 the path's bytes come from the new
+copy at its read pointer, and the H1 carries the NDF.
 
 State RAM and sequencer
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -515,13 +538,19 @@ The store and the generator are sized for a frequency difference of up to
 far end's own adjustments together. Stratum and SONET minimum clocks differ
 by far less.
 
-A selected copy can adjust once in every four frames: at the fourth frame
-after its output path's last pointer event, or in the NDF of its own J1 move.
-J1 moves of the far end four frames apart therefore leave it the full rate.
-A copy that is not sent can adjust in every frame. A switch holds the copy it
-takes for the NDF frame and the three frames after it, and the copy it leaves
-adjusts freely from the switch frame on, so switches four frames apart leave
-each copy at least four adjustments in eight frames.
+A selected copy can adjust at the fourth frame after its output path's last
+pointer event and in every NDF frame, so it keeps at least one adjustment in
+four frames whatever NDFs its path sends. J1 moves of the far end four
+frames apart, and switches four frames apart, therefore leave every copy the
+full rate. A copy that is not sent can adjust in every frame.
+
+The rate falls short at the edge of the slot window only. While the selected
+copy's pointer is 782, an NDF frame cannot carry its increment. A far end that
+moves J1 one byte earlier by an NDF every five to eight frames, while the
+output pointer stands at 782 or 0, can then hold the copy to one increment in
+eight frames, too few above about 160 ppm (255 ppm for moves five frames
+apart). A decrement at pointer 0 is the mirror case. Only an increment sent
+less than four frames after an NDF would remove it.
 
 Store depth
 ~~~~~~~~~~~
