@@ -332,4 +332,55 @@ four more (V12 to V15).
      - medium
      - Bench checks bound into the read schedulers and pointer generators (``make bench-index``) show eight of the nine reads past their ends in every run that clocks the top, while the selector's visit slot is 192 to 207 and no visit is due. No use of the values was found. The RTL is frozen in this release, so the reads stand in ``signoff/pending`` for the next RTL change.
      - ``make bench-index``, ``make bench-index-test``, run record bench_index_1
-     - open: for the next RTL change
+     - closed: from commit 9a88ef4 the view follows a visit only in slots below 192, and every index check passes
+
+Review of the adjustment rule
+-----------------------------
+
+The pointer generator's adjustment rule was changed after simulation at the
+ports showed a selected copy that never adjusted under far-end J1 moves every
+fourth frame, and copies that adjusted once in eight frames under switches
+every fourth frame. The new rule was reviewed from the requirements, the
+specification and the plan alone, by working frame-by-frame sequences of
+far-end moves, adjustments, switches, AIS-P and relocks at up to 300 ppm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 19 6
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - status
+   * - A1
+     - A switch at 300 ppm held the copy it took for the NDF frame and three more, so the fill sample reached 5 or 11 and the true fill 16, which leaves the store no byte for wander.
+     - high
+     - Every NDF frame, a switch's and the end of AIS-P's among them, can carry the selected copy's adjustment, as the NDF of a J1 move does (commit 0a436e2).
+     - bench run adjust, ring B: forced switches every fourth frame at +300 and -300 ppm, every fill sample at H1 within 6 to 10
+     - passes
+   * - A2
+     - A far end that moves J1 one byte earlier by an NDF every five to eight frames while the output pointer is at 782 holds the selected copy to one increment in eight frames, because an NDF frame cannot carry an increment from 782.
+     - medium
+     - None within the three-frame spacing of the output's own adjustments. The specification states the sequence and its rate under Frequency offset.
+     - reasoning only, no bench run
+     - open
+   * - A3
+     - Read strictly, "no adjustment in the three frames after an NDF" left a copy no adjustment at all under NDFs three frames apart.
+     - medium
+     - The specification states that the selected copy adjusts in every NDF frame, whatever the path sent before.
+     - bench run adjust, ring A (156 adjustments inside NDFs of J1 moves)
+     - passes
+   * - A4
+     - A switch waits for three frames without a pointer event, so a far end that moves J1 more often than every fourth frame holds it off.
+     - low
+     - None, since such a far end breaks the pointer rules. The specification states it under Selector.
+     - reasoning only
+     - closed
+   * - A5
+     - The documents did not say which SPEs a downstream receiver loses around each NDF, what a pointer event is, whether an NDF keeps the three-frame spacing, how ``PATH_COUNT`` counts an NDF that carries an adjustment, or what becomes of a J1 move at a switch.
+     - low
+     - The specification's Pointer generation and New data flag sections state each of them.
+     - bench runs paths, offset, lanes and adjust, whose checker follows those sections
+     - passes

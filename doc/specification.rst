@@ -315,7 +315,9 @@ bit inverted. After a J1 move that pointer is one above or one below the slot
 of the moved J1. An increment from pointer 782 and a decrement from pointer 0
 are not made in an NDF frame, since the J1 would then leave the frame's slot
 window. No adjustment is sent on the path in the three frames after an NDF.
-``PATH_COUNT`` counts an NDF frame as an NDF only.
+``PATH_COUNT`` counts an NDF frame as an NDF only. A switch's NDF carries
+the new copy's pointer, which already follows any J1 move of that copy, and a
+J1 move of the copy that the switch leaves is not announced.
 
 A receiver that follows the output's H1 and H2 bytes gets every SPE byte for
 byte, except around an NDF:
