@@ -212,7 +212,11 @@
       if (fabric.fill_sure_max[n] > high_sure) high_sure = fabric.fill_sure_max[n];
       if (fabric.fill_maybe_max[n] > high_maybe) high_maybe = fabric.fill_maybe_max[n];
     end
-    $display("%s: %0d fill samples at H1, lowest %0d (output path %0d, within %0d to %0d), highest %0d (output path %0d, within %0d to %0d)", what, samples, low_est, low_path, low_sure, low_maybe, high_est, high_path, high_sure, high_maybe);
+    if (samples == 0) begin
+      report::fail($sformatf("%s: no fill sample at H1", what));
+      return;
+    end
+    $display("%s: %0d fill samples at H1, lowest %0d (%s, within %0d to %0d), highest %0d (%s, within %0d to %0d)", what, samples, low_est, fabric.sample_place(low_path, 0), low_sure, low_maybe, high_est, fabric.sample_place(high_path, 1), high_sure, high_maybe);
     if (outside > 0)
       $display("%s: %0d output paths sampled a fill outside %0d to %0d, the first in output frame %0d", what, outside, fill_floor, fill_ceiling, outside_frame);
   endtask
@@ -228,7 +232,7 @@
   task automatic run_adjust();
     int f;
     int g;
-    int events[4];
+    int events[6];
     lock_paths = '0;
     lock_done = 0;
     bus_held = 0;
@@ -270,18 +274,21 @@
       #(FRAME_NS / 8.0);
 
     // what the scenarios sent
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 6; k++)
       events[k] = 0;
     for (int n = 0; n < OUT_PATHS; n++) begin
       if (n < 48 && lock_paths[n])
         continue;
-      events[2 * (n / 48)] += fabric.inc_count[n] + fabric.dec_count[n];
-      events[2 * (n / 48) + 1] += fabric.fold_inc_count[n] + fabric.fold_dec_count[n];
+      events[3 * (n / 48)] += fabric.inc_count[n] + fabric.dec_count[n];
+      events[3 * (n / 48) + 1] += fabric.fold_inc_count[n] + fabric.fold_dec_count[n];
+      events[3 * (n / 48) + 2] += fabric.resync_inc_count[n] + fabric.resync_dec_count[n];
     end
-    $display("adjust: ring A sent %0d justifications on their own and %0d inside J1 move NDFs, ring B %0d and %0d", events[0], events[1], events[2], events[3]);
+    $display("adjust: ring A sent %0d justifications on their own, %0d inside J1 move NDFs and %0d inside switch or end of AIS-P NDFs, ring B %0d, %0d and %0d", events[0], events[1], events[2], events[3], events[4], events[5]);
     for (int n = 0; n < 48; n++)
-      if (!lock_paths[n] && fabric.dec_count[n] + fabric.fold_dec_count[n] == 0)
+      if (!lock_paths[n] && fabric.dec_count[n] + fabric.fold_dec_count[n] + fabric.resync_dec_count[n] == 0)
         report::fail($sformatf("adjust: output path %0d sent no decrement in %0d frames at +290 ppm", n, adjust_frames));
+    if (events[5] == 0)
+      report::fail("adjust: ring B sent no justification inside the NDF of a forced switch");
     for (int n = 48; n < OUT_PATHS; n++)
       if (fabric.switch_count[n] < adjust_frames / 4 - 1)
         report::fail($sformatf("adjust: output path %0d switched %0d times", n, fabric.switch_count[n]));

@@ -91,6 +91,7 @@
     int p;
     int errors;
     int clean;
+    int adjusted;
     bit [47:0] all_paths;
     all_paths = {48{1'b1}};
     use_mock = 1;
@@ -121,16 +122,44 @@
     line[0].post(2, EV_DEC, 0);
     line[0].post(3, EV_NDF, 500);
     line[2].post(4, EV_NDF, 30);
+
+    // Paths 24 to 35 go to protection with path 6 and come back. Until a
+    // path has switched, the far end of its protection copy sends an
+    // increment in every frame, so that the copy asks for an increment at
+    // every H1 and makes one inside the switch NDF.
+    adjusted = 0;
+    for (int n = 24; n < 36; n++)
+      adjusted -= fabric.resync_inc_count[n];
     line[0].mode[6] = TX_AIS;
+    for (int m = 24; m < 36; m++)
+      line[0].mode[m] = TX_AIS;
+    fork
+      for (int k = 0; k < 8; k++) begin
+        wait_line(1, 1, 1);
+        for (int m = 24; m < 36; m++)
+          if (mock.selected[m] == 0)
+            line[1].post(m, EV_INC, 0);
+      end
+    join_none
     wait_sof(6);
     if (fabric.move_count[3] != 1 || fabric.move_count[52] != 1)
       report::fail("checker: J1 moves not seen");
     if (fabric.switch_count[6] != 1)
       report::fail("checker: switch not seen");
     line[0].mode[6] = TX_NORMAL;
-    wait_sof(4);
+    for (int m = 24; m < 36; m++)
+      line[0].mode[m] = TX_NORMAL;
+    wait_sof(5);
     if (fabric.switch_count[6] != 2)
       report::fail("checker: switch back not seen");
+    for (int n = 24; n < 36; n++) begin
+      if (fabric.switch_count[n] != 2)
+        report::fail($sformatf("checker: output path %0d switched %0d times, expected 2", n, fabric.switch_count[n]));
+      adjusted += fabric.resync_inc_count[n];
+    end
+    $display("checker: %0d increments inside the NDFs of 12 switches to a copy that asks for one", adjusted);
+    if (adjusted != 12)
+      report::fail($sformatf("checker: %0d of 12 switch NDFs seen with their increment", adjusted));
     expect_all_synced("checker");
     $display("checker: %0d increments, %0d decrements on path 0", fabric.inc_count[0], fabric.dec_count[0]);
     if (fabric.dec_count[0] == 0 || fabric.inc_count[48] + fabric.inc_count[0] + fabric.dec_count[1] == 0)
@@ -177,9 +206,24 @@
     if (report::errors == errors)
       report::fail("checker: an NDF pointer one above the moved J1 without its stuff byte was not found");
     $display("checker: NDF pointer one above the moved J1 on output path %0d raised %0d errors", mock.fault_path, report::errors - errors);
+    errors = report::errors;
+    mock.stuff_fault = 30;
+    mock.h3_fault = 31;
+    line[0].mode[30] = TX_AIS;
+    line[0].mode[31] = TX_AIS;
+    for (int k = 0; k < 10 && mock.selected[30] + mock.selected[31] != 2; k++)
+      wait_sof(1);
+    wait_sof(2);
+    if (report::errors == errors || fabric.mode[30] != fabric.OM_DESYNC)
+      report::fail("checker: an increment inside the NDF of a switch, announced with the pointer before it, was not found");
+    if (report::errors == errors || fabric.mode[31] != fabric.OM_DESYNC)
+      report::fail("checker: a decrement inside the NDF of a switch with a wrong H3 byte was not found");
+    $display("checker: a switch NDF pointer one below its J1 after a stuff byte on output path 30 and a wrong H3 byte of a decrement in a switch NDF on output path 31 raised %0d errors", report::errors - errors);
     report::errors = clean;
     report::quiet = 0;
     mock.fault = 0;
+    mock.stuff_fault = -1;
+    mock.h3_fault = -1;
   endtask
 
   // common steps
@@ -459,7 +503,7 @@
     adjustments = 0;
     for (n = 0; n < OUT_PATHS; n++) begin
       adjustments += fabric.inc_count[n] + fabric.dec_count[n];
-      if ((n < 48 && fabric.inc_count[n] + fabric.fold_inc_count[n] != 0) || (n >= 48 && fabric.dec_count[n] + fabric.fold_dec_count[n] != 0))
+      if ((n < 48 && fabric.inc_count[n] + fabric.fold_inc_count[n] + fabric.resync_inc_count[n] != 0) || (n >= 48 && fabric.dec_count[n] + fabric.fold_dec_count[n] + fabric.resync_dec_count[n] != 0))
         report::fail($sformatf("workload: output path %0d adjusted against the offset", n));
     end
     $display("workload: %0d justifications sent", adjustments);
@@ -1253,7 +1297,7 @@
     if (most != OUT_PATHS)
       report::fail($sformatf("offset: at most %0d of 96 output paths adjusted in one frame", most));
     for (n = 0; n < OUT_PATHS; n++)
-      if (fabric.inc_count[n] + fabric.fold_inc_count[n] != 0)
+      if (fabric.inc_count[n] + fabric.fold_inc_count[n] + fabric.resync_inc_count[n] != 0)
         report::fail($sformatf("offset: output path %0d incremented at +300 ppm", n));
     expect_ring_synced(0, "offset");
     expect_ring_synced(1, "offset");

@@ -600,30 +600,27 @@ module sorata_upsr_tb;
 
   task automatic finish_run();
     int folded;
-    int samples;
-    int lowest;
-    int highest;
+    int resynced;
+    int undecided;
     if (fabric.bytes_checked == 0 && test_name != "idle")
       report::fail("no output byte was checked");
     $display("checked %0d output bytes in %0d output frames, run ends at %0.0f ns", fabric.bytes_checked, fabric.frames_seen, $realtime);
     folded = 0;
-    for (int n = 0; n < OUT_PATHS; n++)
+    resynced = 0;
+    undecided = 0;
+    for (int n = 0; n < OUT_PATHS; n++) begin
       folded += fabric.fold_inc_count[n] + fabric.fold_dec_count[n];
+      resynced += fabric.resync_inc_count[n] + fabric.resync_dec_count[n];
+      undecided += fabric.undecided_count[n];
+    end
     if (folded > 0)
       $display("justifications inside the NDF of a J1 move: %0d", folded);
-    samples = 0;
-    lowest = 0;
-    highest = 0;
-    for (int n = 0; n < OUT_PATHS; n++)
-      if (fabric.fill_samples[n] > 0) begin
-        if (samples == 0 || fabric.fill_est_min[n] < fabric.fill_est_min[lowest])
-          lowest = n;
-        if (samples == 0 || fabric.fill_est_max[n] > fabric.fill_est_max[highest])
-          highest = n;
-        samples += fabric.fill_samples[n];
-      end
-    if (samples > 0)
-      $display("fill of the copy sent at H1: %0d samples from %0d (output path %0d, %0d to %0d bytes) to %0d (output path %0d, %0d to %0d bytes)", samples, fabric.fill_est_min[lowest], lowest, fabric.fill_sure_min[lowest], fabric.fill_maybe_min[lowest], fabric.fill_est_max[highest], highest, fabric.fill_sure_max[highest], fabric.fill_maybe_max[highest]);
+    if (resynced > 0)
+      $display("justifications inside the NDF of a switch or of the end of AIS-P: %0d", resynced);
+    if (undecided > 0)
+      $display("NDF frames that read alike with and without an adjustment, left without a fill sample: %0d", undecided);
+    if (fabric.run_samples > 0)
+      $display("fill of the copy sent at H1: %0d samples from %0d (%s) to %0d (%s)", fabric.run_samples, fabric.run_low, fabric.run_low_place, fabric.run_high, fabric.run_high_place);
     if (fabric.latency_samples > 0)
       $display("fill latency from %0d justification samples: %0.0f to %0.0f ns", fabric.latency_samples, fabric.latency_lo, fabric.latency_hi);
     if (fabric.bound_samples > 0)

@@ -1193,6 +1193,16 @@ package upsr_model_pkg;
     int last_side[OUT_PATHS];
     bit [7:0] held[OUT_PATHS][1024];
     int held_count[OUT_PATHS];
+    bit [7:0] held_h3[OUT_PATHS];
+
+    // readings of an NDF window and the H1 at which a fill is sampled
+    localparam int READ_PLAIN = 0;
+    localparam int READ_INC = 1;
+    localparam int READ_DEC = 2;
+    localparam int AT_H1 = 0;
+    localparam int AT_MOVE = 1;
+    localparam int AT_SWITCH = 2;
+    localparam int AT_AIS_END = 3;
 
     // per-frame observations
     int seen_side[OUT_PATHS][HISTORY];
@@ -1233,12 +1243,28 @@ package upsr_model_pkg;
     int fill_ceiling[OUT_PATHS];
     int fill_failed[OUT_PATHS];
     int fill_fail_frame[OUT_PATHS];
+    int fill_min_frame[OUT_PATHS];
+    int fill_max_frame[OUT_PATHS];
+    int fill_min_cause[OUT_PATHS];
+    int fill_max_cause[OUT_PATHS];
+    real fill_min_time[OUT_PATHS];
+    real fill_max_time[OUT_PATHS];
+
+    // extremes of the whole run, kept across restarts
+    int run_samples;
+    int run_low;
+    int run_high;
+    string run_low_place;
+    string run_high_place;
 
     // counts of events sent
     int inc_count[OUT_PATHS];
     int dec_count[OUT_PATHS];
     int fold_inc_count[OUT_PATHS];
     int fold_dec_count[OUT_PATHS];
+    int resync_inc_count[OUT_PATHS];
+    int resync_dec_count[OUT_PATHS];
+    int undecided_count[OUT_PATHS];
     int ndf_count[OUT_PATHS];
     int ais_frames[OUT_PATHS];
     int switch_count[OUT_PATHS];
@@ -1282,6 +1308,7 @@ package upsr_model_pkg;
       counted_age = 1.0e18;
       bound_samples = 0;
       bound_failed = 0;
+      run_samples = 0;
     endfunction
 
     function real stamp_at(int c, longint x);
@@ -1297,20 +1324,18 @@ package upsr_model_pkg;
     // without a justification bounds K from each side on which one was
     // allowed: an increment not made means byte r+6 was counted, a decrement
     // not made that byte r+9 was not.
-    function void check_justification(int n, event_kind kind, bit inc_allowed, bit dec_allowed, real t);
-      int c = copy_of(n, side[n]);
-      longint r = next_read[n];
-      real lower = -1.0e18;
-      real upper = 1.0e18;
-      longint counted = -1;
-      longint missing = -1;
+    function void justification_limits(int c, longint r, event_kind kind, bit inc_allowed, bit dec_allowed, real t, output real lower, output real upper, output longint counted, output longint missing);
+      lower = -1.0e18;
+      upper = 1.0e18;
+      counted = -1;
+      missing = -1;
       if (kind == EV_INC) begin
         lower = t - stamp_at(c, r + 6);
         missing = r + 6;
       end else if (kind == EV_DEC) begin
         upper = t - stamp_at(c, r + 9);
         counted = r + 9;
-      end else if (inc_allowed || dec_allowed) begin
+      end else begin
         if (inc_allowed) begin
           upper = t - stamp_at(c, r + 6);
           counted = r + 6;
@@ -1319,9 +1344,17 @@ package upsr_model_pkg;
           lower = t - stamp_at(c, r + 9);
           missing = r + 9;
         end
-      end else begin
-        return;
       end
+    endfunction
+
+    function void check_justification(int n, int c, longint r, event_kind kind, bit inc_allowed, bit dec_allowed, real t);
+      real lower;
+      real upper;
+      longint counted;
+      longint missing;
+      if (kind == EV_NONE && !inc_allowed && !dec_allowed)
+        return;
+      justification_limits(c, r, kind, inc_allowed, dec_allowed, t, lower, upper, counted, missing);
       check_fill_bound(n, c, counted, missing, t);
       if (lower > latency_lo)
         latency_lo = lower;
@@ -1334,7 +1367,23 @@ package upsr_model_pkg;
       end
     endfunction
 
-    function void note_fill(int n, int c, longint r, real t);
+    // a justification that the latency bound and the samples so far allow
+    function bit latency_fits(int c, longint r, event_kind kind, bit inc_allowed, bit dec_allowed, real t);
+      real lower;
+      real upper;
+      longint counted;
+      longint missing;
+      justification_limits(c, r, kind, inc_allowed, dec_allowed, t, lower, upper, counted, missing);
+      if (missing >= 0 && byte_age(c, missing, t) + 2.0 * sys_cycle > FILL_BOUND)
+        return 0;
+      if (lower < latency_lo)
+        lower = latency_lo;
+      if (upper > latency_hi)
+        upper = latency_hi;
+      return lower <= upper + 40.0;
+    endfunction
+
+    function void note_fill(int n, int c, longint r, real t, int f, int cause);
       int sure = 0;
       int maybe = 0;
       int estimate = 0;
@@ -1356,29 +1405,62 @@ package upsr_model_pkg;
         if (age >= FILL_BOUND - 2.0 * sys_cycle)
           sure++;
       end
-      if (fill_samples[n] == 0) begin
+      if (run_samples == 0 || estimate < run_low) begin
+        run_low = estimate;
+        run_low_place = $sformatf("output path %0d frame %0d at %0.0f ns, %s, %0d to %0d bytes", n, f, t, cause_name(cause), sure, maybe);
+      end
+      if (run_samples == 0 || estimate > run_high) begin
+        run_high = estimate;
+        run_high_place = $sformatf("output path %0d frame %0d at %0.0f ns, %s, %0d to %0d bytes", n, f, t, cause_name(cause), sure, maybe);
+      end
+      run_samples++;
+      if (fill_samples[n] == 0 || estimate < fill_est_min[n]) begin
         fill_est_min[n] = estimate;
+        fill_min_frame[n] = f;
+        fill_min_cause[n] = cause;
+        fill_min_time[n] = t;
+      end
+      if (fill_samples[n] == 0 || estimate > fill_est_max[n]) begin
         fill_est_max[n] = estimate;
+        fill_max_frame[n] = f;
+        fill_max_cause[n] = cause;
+        fill_max_time[n] = t;
+      end
+      if (fill_samples[n] == 0) begin
         fill_sure_min[n] = sure;
         fill_sure_max[n] = sure;
         fill_maybe_min[n] = maybe;
         fill_maybe_max[n] = maybe;
       end
       fill_samples[n]++;
-      if (estimate < fill_est_min[n]) fill_est_min[n] = estimate;
-      if (estimate > fill_est_max[n]) fill_est_max[n] = estimate;
       if (sure < fill_sure_min[n]) fill_sure_min[n] = sure;
       if (sure > fill_sure_max[n]) fill_sure_max[n] = sure;
       if (maybe < fill_maybe_min[n]) fill_maybe_min[n] = maybe;
       if (maybe > fill_maybe_max[n]) fill_maybe_max[n] = maybe;
       if (n == trace_path)
-        $display("trace %0.0f ns: output path %0d frame %0d copy %0d fill sample %0d (%0d to %0d)", $realtime, n, frame, c, estimate, sure, maybe);
+        $display("trace %0.0f ns: output path %0d frame %0d copy %0d fill sample %0d (%0d to %0d) at %s", $realtime, n, f, c, estimate, sure, maybe, cause_name(cause));
       if ((sure > fill_ceiling[n] || maybe < fill_floor[n]) && fill_failed[n] < 2) begin
         fill_failed[n]++;
         if (fill_fail_frame[n] < 0)
-          fill_fail_frame[n] = frame;
-        report::fail($sformatf("%s: copy %0d samples a fill of %0d (%0d to %0d bytes) at H1, outside %0d to %0d", where(n), c, estimate, sure, maybe, fill_floor[n], fill_ceiling[n]));
+          fill_fail_frame[n] = f;
+        report::fail($sformatf("output path %0d frame %0d: copy %0d samples a fill of %0d (%0d to %0d bytes) at the %s, outside %0d to %0d", n, f, c, estimate, sure, maybe, cause_name(cause), fill_floor[n], fill_ceiling[n]));
       end
+    endfunction
+
+    function string cause_name(int cause);
+      case (cause)
+        AT_MOVE: return "NDF of a J1 move";
+        AT_SWITCH: return "NDF of a switch";
+        AT_AIS_END: return "NDF that ends AIS-P";
+        default: return "H1";
+      endcase
+    endfunction
+
+    // where the lowest or the highest fill sample of output path n was taken
+    function string sample_place(int n, bit highest);
+      if (highest)
+        return $sformatf("output path %0d frame %0d at %0.0f ns, %s", n, fill_max_frame[n], fill_max_time[n], cause_name(fill_max_cause[n]));
+      return $sformatf("output path %0d frame %0d at %0.0f ns, %s", n, fill_min_frame[n], fill_min_time[n], cause_name(fill_min_cause[n]));
     endfunction
 
     // Age of a byte at the H1 sample, from the rx_clk edge that wrote it to
@@ -1440,6 +1522,9 @@ package upsr_model_pkg;
         dec_count[n] = 0;
         fold_inc_count[n] = 0;
         fold_dec_count[n] = 0;
+        resync_inc_count[n] = 0;
+        resync_dec_count[n] = 0;
+        undecided_count[n] = 0;
         fill_samples[n] = 0;
         fill_floor[n] = -1;
         fill_ceiling[n] = 99;
@@ -1534,15 +1619,15 @@ package upsr_model_pkg;
           // was read, or one above or below it where the copy justifies in
           // the NDF frame, which then skips the slot-0 byte or sends H3
           sample_read[n] = next_read[n];
-          note_fill(n, copy_of(n, side[n]), next_read[n], t);
+          note_fill(n, copy_of(n, side[n]), next_read[n], t, frame, AT_MOVE);
           if (int'(value) == move_slot[n]) begin
-            check_justification(n, EV_NONE, move_slot[n] != 782, move_slot[n] != 0, t);
+            check_justification(n, copy_of(n, side[n]), next_read[n], EV_NONE, move_slot[n] != 782, move_slot[n] != 0, t);
           end else if (move_slot[n] != 782 && int'(value) == move_slot[n] + 1) begin
-            check_justification(n, EV_INC, 1, 1, t);
+            check_justification(n, copy_of(n, side[n]), next_read[n], EV_INC, 1, 1, t);
             win_kind[n] = EV_INC;
             fold_inc_count[n]++;
           end else if (move_slot[n] != 0 && int'(value) == move_slot[n] - 1) begin
-            check_justification(n, EV_DEC, 1, 1, t);
+            check_justification(n, copy_of(n, side[n]), next_read[n], EV_DEC, 1, 1, t);
             win_kind[n] = EV_DEC;
             fold_dec_count[n]++;
           end else begin
@@ -1583,14 +1668,14 @@ package upsr_model_pkg;
       // synchronized path
       set_seen(n, side[n]);
       sample_read[n] = next_read[n];
-      note_fill(n, copy_of(n, side[n]), next_read[n], t);
+      note_fill(n, copy_of(n, side[n]), next_read[n], t, frame, AT_H1);
       if (value == pointer[n][9:0]) begin
         win_j1[n] = pointer[n];
-        check_justification(n, EV_NONE, frame - last_event[n] >= 4, frame - last_event[n] >= 4, t);
+        check_justification(n, copy_of(n, side[n]), next_read[n], EV_NONE, frame - last_event[n] >= 4, frame - last_event[n] >= 4, t);
       end else if (value == (pointer[n][9:0] ^ I_BITS)) begin
         if (frame - last_event[n] < 4)
           report::fail($sformatf("%s: increment %0d frames after the previous pointer event", where(n), frame - last_event[n]));
-        check_justification(n, EV_INC, 1, 1, t);
+        check_justification(n, copy_of(n, side[n]), next_read[n], EV_INC, 1, 1, t);
         win_kind[n] = EV_INC;
         seen_kind[n][frame % HISTORY] = EV_INC;
         inc_count[n]++;
@@ -1600,7 +1685,7 @@ package upsr_model_pkg;
       end else if (value == (pointer[n][9:0] ^ D_BITS)) begin
         if (frame - last_event[n] < 4)
           report::fail($sformatf("%s: decrement %0d frames after the previous pointer event", where(n), frame - last_event[n]));
-        check_justification(n, EV_DEC, 1, 1, t);
+        check_justification(n, copy_of(n, side[n]), next_read[n], EV_DEC, 1, 1, t);
         win_kind[n] = EV_DEC;
         seen_kind[n][frame % HISTORY] = EV_DEC;
         dec_count[n]++;
@@ -1619,46 +1704,90 @@ package upsr_model_pkg;
         $display("trace %0.0f ns: output path %0d frame %0d word %h%h kind %0d pointer %0d last event %0d", $realtime, n, frame, h1[n], h2, win_kind[n], pointer[n], last_event[n]);
     endfunction
 
-    // match the bytes of an NDF window up to its J1 against the copies' stores
+    // Match the bytes of an NDF window up to its J1 against the copies'
+    // stores. The copy taken may adjust inside the NDF, so the window is read
+    // plain, with a stuff byte sent as zero in slot 0, and with H3 carrying
+    // the byte ahead of slot 0. The readings end at the same J1 and differ
+    // only in the copy's read position at H1, never in a byte sent. Where
+    // more than one fits, the fill latency so far picks one, and a frame that
+    // it cannot decide gives no fill or latency sample.
     function void resync(int n, real t);
       int s;
       int c;
       int found = 0;
       int found_side = -1;
       longint found_at = 0;
+      bit [2:0] found_fits = '0;
+      bit [2:0] fits;
+      bit [2:0] likely;
+      longint start[3];
+      event_kind kind[3];
       longint x;
       longint low;
+      longint first;
       int length = held_count[n];
-      int k;
+      int slot = win_j1[n];
+      int reading;
+      bit decided;
       bit same;
       bit stale = 0;
+      real h1_time = seen_time[n][ndf_frame[n] % HISTORY];
       for (s = 0; s < 2; s++) begin
         c = copy_of(n, s);
         low = (book.count[c] > DEPTH) ? book.count[c] - DEPTH : 0;
-        for (x = book.count[c] - 1; x >= low + length - 1 && x >= 0; x--) begin
+        for (x = book.count[c] - 1; x >= low && x >= 0; x--) begin
           if (t - book.stamp[c][x % DEPTH] > LAG_MAX)
             break;
-          if (book.mark[c][x % DEPTH] && book.data[c][x % DEPTH] == held[n][length - 1]) begin
-            same = 1;
-            for (k = 0; k < length && same; k++)
-              if (book.data[c][(x - length + 1 + k) % DEPTH] != held[n][k])
-                same = 0;
-            if (same) begin
-              found++;
-              found_side = s;
-              found_at = x;
-            end
+          first = x - length + 1;
+          if (!book.mark[c][x % DEPTH] || book.data[c][x % DEPTH] != held[n][length - 1] || first + 1 < low)
+            continue;
+          same = 1;
+          for (int k = 1; k < length && same; k++)
+            if (book.data[c][(first + k) % DEPTH] != held[n][k])
+              same = 0;
+          if (!same)
+            continue;
+          fits = '0;
+          if (first >= low && book.data[c][first % DEPTH] == held[n][0]) begin
+            fits[READ_PLAIN] = (held_h3[n] == 8'h00);
+            fits[READ_DEC] = slot != 782 && first > low && book.data[c][(first - 1) % DEPTH] == held_h3[n];
+          end
+          fits[READ_INC] = slot != 0 && held[n][0] == 8'h00 && held_h3[n] == 8'h00;
+          if (fits != '0) begin
+            found++;
+            found_side = s;
+            found_at = x;
+            found_fits = fits;
           end
         end
       end
       if (found != 1) begin
-        report::fail($sformatf("%s: the NDF frame up to its J1 (%0d bytes, J1 %h) matches %0d stored sequences", where(n), length, held[n][length - 1], found));
+        report::fail($sformatf("%s: the NDF frame up to its J1 (%0d bytes, J1 %h, H3 %h) matches %0d stored sequences", where(n), length, held[n][length - 1], held_h3[n], found));
         mode[n] = OM_DESYNC;
         return;
       end
       c = copy_of(n, found_side);
-      for (k = 0; k < length; k++)
-        if (book.era[c][(found_at - k) % DEPTH] != book.epoch[c])
+      first = found_at - length + 1;
+      start = '{first, first + 1, first - 1};
+      kind = '{EV_NONE, EV_INC, EV_DEC};
+
+      // pick the reading
+      reading = READ_PLAIN;
+      decided = 1;
+      likely = found_fits;
+      if (found_fits != 3'b001 && found_fits != 3'b010 && found_fits != 3'b100)
+        for (int k = 0; k < 3; k++)
+          if (found_fits[k])
+            likely[k] = latency_fits(c, start[k], kind[k], slot != 782, slot != 0, h1_time);
+      if (likely == 3'b010)
+        reading = READ_INC;
+      else if (likely == 3'b100)
+        reading = READ_DEC;
+      else if (likely != 3'b001 && likely != 3'b000)
+        decided = 0;
+
+      for (x = start[reading]; x <= found_at; x++)
+        if (book.era[c][x % DEPTH] != book.epoch[c])
           stale = 1;
       if (stale)
         report::fail($sformatf("%s: bytes written before the copy's last lock are sent after it", where(n)));
@@ -1675,7 +1804,21 @@ package upsr_model_pkg;
       end
       side[n] = found_side;
       last_side[n] = found_side;
-      note_fill(n, c, found_at - length + 1, seen_time[n][ndf_frame[n] % HISTORY]);
+
+      // the adjustment as a justification of the copy taken
+      if (decided) begin
+        note_fill(n, c, start[reading], h1_time, ndf_frame[n], resync_after_ais[n] ? AT_AIS_END : AT_SWITCH);
+        check_justification(n, c, start[reading], kind[reading], slot != 782, slot != 0, h1_time);
+      end else begin
+        undecided_count[n]++;
+      end
+      if (reading == READ_INC)
+        resync_inc_count[n]++;
+      if (reading == READ_DEC)
+        resync_dec_count[n]++;
+      if (n == trace_path)
+        $display("trace %0.0f ns: output path %0d NDF of frame %0d read %0d of readings %b, first copy byte %0d", $realtime, n, ndf_frame[n], reading, found_fits, start[reading]);
+
       next_read[n] = found_at + 1;
       last_j1[n] = found_at;
       sync_era[n] = book.epoch[c];
@@ -1876,7 +2019,9 @@ package upsr_model_pkg;
             end else if (row == 3 && col < 24) begin
               take_pointer(n, value, t);
             end else if (row == 3) begin
-              if (win_kind[n] == EV_DEC && mode[n] != OM_AIS)
+              if (mode[n] == OM_RESYNC)
+                held_h3[n] = value;
+              else if (win_kind[n] == EV_DEC && mode[n] != OM_AIS)
                 take_data(n, -1, value, t);
               else if (value != ((mode[n] == OM_AIS) ? 8'hff : 8'h00) && mode[n] != OM_START)
                 report::fail($sformatf("%s: H3 byte %h", where(n), value));
@@ -2105,8 +2250,11 @@ package upsr_model_pkg;
     bit ais[OUT_PATHS];
     int path_quiet[OUT_PATHS];
     bit [7:0] h2_out[OUT_PATHS];
+    bit spoil_h3[OUT_PATHS];
     int fault;
     int fault_path;
+    int stuff_fault;
+    int h3_fault;
 
     function new(copy_book shared_book);
       int c;
@@ -2116,6 +2264,8 @@ package upsr_model_pkg;
       beat = 0;
       fault = 0;
       fault_path = 5;
+      stuff_fault = -1;
+      h3_fault = -1;
       for (c = 0; c < COPIES; c++) begin
         reading[c] = 0;
         j1_seen[c] = 0;
@@ -2128,6 +2278,7 @@ package upsr_model_pkg;
         selected[n] = 0;
         ais[n] = 1;
         path_quiet[n] = 0;
+        spoil_h3[n] = 0;
       end
     endfunction
 
@@ -2175,7 +2326,7 @@ package upsr_model_pkg;
       bit switched = 0;
       bit sent_usable;
       bit announce;
-      bit fold;
+      bit move_ndf;
       bit sent;
       bit [9:0] word;
       bit [3:0] flag = 4'b0110;
@@ -2192,26 +2343,36 @@ package upsr_model_pkg;
       c = copy_of(n, selected[n]);
       sent_usable = usable(c);
       announce = sent_usable && (switched || ais[n] || moved[c]);
-      fold = announce && moved[c] && !switched && !ais[n];
+      move_ndf = announce && moved[c] && !switched && !ais[n];
 
       // A copy that is not sent justifies at any H1. The one sent justifies
-      // after three quiet frames, or inside the NDF of its own J1 move.
+      // after three quiet frames, or inside any NDF of its path.
       for (s = 0; s < 2; s++) begin
         c = copy_of(n, s);
         adjust[c] = EV_NONE;
         if (!reading[c])
           continue;
         sent = (s == selected[n]) && sent_usable;
-        if (sent && !(fold || (quiet_path && !announce)))
+        if (sent && !(announce || quiet_path))
           continue;
         fill = int'(visible[c] - read_at[c]);
-        if (fill <= 6 && !(sent && fold && out_ptr[c] == 782))
+        if (fill <= 6 && !(sent && announce && out_ptr[c] == 782))
           adjust[c] = EV_INC;
-        else if (fill >= 10 && !(sent && fold && out_ptr[c] == 0))
+        else if (fill >= 10 && !(sent && announce && out_ptr[c] == 0))
           adjust[c] = EV_DEC;
       end
 
       c = copy_of(n, selected[n]);
+
+      // planted faults in the NDF of a switch: an increment announced with
+      // the pointer before it, and a decrement whose H3 byte is not the copy's
+      if (switched && sent_usable && n == stuff_fault && out_ptr[c] != 782)
+        adjust[c] = EV_INC;
+      if (switched && sent_usable && n == h3_fault && out_ptr[c] != 0) begin
+        adjust[c] = EV_DEC;
+        spoil_h3[n] = 1;
+      end
+
       if (!sent_usable) begin
         ais[n] = 1;
         h2_out[n] = 8'hff;
@@ -2235,8 +2396,10 @@ package upsr_model_pkg;
         word = out_ptr[c][9:0];
       if (fault == 2 && n == fault_path)
         word = word + 1;
-      if (fault == 3 && n == fault_path && fold)
+      if (fault == 3 && n == fault_path && move_ndf)
         word = word + 1;
+      if (n == stuff_fault && switched)
+        word = word - 1;
       h2_out[n] = word[7:0];
       return {flag, 2'b00, word[9:8]};
     endfunction
@@ -2267,6 +2430,10 @@ package upsr_model_pkg;
           read_at[c]--;
         if (s == selected[n])
           picked = value;
+      end
+      if (slot < 0 && spoil_h3[n]) begin
+        picked = {~picked[7:1], 1'b1};
+        spoil_h3[n] = 0;
       end
       if (ais[n])
         return 8'hff;
