@@ -557,15 +557,29 @@ less than four frames after an NDF would remove it.
 Store depth
 ~~~~~~~~~~~
 
-The fill is sampled at each H1. The justification rule brings it back to 7 to
-9 at the next permitted frame, and the sample stays within 6 to 10. Around the
-sample the true fill moves by up to three bytes through the transport-overhead
-gap that differs between the input and output frames, and by one byte for an
-incoming adjustment. The synchronized write pointer lags the true one by at
-most one byte, because a path's bytes arrive 154 ns apart and the synchronizer
-takes under 30 ns. The true fill thus stays within 2 to 15, which leaves one
-byte each way for wander that the justification has not yet tracked. The store
-is 16 bytes for that reason.
+The fill is sampled at each H1, early in the output's transport-overhead gap,
+where the fill of the row is at its lowest. While the line alone makes the
+offset, the justification rule keeps the sample within 6 to 10, because the
+selected copy adjusts at least once in four frames and 300 ppm moves the fill
+by less than one byte in that time. An adjustment of the far end moves the
+fill by one byte at once. Near 300 ppm the rule gains that byte back only in
+50 to 60 frames, so the sample can stay at 5 or 11 for that long. A copy
+starts reading at a fill of 8 at whatever beat of the row that is reached, so
+its first sample can be as low as 4, and near 300 ppm slow it stays at 4 or 5
+as long. The sample thus keeps 4 to 11. Bench runs adjust, lanes and offset
+sample 6 to 10, 5 to 10 and 6 to 11.
+
+Around the sample the true fill rises by up to three bytes through the
+output's transport-overhead gap and falls by up to one byte through the
+input's, since the sample is taken at the row's low point. An incoming
+adjustment moves it by one byte either way. The synchronized write pointer
+lags the true one by at most one byte, because a path's bytes arrive 154 ns
+apart and the synchronizer takes under 30 ns. The true fill thus stays within
+2 to 16. A read needs one byte in the store, and 16 bytes fill the store
+without overwriting the oldest, so the 16-byte store holds every byte. It
+leaves one byte to spare at the low end and none at the high end, where a
+sample of 11, the far end's adjustment, the peak of the gap and a late
+synchronizer stage would all have to meet in one frame.
 
 Fill latency
 ~~~~~~~~~~~~
