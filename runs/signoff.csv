@@ -2,19 +2,19 @@ name,figure,value
 sorata_upsr,bench_fabric_beats_per_frame,9720
 sorata_upsr,bench_load_from_ns,376027
 sorata_upsr,bench_load_to_ns,501017
-sorata_upsr,cell_area_um2,1.02596e+06
+sorata_upsr,cell_area_um2,994964
 sorata_upsr,core_area_um2,8.61371e+06
 sorata_upsr,die_area_um2,8.61371e+06
-sorata_upsr,excepted_endpoints,31514
+sorata_upsr,excepted_endpoints,30257
 sorata_upsr,exceptions,45
-sorata_upsr,hold_slack_ns,0.097414
+sorata_upsr,hold_slack_ns,0.099386
 sorata_upsr,max_delays_ns,40.208
 sorata_upsr,period_ns,7.348
-sorata_upsr,power_mw,208.046
-sorata_upsr,setup_slack_ns,0.195784
-sorata_upsr,synth_cells,40606
-sorata_upsr,timed_endpoints,48446
-sorata_upsr,wire_length_um,3.89698e+06
+sorata_upsr,power_mw,73.4572
+sorata_upsr,setup_slack_ns,0.371223
+sorata_upsr,synth_cells,40029
+sorata_upsr,timed_endpoints,46351
+sorata_upsr,wire_length_um,3.86404e+06
 upsr_port,bench_fabric_beats_per_frame,9720
 upsr_port,bench_load_from_ns,376027
 upsr_port,bench_load_to_ns,501017
