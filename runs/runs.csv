@@ -48,3 +48,6 @@ release_1_2_r2,sorata_upsr,sign-off release (faults failed: clock table clean ru
 make_signoff_4,sorata_upsr,sign-off record,0.196,0.000,0.097,,,1025956
 release_1_2_r3,upsr_port,sign-off release,0.274,0.000,0.060,0,0,671633
 release_1_2_r3,sorata_upsr,sign-off release,0.196,0.000,0.097,0,0,1025956
+release_1_3,upsr_port,sign-off release,0.274,0.000,0.060,0,0,671633
+make_signoff_5,sorata_upsr,sign-off record,0.371,0.000,0.099,,,994964
+release_1_3,sorata_upsr,sign-off release,0.371,0.000,0.099,0,0,994964

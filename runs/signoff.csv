@@ -10,7 +10,7 @@ sorata_upsr,exceptions,45
 sorata_upsr,hold_slack_ns,0.099386
 sorata_upsr,max_delays_ns,40.208
 sorata_upsr,period_ns,7.348
-sorata_upsr,power_mw,73.4572
+sorata_upsr,power_mw,204.985
 sorata_upsr,setup_slack_ns,0.371223
 sorata_upsr,synth_cells,40029
 sorata_upsr,timed_endpoints,46351

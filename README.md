@@ -16,121 +16,87 @@ each partition and one 256x32 state RAM at the top.
 
 <img src="doc/images/sorata_upsr.png" alt="Routed top level" width="240">
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 3b4ff09, and it is signed off. It keeps the RTL of
-release 1.1 and lays both levels out again. The top's channels are closed
-to its cells, the west strip holds only the rx gate sequencers placed by
-script beside the line buffers and the rx trunks, a 0.64 ns slew target
-sizes the repeaters of the data wires, the reset nets are rebuilt as trees,
-the top's scan chains end on reset synchronizers, the clock trim holds each
-branch within 0.05 ns, and both levels carry spare cell clusters for a
-metal-only fix (30 in the partition, 41 at the top). The top's floorplan
-check counts its cells in the west strip and the channels by kind, on the
-placed and the routed top, and fails on the release 1.1 layout.
+Release 1.3 is commit 58655ed, and it is signed off. It mends three faults
+of the top's RTL that simulation at the ports found, each under inputs that
+the specification allows: two lock changes of one port inside one hclk
+period cancelled their interrupt, far-end J1 moves or switches every fourth
+frame starved a copy of adjustments until its store overflowed, and a
+`PATH_CMD` read that met the path's visit mixed the state before the visit
+with the state after it. The lock-change event now moves at most once in
+eight sys_clk cycles, the selected copy adjusts in every NDF frame as well as
+after three frames without a pointer event while a copy that is not sent
+adjusts at any H1, and a `PATH_CMD` read takes every field at the moment of
+its state RAM read. The selector's view no longer reads past its arrays, so
+`signoff/pending` is empty. The bench's run `adjust` fails on each fault with
+the RTL of release 1.2 and passes now (run record bench_adjust_1), and the
+specification and interface state the new rules and the bounds that
+verification needs. The partition's RTL and layout are those of release 1.2
+(its routed DEF has the same SHA-256, `71911aee…`), and the top was laid
+out again by the flow as it stands, in a new run rather than an ECO.
 
-Run release_1_2_r3 is `make signoff` from a fresh clone of 3b4ff09 with an
+Run release_1_3 is `make signoff` from a fresh clone of 58655ed with an
 empty build folder. It rebuilt both levels from RTL to GDS and gave SIGNOFF
 PASS at both levels (partition 31 checks, top 32, every planted fault
-caught, 2 and 8) in 4,173 s; 47 own-check steps passed and one is open: the
-bench's index checks find the eight reads of the selector's view past their
-arrays that `signoff/pending` lists, for the next RTL change. The run is
-recorded in `runs/release_1_2_r3.rst` with the wall time of every stage and
-a table of release 1.1 against 1.2. Two earlier runs of 1.2 failed: run
-release_1_2 on the four-state check (`scan_out[8]` unknown after reset) and
-run release_1_2_r2 on the top's faults check (the clock table's clean run
-read rx_clk1 0.102 ns early); `runs/release_1_2.rst` and
-`runs/release_1_2_r2.rst` give their causes and fixes.
+caught, 2 and 8), and all 48 own-check steps passed, in 5,025 s. The run is
+recorded in `runs/release_1_3.rst`. Its routed top DEF equals that of record
+run make_signoff_5, whose figures `runs/signoff.csv` holds with the top's
+power as the release run's `record_power` step renewed it. Commits after
+58655ed change documents and run records only.
 
-| figure of run release_1_2_r3 | partition | top |
+| target | measured in run release_1_3 | source |
 |---|---|---|
-| setup / hold slack, sign-off, 5% OCV | +0.274 / +0.060 ns | +0.196 / +0.097 ns |
-| power, typical corner, full load | 32.88 mW | 208.05 mW |
-| cells beyond the plan in the west strip / channels | - | 0 / 0 (release 1.1: 52 / 34) |
-| spare cells | 570 in 30 clusters | 779 in 41 clusters |
-| clock table, slow corner | sys_clk 5.050 to 5.123 ns | sys_clk 5.120 ns, rx_clk 4.529 to 4.631 ns, hclk 2.706 ns |
-| flat timing of both levels, both modes, slow and fast | 80 items passed: worst setup +0.722 ns (sys_clk), worst hold +0.056 ns (rx_clk in a partition) | |
-| idle ratio, flops behind root gates | - | 2.43%, 97.2% |
-| mutants (30 and 20 drawn) | 96.7% and 100% | 100% and 100% |
-| coverage, lines and branches | 99.3% and 97.1% | 97.0% and 96.6% |
-| DRC with all 862 of the kit's rules, outside a release (run drc_extra_rules) | clean | clean |
-
-The top's worst setup path is the wire from the `scan_in[1]` pin into
-`u_port0`, which the functional mode bounds to one sys_clk period from the
-clock's mean arrival. `runs/signoff.csv` holds the figures of record run
-make_signoff_4 on the same layouts, with the top's power as the release
-run's `record_power` step renewed it.
-
-## Release 1.1
-
-Release 1.1 is commit 9171128, and it was signed off before release 1.2. It holds the design,
-constraints, flow and layouts of release 1.0 (commit 43357aa) with a faster
-bench. Run release_1_1 is `make signoff` from a fresh clone of that commit
-with an empty build folder: it rebuilt both levels from RTL to GDS, ECO
-stages included, ran the sign-off command with the release bars
-(`--release`) on the partition and then on the top, and then the project's
-own checks. Both levels ended in SIGNOFF PASS, the partition with 31 checks
-and the top with 32, every planted fault was caught, and all 45 steps passed
-in 7,052 s. The run is recorded in `runs/release_1_1.rst` with the wall time
-of every stage.
-
-The routed DEFs and GDS files of run release_1_1 have the same SHA-256 as
-those of run release_1_0_r2, which signed off release 1.0 from a fresh clone
-of 43357aa, and every sign-off figure and own-check result of the two runs
-is the same except the bench's run time. The tables below give the figures
-of run release_1_1, which equal those of run release_1_0_r2. The bench now
-evaluates the design in the simulator's NBA region and builds in half the
-time, and every bench run prints the same lines as before (run record
-bench_sched): the seven runs took 33.4 s (partition) and 36.0 s (top)
-together in run release_1_1, against 54 s and 57 s in run release_1_0_r2.
-
-An earlier run of `make signoff` for release 1.0, run release_1_0 on commit
-7dd9ff3, signed the partition off and failed the top's `faults` check,
-because the bench measured no fill latency against its bound and three
-own-check faults could not be planted in the fault copies. Commit 43357aa
-holds the mends. `runs/signoff.csv` holds the figures that the releases
-compared with, both levels' from run record_1_0 (`make signoff-record`, same
-layouts) and the top's power as the release runs' record_power step renewed
-it, since the command counts a partition's power only from a passed whole
-run and refuses to record in a release. Commits after 9171128 change
-documents and run records only.
-
-| target | measured in run release_1_1 | source |
-|---|---|---|
-| sys_clk 136.08 MHz (7.348 ns), setup and hold at slow and fast, 5% OCV | partition: setup +0.393 ns, hold +0.063 ns; top: setup +0.469 ns, hold +0.102 ns, in both modes | sign-off `slack` of each level |
+| sys_clk 136.08 MHz (7.348 ns), setup and hold at slow and fast, 5% OCV | partition: setup +0.274 ns, hold +0.060 ns; top: setup +0.371 ns, hold +0.099 ns, in both modes | sign-off `slack` of each level |
 | rx_clk 77.76 MHz, hclk 50 MHz, shift mode at 20 MHz | met in both modes at both corners | sign-off `slack` |
-| timing across the hierarchy | setup and hold met in both modes at slow and fast, 80 of 80 groups; worst setup +0.453 ns (partition into the top, sys_clk, slow), worst hold +0.050 ns (rx_clk inside a partition, fast) | `make flat-timing` on both levels' parasitics stitched at the partition pins |
-| insertion delay 5.1 / 4.6 / 2.7 ns, each region's mean within 0.1 ns | partitions' sys_clk 5.048 to 5.100 ns, top region 5.045 ns, rx_clk 4.543 to 4.575 ns, hclk 2.710 ns | `make clock-table`, doc/clock_table.rst |
-| sys_clk skew 0.7 ns across the hierarchy, 0.5 ns within a region; rx_clk 0.5 ns | 0.183 ns across the hierarchy, top region 0.183 ns, partitions 0.071 ns; rx_clk 0.145 ns | same |
+| timing across the hierarchy | 80 of 80 groups met in both modes at slow and fast; worst setup +0.805 ns (sys_clk, func, slow), worst hold +0.056 ns (rx_clk inside a partition, fast) | `make flat-timing` on both levels' parasitics stitched at the partition pins |
+| insertion delay 5.1 / 4.6 / 2.7 ns, each region's mean within 0.1 ns | partitions' sys_clk 5.066 to 5.118 ns, top region 5.033 ns, rx_clk 4.576 to 4.620 ns, hclk 2.685 ns | `make clock-table`, doc/clock_table.rst |
+| sys_clk skew 0.7 ns across the hierarchy, 0.5 ns within a region; rx_clk 0.5 ns | 0.210 ns across the hierarchy, top region 0.210 ns, partitions 0.057 ns; rx_clk 0.166 ns | same |
 | throughput 9,720 valid beats per 17,010-cycle frame | 9,720 | bench run workload, sign-off `bench` and `goals` |
-| idle standard-cell power at most 15% of full load, 90% of flops behind root gates | 2.79% (5.008 mW idle against 179.6 mW over a frame of plain traffic at full load), 98.0% of flops (37,399 of 38,172) behind the nine root gates | `make idle-ratio` on the bench runs idle and workload on both final netlists |
-| static IR drop 3% per rail, 1.5% per level | partition 0.034% (VDD) and 0.058% (VSS), top 0.137% and 0.113%, sum at a partition 0.248% (VDD) and 0.093% (VSS) | sign-off `ir` of each level, `make ir-share` |
-| power | 208.9 mW at the typical corner over the workload's window of plain traffic at full load, each partition counted with the 32.78 mW of its own run | sign-off `power` of the top |
-| about 74,000 cells: 15,000 per partition, 14,000 at the top | partition 17,481 synthesized at four engines (the fewest of 2 to 4, run upsr_port_engines), top 40,663, about 110,600 in all | sign-off `size` at both levels |
+| idle standard-cell power at most 15% of full load, 90% of flops behind root gates | 2.54%, and 36,980 of 38,075 flops (97.1%) behind the nine root gates | `make idle-ratio` on the bench runs idle and workload on both final netlists |
+| static IR drop 3% per rail, 1.5% per level | partition 0.038% (VDD) and 0.044% (VSS), top 0.097% and 0.143% | sign-off `ir` of each level, `make ir-share` |
+| power | 204.99 mW at the typical corner over the workload's window of plain traffic at full load, each partition counted with the 32.88 mW of its own run | sign-off `power` of the top |
+| about 74,000 cells: 15,000 per partition, 14,000 at the top | partition 17,481 synthesized at four engines (the fewest of 2 to 4, run upsr_port_engines), top 40,029, about 110,000 in all | sign-off `size` at both levels |
 | 17 SRAMs | 16 RM_IHPSG13_2P_256x16 and 1 RM_IHPSG13_2P_256x32 | sign-off `macros` |
-| DRC and LVS with the kit's decks | clean at both levels with 590 rules, since a release of over 10,000 cells runs without the kit's extra rules; all 862 rules clean on the same layouts in run drc_extra_rules; density not checked | sign-off `drc`, `lvs` |
-| mutants 85% of 30 and 70% of 20 | partition 96.7% and 100%; top 100% and 100% | sign-off `mutants` |
+| DRC and LVS with the kit's decks | clean at both levels with 590 rules, since a release of over 10,000 cells runs without the kit's extra rules; all 862 rules were clean on the layouts of release 1.2 (run drc_extra_rules) and were not run on the new top; density not checked | sign-off `drc`, `lvs` |
+| mutants 85% of 30 and 70% of 20 | partition 96.7% and 100%; top 96.7% and 100% (survivor 29 of the top's draw lies in the partition's path table) | sign-off `mutants` |
 | coverage 90% of lines and branches | partition 99.3% and 97.1%; top 97.0% and 96.6% | sign-off `coverage` |
-| faults of the design's hazards and own checks | partition 2 of 2 caught (Gray bus sent as binary, broken scan chain); top 7 of 7 (root gate enable astray, four more sys_clk stages in the fill path, IR share, four-state reset, clock table, flat timing, idle ratio) | sign-off `faults` with `--release` |
-| hand-off views | built for both levels with their manifests; the top's slow, typical and fast views within 2% of the clock period (20 ps at least) of flat timing, 213 of 213 items; the partition's views' clock latency 0.013 to 0.026 ns later than flat timing (limit 0.03 ns) | `make handoff`, `make view-latency`, `make view-check` |
+| faults of the design's hazards and own checks | partition 2 of 2, top 8 of 8 | sign-off `faults` with `--release` |
+| hand-off views | built for both levels; the top's slow, typical and fast views within tolerance of flat timing, 70 items each; the partition's views' clock latency within 0.03 ns of flat timing, 8 of 8 | `make handoff`, `make view-check`, `make view-latency` |
 
-Own checks of run release_1_1 on the final netlists of both levels:
+Own checks of run release_1_3: scan flush of all 15 chains, four-state reset
+check of the RTL and both netlists, clock table, flat timing, view latency,
+view check, IR share, idle ratio and the bench index check (63 passed, 18
+not applicable where a run holds the top in reset) all passed.
 
-| check | result |
-|---|---|
-| scan flush of all 15 chains | passed |
-| four-state reset check, RTL and both netlists | passed |
-| clock table | passed, every region |
-| flat timing, both modes, slow and fast | passed, 80 of 80 groups |
-| partition views' clock latency against flat timing | passed, 8 of 8 |
-| hand-off set and the top's views against flat timing | built; 213 of 213 items within tolerance |
-| IR share | passed |
-| idle ratio | passed, 2.79% |
+## Earlier releases
+
+Release 1.2 (commit 3b4ff09, run release_1_2_r3) kept the RTL of release
+1.1 and laid both levels out again, with the top's channels closed to its
+cells, the rx gate sequencers placed in the west strip by script, rebuilt
+reset trees and spare cell clusters; `runs/release_1_2_r3.rst` and
+`runs/layout_1_2.rst` hold its figures. Release 1.1 (commit 9171128, run
+release_1_1) and release 1.0 (commit 43357aa, run release_1_0_r2) are
+recorded in `runs/release_1_1.rst` and `runs/release_1_0_r2.rst`.
 
 ## Open items and known weaknesses
 
-`signoff/pending` lists the eight reads of the selector's view that
-`make bench-index` finds past their arrays. The following also remain:
+`signoff/pending` is empty. The following remain:
+
+- The pointer generator cannot carry an increment from pointer 782 (or a
+  decrement from 0) inside an NDF, so a far end that moves J1 one byte down
+  by an NDF every five to eight frames while the output pointer stands at
+  the window's edge can hold a copy to one increment in eight frames, too
+  few above about 160 ppm (design review row A2, reasoning only, no bench
+  run). No run reaches either exclusion.
+- Mutant 29 of the top's draw in run release_1_3 survives: bit 23 of the
+  candidate count's set term in the partition's path table
+  (`rtl/port/port_path_table.v:241`, in `u_port1`) stuck at 1. The bench
+  needs a test that tells it apart; none was written in this release.
+- The store's true fill stays within 2 to 16 bytes of 16 (specification,
+  Store depth): one byte to spare at the low end and none at the high end,
+  where a far-end adjustment, the transport-overhead gap and a late
+  synchronizer stage would have to meet in one frame.
 
 - Repeaters stand in no channel, so wires that cross a channel run
   unrepeated, up to 1.73 mm. The `test_mode` net and one tie-high net run
@@ -144,10 +110,16 @@ Own checks of run release_1_1 on the final netlists of both levels:
   0.05 ns window, and it has no finer cell: sys_clk's u_port1 region reads
   5.050 ns on sign-off's extraction and 5.015 ns on the flow's, 0.015 ns
   inside the 5.0 ns bound.
-- The top's setup slack fell from +0.443 to +0.196 ns with the layout of
-  commit a58b299 (scan chains ending on reset synchronizers); the worst path
-  is the `scan_in[1]` wire into `u_port0`, and why it moved was not traced.
-
+- The top's worst setup path is the `scan_in[1]` wire from the south edge
+  into `u_port0` under the one-period bound that the functional mode puts on
+  it. Its slack moves from layout to layout with the repeaters on that 4 mm
+  wire: +0.443 ns (release 1.1), +0.196 ns (release 1.2), +0.070 ns on a
+  development layout of commit 9a88ef4 and +0.371 ns in release 1.3. The
+  flow does not target it.
+- The bench runs took 28.6 s together on a machine without other jobs
+  after run `adjust` was added (17.5 s before); the sign-off bench check
+  took 147 s at the top in run release_1_3, with other jobs beside it.
+  No CI run was made on the commits of release 1.3 before it landed.
 - The seven bench runs took 33.4 s (partition) and 36.0 s (top) together
   in run release_1_1, under the 40 s aimed at. CI (`.ci/run` in a fresh
   clone, empty HOME) passed 9 of 9 steps in 726 s on commit 9171128 and in
@@ -196,8 +168,8 @@ Own checks of run release_1_1 on the final netlists of both levels:
 
 | level | die (um) | core utilization | cells (routed, no fill) | run |
 |---|---|---|---|---|
-| `upsr_port` | 1,600.3 x 1,013.0 | 57.6% | 26,189 plus 4 RAMs, 570 spares among them | release_1_2_r3 (flow report) |
-| `sorata_upsr` | 2,067.8 x 4,165.6 | 51.5% of the rows | 55,591 plus 4 partitions and the state RAM, 779 spares among them | release_1_2_r3 (flow report) |
+| `upsr_port` | 1,600.3 x 1,013.0 | 57.6% | 26,189 plus 4 RAMs, 570 spares among them | release_1_3, same layout as release_1_2_r3 (flow report) |
+| `sorata_upsr` | 2,067.8 x 4,165.6 | 50.0% of the rows | 54,719 plus 4 partitions and the state RAM, 779 spares among them | release_1_3 (flow report) |
 
 ![Routed partition](doc/images/upsr_port.png)
 
@@ -206,7 +178,12 @@ each time on a failing bench check: in commit d6efa84 for the payload slot
 count after a short line frame (run offset), in commit 8e5e196 for the
 sampling point of the selector's visit (run paths, review T1), and in commit
 dfdd9e9 for the SD window, which a late frame start right after a window's
-end closed a second time (run lanes). Commit 9bd689d added a simulator
+end closed a second time (run lanes). For release 1.3 the top's RTL changed
+in commits db1bd97, 9a88ef4 and 0a436e2 for three faults that simulation at
+the ports found (lost lock-change events, stores starved of adjustments by
+NDFs every fourth frame, torn `PATH_CMD` reads) and for the selector's view
+past its arrays (run records bench_adjust_1 and bench_index_1). The
+partition's RTL is unchanged. Commit 9bd689d added a simulator
 metacomment to five loops, which changes no logic. The engine count was
 measured at 2, 3 and 4 (run upsr_port_engines). Four engines give the
 fewest cells, because fewer engines need a deeper pair queue, so PI_ENGINES
