@@ -80,5 +80,6 @@ mutants check took 945 s).
      - 48 failing items, open
      - 63 passed
 
-Not run in this release: the kit's extra DRC rules on the new top, metal
-density, and ``.ci/run`` on its commits.
+Not run in this release: the kit's extra DRC rules on the new top and metal
+density. ``.ci/run`` passed 9 of 9 steps in 678 s in a fresh clone of commit
+2dc0399 beside the locked files, with an empty HOME.

@@ -119,7 +119,8 @@ recorded in `runs/release_1_1.rst` and `runs/release_1_0_r2.rst`.
 - The bench runs took 28.6 s together on a machine without other jobs
   after run `adjust` was added (17.5 s before); the sign-off bench check
   took 147 s at the top in run release_1_3, with other jobs beside it.
-  No CI run was made on the commits of release 1.3 before it landed.
+  On commit 2dc0399, `.ci/run` in a fresh clone beside the locked files,
+  with an empty HOME, passed 9 of 9 steps in 678 s.
 - The seven bench runs took 33.4 s (partition) and 36.0 s (top) together
   in run release_1_1, under the 40 s aimed at. CI (`.ci/run` in a fresh
   clone, empty HOME) passed 9 of 9 steps in 726 s on commit 9171128 and in
