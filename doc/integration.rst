@@ -523,4 +523,6 @@ Known limitations
   connected, and ``sorata_upsr`` has no parameters. The partitions keep
   ``PI_ENGINES`` at its default of 4, the value that was hardened.
 - The stores and the pointer generator cover a frequency difference of up
-  to 300 ppm between a line and sys_clk / 1.75.
+  to 300 ppm between a line and sys_clk / 1.75, and up to about 160 ppm
+  where a far end moves J1 by an NDF every five to eight frames while the
+  output pointer stands at 782 or 0.

@@ -443,4 +443,4 @@ Other meetings
      - the event wins and the bit stays set
    * - switch, end of AIS-P or J1 move, and justification
      - in one frame of one output path
-     - the NDF frame carries the adjustment and the adjusted pointer with no bit inverted, and ``PATH_COUNT`` counts the frame as an NDF only
+     - the NDF frame carries the adjustment and the adjusted pointer with no bit inverted, except an increment from pointer 782 or a decrement from pointer 0, which waits for three frames without a pointer event, and ``PATH_COUNT`` counts the frame as an NDF only

@@ -541,8 +541,9 @@ far end's own adjustments together. Stratum and SONET minimum clocks differ
 by far less.
 
 A selected copy can adjust at the fourth frame after its output path's last
-pointer event and in every NDF frame, so it keeps at least one adjustment in
-four frames whatever NDFs its path sends. J1 moves of the far end four
+pointer event and in every NDF frame except at the edge of the slot window
+(below), so it keeps at least one adjustment in four frames whatever NDFs its
+path sends. J1 moves of the far end four
 frames apart, and switches four frames apart, therefore leave every copy the
 full rate. A copy that is not sent can adjust in every frame.
 
